@@ -1,0 +1,251 @@
+Tarberon-MCE interface
+======================
+
+The top, ``tarberon_mce``, takes job descriptors and sends results over two
+128-bit valid/ready streams on ``clk``, and has an APB slave on ``pclk`` that
+loads every table and reads the status. A transfer happens on a rising edge of
+its clock where valid and ready are both high. This page gives what is seen
+at the top's ports, at the slice's ports and in the registers.
+
+Top ports
+---------
+
+==================  =====  =====  =========================================
+port                dir    width  function
+==================  =====  =====  =========================================
+``clk``             in     1      core clock, 943 ps
+``rst_n``           in     1      core reset, active low, at least 50 ns
+``pclk``            in     1      APB clock, 10 ns, asynchronous to ``clk``
+``presetn``         in     1      APB reset, active low, at least 40 ns
+``job_valid``       in     1      descriptor beat valid
+``job_first``       in     1      beat is a descriptor header
+``job_data``        in     128    descriptor beat
+``job_ready``       out    1      descriptor beat accepted when valid
+``res_valid``       out    1      result beat valid
+``res_first``       out    1      beat is the first of a result
+``res_data``        out    128    result beat
+``res_ready``       in     1      result beat accepted when valid
+``apb_psel``        in     1      APB select
+``apb_penable``     in     1      APB enable
+``apb_pwrite``      in     1      APB write
+``apb_paddr``       in     18     APB byte address
+``apb_pwdata``      in     32     APB write data
+``apb_prdata``      out    32     APB read data
+``apb_pready``      out    1      APB ready
+``apb_pslverr``     out    1      APB error
+``scan_en``         in     1      scan shift enable
+``test_mode``       in     1      test mode, clock gates open
+``scan_in``         in     9      chains 0 to 7 on ``clk``, chain 8 on ``pclk``
+``scan_out``        out    9      chain outputs
+==================  =====  =====  =========================================
+
+Descriptors
+-----------
+
+A descriptor is four beats: a header with ``job_first`` high, then three
+parameter beats with ``job_first`` low. The parameters are FP32.
+
+=====  ==========  ==========  ==========  ==========
+beat   [127:96]    [95:64]     [63:32]     [31:0]
+=====  ==========  ==========  ==========  ==========
+0      0           0           job id      rounds R
+1      theta       kdt         x0          v0
+2      rho         hdt         rdt         xi
+3      0           B           K           rhoc
+=====  ==========  ==========  ==========  ==========
+
+The job id is bits [47:32] of the header; bits [63:48] and [127:64] are
+ignored. kdt is κ·dt, rdt is r·dt, hdt is dt/2, x0 is ln S0, rhoc is
+sqrt(1 - ρ²) and B is the up-and-out barrier on the price. A job covers
+4N·R paths, with N the slice count.
+
+A header beat always starts a new descriptor, and a descriptor cut short by
+a header is dropped. After a core reset, and after a complete descriptor,
+beats with ``job_first`` low are dropped until the next header.
+``job_ready`` is low while the core is in reset and while a complete
+descriptor waits for a frame boundary and a free result entry.
+
+The dispatcher refuses a job, with an error result and no frames, when R is
+zero, when the state-loaded flag is clear, or when its last round would pass
+the last usable round (2^27 - 1 with eight slices). Refused and accepted jobs
+keep their order in the result stream.
+
+Results
+-------
+
+A result is four beats, the first with ``res_first`` high. Sums are 64-bit
+two's complement with 24 fraction bits, counts are 32 bits; both wrap.
+
+=====  ===================  =====================  ==========================
+beat   [127:96]             [95:64]                [63:0]
+=====  ===================  =====================  ==========================
+0      first round index    invalid-path count     [63:32] valid-path count,
+                                                   [19:16] status,
+                                                   [15:0] job id
+1      Asian sum [127:64]                          European sum
+2      delta sum [127:64]                          barrier sum
+3      0                                           vega sum
+=====  ===================  =====================  ==========================
+
+======  =============================================
+status  meaning
+======  =============================================
+0       completed
+1       refused: zero rounds
+2       refused: state not loaded since the last core reset
+3       refused: would pass the last usable round
+======  =============================================
+
+A refused job's result has its job id and status, and zero in every other
+field but the first round index, which holds the round index at refusal.
+``res_valid`` is low while the core is in reset. A result stream cut by a
+core reset is told apart by ``res_first`` on the next result.
+
+Holding ``res_ready`` low stops the result stream; each result entry holds
+its job until its last beat is accepted, and no job starts without a free
+entry, so no sum is lost. Back-pressure therefore delays job starts, and
+``job_ready`` then falls once a descriptor waits.
+
+APB registers
+-------------
+
+The slave has no wait states of its own for the registers marked APB; the
+others cross into the core and complete after the crossing and the access,
+typically within 20 ``pclk`` cycles. Addresses are byte addresses of 32-bit
+words.
+
+=================  ======  ====  ==============================================
+address            name    acc.  contents
+=================  ======  ====  ==============================================
+0x00000            ID      R     0x4D434501 (APB)
+0x00004            STATUS  R     [0] core in reset (APB), [1] state loaded,
+                                 [2] engine busy, [7:4] slice count
+0x00008            ROUND   RW    round index k; a write also sets state loaded
+0x0000C            LATARM  W     [18:16] slice, [13:11] bank, [10:3] row,
+                                 [1:0] word: arm that slice's latency monitor
+0x00100 + 4s       LATRES  R     slice s: [31] done, [7:0] cycles counted
+0x00140 + 4s       LATDAT  R     slice s: the word that the monitor read
+0x10000 +          (bcast) W     broadcast to every slice: [13:12] table,
+                                 [11:2] word index
+0x20000 +          (slice) RW    [16:14] slice, [13:12] table, [11:2] word
+=================  ======  ====  ==============================================
+
+Table codes: 0 the Sobol state (256 words), 1 the inverse-normal
+coefficients (512 words, word 2i + 1 is the upper half of row i), 2 the
+bridge weights (256 words, the same way), 3 the direction bank (1,024 words,
+word 4·row + w). With four slices, slice field bit 2 selects a slice's second
+direction bank. Broadcast writes are meant for tables 1 and 2.
+
+An access that needs the core ends with ``pslverr`` when the core is in
+reset, when it touches a table while the engine is busy (a job pending or in
+flight in any slice), when it arms a monitor whose slice is not idle, or when
+its address is not in the map. A read of an unmapped address returns zero.
+
+Core accesses and table writes are served one at a time, in APB order.
+A table write while a job runs never lands. Reads of a table return what was
+last written there, except for the state table, which the Sobol unit
+rewrites at every block.
+
+Latency monitor
+~~~~~~~~~~~~~~~
+
+A write to LATARM sends one read from the chosen slice's requester to the
+chosen bank, row and word, and counts cycles from the request register to the
+input register. LATRES shows done and the count; LATDAT the word. The arm is
+refused with ``pslverr`` unless the slice's requester is drained and its
+Sobol unit is idle. Without contention the count is 8 for every slice and
+bank. Monitors of several slices armed at one bank meet at its arbiter, and
+each then reads 8 cycles or more, in round-robin order.
+
+Slice ports
+-----------
+
+Every slice port is registered next to its pin inside the slice, and the
+spine registers its side in the slice's row. B is the number of direction
+banks a slice holds (1, or 2 with four slices).
+
+==================  =====  =====  =========================================
+port                dir    width  function
+==================  =====  =====  =========================================
+``clk``             in     1      core clock
+``rst``             in     1      registered core reset, active high
+``scan_en``         in     1      scan shift enable
+``test_mode``       in     1      test mode
+``scan_in``         in     4      scan chain inputs
+``scan_out``        out    4      scan chain outputs
+``dsp_valid``       in     1      block word valid
+``dsp_addr``        in     4      block word index
+``dsp_data``        in     32     block word
+``acc_valid``       out    1      sum word valid
+``acc_field``       out    3      0 European, 1 Asian, 2 barrier, 3 delta,
+                                  4 vega, 5 valid count, 6 invalid count
+``acc_entry``       out    2      result entry
+``acc_data``        out    64     sum or count
+``xrq_valid``       out    1      crossbar request
+``xrq_bank``        out    3      bank
+``xrq_row``         out    8      row
+``xrq_word``        out    2      word of the row
+``xrs_valid``       in     1      crossbar response
+``xrs_data``        in     32     response word
+``bkq_valid``       in     B      bank port request
+``bkq_row``         in     8·B    row
+``bkq_word``        in     2·B    word
+``bks_valid``       out    B      bank port response
+``bks_data``        out    32·B   response word
+``tbl_valid``       in     1      table or monitor access
+``tbl_write``       in     1      write
+``tbl_table``       in     3      0 state, 1 coefficients, 2 weights,
+                                  3 direction bank, 4 second direction bank,
+                                  5 latency monitor
+``tbl_addr``        in     10     word index
+``tbl_wdata``       in     32     write data
+``sts_valid``       out    1      access done
+``sts_error``       out    1      access refused
+``sts_rdata``       out    32     read data
+``sts_busy``        out    1      a block is in flight in the slice
+==================  =====  =====  =========================================
+
+Block words. The dispatcher sends a slice 13 words before each of its
+blocks: indices 0 to 10 are v0, x0, kdt, theta, xi, rdt, hdt, rho, rhoc, K
+and B, index 11 the round index, and index 15 the control word ([0] first
+block of the job, [1] last block, [3:2] result entry), which starts the
+block. Indices 12 to 14 are unused.
+
+Sum words. After the back end of a job's last block, the slice sends its
+seven values on seven consecutive cycles, fields 0 to 6, with the entry.
+
+Monitor access. ``tbl_table`` 5: a write arms the monitor with
+``tbl_wdata`` as in LATARM ([13:11] bank, [10:3] row, [1:0] word); a read
+of ``tbl_addr`` 0 gives LATRES and of 1 gives LATDAT.
+
+Table access. One ``tbl_valid`` cycle starts an access, and the slice
+answers with one ``sts_valid`` cycle, ``sts_error`` high when it refused.
+The spine starts no access until the previous one has been answered.
+
+Crossbar
+--------
+
+A request carries a bank, a row and a word, and returns one 32-bit word.
+Without contention every read takes exactly 8 cycles from the requester's
+request register (``xrq_``) to its input register (``xrs_``), whatever the
+bank, the slice's own bank included:
+
+====  ===========================================  ======================
+edge  register                                     where
+====  ===========================================  ======================
+0     request register                             requesting slice
+1     request stage                                spine, requester's row
+2     bank stage, after round-robin arbitration    spine, bank's row
+3     bank port register                           bank's slice
+4     SRAM address sampled                         bank's slice
+5     read-data register, after the word select    bank's slice
+6     response stage                               spine, bank's row
+7     response stage                               spine, requester's row
+8     input register                               requesting slice
+====  ===========================================  ======================
+
+Each requester has 4 read credits and keeps its outstanding reads on one
+bank, waiting for them before it moves to another. Under contention a request
+waits in its requester's queue at the bank's arbiter, which grants one
+request a cycle in round-robin order. Responses return in order, at most one
+a cycle.

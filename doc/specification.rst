@@ -1,0 +1,284 @@
+Tarberon-MCE specification
+==========================
+
+Tarberon-MCE prices options under the Heston stochastic-volatility model by
+quasi Monte Carlo. Eight identical slices each turn a block of four paths into
+payoff and Greek sums, and a vertical spine between them dispatches jobs,
+reduces results, loads tables over APB and carries the read crossbar through
+which every slice reads the shared direction-number table. The block is built
+in ASAP7 at 1.06 GHz (943 ps) and signed off at two levels, the hardened slice
+``mce_slice`` and the top ``tarberon_mce``.
+
+This document is the reference for the RTL, the reference model in ``model/``
+and the testbench. What is visible at the ports and registers is given in
+:doc:`interface`, the floorplan and clocking in :doc:`floorplan`.
+
+Slice count
+-----------
+
+``NUM_SLICES`` in ``mce_pkg`` is 8. The four-slice build (``NUM_SLICES`` = 4)
+also compiles; each of its slices then holds two direction banks, each with
+its own bank port. Eight slices give 48 SRAM macros and about 225,000 cells,
+which is the planned size of the block (see the cell counts in
+:doc:`../runs/index`).
+
+Rates and the block frame
+-------------------------
+
+A block is four paths at consecutive Sobol indices. Each path has 128 time
+steps of two Brownian motions, the variance motion and the log-price motion,
+so a block needs 256 Sobol dimensions and 1,024 normals. A slice retires one
+path step every 8 cycles, so a block takes exactly 4,096 cycles (a frame) in
+every unit.
+
+================  ================================  ==========================
+unit              work per block                    cadence
+================  ================================  ==========================
+Sobol             256 dimensions, 4 points each     one dimension per 16 cycles
+inverse normal    1,024 normals                     one per 4 cycles
+bridge            256 points, 4 paths per point     one point per 16 cycles
+stepper           512 path steps                    one per 8 cycles
+payoff            512 steps, 4 path ends            one step per 8 cycles
+================  ================================  ==========================
+
+The front end (Sobol, inverse normal and bridge) fills one of the two path
+buffers during a frame. In the next frame the back end (stepper and payoff)
+reads that buffer while the front end fills the other one, so a slice has two
+blocks in flight. The back end of a block starts a fixed number of cycles
+(``BACK_END_DELAY`` in ``mce_pkg``) after the front end's start. That delay is
+longer than the front end's last write and short enough that the stepper's
+last read of a buffer comes before the bridge's first write of the block after
+next; both margins are checked by assertions in ``mce_slice``.
+
+Slices run on a common frame. Slice s starts its frame (4096/N)·s cycles after
+slice 0, where N is ``NUM_SLICES``. A job of R rounds gives every slice R
+blocks, one per frame, and covers 4N·R paths. Its last sums are ready about
+R + 1.875 frames after the first frame boundary that follows its header, plus
+the pipeline and reduction delay.
+
+Number formats
+--------------
+
+FP32
+~~~~
+
+Every floating-point operation of the slice is IEEE 754 binary32 with these
+rules, which the reference model follows bit for bit.
+
+* A subnormal input is read as a zero of the same sign.
+* The exact result is rounded to 24 significant bits, to nearest with ties to
+  even, as if the exponent range were unbounded. A rounded result below
+  2^-126 in magnitude becomes a zero with the sign of the exact result; one of
+  2^128 or more becomes an infinity.
+* Any NaN result is the quiet NaN ``0x7FC00000``. Infinity minus infinity and
+  zero times infinity give that NaN.
+* An exact zero sum is +0, except that (-0) + (-0) is -0.
+
+``fp_add(a, b)``, ``fp_sub(a, b)`` (the sum with b's sign inverted) and
+``fp_mul(a, b)`` denote these operations below. ``mce_fp_add`` and
+``mce_fp_mul`` implement them with a latency of three cycles.
+
+Comparisons use the IEEE 754 four-way compare (less, equal, greater,
+unordered) of the paper on a double-precision floating-point comparator with a
+parallel prefix tree, section 5, narrowed to binary32: any NaN operand gives
+unordered, +0 equals -0, and otherwise the order is that of the real values.
+``mce_fp_cmp`` gives the four results in the same cycle.
+
+Fixed point
+~~~~~~~~~~~
+
+``fix(y)`` converts an FP32 value to a 64-bit two's-complement integer with
+the binary point at 24 bits: the magnitude is truncated, ``sign(y)·floor(|y|
+·2^24)``. The conversion marks the path invalid when y is a NaN or an
+infinity, or when |y| ≥ 2^24. Every sum of the engine is in this format and
+wraps modulo 2^64; the counts are 32 bits and wrap modulo 2^32.
+
+Sobol generator
+---------------
+
+Slice s of N takes the blocks at indices 4(N·k + s) + 0..3 in round k. The
+round index k counts rounds since the state tables were loaded (more exactly,
+since the ``ROUND`` register was last written). The dispatcher keeps it across
+jobs and sends it with every block start.
+
+The state memory (``u_state``, 256x32) holds, for each dimension d, the point
+x_d of the block's first index. The four points of a block are x, x^v0,
+x^v0^v1 and x^v1, where v0 to v31 are the dimension's direction words, in
+that path order (path 0 to path 3). After the block the state word is
+replaced by x ^ v[a-1] ^ v[a+t], where t is the number of trailing ones of k
+and a = log2(4N), so a = 5 with eight slices (v4 and v[5+t]) and a = 4 with
+four (v3 and v[4+t]). Each dimension therefore needs four direction words and
+one state read and write per block.
+
+The last usable round is 2^27 - 1 with eight slices and 2^28 - 1 with four,
+because the update after it would need v32. The dispatcher refuses a job that
+would pass it. The round index is held in 32 bits; the update after the last
+round reads v[(a+t) mod 32] and leaves a state that no job may use.
+
+Dimension d's direction word j lies in bank d / 32, row (d mod 32)·8 + j / 4,
+word j mod 4 of the direction table. The Sobol unit reads dimension d's four
+words in one 16-cycle slot and uses them in the next, a prefetch of one slot
+that rests on the 8-cycle read latency. With the frame stagger, slice s reads
+bank b while slice s' reads bank b + (s - s'), so no two slices meet on a bank
+port in steady state.
+
+Inverse normal
+--------------
+
+A Sobol point x (32 bits) stands for u = (x + 1/2)·2^-32, so index 0 never
+gives an infinite normal. The transform works on the lower half and mirrors:
+
+#. q = x when x[31] is 0, else q = ~x (bitwise inverse). q < 2^31.
+#. l = the number of leading zeros of q as a 31-bit number (0 to 31); m = q
+   shifted left by l as a 31-bit number (m[30] is 1 unless q is 0).
+#. The segment is s = 8·l + m[29:27] (0 to 255), and the local coordinate is
+   t = m[26:11], a 16-bit fraction of the segment.
+#. The coefficient word of segment s holds c0 in bits [63:40] (signed, 24
+   bits, LSB 2^-20), c1 in bits [39:18] (signed, 22 bits, LSB 2^-21) and c2 in
+   bits [17:0] (signed, 18 bits, LSB 2^-21).
+#. y = c1 + ((c2·t) >>> 16), in units of 2^-21; z = c0 + ((y·t) >>> 17), in
+   units of 2^-20, kept to 24 bits. >>> is an arithmetic shift (floor).
+#. When x[31] is 1 the result is -z. The output is the FP32 value of z·2^-20,
+   which is exact.
+
+The coefficients are fitted by the host and loaded into ``u_coef``; the model
+in ``model/`` writes the table that the tests use, whose largest error against
+the true inverse normal is stated there.
+
+Brownian bridge
+---------------
+
+The bridge builds W(1) to W(128) of each motion from the normals in bisection
+order. Point 0 is W(128) with both ends W(0). Level L = 1 to 7 then takes
+i = 0 to 2^(L-1) - 1 in order with h = 128 / 2^L, m = (2i + 1)·h, left end
+l = m - h and right end r = m + h. For point j the weight memory (``u_weight``,
+128x64) holds a in bits [31:0] and sigma in bits [63:32], both FP32, and
+
+  c = fp_sub(1.0, a)
+
+  W(m) = fp_add(fp_add(fp_mul(a, W(l)), fp_mul(c, W(r))), fp_mul(sigma, z))
+
+for each of the four paths, where W(0) is +0 and is never read. Dimension 2j
+gives the normals of the variance motion's point j and dimension 2j + 1 those
+of the log-price motion's point j. The points therefore arrive as variance
+point 0, log-price point 0, variance point 1 and so on, one every 16 cycles.
+
+A path-point word (128 bits) holds four FP32 values, path p in bits
+[32p+31:32p]. W(m) of motion n (0 variance, 1 log-price) lies at address
+128·n + m - 1 of a path buffer. Each new point reads its two ends (where not
+W(0)) and is written once, so the filling buffer sees at most two reads and a
+write per 16-cycle slot, and the draining one a read every 16 cycles.
+
+Stepper
+-------
+
+The stepper runs the full-truncation Euler scheme for the variance v and the
+log-price x, and the pathwise tangents T_v and T_x of both with respect to
+the initial variance, which vega needs. It starts every path at v = v0,
+x = x0, T_v = 1.0 and T_x = +0, and W(0) = +0. Step i (1 to 128) of a path is,
+with dWv and dWp from the variance and log-price motions:
+
+#. dWv = fp_sub(Wv(i), Wv(i-1)), dWp = fp_sub(Wp(i), Wp(i-1)).
+#. Compare v with +0. When greater, vp = v and Tp = T_v; otherwise vp = +0
+   and Tp = +0. Unordered marks the path invalid.
+#. r = rsqrt(vp) as defined below, and rh = r/2 (exponent decreased by one;
+   zero stays zero). When vp is zero, r, rh and Tp are zero, so s and ds
+   below are +0 and the path goes on.
+#. s = fp_mul(vp, r), q = fp_mul(xi, dWv), e2 = fp_mul(kdt, fp_sub(theta, vp)).
+#. v' = fp_add(fp_add(v, e2), fp_mul(q, s)).
+#. w = fp_add(fp_mul(rho, dWv), fp_mul(rhoc, dWp)).
+#. x' = fp_add(fp_add(x, fp_sub(rdt, fp_mul(hdt, vp))), fp_mul(s, w)).
+#. ds = fp_mul(Tp, rh).
+#. T_v' = fp_add(fp_sub(T_v, fp_mul(kdt, Tp)), fp_mul(q, ds)).
+#. T_x' = fp_add(fp_sub(T_x, fp_mul(hdt, Tp)), fp_mul(ds, w)).
+
+A step is 13 multiplies and 13 additions. The stepper has two FP32
+multipliers, two FP32 adders and a reciprocal square root unit, and runs the
+step of each path in a fixed 8-cycle slot table, the four paths of a block
+interleaved, so each path's variance recursion closes within 32 cycles. The
+slot table is given in the header of ``mce_stepper``.
+
+Reciprocal square root
+~~~~~~~~~~~~~~~~~~~~~~
+
+rsqrt(+0) = +0 and rsqrt(+inf) = +0. For a positive normal vp with unbiased
+exponent e and significand M (24 bits, 1.23 format as an integer):
+
+#. If e is odd, mq = 2·M and e' = e - 1; else mq = M and e' = e. The value
+   vp is mq·2^(e'-23) and mq lies in [2^23, 2^25).
+#. i = mq >> 18 (32 to 127), and Y0 = ROM[i] = floor(2^24 / sqrt((i + 0.5)/32)).
+#. Two Newton steps, k = 0 and 1, in integers with floor shifts:
+   A = (Yk·Yk) >> 24, B = (A·mq) >> 23, C = 3·2^24 - B,
+   Y(k+1) = (Yk·C) >> 25.
+#. If Y2 ≥ 2^24 the result is 2^(-e'/2). Otherwise Y2 lies in [2^23, 2^24)
+   and the result is Y2·2^(-24 - e'/2), an FP32 value with significand Y2.
+
+The model checks the bound on Y2 over every significand, and the error of r
+against the true reciprocal square root (at most 2 units in the last place).
+
+Payoff
+------
+
+The payoff unit sees each path's new log-price after every step, and T_x and
+the invalid flag at the path's end. With S(i) = exp(x(i)) for steps 1 to 128:
+
+* Barrier: compare S(i) with B at every step. Greater or equal knocks the
+  path out; unordered marks it invalid.
+* Asian: the path's sum P = P + fix(S(i)), 64 bits.
+* At the last step, with ST = S(128), compare ST with K. Unordered marks the
+  path invalid. When greater, euro = fix(fp_sub(ST, K)), delta = fix(ST) and
+  vega = fix(fp_mul(ST, T_x)); otherwise all three are zero.
+* barrier = 0 when knocked out, else euro.
+* A = P >>> 7 and Kf = fix(K); asian = A - Kf when A > Kf, else 0.
+
+A path that ends valid adds euro, asian, barrier, delta and vega to the
+slice's job sums and one to the valid count. An invalid path adds one to the
+invalid count and nothing to any sum. Delta is the pathwise delta of the
+European call times S0 (the host divides by S0), and vega its derivative
+with respect to v0.
+
+Exponential
+~~~~~~~~~~~
+
+exp(x) = 2^(x·log2 e), computed as:
+
+#. y = fp_mul(x, L) with L = ``0x3FB8AA3B``.
+#. NaN y gives the NaN. y ≥ 128 gives +inf, y < -126 gives +0.
+#. Yf = floor(y·2^24) as a signed integer, n = Yf >> 24, f = Yf mod 2^24.
+#. i = f >> 18 and g = f mod 2^18. ROM[i] = round(2^23·2^(i/64)).
+#. h = (g·11629080) >> 24, p = 2^24 + h + ((h·h) >> 25).
+#. M = (ROM[i]·p) >> 24. If M ≥ 2^24, M = M >> 1 and n = n + 1.
+#. The result has exponent n and significand M (n + 127 ≥ 255 gives +inf).
+
+Reduction and results
+---------------------
+
+The dispatcher reserves one of four result entries in ``mce_reduce`` when it
+starts a job, or when it refuses one, and the entry is held until the job's
+last result beat is accepted. A job waits at the frame boundary when no entry
+is free. Each slice posts its seven values (five sums and two counts) at the
+end of its last block of the job, tagged with the entry, and the reducer adds
+them into the entry. When all N slices have posted, the entry's result is
+sent. Results leave in the order in which jobs were accepted.
+
+Resets
+------
+
+``rst_n`` resets the core clock domain and ``presetn`` the APB domain. Both
+are active low, pass through a two-flop synchronizer, and act synchronously.
+While a domain is in reset every clock gate in it is forced open.
+
+A core reset alone loses every accepted job without a result, clears the round
+index and the state-loaded flag, and drops descriptor beats until one with
+``job_first``. Jobs are then refused with an error result until ``ROUND`` is
+written, because the Sobol state memories are not restored by reset. An APB
+access that needs the core completes with ``pslverr`` while the core is in
+reset, and a crossing request still pending is withdrawn.
+
+An APB reset alone returns the APB domain to idle. A core access that was
+under way still completes in the core, and its response is dropped.
+
+``rst_n`` must stay low for at least 50 ns (five ``pclk`` periods), so that
+the core's reset state reaches the APB domain, the pending request is
+withdrawn and the withdrawal reaches the core before the reset ends.
+``presetn`` must stay low for at least 40 ns (four ``pclk`` periods).
