@@ -1,0 +1,142 @@
+#!/usr/bin/env python3
+"""Writes every test case of tests/cases from the reference model."""
+
+import argparse
+import multiprocessing
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+sys.path.insert(0, str(ROOT))
+
+from model import hexfile, sobol, tables  # noqa: E402
+from model.engine import (SUM_FIELDS, Engine, Job, descriptor_beats,  # noqa: E402
+                          job_params)
+from model.fp32 import PINF, QNAN, bits  # noqa: E402
+
+CASES_DIR = Path(__file__).resolve().parent
+ROUND_LIMIT_START = sobol.last_round(8) - 2
+
+
+def special_jobs():
+    base = job_params()
+    return [
+        Job(0x20, 1, base._replace(v0=QNAN)),
+        Job(0x21, 1, base._replace(v0=PINF)),
+        Job(0x22, 1, base._replace(v0=0)),
+        Job(0x23, 1, base._replace(v0=bits(-0.04))),
+        Job(0x24, 1, base._replace(x0=PINF)),
+        Job(0x25, 1, base._replace(K=QNAN)),
+        Job(0x26, 1, base._replace(B=QNAN)),
+        Job(0x27, 1, job_params(theta=0.001, xi=2.0)),
+        Job(0x28, 1, job_params(kappa=0.0)),
+        Job(0x29, 1, job_params(strike=105.0)),
+    ]
+
+
+# name: (table load of its own or None, jobs)
+CASES = {
+    "tables": (None, []),
+    "workload": (None, [
+        Job(1, 2, job_params(strike=95.0)),
+        Job(2, 1, job_params(strike=100.0, barrier=125.0)),
+        Job(3, 3, job_params(strike=105.0, barrier=135.0)),
+        Job(4, 2, job_params(strike=100.0, v0=0.05)),
+    ]),
+    "special": (None, special_jobs()),
+    "backpressure": (None, [
+        Job(0x10 + i, 1, job_params(strike=95.0 + 2.0 * i)) for i in range(6)
+    ]),
+    "reset_core": (None, [
+        Job(0x30, 1, job_params()),
+        Job(0x31, 2, job_params(strike=102.0)),
+    ]),
+    "round_limit": (ROUND_LIMIT_START, [
+        Job(0x40, 4, job_params()),
+        Job(0x41, 3, job_params()),
+        Job(0x42, 1, job_params()),
+    ]),
+    "refused": (None, [
+        Job(0x50, 0, job_params()),
+        Job(0x51, 1, job_params(strike=98.0)),
+    ]),
+}
+
+
+def summary(case, job, result):
+    valid = result.field("valid")
+    means = ""
+    if valid:
+        means = "  " + "  ".join("%s %.4f" % (name, _signed(result.field(name)) / 2.0 ** 24 / valid)
+                                 for name in SUM_FIELDS[:5])
+    return "%-12s id 0x%04x  R %d  k %d  status %d  valid %d  invalid %d%s" % (
+        case, job.job_id, job.rounds, result.first_round, result.status, valid,
+        result.field("invalid"), means)
+
+
+def _signed(value):
+    return value - (1 << 64) if value >> 63 else value
+
+
+def build_case(name):
+    """Entries of the case's files, by file name, and its summary lines."""
+    own_round, jobs = CASES[name]
+    load = tables.table_load() if own_round is None else tables.table_load(own_round)
+    engine = Engine()
+    for address, data in load:
+        if not engine.apb_write(address, data):
+            raise RuntimeError("%s: APB write to 0x%05x refused" % (name, address))
+
+    files = {}
+    if name == "tables" or own_round is not None:
+        files["tables.hex"] = [hexfile.table_entry(a, d) for a, d in load]
+    lines = []
+    if jobs:
+        files["jobs.hex"] = []
+        files["results.hex"] = []
+    for job in jobs:
+        for first, data in descriptor_beats(job.job_id, job.rounds, job.params):
+            files["jobs.hex"].append(hexfile.beat_entry(first, data))
+        result = engine.run_job(job)
+        for first, data in result.beats():
+            files["results.hex"].append(hexfile.beat_entry(first, data))
+        lines.append(summary(name, job, result))
+    return files, lines
+
+
+def write_case(name):
+    files, lines = build_case(name)
+    folder = CASES_DIR / name
+    folder.mkdir(exist_ok=True)
+    for file_name, entries in files.items():
+        digits = hexfile.TABLE_DIGITS if file_name == "tables.hex" else hexfile.BEAT_DIGITS
+        hexfile.write(folder / file_name, entries, digits)
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("cases", nargs="*", help="cases to write (default: all)")
+    parser.add_argument("--jobs", type=int, default=2, choices=(1, 2),
+                        help="worker processes")
+    arguments = parser.parse_args()
+    names = arguments.cases or list(CASES)
+    unknown = [name for name in names if name not in CASES]
+    if unknown:
+        parser.error("unknown case: " + ", ".join(unknown))
+
+    started = time.time()
+    if arguments.jobs > 1:
+        with multiprocessing.Pool(arguments.jobs) as pool:
+            outputs = pool.map(write_case, names)
+    else:
+        outputs = [write_case(name) for name in names]
+    for lines in outputs:
+        for line in lines:
+            print(line)
+    print("%d cases in %.1f s" % (len(names), time.time() - started))
+
+
+if __name__ == "__main__":
+    main()
