@@ -66,8 +66,9 @@ beats with ``job_first`` low are dropped until the next header.
 descriptor waits for a frame boundary and a free result entry.
 
 The dispatcher refuses a job, with an error result and no frames, when R is
-zero, when the state-loaded flag is clear, or when its last round would pass
-the last usable round (2^27 - 1 with eight slices). Refused and accepted jobs
+zero (status 1), else when the state-loaded flag is clear (status 2), else
+when its last round k + R - 1, computed without wrapping, would pass the last
+usable round, 2^27 - 1 with eight slices (status 3). Refused and accepted jobs
 keep their order in the result stream.
 
 Results
@@ -133,8 +134,10 @@ address            name    acc.  contents
 Table codes: 0 the Sobol state (256 words), 1 the inverse-normal
 coefficients (512 words, word 2i + 1 is the upper half of row i), 2 the
 bridge weights (256 words, the same way), 3 the direction bank (1,024 words,
-word 4·row + w). With four slices, slice field bit 2 selects a slice's second
-direction bank. Broadcast writes are meant for tables 1 and 2.
+word 4·row + w). Bank b of the crossbar is held by slice b. With four
+slices, slice field f selects slice f mod 4 and, for f ≥ 4, its second
+direction bank, which is crossbar bank 2(f mod 4) + 1. A broadcast write
+reaches the table in every slice (for table 3, every slice's first bank).
 
 An access that needs the core ends with ``pslverr`` when the core is in
 reset, when it touches a table while the engine is busy (a job pending or in

@@ -81,7 +81,8 @@ rules, which the reference model follows bit for bit.
 Comparisons use the IEEE 754 four-way compare (less, equal, greater,
 unordered) of the paper on a double-precision floating-point comparator with a
 parallel prefix tree, section 5, narrowed to binary32: any NaN operand gives
-unordered, +0 equals -0, and otherwise the order is that of the real values.
+unordered, +0 equals -0, a subnormal operand is read as a zero of its sign,
+and otherwise the order is that of the real values.
 ``mce_fp_cmp`` gives the four results in the same cycle.
 
 Fixed point
@@ -141,9 +142,11 @@ gives an infinite normal. The transform works on the lower half and mirrors:
 #. When x[31] is 1 the result is -z. The output is the FP32 value of z·2^-20,
    which is exact.
 
-The coefficients are fitted by the host and loaded into ``u_coef``; the model
-in ``model/`` writes the table that the tests use, whose largest error against
-the true inverse normal is stated there.
+The coefficients are fitted by the host and loaded into ``u_coef``. The
+table that the reference model fits and the tests load has a largest error of
+9.84e-6 (10.3 units of 2^-20) against the true inverse normal, near
+u = 0.2577. The 24-bit result never wraps (|z| stays below 6.3), a zero result
+is +0, and segments that no point reaches hold zero.
 
 Brownian bridge
 ---------------
@@ -180,7 +183,8 @@ with dWv and dWp from the variance and log-price motions:
 
 #. dWv = fp_sub(Wv(i), Wv(i-1)), dWp = fp_sub(Wp(i), Wp(i-1)).
 #. Compare v with +0. When greater, vp = v and Tp = T_v; otherwise vp = +0
-   and Tp = +0. Unordered marks the path invalid.
+   and Tp = +0. Unordered marks the path invalid, and the path keeps stepping
+   with vp = Tp = +0.
 #. r = rsqrt(vp) as defined below, and rh = r/2 (exponent decreased by one;
    zero stays zero). When vp is zero, r, rh and Tp are zero, so s and ds
    below are +0 and the path goes on.
@@ -213,8 +217,10 @@ exponent e and significand M (24 bits, 1.23 format as an integer):
 #. If Y2 ≥ 2^24 the result is 2^(-e'/2). Otherwise Y2 lies in [2^23, 2^24)
    and the result is Y2·2^(-24 - e'/2), an FP32 value with significand Y2.
 
-The model checks the bound on Y2 over every significand, and the error of r
-against the true reciprocal square root (at most 2 units in the last place).
+The model checks every significand: Y2 never falls below 2^23 nor reaches
+2^24, so the first branch of the last step is never taken, and the error of r
+against the true reciprocal square root is at most 1.23 units in the last
+place.
 
 Payoff
 ------
@@ -229,7 +235,13 @@ the invalid flag at the path's end. With S(i) = exp(x(i)) for steps 1 to 128:
   path invalid. When greater, euro = fix(fp_sub(ST, K)), delta = fix(ST) and
   vega = fix(fp_mul(ST, T_x)); otherwise all three are zero.
 * barrier = 0 when knocked out, else euro.
-* A = P >>> 7 and Kf = fix(K); asian = A - Kf when A > Kf, else 0.
+* A = P >>> 7 and Kf = fix(K); asian = A - Kf when A > Kf, else 0. Kf is
+  converted for every path, so an infinite K, or one of 2^24 or more, marks
+  every path invalid even where ST ≤ K.
+
+Near zero variance ds = Tp·r/2 can be very large, so a vega of 2^24 or more
+marks the path invalid through ``fix``, as any other value out of range does.
+With v0 = 0 this happens to about one path in thirty.
 
 A path that ends valid adds euro, asian, barrier, delta and vega to the
 slice's job sums and one to the valid count. An invalid path adds one to the
@@ -249,6 +261,10 @@ exp(x) = 2^(x·log2 e), computed as:
 #. h = (g·11629080) >> 24, p = 2^24 + h + ((h·h) >> 25).
 #. M = (ROM[i]·p) >> 24. If M ≥ 2^24, M = M >> 1 and n = n + 1.
 #. The result has exponent n and significand M (n + 127 ≥ 255 gives +inf).
+
+The error against 2^y is at most 6.2 units in the last place. Rounding y adds
+to it in proportion to |x|: about 9 units for |x| < 5 and up to about 68 near
+x = 87, well inside what the payoff sums resolve.
 
 Reduction and results
 ---------------------

@@ -1,0 +1,72 @@
+Floorplan and clocking
+======================
+
+The block is two columns of four slices with a vertical spine between them.
+Slices in the west column are placed as drawn (R0) and those in the east
+column mirrored about the vertical axis (MY), so every slice has its spine
+edge, which carries all its signal pins, toward the spine. The spine holds
+the crossbar stages of each row beside that row's slice pins, and the
+dispatcher, reducer and APB block at its south end, where the job, result and
+APB ports leave the block.
+
+Slice
+-----
+
+The slice is about 105 um wide and 128.25 um tall (475 rows of 0.27 um). Its
+six macros take 5,628 um2:
+
+=================  ==========  =====================  ==============
+instance           macro       size (um)              area (um2)
+=================  ==========  =====================  ==============
+u_bridge/u_path0   256x128     16.72 x 84.0           1,404
+u_bridge/u_path1   256x128     16.72 x 84.0           1,404
+u_bank[0]/u_dir    256x128     16.72 x 84.0           1,404
+u_icdf/u_coef      256x64      16.72 x 42.0           702
+u_bridge/u_weight  128x64      16.72 x 21.6           361
+u_sobol/u_state    256x32      8.36 x 42.0            351
+=================  ==========  =====================  ==============
+
+The fakeram pins all lie on one vertical edge of each macro, so every macro
+faces the logic with that edge and none faces the slice boundary. Data flows
+from the north-west corner toward the spine: the state, coefficient and weight
+memories sit along the north edge beside the Sobol and inverse-normal logic,
+the two path buffers face each other across the bridge logic, and the
+direction bank stands back to back with one of them, its pins toward the
+spine-side logic that serves the bank port.
+
+Slice utilization is standard-cell area (every placed cell but fill and
+decap) over core area less macro area. With a core of 105 x 128.25 um that
+leaves 7,838 um2 for cells, and 56% of it is 4,389 um2. The outline is fixed
+at RTL freeze from a routed slice's measured cell area.
+
+Top
+---
+
+Two slice columns of 105 um and a spine of 40 um give a width of 250 um.
+Four slice rows with channels of at most 10 um, plus the south end of the
+spine for the dispatcher, reducer and APB block and their ports, give about
+540 um. The ports at the south end use M5 and M7, and the grid keeps its M5
+straps off that stretch.
+
+Routing and power
+-----------------
+
+Slices route on M1 to M6 and the top on M1 to M7. The slice grid has M1 and
+M2 rails and M5 and M6 straps, with its supply pins on M6. The top has M7
+straps over the slices and spine and an M8 and M9 mesh that carries power
+only. The 2% static-drop limit per rail is shared as 0.3% in the slice and
+1.7% at the top, since the drops of the two levels add.
+
+Clocks
+------
+
+``clk`` (943 ps) clocks the slices and the spine, ``pclk`` (10 ns) the APB
+block; the two are asynchronous and cross only through the request and
+acknowledge handshake of ``mce_cdc_handshake`` and the reset-state
+synchronizer. In the ``shift`` mode both run at 5 ns with ``scan_en`` high.
+
+Every slice port is registered next to its pin, and the top's side of every
+slice port gets 60% of the period and the slice's side 40%, counted from the
+mean clock arrival. The top balances its clock to the slices' published
+insertion delay, so the same budgets hold in all eight placements and both
+orientations.
