@@ -14,7 +14,7 @@ package mce_pkg;
   localparam logic [31:0] LAST_ROUND = (32'd1 << (32 - STRIDE_BIT)) - 32'd1;
 
   // cycles from a block's front-end start to its back-end start
-  localparam int BACK_END_DELAY = 4160;
+  localparam int BACK_END_DELAY = 4150;
 
   // crossbar
   localparam int READ_CREDITS = 4;
