@@ -1,0 +1,252 @@
+// Result reducer. The four result entries form a ring: the dispatcher reserves
+// the entry at the tail for every job it starts or refuses, the slices' sums are
+// added into it as they arrive from the spine, and the entry at the head is sent
+// as four beats once all slices have posted. The entry is freed when its last
+// beat is accepted, so results leave in reservation order and no sum is lost.
+module mce_reduce
+  import mce_pkg::*;
+(
+  input  logic clk,
+  input  logic rst,
+  input  logic test_en,
+
+  // reservation by the dispatcher
+  input  logic reserve_valid,
+  input  logic [15:0] reserve_id,
+  input  logic [3:0] reserve_status,
+  input  logic [31:0] reserve_round,
+  output logic entry_free,
+  output logic [1:0] entry_next,
+  output logic entry_in_use,
+
+  // sum words from the bottom of the spine
+  input  logic acc_valid,
+  input  logic [2:0] acc_field,
+  input  logic [1:0] acc_entry,
+  input  logic [63:0] acc_data,
+
+  // results
+  output logic res_valid,
+  output logic res_first,
+  output logic [127:0] res_data,
+  input  logic res_ready
+);
+
+  localparam int ENTRIES = RESULT_ENTRIES;
+  localparam int POST_BITS = $clog2(NUM_SLICES + 1);
+  localparam int USED_BITS = $clog2(ENTRIES + 1);
+
+  logic gclk;
+
+  logic [1:0] head;
+  logic [1:0] tail;
+  logic [USED_BITS-1:0] used;
+  logic release_entry;
+
+  // entry e holds its sums in entry_sum[320e +: 320], field f at 64f
+  logic [16*ENTRIES-1:0] entry_id;
+  logic [4*ENTRIES-1:0] entry_status;
+  logic [32*ENTRIES-1:0] entry_round;
+  logic [320*ENTRIES-1:0] entry_sum;
+  logic [64*ENTRIES-1:0] entry_count;
+  logic [POST_BITS*ENTRIES-1:0] entry_posted;
+  logic [ENTRIES-1:0] entry_done;
+
+  logic add_valid;
+  logic [1:0] add_entry;
+  logic [2:0] add_field;
+  logic [63:0] add_data;
+  logic [63:0] add_old;
+  logic [63:0] old_value;
+  logic [63:0] new_sum;
+  logic [31:0] new_count;
+
+  logic out_valid;
+  logic out_first;
+  logic out_last;
+  logic [127:0] out_data;
+  logic [1:0] load_entry;
+  logic [1:0] load_beat;
+  logic advance;
+  logic can_load;
+  logic [127:0] load_data;
+
+  mce_clock_gate u_gate (
+    .clk(clk),
+    .enable(rst | reserve_valid | acc_valid | add_valid),
+    .test_enable(test_en),
+    .gclk(gclk)
+  );
+
+  // ring pointers
+  assign entry_free = used != USED_BITS'(ENTRIES);
+  assign entry_next = tail;
+  assign entry_in_use = used != '0;
+  assign release_entry = out_valid & res_ready & out_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head <= 2'd0;
+      tail <= 2'd0;
+      used <= '0;
+    end else begin
+      if (reserve_valid) begin
+        tail <= tail + 2'd1;
+      end
+      if (release_entry) begin
+        head <= head + 2'd1;
+      end
+      if (reserve_valid & ~release_entry) begin
+        used <= used + 1'b1;
+      end else if (release_entry & ~reserve_valid) begin
+        used <= used - 1'b1;
+      end
+    end
+  end
+
+  // read the old value
+  always_comb begin
+    old_value = entry_sum[320*acc_entry +: 64];
+    for (int f = 1; f < 5; f++) begin
+      if (acc_field == 3'(f)) begin
+        old_value = entry_sum[320*acc_entry + 64*f +: 64];
+      end
+    end
+    if (acc_field == FIELD_VALID) begin
+      old_value = {32'd0, entry_count[64*acc_entry +: 32]};
+    end
+    if (acc_field == FIELD_INVALID) begin
+      old_value = {32'd0, entry_count[64*acc_entry + 32 +: 32]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      add_valid <= 1'b0;
+    end else begin
+      add_valid <= acc_valid;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (acc_valid) begin
+      add_entry <= acc_entry;
+      add_field <= acc_field;
+      add_data <= acc_data;
+      add_old <= old_value;
+    end
+  end
+
+  // add and write back
+  assign new_sum = add_old + add_data;
+  assign new_count = add_old[31:0] + add_data[31:0];
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic reserve_here;
+    logic add_here;
+
+    assign reserve_here = reserve_valid && tail == 2'(e);
+    assign add_here = add_valid && add_entry == 2'(e);
+
+    always_ff @(posedge gclk) begin
+      if (reserve_here) begin
+        entry_id[16*e +: 16] <= reserve_id;
+        entry_status[4*e +: 4] <= reserve_status;
+        entry_round[32*e +: 32] <= reserve_round;
+        entry_sum[320*e +: 320] <= '0;
+        entry_count[64*e +: 64] <= '0;
+        entry_posted[POST_BITS*e +: POST_BITS] <= '0;
+      end else if (add_here) begin
+        for (int f = 0; f < 5; f++) begin
+          if (add_field == 3'(f)) begin
+            entry_sum[320*e + 64*f +: 64] <= new_sum;
+          end
+        end
+        if (add_field == FIELD_VALID) begin
+          entry_count[64*e +: 32] <= new_count;
+        end
+        if (add_field == FIELD_INVALID) begin
+          entry_count[64*e + 32 +: 32] <= new_count;
+          entry_posted[POST_BITS*e +: POST_BITS] <= entry_posted[POST_BITS*e +: POST_BITS] + 1'b1;
+        end
+      end
+    end
+
+    // Refused jobs have no slice posts, so their entry is complete at once.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        entry_done[e] <= 1'b0;
+      end else if (reserve_here) begin
+        entry_done[e] <= reserve_status != STATUS_DONE;
+      end else if (add_here && add_field == FIELD_INVALID
+                   && entry_posted[POST_BITS*e +: POST_BITS] == POST_BITS'(NUM_SLICES - 1)) begin
+        entry_done[e] <= 1'b1;
+      end else if (release_entry && head == 2'(e)) begin
+        entry_done[e] <= 1'b0;
+      end
+    end
+  end
+
+  // result beats
+  always_comb begin
+    case (load_beat)
+      2'd0: load_data = {entry_round[32*load_entry +: 32], entry_count[64*load_entry +: 64],
+                         12'd0, entry_status[4*load_entry +: 4], entry_id[16*load_entry +: 16]};
+      2'd1: load_data = entry_sum[320*load_entry +: 128];
+      2'd2: load_data = entry_sum[320*load_entry + 128 +: 128];
+      default: load_data = {64'd0, entry_sum[320*load_entry + 256 +: 64]};
+    endcase
+  end
+
+  assign advance = ~out_valid | res_ready;
+  assign can_load = entry_done[load_entry];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+      load_entry <= 2'd0;
+      load_beat <= 2'd0;
+    end else if (advance) begin
+      out_valid <= can_load;
+      if (can_load) begin
+        load_beat <= load_beat + 2'd1;
+        if (load_beat == 2'd3) begin
+          load_entry <= load_entry + 2'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_first <= 1'b0;
+      out_last <= 1'b0;
+    end else if (advance & can_load) begin
+      out_first <= load_beat == 2'd0;
+      out_last <= load_beat == 2'd3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance & can_load) begin
+      out_data <= load_data;
+    end
+  end
+
+  assign res_valid = out_valid & ~rst;
+  assign res_first = out_first;
+  assign res_data = out_data;
+
+  // posting rules
+  // Back-to-back words of one burst go to different fields, and bursts of
+  // different slices are a slot apart, so the registered old value is never stale.
+  old_value_fresh: assert property (@(posedge clk) disable iff (rst)
+    !(acc_valid && add_valid && acc_entry == add_entry && acc_field == add_field));
+
+  post_to_open_entry: assert property (@(posedge clk) disable iff (rst)
+    !acc_valid || (entry_in_use && !entry_done[acc_entry]));
+
+  reserve_free_entry: assert property (@(posedge clk) disable iff (rst)
+    !reserve_valid || entry_free);
+
+endmodule
