@@ -59,7 +59,8 @@ ignored. kdt is κ·dt, rdt is r·dt, hdt is dt/2, x0 is ln S0, rhoc is
 sqrt(1 - ρ²) and B is the up-and-out barrier on the price. A job covers
 4N·R paths, with N the slice count.
 
-A header beat always starts a new descriptor, and a descriptor cut short by
+One complete descriptor is buffered. A refused job is answered as soon as the
+job before it has issued its last round, without a frame of its own. A header beat always starts a new descriptor, and a descriptor cut short by
 a header is dropped. After a core reset, and after a complete descriptor,
 beats with ``job_first`` low are dropped until the next header.
 ``job_ready`` is low while the core is in reset and while a complete
@@ -140,11 +141,27 @@ direction bank, which is crossbar bank 2(f mod 4) + 1. A broadcast write
 reaches the table in every slice (for table 3, every slice's first bank).
 
 An access that needs the core ends with ``pslverr`` when the core is in
-reset, when it touches a table while the engine is busy (a job pending or in
-flight in any slice), when it arms a monitor whose slice is not idle, or when
-its address is not in the map. A read of an unmapped address returns zero.
+reset, when it touches a table or writes ROUND while the engine is busy (a
+job pending or in flight in any slice), when it arms a monitor whose slice is
+not idle, or when its address is not in the map. Unaligned addresses, writes
+to read-only registers, reads of write-only ones, a word index past the
+table's size and a slice number of N or more are not in the map. Broadcast
+writes need address bits [15:14] at zero. Read data is zero whenever
+``pslverr`` is high.
 
-Core accesses and table writes are served one at a time, in APB order.
+STATUS is read through the core while it runs. While the core is in reset it
+is answered at once with bit 0 set and no error.
+
+A ``pslverr`` caused by a core reset does not say whether the access ran: an
+acknowledge that arrives before the reset state wins, but one lost to the
+reset cannot be told apart. The host treats such an access as unknown and
+reloads after a core reset anyway. An access never runs twice, provided the
+APB master drops its transfer when ``presetn`` is asserted.
+
+Core accesses and table writes are served one at a time, in APB order. A
+job waits one frame when a table access or a ROUND write is in progress at
+the frame boundary where it would start, so a block never starts while its
+slice is being loaded.
 A table write while a job runs never lands. Reads of a table return what was
 last written there, except for the state table, which the Sobol unit
 rewrites at every block.

@@ -50,6 +50,12 @@ longer than the front end's last write and short enough that the stepper's
 last read of a buffer comes before the bridge's first write of the block after
 next; both margins are checked by assertions in ``mce_slice``.
 
+A slice's next block starts exactly 4096 cycles after its previous one, or
+later, once its front end is idle; the block words of a block go straight into
+the parameter set of the path buffer it fills, so they may not arrive before
+the back end of the block two earlier has started. The dispatcher's frame
+meets both rules, and the slice checks them by assertion.
+
 Slices run on a common frame. Slice s starts its frame (4096/N)·s cycles after
 slice 0, where N is ``NUM_SLICES``. A job of R rounds gives every slice R
 blocks, one per frame, and covers 4N·R paths. Its last sums are ready about
@@ -296,5 +302,19 @@ under way still completes in the core, and its response is dropped.
 
 ``rst_n`` must stay low for at least 50 ns (five ``pclk`` periods), so that
 the core's reset state reaches the APB domain, the pending request is
-withdrawn and the withdrawal reaches the core before the reset ends.
-``presetn`` must stay low for at least 40 ns (four ``pclk`` periods).
+withdrawn and the withdrawal reaches the core before the reset ends. The
+handshake needs 3 ``pclk`` plus 3 ``clk`` periods, about 33 ns, or 45 ns when
+each synchronizer loses a cycle to metastability; a spine-level test ran
+twice at 30 ns and passed from 32 ns. ``presetn`` must stay low for at least
+40 ns (four ``pclk`` periods); 20 ns is the least at which a ``pclk`` edge is
+sure to see it.
+
+Each slice receives the core reset through one register per spine row, so
+slices in row r leave reset r + 1 cycles after the spine. A slice takes
+transfers from the first cycle after its ``rst`` falls, and none while it is
+high. Its ``rst`` is at least 2 cycles long (it follows ``rst_n``).
+
+After both resets at their minimum lengths, ``job_ready``, ``res_valid``,
+``res_first``, ``apb_pready``, ``apb_pslverr`` and ``scan_out`` are known
+from the first cycle after release; data outputs need only be known while
+their valid is high.
