@@ -74,16 +74,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=tables",
-      "+test=latency",
-      "+test=contention",
-      "+test=workload",
-      "+test=special",
-      "+test=refused",
-      "+test=round_limit",
-      "+test=backpressure",
-      "+test=reset_core",
-      "+test=reset_apb",
+      "+test=tables,latency,backpressure,reset_core,reset_apb,workload,special,refused,round_limit",
       "+test=reset_both"
     ]
   },

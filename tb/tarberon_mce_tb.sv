@@ -1,0 +1,1758 @@
+`timescale 1ns/1ps
+// Self-checking top-level testbench of tarberon_mce
+module tarberon_mce_tb;
+
+  // register map
+  localparam logic [17:0] ADDR_ID = 18'h00000;
+  localparam logic [17:0] ADDR_STATUS = 18'h00004;
+  localparam logic [17:0] ADDR_ROUND = 18'h00008;
+  localparam logic [17:0] ADDR_LATARM = 18'h0000C;
+  localparam logic [17:0] ADDR_LATRES = 18'h00100;
+  localparam logic [17:0] ADDR_LATDAT = 18'h00140;
+  localparam logic [17:0] ADDR_BROADCAST = 18'h10000;
+  localparam logic [17:0] ADDR_SLICE = 18'h20000;
+  localparam logic [31:0] ID_VALUE = 32'h4D434501;
+
+  // table codes
+  localparam int TABLE_STATE = 0;
+  localparam int TABLE_COEF = 1;
+  localparam int TABLE_WEIGHT = 2;
+  localparam int TABLE_BANK = 3;
+
+  localparam int FRAME = 4096;
+  localparam int BANKS = 8;
+  localparam int BANK_CYCLES = FRAME / BANKS;
+  localparam int APB_TIMEOUT = 400;
+  localparam int CORE_RESET_PS = 50000;
+  localparam int APB_RESET_PS = 40000;
+
+  // result port modes
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_HOLD = 1;
+  localparam int READY_RANDOM = 2;
+  localparam int READY_COUNT = 3;
+
+  // ordinary job parameters, FP32
+  localparam logic [31:0] FP_X0 = 32'h40935D8E;
+  localparam logic [31:0] FP_STRIKE = 32'h42C80000;
+  localparam logic [31:0] FP_BARRIER = 32'h43020000;
+  localparam logic [31:0] FP_V0 = 32'h3D23D70A;
+  localparam logic [31:0] FP_KDT = 32'h3C400000;
+  localparam logic [31:0] FP_THETA = 32'h3D23D70A;
+  localparam logic [31:0] FP_XI = 32'h3F000000;
+  localparam logic [31:0] FP_RHO = 32'hBF333333;
+  localparam logic [31:0] FP_RDT = 32'h3923D70A;
+  localparam logic [31:0] FP_HDT = 32'h3B800000;
+  localparam logic [31:0] FP_RHOC = 32'h3F36D211;
+
+  // design ports
+  logic clk;
+  logic rst_n;
+  logic pclk;
+  logic presetn;
+  logic job_valid;
+  logic job_first;
+  logic [127:0] job_data;
+  logic job_ready;
+  logic res_valid;
+  logic res_first;
+  logic [127:0] res_data;
+  logic res_ready;
+  logic apb_psel;
+  logic apb_penable;
+  logic apb_pwrite;
+  logic [17:0] apb_paddr;
+  logic [31:0] apb_pwdata;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic scan_en;
+  logic test_mode;
+  logic [8:0] scan_in;
+  logic [8:0] scan_out;
+
+  tarberon_mce dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .job_valid(job_valid),
+    .job_first(job_first),
+    .job_data(job_data),
+    .job_ready(job_ready),
+    .res_valid(res_valid),
+    .res_first(res_first),
+    .res_data(res_data),
+    .res_ready(res_ready),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // run settings
+  string test_name;
+  int seed;
+  real clk_period_ns;
+  int pclk_period_ps;
+  int clk_high_ps;
+  int clk_low_ps;
+  int pclk_high_ps;
+  int pclk_low_ps;
+  bit clocks_running;
+  int slices;
+  int error_count;
+  longint clk_cycle;
+  logic [31:0] random_state;
+
+  // random numbers
+  function automatic logic [31:0] random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return int'(random_word() % 32'(limit));
+  endfunction
+
+  // reporting
+  function automatic string now_ns();
+    return $sformatf("%0.3f ns (cycle %0d)", $realtime, clk_cycle);
+  endfunction
+
+  task automatic fail(input string message);
+    error_count = error_count + 1;
+    if (error_count <= 40) begin
+      $display("ERROR at %s: %s", now_ns(), message);
+    end
+  endtask
+
+  task automatic finish_run();
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+    end
+    $finish;
+  endtask
+
+  task automatic fatal(input string message);
+    error_count = error_count + 1;
+    $display("ERROR at %s: %s", now_ns(), message);
+    $display("BENCH FAIL: test %s stopped", test_name);
+    $finish;
+    wait (1'b0);
+  endtask
+
+  // clocks
+  initial begin
+    clk = 1'b0;
+    wait (clocks_running);
+    forever begin
+      #(clk_low_ps / 1000.0);
+      clk = 1'b1;
+      #(clk_high_ps / 1000.0);
+      clk = 1'b0;
+    end
+  end
+
+  // A pclk period of 0 makes pclk follow clk, so that the simulator has no time steps of
+  // pclk's own. A table load then runs in about half the time.
+  initial begin
+    pclk = 1'b0;
+    wait (clocks_running);
+    #0.377;
+    forever begin
+      if (pclk_high_ps == 0) begin
+        @(clk);
+        pclk = clk;
+      end else begin
+        #(pclk_low_ps / 1000.0);
+        pclk = 1'b1;
+        #(pclk_high_ps / 1000.0);
+        pclk = 1'b0;
+      end
+    end
+  end
+
+  task automatic set_pclk_period(input int period_ps);
+    pclk_high_ps = period_ps / 2;
+    pclk_low_ps = period_ps - pclk_high_ps;
+  endtask
+
+  always @(posedge clk) begin
+    clk_cycle <= clk_cycle + 1;
+  end
+
+  // cycles for which rst_n has been low
+  int core_reset_cycles;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_reset_cycles <= core_reset_cycles + 1;
+    end else begin
+      core_reset_cycles <= 0;
+    end
+  end
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  // watchdog in simulated time, restarted by every part of a run
+  localparam real PART_TIME_NS = 400000.0;
+  real watchdog_deadline_ns;
+  string part_name;
+  initial begin
+    watchdog_deadline_ns = 0.0;
+    part_name = "setup";
+    wait (clocks_running);
+    forever begin
+      #1000;
+      if (watchdog_deadline_ns > 0.0 && $realtime > watchdog_deadline_ns) begin
+        fatal($sformatf("watchdog: part %s did not end (%0d descriptor beats queued, %0d result beats expected, %0d received)",
+                        part_name, job_queue.size(), expect_queue.size(), beats_received));
+      end
+    end
+  end
+
+  // shadow of every table, by slice field, table and word
+  logic [31:0] shadow [0:7][0:3][0:1023];
+  bit written [0:7][0:3][0:1023];
+  logic [31:0] shadow_round;
+
+  function automatic logic [17:0] table_address(input int slice, input int table_code, input int word);
+    return ADDR_SLICE | (18'(slice) << 14) | (18'(table_code) << 12) | (18'(word) << 2);
+  endfunction
+
+  function automatic int table_words(input int table_code);
+    return (table_code == TABLE_COEF) ? 512 : ((table_code == TABLE_BANK) ? 1024 : 256);
+  endfunction
+
+  function automatic int slice_fields(input int table_code);
+    return (table_code == TABLE_BANK) ? BANKS : slices;
+  endfunction
+
+  // APB master
+  // Inputs are driven and outputs sampled at falling edges. The outputs are taken to come from
+  // registers, as the port budgets imply, so an output seen there is the one of the next rising edge.
+  bit apb_abort;
+  longint apb_setup_cycle;
+  longint apb_done_cycle;
+
+  // The setup phase is driven at once when pclk is low, so that an access can start in the
+  // first pclk cycle after a reset.
+  task automatic apb_access(input bit write, input logic [17:0] address, input logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output bit aborted);
+    int waits;
+    rdata = 32'd0;
+    error = 1'b0;
+    aborted = 1'b0;
+    if (pclk) begin
+      @(negedge pclk);
+    end
+    if (apb_abort) begin
+      aborted = 1'b1;
+      return;
+    end
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? wdata : random_word();
+    @(posedge pclk);
+    apb_setup_cycle = clk_cycle;
+    @(negedge pclk);
+    if (apb_abort) begin
+      aborted = 1'b1;
+      return;
+    end
+    apb_penable = 1'b1;
+    waits = 0;
+    forever begin
+      if (apb_pready) begin
+        break;
+      end
+      @(negedge pclk);
+      if (apb_abort) begin
+        aborted = 1'b1;
+        return;
+      end
+      waits = waits + 1;
+      if (waits > APB_TIMEOUT) begin
+        fatal($sformatf("APB %s of 0x%05h hangs: no pready in %0d pclk cycles",
+                        write ? "write" : "read", address, APB_TIMEOUT));
+      end
+    end
+    rdata = apb_prdata;
+    error = apb_pslverr;
+    @(negedge pclk);
+    apb_done_cycle = clk_cycle;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [17:0] address, input logic [31:0] wdata, output bit error);
+    logic [31:0] rdata;
+    bit aborted;
+    apb_access(1'b1, address, wdata, rdata, error, aborted);
+  endtask
+
+  task automatic apb_read(input logic [17:0] address, output logic [31:0] rdata, output bit error);
+    bit aborted;
+    apb_access(1'b0, address, 32'd0, rdata, error, aborted);
+  endtask
+
+  task automatic write_expect(input logic [17:0] address, input logic [31:0] wdata, input bit expect_error,
+                              input string what);
+    bit error;
+    apb_write(address, wdata, error);
+    if (error !== expect_error) begin
+      fail($sformatf("%s: write 0x%08h to 0x%05h, expected pslverr %0d, got %0d", what, wdata, address,
+                     expect_error, error));
+    end
+  endtask
+
+  task automatic read_expect(input logic [17:0] address, input logic [31:0] expected, input bit expect_error,
+                             input string what);
+    logic [31:0] rdata;
+    bit error;
+    apb_read(address, rdata, error);
+    if (error !== expect_error) begin
+      fail($sformatf("%s: read of 0x%05h, expected pslverr %0d, got %0d", what, address, expect_error, error));
+    end else if (!expect_error && rdata !== expected) begin
+      fail($sformatf("%s: read of 0x%05h, expected 0x%08h, got 0x%08h", what, address, expected, rdata));
+    end
+  endtask
+
+  task automatic read_unmapped(input logic [17:0] address);
+    logic [31:0] rdata;
+    bit error;
+    apb_read(address, rdata, error);
+    if (error !== 1'b1 || rdata !== 32'd0) begin
+      fail($sformatf("read of unmapped 0x%05h gives 0x%08h with pslverr %0d", address, rdata, error));
+    end
+  endtask
+
+  // table writes that keep the shadow
+  task automatic write_table_entry(input logic [17:0] address, input logic [31:0] wdata, output bit error);
+    int table_code;
+    int word;
+    apb_write(address, wdata, error);
+    if (error) begin
+      return;
+    end
+    table_code = int'(address[13:12]);
+    word = int'(address[11:2]);
+    if (address == ADDR_ROUND) begin
+      shadow_round = wdata;
+    end else if (address[17:16] == 2'b01) begin
+      for (int slice = 0; slice < slices; slice++) begin
+        shadow[slice][table_code][word] = wdata;
+        written[slice][table_code][word] = 1'b1;
+      end
+    end else if (address[17] == 1'b1) begin
+      shadow[int'(address[16:14])][table_code][word] = wdata;
+      written[int'(address[16:14])][table_code][word] = 1'b1;
+    end
+  endtask
+
+  task automatic clear_shadow();
+    for (int slice = 0; slice < 8; slice++) begin
+      for (int table_code = 0; table_code < 4; table_code++) begin
+        for (int word = 0; word < 1024; word++) begin
+          shadow[slice][table_code][word] = 32'd0;
+          written[slice][table_code][word] = 1'b0;
+        end
+      end
+    end
+    shadow_round = 32'd0;
+  endtask
+
+  // a random word of a table that has been written
+  task automatic pick_written(input int slice, input int table_code, output int word);
+    int tries;
+    word = random_below(1024);
+    tries = 0;
+    while (!written[slice][table_code][word]) begin
+      word = (word + 1) % 1024;
+      tries = tries + 1;
+      if (tries > 1024) begin
+        fatal($sformatf("no written word in slice %0d table %0d", slice, table_code));
+      end
+    end
+  endtask
+
+  // descriptor port
+  logic [128:0] job_queue [$];
+  bit job_pause;
+  int job_beats_accepted;
+  longint job_accept_cycle;
+  int job_stall;
+  int job_stall_max;
+
+  initial begin
+    job_valid = 1'b0;
+    job_first = 1'b0;
+    job_data = 128'd0;
+    job_pause = 1'b0;
+    job_beats_accepted = 0;
+    job_accept_cycle = 0;
+    job_stall = 0;
+    job_stall_max = 0;
+    wait (clocks_running);
+    forever begin
+      @(negedge clk);
+      if (!job_pause && job_queue.size() > 0) begin
+        job_valid = 1'b1;
+        job_first = job_queue[0][128];
+        job_data = job_queue[0][127:0];
+        if (job_ready) begin
+          void'(job_queue.pop_front());
+          job_beats_accepted = job_beats_accepted + 1;
+          job_accept_cycle = clk_cycle + 1;
+          job_stall = 0;
+        end else begin
+          job_stall = job_stall + 1;
+          if (job_stall > job_stall_max) begin
+            job_stall_max = job_stall;
+          end
+        end
+      end else begin
+        job_valid = 1'b0;
+        job_stall = 0;
+      end
+    end
+  end
+
+  function automatic logic [128:0] header_beat(input logic [15:0] id, input logic [31:0] rounds);
+    return {1'b1, 64'd0, 16'd0, id, rounds};
+  endfunction
+
+  task automatic push_ordinary_job(input logic [15:0] id, input logic [31:0] rounds);
+    job_queue.push_back(header_beat(id, rounds));
+    job_queue.push_back({1'b0, FP_THETA, FP_KDT, FP_X0, FP_V0});
+    job_queue.push_back({1'b0, FP_RHO, FP_HDT, FP_RDT, FP_XI});
+    job_queue.push_back({1'b0, 32'd0, FP_BARRIER, FP_STRIKE, FP_RHOC});
+  endtask
+
+  // result port
+  logic [128:0] expect_queue [$];
+  longint result_first_cycle [$];
+  int res_mode;
+  int res_budget;
+  bit res_level;
+  int res_stretch;
+  bit results_checked;
+  bit outputs_checked;
+  bit result_cut_allowed;
+  int beats_received;
+  int results_received;
+  int beat_in_result;
+
+  function automatic logic [128:0] refusal_beat(input logic [15:0] id, input logic [3:0] status,
+                                                input logic [31:0] round);
+    return {1'b1, round, 32'd0, 32'd0, 12'd0, status, id};
+  endfunction
+
+  task automatic expect_refusal(input logic [15:0] id, input logic [3:0] status, input logic [31:0] round);
+    expect_queue.push_back(refusal_beat(id, status, round));
+    repeat (3) expect_queue.push_back(129'd0);
+  endtask
+
+  task automatic take_result_beat(input logic first, input logic [127:0] data, input longint cycle);
+    logic [128:0] expected;
+    if (first) begin
+      if (beats_received > 0 && beat_in_result != 3 && !result_cut_allowed) begin
+        fail($sformatf("result %0d has %0d beats", results_received - 1, beat_in_result + 1));
+      end
+      result_cut_allowed = 1'b0;
+      beat_in_result = 0;
+      results_received = results_received + 1;
+      result_first_cycle.push_back(cycle);
+    end else begin
+      beat_in_result = beat_in_result + 1;
+      if (beat_in_result > 3) begin
+        fail($sformatf("result %0d has more than four beats", results_received - 1));
+      end
+    end
+    beats_received = beats_received + 1;
+    if (!results_checked) begin
+      return;
+    end
+    if (expect_queue.size() == 0) begin
+      fail($sformatf("unexpected result beat (first %0d, data %032h)", first, data));
+      return;
+    end
+    expected = expect_queue.pop_front();
+    if ({first, data} !== expected) begin
+      fail($sformatf("result %0d beat %0d: expected first %0d data %032h, got first %0d data %032h",
+                     results_received - 1, beat_in_result, expected[128], expected[127:0], first, data));
+    end
+  endtask
+
+  initial begin
+    res_ready = 1'b0;
+    res_mode = READY_ALWAYS;
+    res_budget = 0;
+    res_level = 1'b0;
+    res_stretch = 0;
+    results_checked = 1'b1;
+    outputs_checked = 1'b0;
+    result_cut_allowed = 1'b0;
+    beats_received = 0;
+    results_received = 0;
+    beat_in_result = 0;
+    wait (clocks_running);
+    forever begin
+      @(negedge clk);
+      case (res_mode)
+        READY_ALWAYS: res_ready = 1'b1;
+        READY_HOLD: res_ready = 1'b0;
+        READY_COUNT: res_ready = (res_budget > 0);
+        default: begin
+          if (res_stretch == 0) begin
+            res_level = !res_level;
+            res_stretch = 1 + random_below(res_level ? 12 : 160);
+          end
+          res_stretch = res_stretch - 1;
+          res_ready = res_level;
+        end
+      endcase
+      if (outputs_checked) begin
+        if (core_reset_cycles >= 6 && res_valid) begin
+          fail("res_valid high while the core is in reset");
+        end
+        if (core_reset_cycles >= 6 && job_ready) begin
+          fail("job_ready high while the core is in reset");
+        end
+        if (res_valid && res_ready) begin
+          take_result_beat(res_first, res_data, clk_cycle + 1);
+          if (res_mode == READY_COUNT) begin
+            res_budget = res_budget - 1;
+          end
+        end
+      end
+    end
+  end
+
+  task automatic wait_results(input int timeout_cycles, input string what);
+    longint limit;
+    limit = clk_cycle + longint'(timeout_cycles);
+    while (expect_queue.size() > 0) begin
+      @(posedge clk);
+      if (clk_cycle > limit) begin
+        fail($sformatf("%s: %0d result beats still missing after %0d cycles", what, expect_queue.size(),
+                       timeout_cycles));
+        expect_queue.delete();
+      end
+    end
+  endtask
+
+  // first cycle after the given one in which job_ready is high again, taken as the frame boundary
+  // at which the last descriptor started
+  task automatic wait_job_start(input longint after, output longint start);
+    longint limit;
+    int low_cycles;
+    limit = after + 2 * FRAME;
+    low_cycles = 0;
+    do begin
+      @(negedge clk);
+      low_cycles = job_ready ? 0 : 1;
+    end while (clk_cycle < after + 4 && low_cycles == 0);
+    while (low_cycles > 0 && !job_ready) begin
+      @(negedge clk);
+      if (clk_cycle > limit) begin
+        fatal("descriptor not started within two frames");
+      end
+    end
+    start = clk_cycle;
+  endtask
+
+  // case files
+  logic [63:0] table_file [0:8191];
+  logic [131:0] beat_file [0:1023];
+  logic [128:0] case_jobs [$];
+  logic [128:0] case_results [$];
+
+  function automatic bit file_exists(input string path);
+    int descriptor;
+    descriptor = $fopen(path, "r");
+    if (descriptor == 0) begin
+      return 1'b0;
+    end
+    $fclose(descriptor);
+    return 1'b1;
+  endfunction
+
+  task automatic read_beats(input string case_name, input bit results);
+    string path;
+    int count;
+    path = {"tests/cases/", case_name, results ? "/results.hex" : "/jobs.hex"};
+    if (!file_exists(path)) begin
+      fatal({"missing case file ", path});
+    end
+    $readmemh(path, beat_file);
+    count = int'(beat_file[0]);
+    if (count < 1 || count > 1023) begin
+      fatal($sformatf("%s: bad entry count %0d", path, count));
+    end
+    if (results) begin
+      case_results.delete();
+    end else begin
+      case_jobs.delete();
+    end
+    for (int index = 1; index <= count; index++) begin
+      if (results) begin
+        case_results.push_back(beat_file[index][128:0]);
+      end else begin
+        case_jobs.push_back(beat_file[index][128:0]);
+      end
+    end
+  endtask
+
+  task automatic read_case(input string case_name);
+    read_beats(case_name, 1'b0);
+    read_beats(case_name, 1'b1);
+  endtask
+
+  function automatic int case_job_count();
+    int count;
+    count = 0;
+    foreach (case_jobs[index]) begin
+      if (case_jobs[index][128]) begin
+        count = count + 1;
+      end
+    end
+    return count;
+  endfunction
+
+  function automatic int case_result_count();
+    int count;
+    count = 0;
+    foreach (case_results[index]) begin
+      if (case_results[index][128]) begin
+        count = count + 1;
+      end
+    end
+    return count;
+  endfunction
+
+  // beats of the given job, from its header to the next header
+  function automatic int job_header_index(input int job);
+    int count;
+    count = -1;
+    foreach (case_jobs[index]) begin
+      if (case_jobs[index][128]) begin
+        count = count + 1;
+        if (count == job) begin
+          return index;
+        end
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic push_case_job(input int job);
+    int index;
+    index = job_header_index(job);
+    if (index < 0) begin
+      fatal($sformatf("case has no job %0d", job));
+    end
+    job_queue.push_back(case_jobs[index]);
+    index = index + 1;
+    while (index < case_jobs.size() && !case_jobs[index][128]) begin
+      job_queue.push_back(case_jobs[index]);
+      index = index + 1;
+    end
+  endtask
+
+  function automatic logic [31:0] case_job_rounds(input int job);
+    return case_jobs[job_header_index(job)][31:0];
+  endfunction
+
+  task automatic expect_case_result(input int result, input int beats);
+    int count;
+    int index;
+    count = -1;
+    index = 0;
+    while (index < case_results.size()) begin
+      if (case_results[index][128]) begin
+        count = count + 1;
+      end
+      if (count == result) begin
+        break;
+      end
+      index = index + 1;
+    end
+    if (index >= case_results.size()) begin
+      fatal($sformatf("case has no result %0d", result));
+    end
+    for (int beat = 0; beat < beats; beat++) begin
+      expect_queue.push_back(case_results[index + beat]);
+    end
+  endtask
+
+  // table loads
+  // With only_changes set, words that the tables already hold are skipped. The state table and
+  // ROUND are written every time, because the Sobol unit rewrites the state at every block.
+  task automatic load_tables(input string case_name, input bit only_changes);
+    string path;
+    int count;
+    int writes;
+    logic [17:0] address;
+    logic [31:0] wdata;
+    bit error;
+    bit held;
+    path = {"tests/cases/", case_name, "/tables.hex"};
+    if (!file_exists(path)) begin
+      path = "tests/cases/tables/tables.hex";
+    end
+    if (!file_exists(path)) begin
+      fatal({"missing case file ", path});
+    end
+    $readmemh(path, table_file);
+    count = int'(table_file[0]);
+    if (count < 1 || count > 8191) begin
+      fatal($sformatf("%s: bad entry count %0d", path, count));
+    end
+    writes = 0;
+    for (int index = 1; index <= count; index++) begin
+      address = table_file[index][49:32];
+      wdata = table_file[index][31:0];
+      held = 1'b0;
+      if (only_changes && address[17:16] == 2'b01) begin
+        held = 1'b1;
+        for (int slice = 0; slice < slices; slice++) begin
+          held = held && written[slice][int'(address[13:12])][int'(address[11:2])] &&
+                 shadow[slice][int'(address[13:12])][int'(address[11:2])] == wdata;
+        end
+      end else if (only_changes && address[17] && address[13:12] != 2'(TABLE_STATE)) begin
+        held = written[int'(address[16:14])][int'(address[13:12])][int'(address[11:2])] &&
+               shadow[int'(address[16:14])][int'(address[13:12])][int'(address[11:2])] == wdata;
+      end
+      if (held) begin
+        continue;
+      end
+      write_table_entry(address, wdata, error);
+      writes = writes + 1;
+      if (error) begin
+        fail($sformatf("table load: write 0x%08h to 0x%05h refused", wdata, address));
+      end
+    end
+    $display("%s: %0d table words written from %s by %s", test_name, writes, path, now_ns());
+  endtask
+
+  // status register
+  task automatic read_status(output logic [31:0] status);
+    bit error;
+    apb_read(ADDR_STATUS, status, error);
+    if (error) begin
+      fail("STATUS read answered with pslverr");
+    end
+  endtask
+
+  task automatic check_status(input bit loaded, input bit busy, input string what);
+    logic [31:0] status;
+    read_status(status);
+    if (status[7:0] !== {4'(slices), 1'b0, busy, loaded, 1'b0}) begin
+      fail($sformatf("%s: STATUS 0x%08h, expected [7:0] = 0x%02h", what, status,
+                     {4'(slices), 1'b0, busy, loaded, 1'b0}));
+    end
+  endtask
+
+  task automatic wait_engine_idle(input int timeout_cycles);
+    logic [31:0] status;
+    longint limit;
+    limit = clk_cycle + longint'(timeout_cycles);
+    forever begin
+      read_status(status);
+      if (!status[2]) begin
+        break;
+      end
+      if (clk_cycle > limit) begin
+        fatal("engine still busy");
+      end
+      wait_cycles(200);
+    end
+  endtask
+
+  task automatic wait_core_running();
+    logic [31:0] status;
+    int polls;
+    polls = 0;
+    forever begin
+      read_status(status);
+      if (!status[0]) begin
+        break;
+      end
+      polls = polls + 1;
+      if (polls > 100) begin
+        fatal("STATUS shows the core in reset long after rst_n rose");
+      end
+    end
+  endtask
+
+  // sample read-back of every table of every slice
+  task automatic check_table_samples(input int per_table, input bit with_state);
+    int word;
+    for (int table_code = with_state ? TABLE_STATE : TABLE_COEF; table_code <= TABLE_BANK; table_code++) begin
+      for (int slice = 0; slice < slice_fields(table_code); slice++) begin
+        for (int sample = 0; sample < per_table; sample++) begin
+          pick_written(slice, table_code, word);
+          read_expect(table_address(slice, table_code, word), shadow[slice][table_code][word], 1'b0,
+                      $sformatf("read-back slice %0d table %0d word %0d", slice, table_code, word));
+        end
+      end
+    end
+  endtask
+
+  // latency monitor
+  task automatic pick_bank_word(input int bank, output int row, output int word);
+    int index;
+    pick_written(bank, TABLE_BANK, index);
+    row = index / 4;
+    word = index % 4;
+  endtask
+
+  function automatic logic [31:0] arm_word(input int slice, input int bank, input int row, input int word);
+    return (32'(slice) << 16) | (32'(bank) << 11) | (32'(row) << 3) | 32'(word);
+  endfunction
+
+  task automatic read_monitor(input int slice, input int bank, input int row, input int word, output int count);
+    logic [31:0] result;
+    bit error;
+    int polls;
+    polls = 0;
+    count = -1;
+    forever begin
+      apb_read(ADDR_LATRES + 18'(4 * slice), result, error);
+      if (error) begin
+        fail($sformatf("LATRES of slice %0d answered with pslverr", slice));
+        return;
+      end
+      if (result[31]) begin
+        break;
+      end
+      polls = polls + 1;
+      if (polls > 50) begin
+        fail($sformatf("monitor of slice %0d never done", slice));
+        return;
+      end
+    end
+    count = int'(result[7:0]);
+    read_expect(ADDR_LATDAT + 18'(4 * slice), shadow[bank][TABLE_BANK][4 * row + word], 1'b0,
+                $sformatf("LATDAT of slice %0d at bank %0d row %0d word %0d", slice, bank, row, word));
+  endtask
+
+  task automatic arm_monitor(input int slice, input int bank, input int row, input int word, output bit error);
+    apb_write(ADDR_LATARM, arm_word(slice, bank, row, word), error);
+  endtask
+
+  // resets
+  task automatic core_reset_pulse(input int length_ps);
+    result_cut_allowed = 1'b1;
+    rst_n = 1'b0;
+    #(length_ps / 1000.0);
+    rst_n = 1'b1;
+  endtask
+
+  // Start rst_n so that it rises 1 ps before a falling clk edge, where the descriptor driver
+  // then presents its beat to the first rising edge after the reset.
+  task automatic core_reset_aligned(input int length_ps);
+    int period_ps;
+    int offset_ps;
+    period_ps = clk_high_ps + clk_low_ps;
+    offset_ps = ((length_ps + period_ps - 1) / period_ps) * period_ps - length_ps - 1;
+    @(negedge clk);
+    #(offset_ps / 1000.0);
+    core_reset_pulse(length_ps);
+  endtask
+
+  task automatic apb_reset_pulse(input int length_ps);
+    presetn = 1'b0;
+    apb_abort = 1'b1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    #(length_ps / 1000.0);
+    presetn = 1'b1;
+    apb_abort = 1'b0;
+  endtask
+
+  task automatic initial_reset();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #100;
+    @(negedge clk);
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    wait_cycles(20);
+    outputs_checked = 1'b1;
+  endtask
+
+  // table state of the run
+  // tables_loaded: the common coefficient, weight and direction words are in place.
+  // state_fresh: the state table and ROUND are as the last load wrote them, with no job since.
+  bit tables_loaded;
+  bit state_fresh;
+
+  task automatic ensure_loaded();
+    if (!tables_loaded) begin
+      load_tables("tables", 1'b0);
+      tables_loaded = 1'b1;
+      state_fresh = 1'b1;
+    end
+  endtask
+
+  // a case's tables before its first job, the state table alone when the rest is in place
+  task automatic ensure_fresh(input string case_name);
+    if (!tables_loaded) begin
+      load_tables(case_name, 1'b0);
+      tables_loaded = 1'b1;
+    end else if (!state_fresh || file_exists({"tests/cases/", case_name, "/tables.hex"})) begin
+      load_tables(case_name, 1'b1);
+    end
+    state_fresh = 1'b1;
+  endtask
+
+  task automatic push_case_jobs();
+    int jobs;
+    jobs = case_job_count();
+    for (int job = 0; job < jobs; job++) begin
+      push_case_job(job);
+    end
+    for (int result = 0; result < case_result_count(); result++) begin
+      expect_case_result(result, 4);
+    end
+    state_fresh = 1'b0;
+  endtask
+
+  // latency monitors: every slice at one row of every bank with the engine idle
+  task automatic part_latency();
+    int row;
+    int word;
+    int count;
+    int latency_max;
+    int latency_min;
+    bit error;
+    ensure_loaded();
+    latency_max = 0;
+    latency_min = 1000;
+    for (int slice = 0; slice < slices; slice++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        pick_bank_word(bank, row, word);
+        arm_monitor(slice, bank, row, word, error);
+        if (error) begin
+          fail($sformatf("arm of slice %0d at bank %0d refused with the engine idle", slice, bank));
+          continue;
+        end
+        read_monitor(slice, bank, row, word, count);
+        if (count < 0) begin
+          continue;
+        end
+        if (count != 8) begin
+          fail($sformatf("slice %0d reads bank %0d in %0d cycles, expected 8", slice, bank, count));
+        end
+        latency_max = (count > latency_max) ? count : latency_max;
+        latency_min = (count < latency_min) ? count : latency_min;
+      end
+    end
+    $display("FIGURE bank_latency_max_cycles %0d", latency_max);
+    $display("FIGURE bank_latency_min_cycles %0d", latency_min);
+  endtask
+
+  // Checks made while the first job of a case runs: a table write while it is pending,
+  // monitors of idle slices armed beside running ones, then a busy slice's arm and table
+  // accesses. Slice s is at cycle t - stagger*s of its frame at cycle t after slice 0's frame
+  // boundary, and reads bank (t - stagger*s) / 512 there. An arm is sent only well inside
+  // such a bank window, since the frame boundary is known from job_ready to a few cycles.
+  int busy_word;
+  int busy_coef;
+
+  task automatic busy_checks(input int later_beats);
+    int arms;
+    int delayed;
+    int window;
+    int stagger;
+    int offset;
+    int runner;
+    int idle;
+    int bank;
+    int row;
+    int word;
+    int count;
+    longint start;
+    bit error;
+
+    wait (job_queue.size() <= later_beats);
+    pick_written(1, TABLE_BANK, busy_word);
+    write_expect(table_address(1, TABLE_BANK, busy_word), ~shadow[1][TABLE_BANK][busy_word], 1'b1,
+                 "direction write while a job is pending");
+    wait_job_start(job_accept_cycle, start);
+    check_status(1'b1, 1'b1, "STATUS while a job runs");
+
+    stagger = FRAME / slices;
+    arms = 0;
+    delayed = 0;
+    offset = BANK_CYCLES + BANK_CYCLES / 4;
+    while (offset < stagger * (slices - 1) - 400) begin
+      runner = random_below(slices);
+      while (stagger * runner + 64 > offset) begin
+        runner = runner - 1;
+      end
+      idle = slices - 1 - random_below(2);
+      if (stagger * idle < offset + 300) begin
+        idle = slices - 1;
+      end
+      window = (offset - stagger * runner) % BANK_CYCLES;
+      bank = (offset - stagger * runner) / BANK_CYCLES;
+      while (clk_cycle < start + longint'(offset)) begin
+        @(posedge clk);
+      end
+      if (window >= 32 && window < BANK_CYCLES - 96) begin
+        pick_bank_word(bank, row, word);
+        arm_monitor(idle, bank, row, word, error);
+        if (error) begin
+          fail($sformatf("arm of idle slice %0d refused at frame cycle %0d", idle, offset));
+        end else begin
+          read_monitor(idle, bank, row, word, count);
+          arms = arms + 1;
+          delayed = delayed + int'(count > 8);
+          if (count >= 0 && count < 8) begin
+            fail($sformatf("slice %0d read bank %0d beside slice %0d in %0d cycles", idle, bank, runner, count));
+          end
+        end
+      end
+      offset = int'(clk_cycle - start) + 16 + random_below(64);
+    end
+    $display("contention: %0d monitor reads beside running slices, %0d of them delayed", arms, delayed);
+
+    pick_bank_word(3, row, word);
+    arm_monitor(0, 3, row, word, error);
+    if (!error) begin
+      fail("arm of slice 0 accepted while its Sobol unit runs");
+    end
+    write_expect(table_address(1, TABLE_BANK, busy_word), ~shadow[1][TABLE_BANK][busy_word], 1'b1,
+                 "direction write while a job runs");
+    pick_written(0, TABLE_COEF, busy_coef);
+    write_expect(ADDR_BROADCAST | (18'(TABLE_COEF) << 12) | (18'(busy_coef) << 2), ~shadow[0][TABLE_COEF][busy_coef],
+                 1'b1, "broadcast write while a job runs");
+    read_expect(table_address(2, TABLE_WEIGHT, 0), 32'd0, 1'b1, "table read while a job runs");
+    write_expect(table_address(slices - 1, TABLE_STATE, 5), 32'h0BAD0BAD, 1'b1, "state write while a job runs");
+    read_expect(ADDR_ID, ID_VALUE, 1'b0, "ID while a job runs");
+  endtask
+
+  // after the jobs: nothing of the refused accesses landed, and the monitor arms again
+  task automatic idle_checks();
+    int row;
+    int word;
+    int count;
+    bit error;
+    check_status(1'b1, 1'b0, "STATUS after the jobs");
+    read_expect(table_address(1, TABLE_BANK, busy_word), shadow[1][TABLE_BANK][busy_word], 1'b0,
+                "direction word after the refused write");
+    for (int slice = 0; slice < slices; slice++) begin
+      read_expect(table_address(slice, TABLE_COEF, busy_coef), shadow[slice][TABLE_COEF][busy_coef], 1'b0,
+                  "coefficient after the refused broadcast");
+    end
+    check_table_samples(1, 1'b0);
+    pick_bank_word(3, row, word);
+    arm_monitor(0, 3, row, word, error);
+    if (error) begin
+      fail("arm of slice 0 refused after the jobs");
+    end
+    read_monitor(0, 3, row, word, count);
+    if (count != 8) begin
+      fail($sformatf("slice 0 reads bank 3 in %0d cycles after the jobs", count));
+    end
+  endtask
+
+  // tables: the common load, read-back of every table of every slice, ID, STATUS and
+  // unmapped addresses
+  task automatic part_tables();
+    logic [31:0] value;
+    int word;
+    int other;
+    bit error;
+
+    if (!tables_loaded) begin
+      read_expect(ADDR_ID, ID_VALUE, 1'b0, "ID");
+      check_status(1'b0, 1'b0, "STATUS after reset");
+      read_expect(ADDR_ROUND, 32'd0, 1'b0, "ROUND after reset");
+    end
+    ensure_loaded();
+    read_expect(ADDR_ID, ID_VALUE, 1'b0, "ID");
+    check_status(1'b1, 1'b0, "STATUS after the load");
+    if (state_fresh) begin
+      read_expect(ADDR_ROUND, shadow_round, 1'b0, "ROUND after the load");
+    end
+    check_table_samples(6, state_fresh);
+
+    // slice select of a per-slice write
+    for (int table_code = TABLE_COEF; table_code <= TABLE_BANK; table_code++) begin
+      int slice;
+      slice = random_below(slices);
+      other = (slice + 1 + random_below(slices - 1)) % slices;
+      pick_written(slice, table_code, word);
+      value = shadow[slice][table_code][word];
+      write_table_entry(table_address(slice, table_code, word), ~value, error);
+      if (error) begin
+        fail("per-slice table write refused");
+      end
+      read_expect(table_address(slice, table_code, word), ~value, 1'b0, "per-slice write read back");
+      read_expect(table_address(other, table_code, word), shadow[other][table_code][word], 1'b0,
+                  "other slice after a per-slice write");
+      write_table_entry(table_address(slice, table_code, word), value, error);
+      read_expect(table_address(slice, table_code, word), value, 1'b0, "restored word");
+    end
+
+    // unmapped addresses
+    read_unmapped(18'h00010);
+    read_unmapped(ADDR_LATRES + 18'(4 * slices));
+    read_unmapped(ADDR_LATDAT + 18'(4 * slices));
+    read_unmapped(18'h08000);
+    write_expect(18'h08000, 32'h12345678, 1'b1, "unmapped write");
+    write_expect(18'h00014, 32'h12345678, 1'b1, "unmapped write");
+    read_expect(ADDR_ID, ID_VALUE, 1'b0, "ID after unmapped accesses");
+  endtask
+
+  // contention: the first backpressure job alone, with the checks made while it runs
+  task automatic part_contention();
+    ensure_fresh("backpressure");
+    read_case("backpressure");
+    push_case_job(0);
+    expect_case_result(0, 4);
+    state_fresh = 1'b0;
+    busy_checks(0);
+    wait_results(6 * FRAME, "contention");
+    wait_engine_idle(2 * FRAME);
+    idle_checks();
+  endtask
+
+  // the jobs of a case against its results
+  task automatic part_case(input string case_name);
+    ensure_fresh(case_name);
+    read_case(case_name);
+    push_case_jobs();
+    wait_results((case_job_count() + 3) * 3 * FRAME, case_name);
+    wait_engine_idle(2 * FRAME);
+  endtask
+
+  // workload: back-to-back jobs and the step rate between whole jobs in steady state
+  task automatic part_workload();
+    int jobs;
+    int first_result;
+    longint steps;
+    longint cycles;
+    longint figure;
+
+    first_result = result_first_cycle.size();
+    part_case("workload");
+    jobs = case_job_count();
+
+    // Path steps retired per 1000 cycles: the steps of jobs 2 to last (4*N paths of 128 steps
+    // per round) over the cycles from the first beat of job 1's result to the first beat of
+    // the last job's result, both accepted with res_ready held high.
+    if (result_first_cycle.size() == first_result + jobs && jobs >= 2) begin
+      steps = 0;
+      for (int job = 1; job < jobs; job++) begin
+        steps = steps + longint'(case_job_rounds(job)) * 4 * slices * 128;
+      end
+      cycles = result_first_cycle[first_result + jobs - 1] - result_first_cycle[first_result];
+      figure = (steps * 1000) / cycles;
+      $display("workload: %0d path steps in %0d cycles", steps, cycles);
+      $display("FIGURE path_steps_per_kcycle %0d", figure);
+      if (figure < longint'(1000 * slices / 8)) begin
+        fail($sformatf("step rate %0d per kcycle, expected %0d", figure, 1000 * slices / 8));
+      end
+    end else begin
+      fail("workload: no step rate, results missing");
+    end
+  endtask
+
+  // backpressure: res_ready low until a descriptor has waited for over a frame, then random.
+  // The first job also carries the checks made while a job runs.
+  task automatic part_backpressure();
+    int first_beat;
+    longint start;
+    ensure_fresh("backpressure");
+    read_case("backpressure");
+    res_mode = READY_HOLD;
+    job_stall_max = 0;
+    first_beat = beats_received;
+    push_case_jobs();
+    busy_checks(job_queue.size() - 4);
+    start = job_accept_cycle;
+    while (clk_cycle < start + longint'(5 * FRAME)) begin
+      @(posedge clk);
+    end
+    if (beats_received != first_beat) begin
+      fail("result beats taken while res_ready was low");
+    end
+    $display("backpressure: a descriptor waited up to %0d cycles", job_stall_max);
+    if (job_stall_max < FRAME) begin
+      fail($sformatf("job_ready did not stay low while results were held (longest wait %0d cycles)",
+                     job_stall_max));
+    end
+    res_mode = READY_RANDOM;
+    wait_results(12 * FRAME, "backpressure");
+    res_mode = READY_ALWAYS;
+    wait_engine_idle(2 * FRAME);
+    idle_checks();
+  endtask
+
+  // reset_core: rst_n alone for 50 ns in mid-descriptor, mid-result and mid-job, then in
+  // mid-descriptor again. The jobs cut by the first reset run on whatever the tables hold
+  // and are lost. Then the tables again and the case's jobs.
+  bit apb_resets_wanted;
+
+  task automatic part_reset_core();
+    logic [31:0] rdata;
+    bit error;
+    longint start;
+
+    // a result held after two beats, a job in flight and half a descriptor
+    write_table_entry(ADDR_ROUND, 32'h00000100, error);
+    state_fresh = 1'b0;
+    res_mode = READY_HOLD;
+    push_ordinary_job(16'h0A20, 32'd0);
+    push_ordinary_job(16'h0A21, 32'd2);
+    expect_refusal(16'h0A20, 4'd1, 32'h00000100);
+    repeat (2) void'(expect_queue.pop_back());
+    wait (job_queue.size() == 0);
+    wait_job_start(job_accept_cycle, start);
+    job_queue.push_back(header_beat(16'h0A22, 32'd1));
+    job_queue.push_back({1'b0, FP_THETA, FP_KDT, FP_X0, FP_V0});
+    wait (job_queue.size() == 0);
+    job_pause = 1'b1;
+    wait (res_valid);
+    res_budget = 2;
+    res_mode = READY_COUNT;
+    wait (res_budget == 0);
+    wait_cycles(50 + random_below(500));
+    if (expect_queue.size() != 0) begin
+      fail("first beats of the held result missing");
+    end
+    check_status(1'b1, 1'b1, "STATUS before the first core reset");
+
+    // The rest of the cut descriptor and a new one are offered through the reset, so that the
+    // first rising edge after it sees a beat. Only the new one counts, and it is refused.
+    set_pclk_period(10000);
+    job_queue.push_back({1'b0, FP_RHO, FP_HDT, FP_RDT, FP_XI});
+    job_queue.push_back({1'b0, 32'd0, FP_BARRIER, FP_STRIKE, FP_RHOC});
+    push_ordinary_job(16'h0A23, 32'd1);
+    fork
+      core_reset_aligned(CORE_RESET_PS);
+      begin
+        @(negedge rst_n);
+        wait_cycles(8);
+        job_pause = 1'b0;
+        expect_refusal(16'h0A23, 4'd2, 32'd0);
+        res_mode = READY_ALWAYS;
+      end
+      begin
+        @(negedge rst_n);
+        #3;
+        read_expect(ADDR_ROUND, 32'd0, 1'b1, "ROUND read during the core reset");
+        if (rst_n) begin
+          fail("ROUND read during the core reset ended after the reset");
+        end else begin
+          @(posedge rst_n);
+        end
+        apb_read(ADDR_ROUND, rdata, error);
+        if (!error && rdata !== 32'd0) begin
+          fail($sformatf("ROUND read in the first pclk cycle after the core reset gives 0x%08h", rdata));
+        end
+      end
+    join
+    wait_results(2 * FRAME, "refusal after the first core reset");
+    wait_core_running();
+    check_status(1'b0, 1'b0, "STATUS after the first core reset");
+    read_expect(ADDR_ROUND, 32'd0, 1'b0, "ROUND after the first core reset");
+
+    // half a descriptor, then a header in the first cycle after the reset
+    job_queue.push_back(header_beat(16'h0A24, 32'd1));
+    job_queue.push_back({1'b0, FP_THETA, FP_KDT, FP_X0, FP_V0});
+    wait (job_queue.size() == 0);
+    job_pause = 1'b1;
+    wait_cycles(5);
+    push_ordinary_job(16'h0A25, 32'd3);
+    fork
+      core_reset_aligned(CORE_RESET_PS);
+      begin
+        @(negedge rst_n);
+        wait_cycles(8);
+        job_pause = 1'b0;
+        expect_refusal(16'h0A25, 4'd2, 32'd0);
+      end
+      begin
+        bit seen;
+        seen = 1'b0;
+        @(negedge rst_n);
+        while (!rst_n && !seen) begin
+          apb_read(ADDR_STATUS, rdata, error);
+          seen = rdata[0] && !error;
+        end
+        if (!seen) begin
+          fail("STATUS never showed the core in reset during a 50 ns reset");
+        end
+      end
+    join
+    wait_results(2 * FRAME, "refusal after the second core reset");
+    wait_core_running();
+    set_pclk_period(pclk_period_ps);
+
+    // the tables again, then the case
+    if (apb_resets_wanted) begin
+      apb_resets_during_jobs();
+    end else begin
+      part_case("reset_core");
+    end
+  endtask
+
+  // reset_apb: presetn alone for 40 ns in mid-read and mid-write while jobs run
+  int apb_reset_hits;
+
+  // The reset comes as the access phase starts or one pclk cycle later, and counts only when
+  // the access is still waiting there.
+  task automatic apb_reset_during(input bit write, input logic [17:0] address, input logic [31:0] wdata);
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    int delay;
+    delay = random_below(2);
+    fork
+      apb_access(write, address, wdata, rdata, error, aborted);
+      begin
+        wait (apb_psel && apb_penable);
+        repeat (delay) @(negedge pclk);
+        #0.001;
+        if (apb_psel && apb_penable && !apb_pready) begin
+          apb_reset_hits = apb_reset_hits + 1;
+          apb_reset_pulse(APB_RESET_PS);
+        end
+      end
+    join
+  endtask
+
+  task automatic apb_resets_during_jobs();
+    int row [0:7];
+    int word [0:7];
+    int count;
+    int index;
+    int jobs;
+    int slice;
+    int next;
+    bit error;
+    logic [31:0] rdata;
+    longint start;
+
+    apb_reset_hits = 0;
+    ensure_fresh("reset_core");
+
+    // every monitor holds a known word, read back while the jobs run
+    for (int monitor = 0; monitor < slices; monitor++) begin
+      pick_bank_word(monitor, row[monitor], word[monitor]);
+      arm_monitor(monitor, monitor, row[monitor], word[monitor], error);
+      if (error) begin
+        fail("arm refused with the engine idle");
+      end
+      read_monitor(monitor, monitor, row[monitor], word[monitor], count);
+    end
+    set_pclk_period(10000);
+
+    read_case("reset_core");
+    jobs = case_job_count();
+    push_case_jobs();
+    wait (job_queue.size() <= 4 * (jobs - 1));
+    wait_job_start(job_accept_cycle, start);
+
+    // mid-read of a monitor word, then another slice's word in the first cycle after
+    for (int round = 0; round < 6; round++) begin
+      slice = random_below(slices);
+      next = (slice + 1) % slices;
+      wait_cycles(100 + random_below(400));
+      apb_reset_during(1'b0, ADDR_LATDAT + 18'(4 * slice), 32'd0);
+      read_expect(ADDR_LATDAT + 18'(4 * next), shadow[next][TABLE_BANK][4 * row[next] + word[next]], 1'b0,
+                  "LATDAT in the first pclk cycle after the APB reset");
+      read_expect(ADDR_ID, ID_VALUE, 1'b0, "ID after the APB reset");
+    end
+
+    // mid-write of a table, refused in the core because the engine is busy
+    index = 4 * row[3] + word[3];
+    apb_reset_during(1'b1, table_address(3, TABLE_BANK, index), ~shadow[3][TABLE_BANK][index]);
+    read_expect(ADDR_STATUS, {24'd0, 4'(slices), 4'b0110}, 1'b0, "STATUS in the first cycle after the APB reset");
+    write_expect(table_address(3, TABLE_BANK, index), ~shadow[3][TABLE_BANK][index], 1'b1,
+                 "table write while the jobs run");
+
+    // mid-read of ROUND
+    wait_cycles(300);
+    apb_reset_during(1'b0, ADDR_ROUND, 32'd0);
+    read_expect(ADDR_LATDAT, shadow[0][TABLE_BANK][4 * row[0] + word[0]], 1'b0, "LATDAT after the APB reset");
+    wait_results((jobs + 4) * 3 * FRAME, "jobs across APB resets");
+    wait_engine_idle(2 * FRAME);
+    read_expect(table_address(3, TABLE_BANK, index), shadow[3][TABLE_BANK][index], 1'b0,
+                "direction word after the refused write");
+
+    // mid-write with the engine idle: the word is the old or the new one
+    index = 4 * row[5] + word[5];
+    apb_reset_during(1'b1, table_address(5, TABLE_BANK, index), 32'h5A5A0000 | 32'(index));
+    apb_read(table_address(5, TABLE_BANK, index), rdata, error);
+    if (error || (rdata !== shadow[5][TABLE_BANK][index] && rdata !== (32'h5A5A0000 | 32'(index)))) begin
+      fail($sformatf("direction word 0x%08h (pslverr %0d) after a write cut by the APB reset", rdata, error));
+    end
+    write_table_entry(table_address(5, TABLE_BANK, index), 32'hC3C30000 | 32'(index), error);
+    read_expect(table_address(5, TABLE_BANK, index), 32'hC3C30000 | 32'(index), 1'b0, "rewritten word");
+    apb_reset_during(1'b0, table_address(5, TABLE_BANK, index), 32'd0);
+    read_expect(table_address(6, TABLE_BANK, 4 * row[6] + word[6]), shadow[6][TABLE_BANK][4 * row[6] + word[6]],
+                1'b0, "table read in the first cycle after the APB reset");
+    check_status(1'b1, 1'b0, "STATUS at the end");
+    set_pclk_period(pclk_period_ps);
+    $display("reset_apb: %0d APB resets in mid-access", apb_reset_hits);
+    if (apb_reset_hits < 5) begin
+      fail($sformatf("only %0d of 9 APB resets came in mid-access", apb_reset_hits));
+    end
+  endtask
+
+  // reset_both: random traffic, both resets together at their minimum lengths, then rst_n at
+  // every clk cycle of an APB core access
+  task automatic random_traffic(input int cycles);
+    longint limit;
+    logic [31:0] rdata;
+    bit error;
+    int choice;
+    int slice;
+    int table_code;
+    int word;
+    limit = clk_cycle + longint'(cycles);
+    results_checked = 1'b0;
+    res_mode = READY_RANDOM;
+    fork
+      begin
+        while (clk_cycle < limit) begin
+          if (job_queue.size() < 8) begin
+            choice = random_below(8);
+            if (choice < 3) begin
+              push_ordinary_job(16'(random_word()), 32'(random_below(3)));
+            end else if (choice < 5) begin
+              job_queue.push_back(header_beat(16'(random_word()), 32'(1 + random_below(4))));
+            end else begin
+              job_queue.push_back({1'b0, random_word(), random_word(), random_word(), random_word()});
+            end
+          end
+          wait_cycles(1 + random_below(300));
+        end
+      end
+      begin
+        while (clk_cycle < limit) begin
+          choice = random_below(10);
+          slice = random_below(slices);
+          if (choice < 2) begin
+            read_expect(ADDR_ID, ID_VALUE, 1'b0, "ID during random traffic");
+          end else if (choice < 4) begin
+            apb_read(ADDR_STATUS, rdata, error);
+          end else if (choice < 5) begin
+            apb_read(ADDR_ROUND, rdata, error);
+          end else if (choice < 6) begin
+            apb_write(ADDR_LATARM, arm_word(slice, random_below(BANKS), 0, 0), error);
+          end else if (choice < 7) begin
+            apb_read(ADDR_LATRES + 18'(4 * slice), rdata, error);
+          end else if (choice < 8) begin
+            table_code = random_below(4);
+            slice = random_below(slice_fields(table_code));
+            pick_written(slice, table_code, word);
+            apb_read(table_address(slice, table_code, word), rdata, error);
+            if (!error && table_code != TABLE_STATE && rdata !== shadow[slice][table_code][word]) begin
+              fail($sformatf("random traffic: table %0d word %0d of slice %0d reads 0x%08h, expected 0x%08h",
+                             table_code, word, slice, rdata, shadow[slice][table_code][word]));
+            end
+          end else begin
+            table_code = 1 + random_below(3);
+            slice = random_below(slice_fields(table_code));
+            pick_written(slice, table_code, word);
+            write_table_entry(table_address(slice, table_code, word), random_word(), error);
+          end
+          wait_cycles(random_below(40));
+        end
+      end
+    join
+  endtask
+
+  task automatic both_resets();
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    job_queue.delete();
+    job_pause = 1'b0;
+
+    // a core access under way, cut by the resets or done before them
+    fork
+      apb_access(1'b0, ADDR_LATRES, 32'd0, rdata, error, aborted);
+      wait_cycles(random_below(30));
+    join_any
+    fork
+      apb_reset_pulse(APB_RESET_PS);
+      core_reset_pulse(CORE_RESET_PS);
+      begin
+        #(APB_RESET_PS / 1000.0);
+        apb_read(ADDR_ID, rdata, error);
+        if (error || rdata !== ID_VALUE) begin
+          fail($sformatf("ID read after the APB reset gives 0x%08h, pslverr %0d", rdata, error));
+        end
+        apb_read(ADDR_ROUND, rdata, error);
+        if (!error && rdata !== 32'd0) begin
+          fail($sformatf("ROUND read right after both resets gives 0x%08h", rdata));
+        end
+      end
+      begin
+        expect_queue.delete();
+        #(CORE_RESET_PS / 1000.0);
+        results_checked = 1'b1;
+        res_mode = READY_ALWAYS;
+        push_ordinary_job(16'h0B01, 32'd1);
+        expect_refusal(16'h0B01, 4'd2, 32'd0);
+      end
+    join
+    wait_results(FRAME, "refusal after both resets");
+    wait_core_running();
+    check_status(1'b0, 1'b0, "STATUS after both resets");
+    read_expect(ADDR_ROUND, 32'd0, 1'b0, "ROUND after both resets");
+  endtask
+
+  task automatic run_reset_both();
+    bit error;
+    int slice;
+    int table_code;
+    int word;
+    int handshake;
+    int offsets;
+    int refused;
+    logic [31:0] rdata;
+    logic [17:0] address;
+    logic [31:0] expected;
+
+    // a few words of every table, written and read back
+    for (int code = TABLE_STATE; code <= TABLE_BANK; code++) begin
+      for (int field = 0; field < slice_fields(code); field++) begin
+        for (int write = 0; write < 3; write++) begin
+          word = random_below(table_words(code));
+          write_table_entry(table_address(field, code, word), random_word(), error);
+          if (error) begin
+            fail("table write refused with the engine idle");
+          end
+        end
+      end
+    end
+    write_table_entry(ADDR_BROADCAST | (18'(TABLE_WEIGHT) << 12) | 18'(4 * 17), 32'h3F000000, error);
+    check_table_samples(1, 1'b1);
+
+    // both resets from a running engine and random traffic, twice
+    for (int pass = 0; pass < 2; pass++) begin
+      write_table_entry(ADDR_ROUND, 32'(random_below(1000)), error);
+      push_ordinary_job(16'h0B00, 32'd3);
+      random_traffic(1500 + random_below(3000));
+      res_mode = READY_HOLD;
+      wait_cycles(3);
+      both_resets();
+    end
+
+    // handshake length of an undisturbed core access
+    write_expect(ADDR_ROUND, 32'h00000777, 1'b0, "ROUND write");
+    handshake = int'(apb_done_cycle - apb_setup_cycle);
+    read_expect(ADDR_ROUND, 32'h00000777, 1'b0, "ROUND read back");
+    offsets = (handshake + 6 > 80) ? 80 : handshake + 6;
+    $display("reset_both: core access takes %0d clk cycles, sweeping %0d offsets", handshake, offsets);
+
+    // rst_n at each clk cycle of a ROUND write: the write may land before the reset, which
+    // clears ROUND, but never after it
+    refused = 0;
+    for (int offset = 0; offset < offsets; offset++) begin
+      wait_core_running();
+      fork
+        begin
+          apb_write(ADDR_ROUND, 32'h00001000 + 32'(offset), error);
+          refused = refused + int'(error);
+        end
+        begin
+          wait (apb_psel);
+          @(posedge pclk);
+          repeat (offset) @(posedge clk);
+          #0.1;
+          core_reset_pulse(CORE_RESET_PS);
+        end
+      join
+      wait_core_running();
+      read_expect(ADDR_ROUND, 32'd0, 1'b0, $sformatf("ROUND after a reset at write offset %0d", offset));
+      check_status(1'b0, 1'b0, "STATUS after a reset in a write");
+    end
+    $display("reset_both: %0d of %0d ROUND writes ended with pslverr", refused, offsets);
+
+    // rst_n at every other clk cycle of a table read: data or pslverr, never wrong data
+    refused = 0;
+    for (int offset = seed % 2; offset < offsets; offset += 2) begin
+      table_code = 1 + random_below(3);
+      slice = random_below(slice_fields(table_code));
+      pick_written(slice, table_code, word);
+      address = table_address(slice, table_code, word);
+      expected = shadow[slice][table_code][word];
+      wait_core_running();
+      fork
+        begin
+          apb_read(address, rdata, error);
+          refused = refused + int'(error);
+          if (!error && rdata !== expected) begin
+            fail($sformatf("read at reset offset %0d returns 0x%08h, expected 0x%08h", offset, rdata, expected));
+          end
+        end
+        begin
+          wait (apb_psel);
+          @(posedge pclk);
+          repeat (offset) @(posedge clk);
+          #0.1;
+          core_reset_pulse(CORE_RESET_PS);
+        end
+      join
+    end
+    $display("reset_both: %0d of %0d table reads ended with pslverr", refused, offsets / 2);
+
+    // accesses and jobs go on afterwards
+    wait_core_running();
+    check_table_samples(1, 1'b0);
+    write_table_entry(ADDR_ROUND, 32'h00000005, error);
+    check_status(1'b1, 1'b0, "STATUS after the sweep");
+    push_ordinary_job(16'h0B02, 32'd0);
+    expect_refusal(16'h0B02, 4'd1, 32'd5);
+    wait_results(FRAME, "zero-round job after the sweep");
+  endtask
+
+  // Runs
+  // +test= takes a list of parts separated by commas, run in order on one table load. A part
+  // that needs a fresh state writes the state table alone when the rest is in place.
+  function automatic bit list_has(input string list, input string name);
+    int start;
+    start = 0;
+    for (int index = 0; index <= list.len(); index++) begin
+      if (index == list.len() || list[index] == ",") begin
+        if (list.substr(start, index - 1) == name) begin
+          return 1'b1;
+        end
+        start = index + 1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic run_part(input string name);
+    part_name = name;
+    watchdog_deadline_ns = $realtime + PART_TIME_NS;
+    case (name)
+      "reset_core": part_reset_core();
+      "reset_apb": begin
+        if (!list_has(test_name, "reset_core")) begin
+          apb_resets_during_jobs();
+        end
+      end
+      "tables": part_tables();
+      "latency": part_latency();
+      "contention": part_contention();
+      "backpressure": part_backpressure();
+      "workload": part_workload();
+      "special": part_case("special");
+      "refused": part_case("refused");
+      "round_limit": part_case("round_limit");
+      "reset_both": begin
+        state_fresh = 1'b0;
+        set_pclk_period(10000);
+        run_reset_both();
+        set_pclk_period(pclk_period_ps);
+      end
+      default: fail({"no test part named ", name});
+    endcase
+  endtask
+
+  initial begin
+    int start;
+    error_count = 0;
+    clk_cycle = 0;
+    core_reset_cycles = 0;
+    clocks_running = 1'b0;
+    apb_abort = 1'b0;
+    apb_setup_cycle = 0;
+    apb_done_cycle = 0;
+    tables_loaded = 1'b0;
+    state_fresh = 1'b0;
+    busy_word = 0;
+    busy_coef = 0;
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_paddr = 18'd0;
+    apb_pwdata = 32'd0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = 9'd0;
+    slices = 8;
+    clear_shadow();
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "tables";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
+      clk_period_ns = 0.943;
+    end
+    random_state = 32'h9E3779B9 ^ 32'(seed);
+    void'(random_word());
+    clk_high_ps = int'(clk_period_ns * 1000.0) / 2;
+    clk_low_ps = int'(clk_period_ns * 1000.0) - clk_high_ps;
+    if (!$value$plusargs("pclk_ps=%d", pclk_period_ps)) begin
+      pclk_period_ps = 0;
+    end
+    apb_resets_wanted = list_has(test_name, "reset_apb");
+    set_pclk_period(list_has(test_name, "reset_both") ? 10000 : pclk_period_ps);
+    clocks_running = 1'b1;
+    $display("test %s, seed %0d, clk %0d ps, pclk %0d ps (0: with clk)", test_name, seed, clk_high_ps + clk_low_ps,
+             pclk_high_ps + pclk_low_ps);
+
+    watchdog_deadline_ns = PART_TIME_NS;
+    initial_reset();
+    begin
+      logic [31:0] status;
+      wait_core_running();
+      read_status(status);
+      if (status[7:4] == 4'd4 || status[7:4] == 4'd8) begin
+        slices = int'(status[7:4]);
+      end else begin
+        fail($sformatf("STATUS reports %0d slices", status[7:4]));
+      end
+    end
+
+    start = 0;
+    for (int index = 0; index <= test_name.len(); index++) begin
+      if (index == test_name.len() || test_name[index] == ",") begin
+        run_part(test_name.substr(start, index - 1));
+        start = index + 1;
+      end
+    end
+    wait_cycles(50);
+    if (expect_queue.size() != 0) begin
+      fail($sformatf("%0d result beats never arrived", expect_queue.size()));
+    end
+    $display("%s: %0d results, %0d beats received by %s", test_name, results_received, beats_received, now_ns());
+    finish_run();
+  end
+
+endmodule
