@@ -152,6 +152,11 @@ writes need address bits [15:14] at zero. Read data is zero whenever
 STATUS is read through the core while it runs. While the core is in reset it
 is answered at once with bit 0 set and no error.
 
+An access is under way from the cycle its request leaves the APB domain
+until its acknowledge returns. A core write cut by an APB reset lands or not;
+its response is dropped either way. When several refusal reasons apply to a
+job, the lowest status number is reported.
+
 A ``pslverr`` caused by a core reset does not say whether the access ran: an
 acknowledge that arrives before the reset state wins, but one lost to the
 reset cannot be told apart. The host treats such an access as unknown and
@@ -175,7 +180,10 @@ input register. LATRES shows done and the count; LATDAT the word. The arm is
 refused with ``pslverr`` unless the slice's requester is drained and its
 Sobol unit is idle. Without contention the count is 8 for every slice and
 bank. Monitors of several slices armed at one bank meet at its arbiter, and
-each then reads 8 cycles or more, in round-robin order.
+each then reads 8 cycles or more, in round-robin order. A monitor read beside
+a running slice's Sobol read of the same bank is granted in round-robin
+order too; when the monitor wins, it reads 8 cycles and the Sobol read waits,
+which the Sobol unit's prefetch slot absorbs.
 
 Slice ports
 -----------
