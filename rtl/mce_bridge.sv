@@ -419,14 +419,21 @@ module mce_bridge
 
   // Point word
   // While the bridge is idle its low half is the merge register of a
-  // table write.
+  // table write. A result goes to its path's lane through constant selects,
+  // because Yosys writes an indexed part-select store as a select at a
+  // negative offset, which Verilator reads as zero.
   always_ff @(posedge gclk) begin
     if (table_state == TABLE_IDLE && tab_valid) begin
       point_word[31:0] <= tab_wdata;
     end else if (table_state == TABLE_MERGE) begin
       point_word[63:0] <= table_half ? {point_word[31:0], weight_rdata[31:0]} : {weight_rdata[63:32], point_word[31:0]};
     end else if (running && phase[1:0] == 2'd1) begin
-      point_word[32*result_path +: 32] <= add_y;
+      case (result_path)
+        2'd0: point_word[31:0] <= add_y;
+        2'd1: point_word[63:32] <= add_y;
+        2'd2: point_word[95:64] <= add_y;
+        default: point_word[127:96] <= add_y;
+      endcase
     end
   end
 
