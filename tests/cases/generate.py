@@ -105,10 +105,10 @@ def build_case(name):
     return files, lines
 
 
-def write_case(name):
+def write_case(name, into=CASES_DIR):
     files, lines = build_case(name)
-    folder = CASES_DIR / name
-    folder.mkdir(exist_ok=True)
+    folder = into / name
+    folder.mkdir(parents=True, exist_ok=True)
     for file_name, entries in files.items():
         digits = hexfile.TABLE_DIGITS if file_name == "tables.hex" else hexfile.BEAT_DIGITS
         hexfile.write(folder / file_name, entries, digits)
@@ -120,6 +120,8 @@ def main():
     parser.add_argument("cases", nargs="*", help="cases to write (default: all)")
     parser.add_argument("--jobs", type=int, default=2, choices=(1, 2),
                         help="worker processes")
+    parser.add_argument("--out", type=Path, default=CASES_DIR,
+                        help="folder to write the cases into")
     arguments = parser.parse_args()
     names = arguments.cases or list(CASES)
     unknown = [name for name in names if name not in CASES]
@@ -129,9 +131,9 @@ def main():
     started = time.time()
     if arguments.jobs > 1:
         with multiprocessing.Pool(arguments.jobs) as pool:
-            outputs = pool.map(write_case, names)
+            outputs = pool.starmap(write_case, [(name, arguments.out) for name in names])
     else:
-        outputs = [write_case(name) for name in names]
+        outputs = [write_case(name, arguments.out) for name in names]
     for lines in outputs:
         for line in lines:
             print(line)
