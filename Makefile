@@ -1,0 +1,130 @@
+NUM_CORES ?= 6
+BUILD := build
+OPENROAD := openroad -no_init -no_splash -exit
+YOSYS := yosys
+export NUM_CORES
+
+RTL := rtl/mce_pkg.sv $(filter-out rtl/mce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+KIT_DIR := /opt/orfs/flow/platforms/asap7
+KIT_LIB_DIR := $(KIT_DIR)/lib/NLDM
+PYTHON_EXE ?= /opt/eda/bin/python3
+KIT_LIBS := $(BUILD)/kit/lib
+FLOW_COMMON := flow/asap7.tcl $(sort $(wildcard flow/lib/*.tcl))
+ABSTRACT_STAGE ?= 4_place
+
+.PHONY: all slice-synth slice-floorplan slice-pdn slice-global slice-place \
+	top-synth top-floorplan top-pdn top-global top-place \
+	ci-flow abstract floorplan-check floorplan-check-bad clean-slice clean-top FORCE
+
+all: slice-place top-place
+
+# Yosys and ABC read plain Liberty
+$(KIT_LIBS)/.unpacked:
+	@mkdir -p $(@D)
+	for lib in $(KIT_LIB_DIR)/asap7sc7p5t_*VT_SS_nldm_*.lib*; do \
+	  name=$$(basename $$lib .gz); \
+	  case $$lib in *.gz) gunzip -c $$lib > $(@D)/$$name ;; *) cp $$lib $(@D)/$$name ;; esac; \
+	done
+	touch $@
+
+# A stage's key holds the hash of its inputs: the general part of the level's
+# setup.tcl and the stage's own section, its scripts and the key of the stage
+# before. Keys are rewritten only when that hash changes, so a stage reruns
+# when the content of its inputs changes, whatever the file dates.
+setup_section = awk -v want="$(2)" '/^\# (synthesis|floorplan|power grid|placement)/ {section = $$0} section == "" || index(section, "\# " want) == 1' flow/$(1)/setup.tcl
+
+define stage_key
+$(BUILD)/$(1)/$(2).key: $(4) FORCE
+	@mkdir -p $$(@D)
+	@{ $$(call setup_section,$(1),$(3)); cat $(5) $(4); } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
+endef
+
+# slice views that the top reads
+SLICE_VIEWS := $(BUILD)/mce_slice/views
+SLICE_VIEW_FILES := $(SLICE_VIEWS)/mce_slice.lef $(foreach corner,slow fast typical,$(SLICE_VIEWS)/mce_slice_$(corner).lib)
+
+# stages of one level: $(1) level, $(2) extra inputs of the floorplan, $(3) of synthesis
+define level_flow
+$(eval $(call stage_key,$(1),synth,synthesis,,$(RTL) flow/scripts/synth.tcl flow/asap7.tcl $(3)))
+$(eval $(call stage_key,$(1),floorplan,floorplan,$(BUILD)/$(1)/synth.key,flow/scripts/floorplan.tcl flow/$(1)/floorplan.tcl constraints/$(1)_func.sdc $(FLOW_COMMON) $(2)))
+$(eval $(call stage_key,$(1),pdn,power grid,$(BUILD)/$(1)/floorplan.key,flow/scripts/pdn.tcl flow/$(1)/grid.tcl))
+$(eval $(call stage_key,$(1),global,placement,$(BUILD)/$(1)/pdn.key,flow/scripts/global.tcl))
+$(eval $(call stage_key,$(1),place,placement,$(BUILD)/$(1)/global.key,flow/scripts/place.tcl))
+
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/synth.key $(KIT_LIBS)/.unpacked $(3)
+	LEVEL=$(1) OUT=$(BUILD)/$(1) KIT_LIBS=$(KIT_LIBS) RTL="$(RTL)" \
+	  $(YOSYS) -q -l $(BUILD)/$(1)/synth.log -c flow/scripts/synth.tcl
+	@cells=$$$$(awk '/ cells$$$$/ {print $$$$1; exit}' $(BUILD)/$(1)/synth_stat.txt); \
+	  echo "$$$$cells" > $(BUILD)/$(1)/synth_cells.txt; \
+	  test -f $(BUILD)/$(1)/first_synth_cells.txt || echo "$$$$cells" > $(BUILD)/$(1)/first_synth_cells.txt; \
+	  echo "$(1): $$$$cells cells after synthesis"
+
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.key $(BUILD)/$(1)/1_synth.v $(2)
+	LEVEL=$(1) $(OPENROAD) -log $(BUILD)/$(1)/2_floorplan.log flow/scripts/floorplan.tcl
+
+$(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/pdn.key $(BUILD)/$(1)/2_floorplan.odb
+	LEVEL=$(1) $(OPENROAD) -log $(BUILD)/$(1)/3_pdn.log flow/scripts/pdn.tcl
+
+$(BUILD)/$(1)/4_1_global.odb: $(BUILD)/$(1)/global.key $(BUILD)/$(1)/3_pdn.odb
+	LEVEL=$(1) $(OPENROAD) -log $(BUILD)/$(1)/4_1_global.log flow/scripts/global.tcl
+
+$(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/place.key $(BUILD)/$(1)/4_1_global.odb
+	LEVEL=$(1) $(OPENROAD) -log $(BUILD)/$(1)/4_place.log flow/scripts/place.tcl
+	$(PYTHON_EXE) flow/scripts/image.py $(BUILD)/$(1)/4_place.boxes $(BUILD)/$(1)/4_place.png
+endef
+
+$(eval $(call level_flow,mce_slice,))
+$(eval $(call level_flow,tarberon_mce,$(SLICE_VIEW_FILES),$(SLICE_VIEWS)/mce_slice_slow.lib))
+
+slice-synth: $(BUILD)/mce_slice/1_synth.v
+slice-floorplan: $(BUILD)/mce_slice/2_floorplan.odb
+slice-pdn: $(BUILD)/mce_slice/3_pdn.odb
+slice-global: $(BUILD)/mce_slice/4_1_global.odb
+slice-place: $(BUILD)/mce_slice/4_place.odb
+
+top-synth: $(BUILD)/tarberon_mce/1_synth.v
+top-floorplan: $(BUILD)/tarberon_mce/2_floorplan.odb
+top-pdn: $(BUILD)/tarberon_mce/3_pdn.odb
+top-global: $(BUILD)/tarberon_mce/4_1_global.odb
+top-place: $(BUILD)/tarberon_mce/4_place.odb
+
+# CI: the slice through global placement, held to its constraints and supplies
+ci-flow: $(BUILD)/mce_slice/4_1_global.odb
+	LEVEL=mce_slice STAGE=4_1_global $(OPENROAD) -log $(BUILD)/mce_slice/ci_check.log scripts/check_stage.tcl
+
+# slice abstract: LEF once, Liberty in a session per corner
+abstract: $(SLICE_VIEW_FILES)
+
+$(eval $(call stage_key,mce_slice,views,views,$(BUILD)/mce_slice/place.key,flow/scripts/abstract.tcl constraints/mce_slice_func.sdc))
+
+$(SLICE_VIEWS)/mce_slice.lef: $(BUILD)/mce_slice/views.key $(BUILD)/mce_slice/$(ABSTRACT_STAGE).odb
+	@mkdir -p $(@D)
+	LEVEL=mce_slice STAGE=$(ABSTRACT_STAGE) VIEW=lef $(OPENROAD) -log $(SLICE_VIEWS)/lef.log flow/scripts/abstract.tcl
+
+$(SLICE_VIEWS)/mce_slice_%.lib: $(BUILD)/mce_slice/views.key $(BUILD)/mce_slice/$(ABSTRACT_STAGE).odb
+	@mkdir -p $(@D)
+	LEVEL=mce_slice STAGE=$(ABSTRACT_STAGE) VIEW=$* $(OPENROAD) -log $(SLICE_VIEWS)/$*.log flow/scripts/abstract.tcl
+
+# floorplan and scan targets on the placed slice, and the same check shown
+# failing on a copy with a turned macro and a moved pin
+floorplan-check: $(BUILD)/mce_slice/4_place.odb
+	LEVEL=mce_slice STAGE=4_place $(OPENROAD) scripts/check_floorplan.tcl
+
+floorplan-check-bad: $(BUILD)/mce_slice/4_place.odb
+	LEVEL=mce_slice $(OPENROAD) -log $(BUILD)/mce_slice/bad_input.log scripts/make_bad_floorplan.tcl
+	@if LEVEL=mce_slice STAGE=bad_floorplan $(OPENROAD) scripts/check_floorplan.tcl; then \
+	  echo "floorplan check passed a bad floorplan"; exit 1; \
+	else \
+	  echo "floorplan check failed the bad floorplan, as it must"; \
+	fi
+
+clean-slice:
+	rm -rf $(BUILD)/mce_slice
+
+clean-top:
+	rm -rf $(BUILD)/tarberon_mce
+
+.DELETE_ON_ERROR:
+
+FORCE:

@@ -1,0 +1,93 @@
+{
+  "top": "mce_slice",
+  "files": [
+    "rtl/mce_pkg.sv",
+    "rtl/mce_apb_regs.sv",
+    "rtl/mce_bank.sv",
+    "rtl/mce_bridge.sv",
+    "rtl/mce_cdc_handshake.sv",
+    "rtl/mce_clock_gate.sv",
+    "rtl/mce_dispatch.sv",
+    "rtl/mce_exp.sv",
+    "rtl/mce_fp_add.sv",
+    "rtl/mce_fp_booth.sv",
+    "rtl/mce_fp_cmp.sv",
+    "rtl/mce_fp_fix.sv",
+    "rtl/mce_fp_lzc.sv",
+    "rtl/mce_fp_mul.sv",
+    "rtl/mce_fp_prefix_add.sv",
+    "rtl/mce_icdf.sv",
+    "rtl/mce_payoff.sv",
+    "rtl/mce_reduce.sv",
+    "rtl/mce_rsqrt.sv",
+    "rtl/mce_slice.sv",
+    "rtl/mce_slice_ctrl.sv",
+    "rtl/mce_sobol.sv",
+    "rtl/mce_spine_access.sv",
+    "rtl/mce_spine_row.sv",
+    "rtl/mce_spine_stage.sv",
+    "rtl/mce_sram_128x64.sv",
+    "rtl/mce_sram_256x128.sv",
+    "rtl/mce_sram_256x32.sv",
+    "rtl/mce_sram_256x64.sv",
+    "rtl/mce_stepper.sv",
+    "rtl/mce_sync.sv",
+    "rtl/mce_xbar.sv",
+    "rtl/mce_xbar_port.sv",
+    "rtl/mce_xbar_queue.sv",
+    "rtl/mce_xreq.sv",
+    "rtl/tarberon_mce.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "tarberon_mce_tb",
+    "files": [
+      "tb/tarberon_mce_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=tables,latency,backpressure,reset_core,reset_apb,workload,special,extremes,refused,round_limit",
+      "+test=reset_both"
+    ],
+    "instance": "dut.u_slice[0]"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/engine.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_128x64",
+    "fakeram7_256x32"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/mce_slice/setup.tcl",
+    "sdc": [
+      "constraints/mce_slice_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "core_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

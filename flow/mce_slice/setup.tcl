@@ -1,0 +1,62 @@
+# mce_slice settings by stage
+
+set design mce_slice
+set build build/mce_slice
+set num_cores [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 6}]
+set flow_sdc constraints/mce_slice_func.sdc
+set block_views {}
+set place_flavours {L SL R}
+
+# synthesis
+set synth_flavours {L}
+set synth_period 943
+set synth_blackboxes {}
+
+# floorplan: 640 rows, a height of 20 steps of 8.64 um, on which both the
+# rows and the M4 and M6 pin tracks repeat, and a width of 340 steps of
+# 0.432 um, which is whole on the site and on the M1, M3 and M5 tracks, so a
+# mirrored copy stays on them
+set die_area {0 0 146.88 172.8}
+set core_area {0.54 0.54 146.34 172.26}
+set signal_layers M2-M6
+set clock_layers M4-M6
+set macro_halo_x 1.08
+set macro_halo_y 1.35
+set bridge_width 25.92
+set sobol_width 12.96
+set icdf_width 17.28
+set tap_distance 25
+set scan_enable_port scan_en
+
+# Pins run north from the south end of the east edge in interface groups, on
+# alternate layers, one slot of 0.384 um (8 M4 and 6 M6 tracks) apart. The
+# order holds for both orientations at the top.
+set pin_groups {
+  {acc_valid acc_field* acc_entry* acc_data*}
+  {sts_valid sts_error sts_busy sts_rdata*}
+  {tbl_valid tbl_write tbl_table* tbl_addr* tbl_wdata*}
+  {dsp_valid dsp_addr* dsp_data*}
+  {clk rst scan_en test_mode scan_in* scan_out*}
+  {bkq_valid* bkq_row* bkq_word*}
+  {bks_valid* bks_data*}
+  {xrq_valid xrq_bank* xrq_row* xrq_word*}
+  {xrs_valid xrs_data*}
+}
+set pin_edge east
+set pin_span {0 172.8}
+set pin_layers {M4 M6}
+set pin_slot 0.384
+set pin_group_gap 3
+set pin_length 0.3
+
+# power grid
+set rail_width 0.018
+set strap_pitch 5.4
+
+# placement
+set place_density 0.60
+set scan_plan {}
+for {set chain 0} {$chain < 4} {incr chain} {
+  lappend scan_plan [list "scan_in\[$chain\]" "scan_out\[$chain\]" clk {}]
+}
+set scan_band 10.8

@@ -1,0 +1,69 @@
+# tarberon_mce settings by stage
+
+set design tarberon_mce
+set build build/tarberon_mce
+set num_cores [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 6}]
+set flow_sdc constraints/tarberon_mce_func.sdc
+set block_views {mce_slice build/mce_slice/views}
+set place_flavours {L SL R}
+
+# synthesis
+set synth_flavours {L}
+set synth_period 943
+set synth_blackboxes {mce_slice}
+
+# floorplan: two columns of slices around the spine and four rows with plain
+# channels between them, from the outline in the slice abstract. Rows of
+# slices start on a 0.192 um step, where the M4 and M6 tracks of the slice
+# pins meet the top's.
+set spine_width 40.32
+set channel_width 5.76
+set edge_margin 0.96
+set slice_lef build/mce_slice/views/mce_slice.lef
+if {[file exists $slice_lef]} {
+  set lef_file [open $slice_lef]
+  regexp {SIZE\s+(\S+)\s+BY\s+(\S+)} [read $lef_file] -> slice_width slice_height
+  close $lef_file
+  set die_width [expr {2 * $slice_width + $spine_width + 2 * $edge_margin}]
+  set die_height [expr {4 * $slice_height + 3 * $channel_width + 2 * $edge_margin}]
+  set die_area [list 0 0 $die_width $die_height]
+  set core_area [list 0.54 0.54 [expr {$die_width - 0.54}] [expr {floor(($die_height - 0.54) / 0.27) * 0.27}]]
+}
+set signal_layers M2-M7
+set clock_layers M4-M7
+set macro_halo_x 2.88
+set macro_halo_y 2.88
+set tap_distance 25
+set scan_enable_port scan_en
+
+# Job, result and APB ports, clocks, resets and scan leave at the spine's
+# south end on M5 and M7, alternately, one slot of 0.096 um apart (2 M5 and
+# 1.5 M7 tracks).
+set pin_groups {
+  {job_valid job_first job_data* job_ready}
+  {clk rst_n scan_en test_mode scan_in* scan_out*}
+  {res_valid res_first res_data* res_ready}
+  {pclk presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_prdata* apb_pready apb_pslverr}
+}
+set pin_edge south
+set pin_layers {M5 M7}
+set pin_slot 0.096
+set pin_group_gap 4
+set pin_length 0.3
+
+# power grid
+set rail_width 0.018
+set m7_pitch 10.8
+set mesh_pitch 21.6
+set port_stretch_height 12.0
+
+# placement
+set place_density 0.60
+# Chain s runs through the spine's clk flops and then the four chains of
+# slice s; chain 8 holds the pclk flops.
+set scan_plan {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  lappend scan_plan [list "scan_in\[$chain\]" "scan_out\[$chain\]" clk [list "u_slice\[$chain\]"]]
+}
+lappend scan_plan {scan_in[8] scan_out[8] pclk {}}
+set scan_band 10.8
