@@ -74,7 +74,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=tables,latency,backpressure,reset_core,reset_apb,workload,special,refused,round_limit",
+      "+test=tables,latency,backpressure,reset_core,reset_apb,workload,special,extremes,refused,round_limit",
       "+test=reset_both"
     ]
   },

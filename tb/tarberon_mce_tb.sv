@@ -1051,6 +1051,52 @@ module tarberon_mce_tb;
     read_expect(ADDR_ID, ID_VALUE, 1'b0, "ID while a job runs");
   endtask
 
+  // Queue sweep, made while the first job of a case runs
+  // At every step the last slice's monitor reads the bank that slice N/2 - 1 reads, one cycle
+  // later in the 16-cycle fetch slot than at the step before. Where it meets the first of the
+  // slot's four Sobol requests at the arbiter, the monitor is granted first and the other
+  // three wait, so the running slice's queue holds three reads. The job's result shows
+  // whether they were read right.
+  task automatic queue_sweep(input int later_beats);
+    int stagger;
+    int runner;
+    int monitor;
+    int offset;
+    int bank;
+    int row;
+    int word;
+    int steps;
+    longint start;
+    bit error;
+
+    wait (job_queue.size() <= later_beats);
+    wait_job_start(job_accept_cycle, start);
+    stagger = FRAME / slices;
+    runner = slices / 2 - 1;
+    monitor = slices - 1;
+    steps = 0;
+    offset = stagger * runner + 64;
+    while (offset < stagger * monitor - 128) begin
+      while (clk_cycle < start + longint'(offset)) begin
+        @(posedge clk);
+      end
+      bank = (offset - stagger * runner) / BANK_CYCLES;
+      pick_bank_word(bank, row, word);
+      arm_monitor(monitor, bank, row, word, error);
+      if (error) begin
+        fail($sformatf("arm of idle slice %0d refused at frame cycle %0d", monitor, offset));
+      end else begin
+        read_expect(ADDR_LATDAT + 18'(4 * monitor), shadow[bank][TABLE_BANK][4 * row + word], 1'b0,
+                    $sformatf("LATDAT of slice %0d at bank %0d beside slice %0d", monitor, bank, runner));
+        steps = steps + 1;
+      end
+
+      // next step a whole number of slots and one cycle later
+      offset = offset + 1 + 16 * ((int'(clk_cycle - start) - offset + 15) / 16);
+    end
+    $display("queue sweep: %0d monitor reads beside slice %0d, one cycle apart in the fetch slot", steps, runner);
+  endtask
+
   // after the jobs: nothing of the refused accesses landed, and the monitor arms again
   task automatic idle_checks();
     int row;
@@ -1073,6 +1119,46 @@ module tarberon_mce_tb;
     read_monitor(0, 3, row, word, count);
     if (count != 8) begin
       fail($sformatf("slice 0 reads bank 3 in %0d cycles after the jobs", count));
+    end
+  endtask
+
+  // Bank patterns
+  // Row 8b + 7 of bank b holds words v28 to v31 of a dimension, which no job reads. Its four
+  // words take a pattern with one zero bit, then the inverse, and every word is read back
+  // through the table read and through a monitor. The bit moves with word and bank.
+  task automatic check_bank_patterns();
+    logic [31:0] pattern;
+    int row;
+    int index;
+    int monitor;
+    int count;
+    bit error;
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        row = 8 * bank + 7;
+        for (int word = 0; word < 4; word++) begin
+          pattern = ~(32'h1 << (8 * word + bank));
+          write_table_entry(table_address(bank, TABLE_BANK, 4 * row + word), pass ? ~pattern : pattern, error);
+          if (error) begin
+            fail($sformatf("pattern write to bank %0d row %0d word %0d refused", bank, row, word));
+          end
+        end
+        monitor = (bank + 1 + pass) % slices;
+        for (int word = 0; word < 4; word++) begin
+          index = 4 * row + word;
+          read_expect(table_address(bank, TABLE_BANK, index), shadow[bank][TABLE_BANK][index], 1'b0,
+                      $sformatf("pattern read-back bank %0d row %0d word %0d", bank, row, word));
+          arm_monitor(monitor, bank, row, word, error);
+          if (error) begin
+            fail($sformatf("arm of slice %0d at bank %0d refused with the engine idle", monitor, bank));
+            continue;
+          end
+          read_monitor(monitor, bank, row, word, count);
+          if (count >= 0 && count != 8) begin
+            fail($sformatf("slice %0d reads bank %0d in %0d cycles, expected 8", monitor, bank, count));
+          end
+        end
+      end
     end
   endtask
 
@@ -1115,6 +1201,8 @@ module tarberon_mce_tb;
       read_expect(table_address(slice, table_code, word), value, 1'b0, "restored word");
     end
 
+    check_bank_patterns();
+
     // unmapped addresses
     read_unmapped(18'h00010);
     read_unmapped(ADDR_LATRES + 18'(4 * slices));
@@ -1139,10 +1227,13 @@ module tarberon_mce_tb;
   endtask
 
   // the jobs of a case against its results
-  task automatic part_case(input string case_name);
+  task automatic part_case(input string case_name, input bit sweep = 1'b0);
     ensure_fresh(case_name);
     read_case(case_name);
     push_case_jobs();
+    if (sweep) begin
+      queue_sweep(4 * (case_job_count() - 1));
+    end
     wait_results((case_job_count() + 3) * 3 * FRAME, case_name);
     wait_engine_idle(2 * FRAME);
   endtask
@@ -1156,7 +1247,7 @@ module tarberon_mce_tb;
     longint figure;
 
     first_result = result_first_cycle.size();
-    part_case("workload");
+    part_case("workload", 1'b1);
     jobs = case_job_count();
 
     // Path steps retired per 1000 cycles: the steps of jobs 2 to last (4*N paths of 128 steps
@@ -1667,6 +1758,7 @@ module tarberon_mce_tb;
       "backpressure": part_backpressure();
       "workload": part_workload();
       "special": part_case("special");
+      "extremes": part_case("extremes");
       "refused": part_case("refused");
       "round_limit": part_case("round_limit");
       "reset_both": begin

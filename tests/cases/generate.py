@@ -35,6 +35,31 @@ def special_jobs():
     ]
 
 
+def small_variance(exponent):
+    """Variance held near 2^-exponent, with xi scaled so that the tangents stay near one."""
+    return job_params(v0=2.0 ** -exponent, theta=2.0 ** -exponent, xi=0.5 * 2.0 ** (-exponent / 2))
+
+
+# With xi = 2e-8 many of the stepper's adds align operands whose exponents
+# differ by 25 to 28, where only a sticky bit is left, and with kdt =
+# 1.5*2^-25 the first T_v - kdt*Tp of every path rounds on that sticky bit.
+# In the barrier jobs x0 = -100 flushes every price to +0, so the strike is
+# negative to leave a payoff. B = 2^-111 is above +0 and knocks nothing out,
+# while a subnormal B reads as zero and knocks out every path.
+def extreme_jobs():
+    base = job_params()
+    return [
+        Job(0x60, 1, small_variance(20)),
+        Job(0x61, 1, small_variance(31)),
+        Job(0x62, 1, small_variance(32)),
+        Job(0x63, 1, small_variance(33)),
+        Job(0x64, 1, job_params(xi=2e-8)),
+        Job(0x65, 1, base._replace(kdt=bits(1.5 * 2.0 ** -25))),
+        Job(0x66, 1, base._replace(x0=bits(-100.0), K=bits(-1.0), B=bits(2.0 ** -111))),
+        Job(0x67, 1, base._replace(x0=bits(-100.0), K=bits(-1.0), B=0x00000001)),
+    ]
+
+
 # name: (table load of its own or None, jobs)
 CASES = {
     "tables": (None, []),
@@ -45,6 +70,7 @@ CASES = {
         Job(4, 2, job_params(strike=100.0, v0=0.05)),
     ]),
     "special": (None, special_jobs()),
+    "extremes": (None, extreme_jobs()),
     "backpressure": (None, [
         Job(0x10 + i, 1, job_params(strike=95.0 + 2.0 * i)) for i in range(6)
     ]),
