@@ -56,7 +56,8 @@ beat   [127:96]    [95:64]     [63:32]     [31:0]
 
 The job id is bits [47:32] of the header; bits [63:48] and [127:64] are
 ignored. kdt is κ·dt, rdt is r·dt, hdt is dt/2, x0 is ln S0, rhoc is
-sqrt(1 - ρ²) and B is the up-and-out barrier on the price. A job covers
+sqrt(1 - ρ²) and B is the up-and-out barrier on the price. Any FP32 value is
+accepted in every field; a negative strike, for example, is a legal job. A job covers
 4N·R paths, with N the slice count.
 
 One complete descriptor is buffered. A refused job is answered as soon as the

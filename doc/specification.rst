@@ -18,9 +18,19 @@ Slice count
 
 ``NUM_SLICES`` in ``mce_pkg`` is 8. The four-slice build (``NUM_SLICES`` = 4)
 also compiles; each of its slices then holds two direction banks, each with
-its own bank port. Eight slices give 48 SRAM macros and about 225,000 cells,
-which is the planned size of the block (see the cell counts in
-:doc:`../runs/index`).
+its own bank port.
+
+The first synthesis of each level counted 71,933 cells for the slice (64,066
+after the stepper's and payoff's shared units were final) and 35,417 for the
+top outside the slices, of which 7,981 and 6,118 are flip-flops. Eight slices
+therefore come to about 548,000 cells and 48 macros, four slices to about
+292,000 cells and 28 macros. The estimate of 26,000 cells a slice did not
+count the FP32 datapath at this clock: the stepper alone, with two
+multipliers, two adders and the reciprocal square root, is about 21,000
+cells. Four slices would come nearer the planned 225,000 cells but not the
+48 macros, and would retire half a path step a cycle, below the
+specification's one a cycle, so the block is built with eight. Neither level
+was padded or cut to move the count.
 
 Rates and the block frame
 -------------------------

@@ -1,0 +1,43 @@
+Runs
+====
+
+Each row is a run that decided something. Slack is at the slow corner (SS,
+0.63 V, 100 C) with the specification's uncertainty and 5% derates; before
+the clock tree it uses ideal clocks and estimated wire parasitics, so it is
+an estimate. Area is standard-cell area without fill, decap and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - cell area (um2)
+   * - :doc:`trial_placement`
+     - 3c04e9f
+     - ``mce_slice``
+     - placement
+     - +0.2
+     - 0
+     - not run
+     - not routed
+     - not routed
+     - 8,800
+   * - :doc:`trial_placement`
+     - 3c04e9f
+     - ``tarberon_mce``
+     - placement
+     - -3,835, then +11.6
+     - -21,524,866, then 0
+     - not run
+     - not routed
+     - not routed
+     - 5,034
+
+Pictures of the placed levels are in ``runs/images``.
