@@ -1,13 +1,13 @@
 # Scan insertion by odb. The kit's scan_replace crashes on ASAP7, and its
 # chain stitching takes no account of QN-only scan flops.
 
-# Each DFFHQN becomes the SDFH of the same drive, keeping its name and nets;
-# scan enable reaches every SE pin and SI stays open until stitching.
-proc swap_scan_flops {enable_port} {
+# Each DFFHQN becomes the SDFH of the same drive, keeping its name and nets.
+# SE and SI stay open until stitching: a scan enable net with thousands of
+# unplaced loads tripled the time of timing-driven global placement.
+proc swap_scan_flops {} {
   global scan_swap
   set block [ord::get_db_block]
   set db [ord::get_db]
-  set enable [[$block findBTerm $enable_port] getNet]
   set swapped 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -27,7 +27,6 @@ proc swap_scan_flops {enable_port} {
         [$inst findITerm $pin] connect $net
       }
     }
-    [$inst findITerm SE] connect $enable
     incr swapped
   }
   puts "scan: $swapped flops swapped"
@@ -103,16 +102,24 @@ proc second_stage {first} {
   error "no second stage after [$first getName]"
 }
 
-# Chains by the plan, a list of {scan input, scan output, clock port, blocks}.
+# Scan enable to every scan flop, then chains by the plan, a list of {scan
+# input, scan output, clock port, blocks}.
 # The flops of each clock are ordered in serpentine over bands of the core and
 # split equally among that clock's chains; a chain then passes through the
 # scan chains of its blocks in turn. SDFH has only QN, so chains invert at
 # every flop. A synchronizer's first stage is followed by its own second
 # stage, so that it feeds no other flop.
-proc stitch_scan_chains {plan band} {
+proc stitch_scan_chains {enable_port plan band} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set band_dbu [expr {int($band * $dbu)}]
+
+  set enable [[$block findBTerm $enable_port] getNet]
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      [$inst findITerm SE] connect $enable
+    }
+  }
 
   set flops {}
   foreach inst [$block getInsts] {

@@ -16,12 +16,15 @@ place_block [find_instance *u_path1.u_macro] $path1_x 0 R0
 # direction bank back to back with path buffer 1, its pins toward the spine
 place_block [find_instance *u_dir.u_macro] [expr {$path1_x + $wide + 1.08}] 0 MY
 
-# Sobol state, inverse-normal coefficients and bridge weights along the north
-# edge, each with its unit's logic on its pin side
-set coef_x [expr {8.36 + $sobol_width}]
-place_block [find_instance *u_state.u_macro] 0 [expr {$core_top - 42.0}] MY
-place_block [find_instance *u_coef.u_macro] $coef_x [expr {$core_top - 42.0}] MY
-place_block [find_instance *u_weight.u_macro] [expr {$coef_x + $wide + $icdf_width}] [expr {$core_top - 21.6}] R0
+# Inverse-normal coefficients, bridge weights and Sobol state along the north
+# edge: the coefficients in the corner facing the inverse-normal logic, the
+# weights facing it from the east above the bridge logic, and the state
+# facing the Sobol logic, which sits by the crossbar requester
+set north_y [expr {$core_top - 42.0}]
+set weight_x [expr {$wide + $icdf_width}]
+place_block [find_instance *u_coef.u_macro] 0 $north_y MY
+place_block [find_instance *u_weight.u_macro] $weight_x [expr {$core_top - 21.6}] R0
+place_block [find_instance *u_state.u_macro] [expr {$weight_x + $wide + 1.08}] $north_y MY
 
 # pins on the spine edge
 place_edge_pins $pin_edge $pin_span $pin_groups $pin_layers $pin_slot $pin_group_gap $pin_length

@@ -23,10 +23,8 @@ set clock_layers M4-M6
 set macro_halo_x 1.08
 set macro_halo_y 1.35
 set bridge_width 25.92
-set sobol_width 12.96
 set icdf_width 17.28
 set tap_distance 25
-set scan_enable_port scan_en
 
 # Pins run north from the south end of the east edge in interface groups, on
 # alternate layers, one slot of 0.384 um (8 M4 and 6 M6 tracks) apart. The
@@ -55,6 +53,7 @@ set strap_pitch 5.4
 
 # placement
 set place_density 0.60
+set scan_enable_port scan_en
 set scan_plan {}
 for {set chain 0} {$chain < 4} {incr chain} {
   lappend scan_plan [list "scan_in\[$chain\]" "scan_out\[$chain\]" clk {}]

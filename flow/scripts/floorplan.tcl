@@ -30,6 +30,6 @@ repair_tie_fanout -separation 5 [get_lib_pins */[lindex $tie_low 0]/[lindex $tie
 repair_tie_fanout -separation 5 [get_lib_pins */[lindex $tie_high 0]/[lindex $tie_high 1]]
 
 # scan flops in place of plain ones
-swap_scan_flops $scan_enable_port
+swap_scan_flops
 
 save_stage 2_floorplan

@@ -14,7 +14,7 @@ buffer_ports
 global_placement -timing_driven -density $place_density
 
 # chains in the order that placement gives
-stitch_scan_chains $scan_plan $scan_band
+stitch_scan_chains $scan_enable_port $scan_plan $scan_band
 
 # supplies of the cells that placement and stitching added
 global_connect

@@ -34,7 +34,6 @@ set clock_layers M4-M7
 set macro_halo_x 2.88
 set macro_halo_y 2.88
 set tap_distance 25
-set scan_enable_port scan_en
 
 # Job, result and APB ports, clocks, resets and scan leave at the spine's
 # south end on M5 and M7, alternately, one slot of 0.096 um apart (2 M5 and
@@ -55,10 +54,11 @@ set pin_length 0.3
 set rail_width 0.018
 set m7_pitch 10.8
 set mesh_pitch 21.6
-set port_stretch_height 12.0
 
 # placement
 set place_density 0.60
+set scan_enable_port scan_en
+
 # Chain s runs through the spine's clk flops and then the four chains of
 # slice s; chain 8 holds the pclk flops.
 set scan_plan {}
