@@ -91,8 +91,7 @@
   "flow": {
     "config": "flow/tarberon_mce/setup.tcl",
     "sdc": [
-      "constraints/tarberon_mce_func.sdc",
-      "constraints/tarberon_mce_shift.sdc"
+      "constraints/tarberon_mce_func.sdc"
     ]
   },
   "goal": {
