@@ -128,3 +128,7 @@ clean-top:
 .DELETE_ON_ERROR:
 
 FORCE:
+
+# model, cases and four-state checks
+include flow/make/model.mk
+include flow/make/xprop.mk
