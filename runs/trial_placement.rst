@@ -1,0 +1,54 @@
+Trial placement of both levels
+==============================
+
+The first full synthesis and placement of ``mce_slice`` and ``tarberon_mce``
+at 943 ps, from the RTL as committed in 3c04e9f and the flow in 0b48b90 (run
+again with the later flow files of the same session). Slack is the slow
+corner's (SS Liberty, 28 ps setup uncertainty, 5% derates, 10% on the SRAMs)
+with ideal clocks and placement parasitics, so it is an estimate.
+
+Slice
+-----
+
+Synthesis counted 64,066 cells (71,933 at the very first synthesis), 8,169
+um2, of which 7,981 are flip-flops. The first outline of 105 x 128 um could
+not hold that area: at 56% the logic needs about 15,800 um2 beside the
+5,628 um2 of macros. The slice was therefore floorplanned at 146.88 x 172.8
+um (640 rows), which gives 45% at placement and leaves room for the clock
+tree, hold buffers and scan growth before the 56% that the routed slice must
+reach. The outline is derived again at RTL freeze.
+
+Global placement left 182 endpoints failing by up to 63.6 ps; repair closed
+them::
+
+    worst slack max -63.6
+    [INFO RSZ-0094] Found 182 endpoints with setup violations.
+    worst slack max 0.2
+    utilization 45.34
+
+The SLVT share stayed at 0.1% of cells (RVT 0.6%, the rest LVT).
+
+Top
+---
+
+The top places the eight slice abstracts (LEF and Liberty from the placed
+slice) as four mirrored pairs along the spine, with 35,417 spine cells. Its
+first placement read -3,835 ps worst slack and -21.5 us total, with 6,095
+failing endpoints; the run after the flow's fix read::
+
+    worst slack max -163.2
+    worst slack max 11.6
+    utilization 14.59
+
+================  =========  ==========
+figure            before     after
+================  =========  ==========
+top WNS (ps)      -3,835.4   +11.6
+top TNS (ps)      -21.5 M    0
+slice WNS (ps)    +1.0       +0.2
+================  =========  ==========
+
+Not checked in this run: hold at the fast corner, the ``shift`` mode's
+timing, clock trees, routing congestion, and anything after placement. The
+top's slack leaves out paths inside the slices, which only flat timing will
+show.
