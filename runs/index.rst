@@ -20,7 +20,7 @@ an estimate. Area is standard-cell area without fill, decap and taps.
      - DRC
      - cell area (um2)
    * - :doc:`trial_placement`
-     - 3c04e9f
+     - 0b48b90 (flow), RTL copy before 7691f88
      - ``mce_slice``
      - placement
      - +0.2
@@ -30,7 +30,7 @@ an estimate. Area is standard-cell area without fill, decap and taps.
      - not routed
      - 8,800
    * - :doc:`trial_placement`
-     - 3c04e9f
+     - 0b48b90 (flow), RTL copy before 7691f88
      - ``tarberon_mce``
      - placement
      - -3,835, then +11.6

@@ -2,8 +2,12 @@ Trial placement of both levels
 ==============================
 
 The first full synthesis and placement of ``mce_slice`` and ``tarberon_mce``
-at 943 ps, from the RTL as committed in 3c04e9f and the flow in 0b48b90 (run
-again with the later flow files of the same session). Slack is the slow
+at 943 ps, with the flow of 0b48b90, on a copy of the RTL taken while the
+units were being finished. That copy predates the final payoff (one shared
+FP32 multiplier instead of two), the pipelined-to-shared exponential, the
+adder's and multiplier's last rounding changes, the reducer's reset of its
+first-beat flag and the bridge's lane write, so its figures describe the
+design closely but not exactly; the committed RTL is placed again below. Slack is the slow
 corner's (SS Liberty, 28 ps setup uncertainty, 5% derates, 10% on the SRAMs)
 with ideal clocks and placement parasitics, so it is an estimate.
 

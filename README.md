@@ -14,18 +14,20 @@ crossbar to the shared Sobol direction table. It is built in ASAP7 at
 **Status: not signed off.** The RTL, reference model and testbench are
 complete and the bench passes; both levels are synthesized and placed. Clock
 trees, routing, GDS and a full sign-off run are the next work. The figures
-below come from the runs recorded in [runs/index.rst](runs/index.rst); the
-commit that produced each is named there.
+below come from the runs recorded in [runs/index.rst](runs/index.rst), with
+the flow of commit 0b48b90 on an RTL copy that predates the last unit changes
+(the record says which); the bench figures from
+`signoff run --only lock,design,bench` on commit c1e03aa.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 943 ps at SS, 0.63 V, 100 C, OCV | slice placed: WNS +1 ps (estimate, no tree, no extraction); top placed: see runs | placement, runs/ |
+| core clock | 943 ps at SS, 0.63 V, 100 C, OCV | placed, estimate without tree or extraction: slice WNS +0.2 ps, top +11.6 ps | runs/trial_placement.rst |
 | sustained rate | 1 path step a cycle (8 slices) | 1000 path steps per kilocycle | bench `workload` |
 | direction-table read latency | at most 8 cycles, equal for every bank | 8 to 8 cycles, all 64 slice and bank pairs | bench `latency` |
-| slice size | about 26,000 cells, 6 macros | 64,066 cells synthesized, 6 macros | slice synthesis |
+| slice size | about 26,000 cells, 6 macros | 64,066 cells synthesized, 6 macros (the count and the choice of eight slices are in the specification) | slice synthesis |
 | top size (spine) | about 17,000 cells | 35,417 cells synthesized | top synthesis |
-| slice utilization | 56% routed | 45.6% placed, core 146.9 x 172.8 um | slice placement |
-| SLVT share | at most 32% | 0.3% (slice), 0.2% (top), placed | placement |
+| slice utilization | 56% routed | 45.3% placed, core 146.9 x 172.8 um | runs/trial_placement.rst |
+| SLVT share | at most 32% | 0.1% (slice), 0.2% (top), placed | runs/trial_placement.rst |
 | static IR drop | 0.3% slice, 1.7% top | not run | |
 | hold at FF, APB and scan modes | met | not run | |
 
@@ -69,7 +71,15 @@ floorplan check, and `signoff run --early` at both levels.
 
 Closed: specification and interface, the design review with its tests,
 the full RTL at eight slices, the reference model, the self-checking bench
-(both figures printed), synthesis and placement of both levels.
+(both figures printed, 28 of 30 and 19 of 20 mutants caught), the four-state
+reset run, synthesis and placement of both levels, and the early constraint
+checks of both levels (`signoff run --early`, PARTIAL with nothing failed).
+
+Measured but over the plan: the slice synthesizes to 64,066 cells against
+an estimate of 26,000, because of the FP32 datapath, so the block is about
+548,000 cells and the slice outline grows to about 147 x 173 um; the top
+outline grows with it. The top's placed slack leaves out the paths inside
+the slices until flat timing is run.
 
 Open, each listed in `signoff/pending`: clock trees, routing, GDS and a full
 sign-off run; coverage; gate-level simulation; flat timing; scan stitching
