@@ -20,11 +20,11 @@ Slice count
 also compiles; each of its slices then holds two direction banks, each with
 its own bank port.
 
-The first synthesis of each level counted 71,933 cells for the slice (64,066
-after the stepper's and payoff's shared units were final) and 35,417 for the
-top outside the slices, of which 7,981 and 6,118 are flip-flops. Eight slices
-therefore come to about 548,000 cells and 48 macros, four slices to about
-292,000 cells and 28 macros. The estimate of 26,000 cells a slice did not
+The first synthesis of each level counted 71,933 cells for the slice and
+35,417 for the top outside the slices; the slice is now 58,765 cells, 7,660
+of them flip-flops, after the payoff came to share its multiplier. Eight
+slices therefore come to about 506,000 cells and 48 macros, four slices to
+about 270,000 cells and 28 macros. The estimate of 26,000 cells a slice did not
 count the FP32 datapath at this clock: the stepper alone, with two
 multipliers, two adders and the reciprocal square root, is about 21,000
 cells. Four slices would come nearer the planned 225,000 cells but not the

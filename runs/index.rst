@@ -39,5 +39,15 @@ an estimate. Area is standard-cell area without fill, decap and taps.
      - not routed
      - not routed
      - 5,034
+   * - :doc:`trial_placement`
+     - ad7330f
+     - ``mce_slice``
+     - placement
+     - +0.7
+     - 0
+     - not run
+     - not routed
+     - not routed
+     - 8,226
 
 Pictures of the placed levels are in ``runs/images``.

@@ -52,6 +52,22 @@ top TNS (ps)      -21.5 M    0
 slice WNS (ps)    +1.0       +0.2
 ================  =========  ==========
 
+Committed RTL
+-------------
+
+The committed RTL (ad7330f), synthesized and placed from a clean clone by the
+continuous-integration script, gives a smaller slice: 58,765 cells after
+synthesis (7,660 flip-flops, 7,510 um2), because the payoff now shares one
+multiplier and the exponential one multiply-add unit. Global placement read
+-190.1 ps before repair; placement repaired 512 failing endpoints::
+
+    [INFO RSZ-0094] Found 512 endpoints with setup violations.
+    worst slack max 0.7
+    utilization 42.38
+
+with 1.6% SLVT cells. The picture in ``runs/images/mce_slice_place.png`` is
+this run. The top was not placed again on the committed RTL in this session.
+
 Not checked in this run: hold at the fast corner, the ``shift`` mode's
 timing, clock trees, routing congestion, and anything after placement. The
 top's slack leaves out paths inside the slices, which only flat timing will

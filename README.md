@@ -21,13 +21,13 @@ the flow of commit 0b48b90 on an RTL copy that predates the last unit changes
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock | 943 ps at SS, 0.63 V, 100 C, OCV | placed, estimate without tree or extraction: slice WNS +0.2 ps, top +11.6 ps | runs/trial_placement.rst |
+| core clock | 943 ps at SS, 0.63 V, 100 C, OCV | placed, estimate without tree or extraction: slice WNS +0.7 ps (committed RTL), top +11.6 ps (earlier RTL copy) | runs/trial_placement.rst |
 | sustained rate | 1 path step a cycle (8 slices) | 1000 path steps per kilocycle | bench `workload` |
 | direction-table read latency | at most 8 cycles, equal for every bank | 8 to 8 cycles, all 64 slice and bank pairs | bench `latency` |
-| slice size | about 26,000 cells, 6 macros | 64,066 cells synthesized, 6 macros (the count and the choice of eight slices are in the specification) | slice synthesis |
+| slice size | about 26,000 cells, 6 macros | 58,765 cells synthesized, 6 macros (the count and the choice of eight slices are in the specification) | runs/trial_placement.rst |
 | top size (spine) | about 17,000 cells | 35,417 cells synthesized | top synthesis |
-| slice utilization | 56% routed | 45.3% placed, core 146.9 x 172.8 um | runs/trial_placement.rst |
-| SLVT share | at most 32% | 0.1% (slice), 0.2% (top), placed | runs/trial_placement.rst |
+| slice utilization | 56% routed | 42.4% placed, core 146.9 x 172.8 um | runs/trial_placement.rst |
+| SLVT share | at most 32% | 1.6% (slice), 0.2% (top), placed | runs/trial_placement.rst |
 | static IR drop | 0.3% slice, 1.7% top | not run | |
 | hold at FF, APB and scan modes | met | not run | |
 
@@ -75,9 +75,9 @@ the full RTL at eight slices, the reference model, the self-checking bench
 reset run, synthesis and placement of both levels, and the early constraint
 checks of both levels (`signoff run --early`, PARTIAL with nothing failed).
 
-Measured but over the plan: the slice synthesizes to 64,066 cells against
+Measured but over the plan: the slice synthesizes to 58,765 cells against
 an estimate of 26,000, because of the FP32 datapath, so the block is about
-548,000 cells and the slice outline grows to about 147 x 173 um; the top
+506,000 cells and the slice outline grows to about 147 x 173 um; the top
 outline grows with it. The top's placed slack leaves out the paths inside
 the slices until flat timing is run.
 
