@@ -42,14 +42,10 @@ foreach master $sram_masters {
 
 # cells
 set place_site asap7sc7p5t
-set row_height 0.27
-set site_width 0.054
 set tap_master TAPCELL_ASAP7_75t_L
 set tie_high {TIEHIx1_ASAP7_75t_L H}
 set tie_low {TIELOx1_ASAP7_75t_L L}
-set hold_buffer BUFx2_ASAP7_75t_L
-set fill_masters {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-  DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set port_buffer BUFx2_ASAP7_75t_L
 
 # DFFHQx4 is the only flop with a Q output and has no scan twin, so synthesis
 # maps to DFFHQN and the floorplan swaps those for SDFH.

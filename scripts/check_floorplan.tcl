@@ -1,7 +1,4 @@
-# The placed slice against its floorplan and scan targets: utilization,
-# keep-outs, pin sides and order, macro orientation, routing layers and scan
-# chains. Run by openroad with LEVEL and STAGE set; prints PASS or FAIL lines
-# and exits 1 on a failure.
+# Floorplan and scan targets of the placed slice (openroad, with LEVEL and STAGE set)
 source flow/asap7.tcl
 source flow/lib/flow.tcl
 source flow/$::env(LEVEL)/setup.tcl

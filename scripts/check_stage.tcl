@@ -1,6 +1,4 @@
-# CI check of a placed stage: constraints that match nothing, unconstrained
-# endpoints, illegal macros and unconnected supplies. Run by openroad with
-# LEVEL and STAGE set; prints PASS or FAIL lines and exits 1 on a failure.
+# CI check of a placed stage (openroad, with LEVEL and STAGE set)
 source flow/asap7.tcl
 source flow/lib/flow.tcl
 source flow/$::env(LEVEL)/setup.tcl

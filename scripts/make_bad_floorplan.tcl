@@ -1,6 +1,4 @@
-# A copy of the placed slice with two floorplan faults for check_floorplan to
-# find: path buffer 0 turned so that its pins face the die edge, and the clock
-# pin moved to the north edge.
+# Placed slice with path buffer 0 turned toward the die edge and the clock pin moved north
 source flow/asap7.tcl
 source flow/lib/flow.tcl
 source flow/$::env(LEVEL)/setup.tcl

@@ -2,8 +2,9 @@
 # chain stitching takes no account of QN-only scan flops.
 
 # Each DFFHQN becomes the SDFH of the same drive, keeping its name and nets.
-# SE and SI stay open until stitching: a scan enable net with thousands of
-# unplaced loads tripled the time of timing-driven global placement.
+# SE and SI stay open until stitching, because a scan enable net with
+# thousands of loads made the repair inside timing-driven global placement
+# take three times as long.
 proc swap_scan_flops {} {
   global scan_swap
   set block [ord::get_db_block]
@@ -167,7 +168,7 @@ proc stitch_scan_chains {enable_port plan band} {
     dict set parts $clock [list $ordered $bounds]
   }
 
-  set buffer [[ord::get_db] findMaster $::hold_buffer]
+  set buffer [[ord::get_db] findMaster $::port_buffer]
   set used {}
   foreach chain $plan {
     lassign $chain in_port out_port clock blocks

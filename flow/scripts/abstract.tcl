@@ -1,7 +1,4 @@
-# Slice views for the top: the abstract LEF (VIEW=lef) or the Liberty of one
-# corner (VIEW=slow, fast or typical). Each corner gets a session of its own,
-# because with several corners loaded every view takes the slow corner's
-# clock-to-output.
+# Slice views for the top: the abstract LEF (VIEW=lef) or one corner's Liberty
 source flow/asap7.tcl
 source flow/lib/flow.tcl
 source flow/$::env(LEVEL)/setup.tcl
@@ -17,8 +14,9 @@ if {$view eq "lef"} {
   exit
 }
 
-# The clock port's driver would be counted into every arc of the model, so
-# the constraints are read without it.
+# One corner a session: with several loaded, every view took the slow
+# corner's clock-to-output. The constraints are read without the clock port's
+# driver, which the model would count into every arc.
 read_corner_libs $view
 set view_sdc 1
 read_sdc $flow_sdc

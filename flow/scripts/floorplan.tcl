@@ -1,4 +1,4 @@
-# Floorplan: outline, macros, pins, taps and the scan flop swap
+# Floorplan stage
 source flow/asap7.tcl
 source flow/lib/flow.tcl
 source flow/lib/scan.tcl

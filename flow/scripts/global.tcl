@@ -1,4 +1,4 @@
-# Global placement and scan stitching
+# Global placement stage
 source flow/asap7.tcl
 source flow/lib/flow.tcl
 source flow/lib/scan.tcl

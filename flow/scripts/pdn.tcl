@@ -1,4 +1,4 @@
-# Power grid of the level
+# Power grid stage
 source flow/asap7.tcl
 source flow/lib/flow.tcl
 source flow/$::env(LEVEL)/setup.tcl

@@ -1,4 +1,4 @@
-# Repair and legalization after global placement
+# Placement stage: repair and legalization
 source flow/asap7.tcl
 source flow/lib/flow.tcl
 source flow/$::env(LEVEL)/setup.tcl
