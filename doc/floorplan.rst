@@ -12,8 +12,11 @@ APB ports leave the block.
 Slice
 -----
 
-The slice is about 105 um wide and 128.25 um tall (475 rows of 0.27 um). Its
-six macros take 5,628 um2:
+The plan's first slice of 105 x 128.25 um cannot hold the synthesized slice
+(about 7,500 um2 of cells before placement growth), so the slice is
+floorplanned at 146.88 x 172.8 um (640 rows of 0.27 um), which places at
+42% and leaves room for the clock tree, hold and scan growth before the 56%
+that the routed slice must reach. Its six macros take 5,628 um2:
 
 =================  ==========  =====================  ==============
 instance           macro       size (um)              area (um2)
@@ -36,16 +39,22 @@ spine-side logic that serves the bank port.
 
 Slice utilization is standard-cell area (every placed cell but fill and
 decap) over core area less macro area. With a core of 105 x 128.25 um that
-leaves 7,838 um2 for cells, and 56% of it is 4,389 um2. The outline is fixed
-at RTL freeze from a routed slice's measured cell area.
+would leave 7,838 um2 for cells, and 56% of it is 4,389 um2, about half of
+what the slice needs. The outline is fixed at RTL freeze from a routed
+slice's measured cell area.
+
+The slice's signal pins run south to north on its east edge in interface
+order: ``acc_``, ``sts_``, ``tbl_``, ``dsp_``, then clock, reset, scan and
+test, then ``bkq_``, ``bks_``, ``xrq_`` and ``xrs_``, alternating M4 and M6
+on 0.384 um slots. Mirrored copies keep that order.
 
 Top
 ---
 
-Two slice columns of 105 um and a spine of 40 um give a width of 250 um.
-Four slice rows with channels of at most 10 um, plus the south end of the
-spine for the dispatcher, reducer and APB block and their ports, give about
-540 um. The ports at the south end use M5 and M7, and the grid keeps its M5
+Two slice columns of 146.88 um and a spine of 40.32 um, with 0.96 um edge
+margins, give a width of 336 um. Four slice rows with 5.76 um channels, plus
+the south end of the spine for the dispatcher, reducer and APB block and
+their ports, give 710.4 um. The ports at the south end use M5 and M7, and the grid keeps its M5
 straps off that stretch.
 
 Routing and power
