@@ -10,10 +10,16 @@ KIT_LIB_DIR := $(KIT_DIR)/lib/NLDM
 PYTHON_EXE ?= /opt/eda/bin/python3
 KIT_LIBS := $(BUILD)/kit/lib
 FLOW_COMMON := flow/asap7.tcl $(sort $(wildcard flow/lib/*.tcl))
-ABSTRACT_STAGE ?= 4_place
+KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach flavour,L SL R,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(foreach sram,fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_256x32,$(KIT_DIR)/lef/$(sram).lef)
+KIT_GDS := $(foreach flavour,L SL R,$(KIT_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+ABSTRACT_STAGE ?= final
 
 .PHONY: all slice-synth slice-floorplan slice-pdn slice-global slice-place \
+	slice-cts slice-grt slice-route slice-eco slice-final \
 	top-synth top-floorplan top-pdn top-global top-place \
+	top-cts top-grt top-route top-eco top-final \
 	ci-flow abstract floorplan-check floorplan-check-bad clean-slice clean-top FORCE
 
 all: slice-place top-place
@@ -31,7 +37,7 @@ $(KIT_LIBS)/.unpacked:
 # setup.tcl and the stage's own section, its scripts and the key of the stage
 # before. Keys are rewritten only when that hash changes, so a stage reruns
 # when the content of its inputs changes, whatever the file dates.
-setup_section = awk -v want="$(2)" '/^\# (synthesis|floorplan|power grid|placement)/ {section = $$0} section == "" || index(section, "\# " want) == 1' flow/$(1)/setup.tcl
+setup_section = awk -v want="$(2)" '/^\# (synthesis|floorplan|power grid|placement|clock tree|routing|eco|final)/ {section = $$0} section == "" || index(section, "\# " want) == 1' flow/$(1)/setup.tcl
 
 define stage_key
 $(BUILD)/$(1)/$(2).key: $(4) FORCE
@@ -51,6 +57,11 @@ $(eval $(call stage_key,$(1),floorplan,floorplan,$(BUILD)/$(1)/synth.key,flow/sc
 $(eval $(call stage_key,$(1),pdn,power grid,$(BUILD)/$(1)/floorplan.key,flow/scripts/pdn.tcl flow/$(1)/grid.tcl))
 $(eval $(call stage_key,$(1),global,placement,$(BUILD)/$(1)/pdn.key,flow/scripts/global.tcl))
 $(eval $(call stage_key,$(1),place,placement,$(BUILD)/$(1)/global.key,flow/scripts/place.tcl))
+$(eval $(call stage_key,$(1),cts,clock tree,$(BUILD)/$(1)/place.key,flow/scripts/clock.tcl flow/$(1)/clock.tcl))
+$(eval $(call stage_key,$(1),grt,routing,$(BUILD)/$(1)/cts.key,flow/scripts/global_route.tcl))
+$(eval $(call stage_key,$(1),route,routing,$(BUILD)/$(1)/grt.key,flow/scripts/detail_route.tcl))
+$(eval $(call stage_key,$(1),eco,eco,$(BUILD)/$(1)/route.key,flow/scripts/eco.tcl flow/$(1)/eco.tcl))
+$(eval $(call stage_key,$(1),final,final,$(BUILD)/$(1)/eco.key,flow/scripts/final.tcl flow/scripts/stream.py $(4)))
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/synth.key $(KIT_LIBS)/.unpacked $(3)
 	LEVEL=$(1) OUT=$(BUILD)/$(1) KIT_LIBS=$(KIT_LIBS) RTL="$(RTL)" \
@@ -72,22 +83,52 @@ $(BUILD)/$(1)/4_1_global.odb: $(BUILD)/$(1)/global.key $(BUILD)/$(1)/3_pdn.odb
 $(BUILD)/$(1)/4_place.odb: $(BUILD)/$(1)/place.key $(BUILD)/$(1)/4_1_global.odb
 	LEVEL=$(1) $(OPENROAD) -log $(BUILD)/$(1)/4_place.log flow/scripts/place.tcl
 	$(PYTHON_EXE) flow/scripts/image.py $(BUILD)/$(1)/4_place.boxes $(BUILD)/$(1)/4_place.png
+
+$(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/cts.key $(BUILD)/$(1)/4_place.odb
+	LEVEL=$(1) $(OPENROAD) -log $(BUILD)/$(1)/5_cts.log flow/scripts/clock.tcl
+
+$(BUILD)/$(1)/6_1_grt.odb: $(BUILD)/$(1)/grt.key $(BUILD)/$(1)/5_cts.odb
+	LEVEL=$(1) $(OPENROAD) -log $(BUILD)/$(1)/6_1_grt.log flow/scripts/global_route.tcl
+
+$(BUILD)/$(1)/6_2_route.odb: $(BUILD)/$(1)/route.key $(BUILD)/$(1)/6_1_grt.odb
+	LEVEL=$(1) $(OPENROAD) -log $(BUILD)/$(1)/6_2_route.log flow/scripts/detail_route.tcl
+
+$(BUILD)/$(1)/7_eco.odb: $(BUILD)/$(1)/eco.key $(BUILD)/$(1)/6_2_route.odb
+	LEVEL=$(1) $(OPENROAD) -log $(BUILD)/$(1)/7_eco.log flow/scripts/eco.tcl
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.key $(BUILD)/$(1)/7_eco.odb
+	LEVEL=$(1) $(OPENROAD) -log $(BUILD)/$(1)/final.log flow/scripts/final.tcl
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(4)
+	klayout -zz -rd def_file=$(BUILD)/$(1)/final.def -rd top=$(1) \
+	  -rd tech=$(KIT_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS) $(5)" \
+	  -rd gds="$(KIT_GDS) $(4)" -rd empty='fakeram.*' -rd out=$$@ -r flow/scripts/stream.py
 endef
 
 $(eval $(call level_flow,mce_slice,))
-$(eval $(call level_flow,tarberon_mce,$(SLICE_VIEW_FILES),$(SLICE_VIEWS)/mce_slice_slow.lib))
+$(eval $(call level_flow,tarberon_mce,$(SLICE_VIEW_FILES),$(SLICE_VIEWS)/mce_slice_slow.lib,$(BUILD)/mce_slice/final.gds,$(SLICE_VIEWS)/mce_slice.lef))
 
 slice-synth: $(BUILD)/mce_slice/1_synth.v
 slice-floorplan: $(BUILD)/mce_slice/2_floorplan.odb
 slice-pdn: $(BUILD)/mce_slice/3_pdn.odb
 slice-global: $(BUILD)/mce_slice/4_1_global.odb
 slice-place: $(BUILD)/mce_slice/4_place.odb
+slice-cts: $(BUILD)/mce_slice/5_cts.odb
+slice-grt: $(BUILD)/mce_slice/6_1_grt.odb
+slice-route: $(BUILD)/mce_slice/6_2_route.odb
+slice-eco: $(BUILD)/mce_slice/7_eco.odb
+slice-final: $(BUILD)/mce_slice/final.gds
 
 top-synth: $(BUILD)/tarberon_mce/1_synth.v
 top-floorplan: $(BUILD)/tarberon_mce/2_floorplan.odb
 top-pdn: $(BUILD)/tarberon_mce/3_pdn.odb
 top-global: $(BUILD)/tarberon_mce/4_1_global.odb
 top-place: $(BUILD)/tarberon_mce/4_place.odb
+top-cts: $(BUILD)/tarberon_mce/5_cts.odb
+top-grt: $(BUILD)/tarberon_mce/6_1_grt.odb
+top-route: $(BUILD)/tarberon_mce/6_2_route.odb
+top-eco: $(BUILD)/tarberon_mce/7_eco.odb
+top-final: $(BUILD)/tarberon_mce/final.gds
 
 # CI: the slice through global placement, held to its constraints and supplies
 ci-flow: $(BUILD)/mce_slice/4_1_global.odb
@@ -96,7 +137,7 @@ ci-flow: $(BUILD)/mce_slice/4_1_global.odb
 # slice abstract: LEF once, Liberty in a session per corner
 abstract: $(SLICE_VIEW_FILES)
 
-$(eval $(call stage_key,mce_slice,views,views,$(BUILD)/mce_slice/place.key,flow/scripts/abstract.tcl constraints/mce_slice_func.sdc))
+$(eval $(call stage_key,mce_slice,views,views,$(BUILD)/mce_slice/$(if $(filter final,$(ABSTRACT_STAGE)),final,place).key,flow/scripts/abstract.tcl constraints/mce_slice_func.sdc))
 
 $(SLICE_VIEWS)/mce_slice.lef: $(BUILD)/mce_slice/views.key $(BUILD)/mce_slice/$(ABSTRACT_STAGE).odb
 	@mkdir -p $(@D)
@@ -132,3 +173,4 @@ FORCE:
 # model, cases and four-state checks
 include flow/make/model.mk
 include flow/make/xprop.mk
+include flow/make/signoff.mk

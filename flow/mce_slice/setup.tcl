@@ -59,3 +59,18 @@ for {set chain 0} {$chain < 4} {incr chain} {
   lappend scan_plan [list "scan_in\[$chain\]" "scan_out\[$chain\]" clk {}]
 }
 set scan_band 10.8
+
+# clock tree and repair: hold is repaired with a margin, since flat timing
+# reads hold inside a block a few picoseconds worse than the block alone
+set setup_margin 10
+set hold_margin 15
+set hold_buffer_percent 25
+
+# routing
+set route_adjustments {M2-M6 0.25}
+
+# eco
+set eco_hold_margin 10
+
+# final
+set fill_masters {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -4,10 +4,11 @@ source flow/lib/flow.tcl
 source flow/$::env(LEVEL)/setup.tcl
 
 set view $::env(VIEW)
+set stage $::env(STAGE)
 set views $build/views
 file mkdir $views
 set_thread_count $num_cores
-read_db $build/$::env(STAGE).odb
+read_db $build/$stage.odb
 
 if {$view eq "lef"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
@@ -19,7 +20,13 @@ if {$view eq "lef"} {
 # driver, which the model would count into every arc.
 read_corner_libs $view
 set view_sdc 1
-read_sdc $flow_sdc
-source $kit_rc_file
-estimate_parasitics -placement
+if {$stage eq "final"} {
+  set ::clock_tree_built 1
+  read_sdc $flow_sdc
+  read_spef $build/final_$view.spef
+} else {
+  read_sdc $flow_sdc
+  source $kit_rc_file
+  estimate_parasitics -placement
+}
 write_timing_model -library_name ${design}_$view -cell_name $design $views/${design}_$view.lib

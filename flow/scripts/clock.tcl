@@ -1,0 +1,34 @@
+# Clock tree stage: the level's tree, then setup and hold repair on propagated clocks
+source flow/asap7.tcl
+source flow/lib/flow.tcl
+source flow/$::env(LEVEL)/setup.tcl
+
+open_stage 4_place {slow fast}
+set_dont_use $kit_dont_use
+
+source flow/$::env(LEVEL)/clock.tcl
+set_propagated_clock [all_clocks]
+detailed_placement
+
+# Port budgets count from the mean clock arrival, which the tree has just
+# set, so the constraints are read again.
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+record_stage 5_cts
+save_stage 5_cts

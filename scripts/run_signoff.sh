@@ -1,0 +1,38 @@
+#!/usr/bin/env bash
+# The sign-off command at both levels, then the project's own checks
+set -u
+jobs=${1:-8}
+mkdir -p build/signoff
+passed=0
+failed=0
+failures=""
+
+record() {
+  local name=$1 status=$2
+  if [ "$status" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "ok: $name"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    echo "FAILED: $name"
+  fi
+}
+
+for level in mce_slice tarberon_mce; do
+  log=build/signoff/$level.log
+  signoff run signoff/$level.toml -j "$jobs" > "$log" 2>&1
+  tail -n 60 "$log"
+  grep -q '^SIGNOFF PASS' "$log"
+  record "signoff $level" $?
+done
+
+for target in xprop scan-shift check-targets check-clock-tree flat-timing; do
+  echo "== $target"
+  make -s "$target" NUM_CORES="$jobs"
+  record "$target" $?
+done
+
+echo "failed:${failures:- none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
