@@ -1514,8 +1514,8 @@ module tarberon_mce_tb;
     end
   endtask
 
-  // reset_both: random traffic, both resets together at their minimum lengths, then rst_n at
-  // every clk cycle of an APB core access
+  // reset_both: random traffic, both resets together at their minimum lengths, then rst_n and
+  // presetn alone at every clk cycle of an APB core access
   task automatic random_traffic(input int cycles);
     longint limit;
     logic [31:0] rdata;
@@ -1619,6 +1619,61 @@ module tarberon_mce_tb;
     read_expect(ADDR_ROUND, 32'd0, 1'b0, "ROUND after both resets");
   endtask
 
+  // presetn alone at every clk cycle of a table access, counted from its setup phase. A cut
+  // write lands or not. The read in the first pclk cycle after the reset must get its own
+  // response, never the one that the core was still working on.
+  task automatic apb_reset_sweep(input int offsets);
+    int slice;
+    int table_code;
+    int word;
+    int cut;
+    bit write;
+    bit error;
+    bit aborted;
+    logic [17:0] address;
+    logic [31:0] expected;
+    logic [31:0] wdata;
+    logic [31:0] rdata;
+    cut = 0;
+    for (int offset = 0; offset < offsets; offset++) begin
+      table_code = 1 + random_below(3);
+      slice = random_below(slice_fields(table_code));
+      pick_written(slice, table_code, word);
+      address = table_address(slice, table_code, word);
+      expected = shadow[slice][table_code][word];
+      write = 1'((offset + seed) % 2);
+      wdata = ~expected;
+      fork
+        begin
+          apb_access(write, address, wdata, rdata, error, aborted);
+          cut = cut + int'(aborted);
+          if (!aborted && (error || (!write && rdata !== expected))) begin
+            fail($sformatf("table %s at APB reset offset %0d: pslverr %0d, data 0x%08h, expected 0x%08h",
+                           write ? "write" : "read", offset, error, rdata, expected));
+          end
+        end
+        begin
+          wait (apb_psel);
+          repeat (offset) @(posedge clk);
+          #0.1;
+          apb_reset_pulse(APB_RESET_PS);
+        end
+      join
+
+      // the word after the reset: the old one, or the new one if a write landed
+      apb_read(address, rdata, error);
+      if (error || (rdata !== expected && !(write && rdata === wdata))) begin
+        fail($sformatf("%s cut at offset %0d: word reads 0x%08h (pslverr %0d), expected 0x%08h%s",
+                       write ? "write" : "read", offset, rdata, error, expected,
+                       write ? $sformatf(" or 0x%08h", wdata) : ""));
+      end else begin
+        shadow[slice][table_code][word] = rdata;
+      end
+    end
+    $display("reset_both: %0d of %0d table accesses cut by the APB reset, pclk %0d ps (0: with clk)", cut, offsets,
+             pclk_high_ps + pclk_low_ps);
+  endtask
+
   task automatic run_reset_both();
     bit error;
     int slice;
@@ -1714,6 +1769,13 @@ module tarberon_mce_tb;
       join
     end
     $display("reset_both: %0d of %0d table reads ended with pslverr", refused, offsets / 2);
+    apb_reset_sweep(offsets);
+
+    // Again with pclk following clk. Only there does the reset reach the core while it still
+    // works on the access, which then ends without an acknowledge.
+    set_pclk_period(0);
+    apb_reset_sweep(32);
+    set_pclk_period(10000);
 
     // accesses and jobs go on afterwards
     wait_core_running();

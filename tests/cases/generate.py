@@ -46,6 +46,11 @@ def small_variance(exponent):
 # In the barrier jobs x0 = -100 flushes every price to +0, so the strike is
 # negative to leave a payoff. B = 2^-111 is above +0 and knocks nothing out,
 # while a subnormal B reads as zero and knocks out every path.
+# The last three jobs reach the ends of the FP32 range. With v0 = 0 the first
+# e2 is kdt*theta, whose significands 0xC00004 and 0xAAAAA7 give a product that
+# rounds up into the exponent. kdt at the largest finite value makes
+# kdt*(theta - v) overflow to +inf, and theta - v0 with both at the largest
+# magnitude overflows in the adder to -inf.
 def extreme_jobs():
     base = job_params()
     return [
@@ -57,6 +62,9 @@ def extreme_jobs():
         Job(0x65, 1, base._replace(kdt=bits(1.5 * 2.0 ** -25))),
         Job(0x66, 1, base._replace(x0=bits(-100.0), K=bits(-1.0), B=bits(2.0 ** -111))),
         Job(0x67, 1, base._replace(x0=bits(-100.0), K=bits(-1.0), B=0x00000001)),
+        Job(0x68, 1, base._replace(v0=0, kdt=0x3C400004, theta=0x3D2AAAA7)),
+        Job(0x69, 1, base._replace(kdt=0x7F7FFFFF, theta=bits(2.0))),
+        Job(0x6A, 1, base._replace(v0=0x7F7FFFFF, theta=0xFF7FFFFF)),
     ]
 
 
