@@ -11,15 +11,20 @@ foreach {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 
+# The functional constraints hold the test inputs constant, which leaves their
+# nets out of electrical repair. Scan enable gets its buffer tree here, on
+# placement estimates: on global routes, repair stalled on its 7,662 loads.
+estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design
+detailed_placement
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $build/6_1_grt_congestion.rpt -verbose
 
 # electrical and timing repair on the global routes
 estimate_parasitics -global_routing
-
-# The functional constraints hold the test inputs constant, which leaves their
-# nets out of electrical repair; freed here, scan enable gets its buffer tree.
-unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
 global_route -start_incremental
 detailed_placement
