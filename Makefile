@@ -15,6 +15,10 @@ KIT_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach sram,fakeram_256x128 fakeram_256x64 fakeram7_128x64 fakeram7_256x32,$(KIT_DIR)/lef/$(sram).lef)
 KIT_GDS := $(foreach flavour,L SL R,$(KIT_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 ABSTRACT_STAGE ?= final
+ABSTRACT_KEY_4_place := place
+ABSTRACT_KEY_5_cts := cts
+ABSTRACT_KEY_6_1_grt := grt
+ABSTRACT_KEY_final := final
 
 .PHONY: all slice-synth slice-floorplan slice-pdn slice-global slice-place \
 	slice-cts slice-grt slice-route slice-eco slice-final \
@@ -137,7 +141,7 @@ ci-flow: $(BUILD)/mce_slice/4_1_global.odb
 # slice abstract: LEF once, Liberty in a session per corner
 abstract: $(SLICE_VIEW_FILES)
 
-$(eval $(call stage_key,mce_slice,views,views,$(BUILD)/mce_slice/$(if $(filter final,$(ABSTRACT_STAGE)),final,place).key,flow/scripts/abstract.tcl constraints/mce_slice_func.sdc))
+$(eval $(call stage_key,mce_slice,views,views,$(BUILD)/mce_slice/$(ABSTRACT_KEY_$(ABSTRACT_STAGE)).key,flow/scripts/abstract.tcl constraints/mce_slice_func.sdc))
 
 $(SLICE_VIEWS)/mce_slice.lef: $(BUILD)/mce_slice/views.key $(BUILD)/mce_slice/$(ABSTRACT_STAGE).odb
 	@mkdir -p $(@D)
@@ -174,3 +178,4 @@ FORCE:
 include flow/make/model.mk
 include flow/make/xprop.mk
 include flow/make/signoff.mk
+include flow/make/scan.mk

@@ -25,6 +25,7 @@ if {$stage eq "final"} {
   read_sdc $flow_sdc
   read_spef $build/final_$view.spef
 } else {
+  set ::clock_tree_built [expr {$stage ni {4_1_global 4_place}}]
   read_sdc $flow_sdc
   source $kit_rc_file
   estimate_parasitics -placement
