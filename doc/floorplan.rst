@@ -57,6 +57,35 @@ the south end of the spine for the dispatcher, reducer and APB block and
 their ports, give 710.4 um. The ports at the south end use M5 and M7, and the grid keeps its M5
 straps off that stretch.
 
+Clock trees
+-----------
+
+The slice's tree is built from its ``clk`` pin on the east edge
+(``flow/mce_slice/clock.tcl``). Every unit's registers sit behind their own
+clock gate, and each SRAM's clock comes from the gate in its wrapper, so the
+macros hang on the register tree and need no macro tree of their own. Clock
+wires are estimated on M5, where they are routed, because the platform's
+average clock wire is almost three times as resistive and would make the
+builder choose long chains. The tree uses LVT buffers from x4 to x12.
+
+At the top (``flow/tarberon_mce/clock.tcl``) the tree has two branches from
+the ``clk`` port. The spine's registers and clock gates get a tree of their
+own. The eight slice clock pins are taken off the port net while it is built,
+because the tree builder otherwise balances the spine's registers against the
+slices' longest internal path and pads every branch to it. The slices then
+get an H-tree up the middle of the spine: a trunk from the port to the point
+between rows 1 and 2, two arms to the midpoints of rows 0 and 1 and of rows 2
+and 3, and one buffer per row that drives its two slices. Every slice pin is
+the same distance from that centre, so the eight placements and both
+orientations see one arrival.
+
+The two branches are then balanced at the registers: a slice's registers see
+its pin arrival plus its insertion delay, taken from its Liberty as the mean
+of the shortest and longest clock path inside it (``min_clock_tree_path`` and
+``max_clock_tree_path``). The early branch gets a chain of small buffers at
+the port. One buffer is added first to measure its delay in place, then the
+rest, and the gap is read again after each round.
+
 Routing and power
 -----------------
 

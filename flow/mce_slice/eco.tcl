@@ -12,8 +12,6 @@ puts "eco: $released nets to route again"
 
 if {$released > 0} {
   detailed_route \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer [lindex [split $signal_layers -] 1] \
     -output_drc $build/7_eco_drc.rpt \
     -or_seed 42 \
     -verbose 1

@@ -14,8 +14,6 @@ foreach {layers adjustment} $route_adjustments {
 global_route -congestion_iterations 100 -congestion_report_file $build/6_2_congestion.rpt
 
 detailed_route \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer [lindex [split $signal_layers -] 1] \
   -output_drc $build/6_2_route_drc.rpt \
   -droute_end_iter 64 \
   -or_seed 42 \
