@@ -33,9 +33,9 @@ lef = "$slice/views/mce_slice.lef"
 gds = "$slice/final.gds"
 lib = { slow = "$slice/views/mce_slice_slow.lib", typical = "$slice/views/mce_slice_typical.lib", fast = "$slice/views/mce_slice_fast.lib" }
 
-# The environment's side of the handshake inputs and scan ports follows the
-# specification's delays for their clock: 470 ps in and 425 ps out on clk,
-# 4.0 ns on pclk (scan chain 8).
+# The environment's side of the handshake inputs follows the specification's
+# delays for their clock: 470 ps in and 425 ps out on clk, 4.0 ns on pclk
+# (scan chain 8).
 [[timing.port]]
 name = "res_ready"
 modes = ["func"]
@@ -56,15 +56,17 @@ name = "scan_out[8]"
 modes = ["func"]
 output_ns = [0.0, 4.0]
 
+# Chains 0 to 7 carry nothing that the chip samples while scan enable is
+# low, so in the functional mode the outside takes none of the period.
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.470]
+input_ns = [0.0, 0.0]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.425]
+output_ns = [0.0, 0.0]
 
 # drivers and loads
 [[timing.port]]
