@@ -179,3 +179,4 @@ include flow/make/model.mk
 include flow/make/xprop.mk
 include flow/make/signoff.mk
 include flow/make/scan.mk
+include flow/make/checks.mk

@@ -28,8 +28,9 @@ write_verilog -remove_cells [lsort -unique $empty_masters] $build/final.v
 # The kit has one extraction rule set, so every corner gets the same
 # parasitics and differs only by its Liberty.
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-foreach corner {slow fast typical} {
-  write_spef -corner $corner $build/final_$corner.spef
+write_spef $build/final_slow.spef
+foreach corner {fast typical} {
+  file copy -force $build/final_slow.spef $build/final_$corner.spef
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -81,4 +81,11 @@ set route_adjustments {M2-M7 0.25}
 set eco_hold_margin 10
 
 # final
-set fill_masters {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill in every threshold flavour: with LVT fill alone, filler placement
+# stopped on a test copy (DPL-0050).
+set fill_masters {}
+foreach flavour $kit_flavours {
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_masters ${master}_ASAP7_75t_$flavour
+  }
+}

@@ -1,0 +1,97 @@
+# Targets of the finished levels that signoff does not measure: utilization,
+# SLVT share and channels, clock tree, and flat timing. Each check is also
+# shown failing on a bad copy of its input, built under checks_bad.
+BUILD ?= build
+OPENROAD ?= openroad -no_init -no_splash -exit
+STA := sta -no_init -no_splash -exit
+SLICE_VIEWS ?= $(BUILD)/mce_slice/views
+CHECKS_BAD := $(BUILD)/checks_bad
+LEVELS := mce_slice tarberon_mce
+CORNER_SPEFS = $(foreach corner,slow fast typical,$(BUILD)/$(1)/final_$(corner).spef)
+
+.PHONY: check-targets check-targets-bad check-clock-tree check-clock-tree-bad flat-timing flat-timing-bad
+
+check-targets: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
+	@status=0; \
+	for level in $(LEVELS); do \
+	  echo "== $$level"; \
+	  LEVEL=$$level FINAL_DIR=$(BUILD)/$$level $(OPENROAD) scripts/check_targets.tcl || status=1; \
+	done; \
+	exit $$status
+
+# SLVT past the limit at both levels, a shrunken slice core and a widened
+# channel at the top
+check-targets-bad: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
+	@mkdir -p $(CHECKS_BAD)
+	@for level in $(LEVELS); do \
+	  LEVEL=$$level FINAL_DIR=$(BUILD)/$$level BAD_DIR=$(CHECKS_BAD)/$$level \
+	    $(OPENROAD) -log $(CHECKS_BAD)/$$level.targets_input.log scripts/make_bad_targets.tcl > /dev/null || exit 1; \
+	  LEVEL=$$level FINAL_DIR=$(CHECKS_BAD)/$$level $(OPENROAD) scripts/check_targets.tcl > $(CHECKS_BAD)/$$level.targets.log 2>&1; \
+	  echo "$$?" > $(CHECKS_BAD)/$$level.targets.status; \
+	done
+	@grep -h '^FAIL' $(CHECKS_BAD)/*.targets.log
+	@if [ "$$(cat $(CHECKS_BAD)/mce_slice.targets.status)" = 1 ] && \
+	    [ "$$(cat $(CHECKS_BAD)/tarberon_mce.targets.status)" = 1 ] && \
+	    grep -q '^FAIL utilization' $(CHECKS_BAD)/mce_slice.targets.log && \
+	    grep -q '^FAIL slvt' $(CHECKS_BAD)/mce_slice.targets.log && \
+	    grep -q '^FAIL slvt' $(CHECKS_BAD)/tarberon_mce.targets.log && \
+	    grep -q '^FAIL channel u_slice\[0\] to u_slice\[2\]' $(CHECKS_BAD)/tarberon_mce.targets.log; then \
+	  echo "target check failed the bad layouts, as it must"; \
+	else \
+	  echo "target check missed a fault in the bad layouts"; exit 1; \
+	fi
+
+check-clock-tree: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb $(call CORNER_SPEFS,$(level))) \
+	$(foreach corner,slow fast typical,$(SLICE_VIEWS)/mce_slice_$(corner).lib)
+	@status=0; \
+	for level in $(LEVELS); do \
+	  echo "== $$level"; \
+	  LEVEL=$$level FINAL_DIR=$(BUILD)/$$level SLICE_VIEWS=$(SLICE_VIEWS) SLICE_CLOCK_FIGURES=$(BUILD)/mce_slice/clock_tree.txt \
+	    $(OPENROAD) scripts/check_clock_tree.tcl || status=1; \
+	done; \
+	exit $$status
+
+# a slice leaf buffer without its input, and a top whose clock to u_slice[3]
+# runs through six more buffers
+check-clock-tree-bad: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb $(call CORNER_SPEFS,$(level))) \
+	$(foreach corner,slow fast typical,$(SLICE_VIEWS)/mce_slice_$(corner).lib)
+	@mkdir -p $(CHECKS_BAD)
+	@for level in $(LEVELS); do \
+	  LEVEL=$$level FINAL_DIR=$(BUILD)/$$level BAD_DIR=$(CHECKS_BAD)/$$level SLICE_VIEWS=$(SLICE_VIEWS) \
+	    $(OPENROAD) -log $(CHECKS_BAD)/$$level.clock_input.log scripts/make_bad_clock_tree.tcl > /dev/null || exit 1; \
+	  LEVEL=$$level FINAL_DIR=$(CHECKS_BAD)/$$level SLICE_VIEWS=$(SLICE_VIEWS) SLICE_CLOCK_FIGURES=$(BUILD)/mce_slice/clock_tree.txt \
+	    $(OPENROAD) scripts/check_clock_tree.tcl > $(CHECKS_BAD)/$$level.clock.log 2>&1; \
+	  echo "$$?" > $(CHECKS_BAD)/$$level.clock.status; \
+	done
+	@grep -h '^FAIL' $(CHECKS_BAD)/*.clock.log
+	@if [ "$$(cat $(CHECKS_BAD)/mce_slice.clock.status)" = 1 ] && \
+	    [ "$$(cat $(CHECKS_BAD)/tarberon_mce.clock.status)" = 1 ] && \
+	    [ "$$(grep -c '^FAIL .*reached by no clock' $(CHECKS_BAD)/mce_slice.clock.log)" = 3 ] && \
+	    [ "$$(grep -c '^FAIL .*: u_slice\[3\]: .* +[0-9.]* ps, limit' $(CHECKS_BAD)/tarberon_mce.clock.log)" = 3 ]; then \
+	  echo "clock tree check failed the bad trees at every corner, as it must"; \
+	else \
+	  echo "clock tree check missed a fault in the bad trees"; exit 1; \
+	fi
+
+flat-timing: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v $(call CORNER_SPEFS,$(level)))
+	SLICE_DIR=$(BUILD)/mce_slice TOP_DIR=$(BUILD)/tarberon_mce FLAT_DIR=$(BUILD)/flat_timing \
+	  $(STA) scripts/flat_timing.tcl
+
+# u_slice[5] with three times its resistance and capacitance, in functional
+# mode at the slow corner. That copy must have the most failing setup
+# endpoints of all copies, and every copy must stay annotated.
+flat-timing-bad: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v $(call CORNER_SPEFS,$(level)))
+	SLICE_DIR=$(BUILD)/mce_slice BAD_DIR=$(CHECKS_BAD)/mce_slice_scaled CORNERS=slow \
+	  $(STA) scripts/make_bad_flat_timing.tcl
+	@SLICE_DIR=$(BUILD)/mce_slice SLICE_DIR_5=$(CHECKS_BAD)/mce_slice_scaled TOP_DIR=$(BUILD)/tarberon_mce \
+	  FLAT_DIR=$(CHECKS_BAD)/flat_timing FLAT_MODES=func FLAT_CORNERS=slow \
+	  $(STA) scripts/flat_timing.tcl > $(CHECKS_BAD)/flat_timing.log 2>&1; \
+	status=$$?; \
+	grep '^func slow' $(CHECKS_BAD)/flat_timing.log; \
+	if [ $$status -eq 1 ] && grep -q '^func slow: FAIL setup' $(CHECKS_BAD)/flat_timing.log && \
+	    ! grep -q '^func slow: FAIL \(link\|parasitics\)' $(CHECKS_BAD)/flat_timing.log && \
+	    grep '^func slow: FAIL setup' $(CHECKS_BAD)/flat_timing.log | grep -o 'u_slice\[[0-9]*\] [0-9]*' | head -n 1 | grep -q '^u_slice\[5\] '; then \
+	  echo "flat timing failed the slice copy with scaled parasitics, as it must"; \
+	else \
+	  echo "flat timing missed the scaled parasitics of u_slice[5] (status $$status)"; exit 1; \
+	fi
