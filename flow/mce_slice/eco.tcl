@@ -2,6 +2,24 @@
 # parasitics, with only the changed nets routed again
 
 set snapshot [instance_snapshot]
+
+# SRAM clock gates: the kit's smallest gate drives a macro's 25 fF clock pin
+# with about 150 ps of slew at the typical corner, where the sign-off allows
+# 60 ps, and the tree builder leaves a net with one sink alone.
+set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match ICGx1_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock_out [[$inst findITerm GCLK] getNet]
+  foreach load [$clock_out getITerms] {
+    if {[[[$load getInst] getMaster] isBlock]} {
+      $inst swapMaster $strong_gate
+      puts "eco: [$inst getName] now [$strong_gate getName]"
+      break
+    }
+  }
+}
 global_route -start_incremental
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin $eco_hold_margin
