@@ -136,10 +136,16 @@ First review
      - Reset synchronizers with an asynchronous reset cannot be scan flops
        in ASAP7.
      - minor
-     - Two-flop synchronizers of plain flops; every register resets
+     - Two-flop synchronizers of scan flops; every register resets
        synchronously.
-     - Scan-shift simulation through every chain. Not run yet: needs the
-       stitched chains.
+     - Scan-shift simulation through every chain (``make scan-shift``), with
+       a trace of each chain in the netlist. On the placed netlists every
+       chain returned its pattern at its traced length (slice 4 x 1,915
+       flops; top 8 chains of 8,412 or 8,413 and the ``pclk`` chain of 97).
+       ``u_core_reset_sync`` sits at position 118 of chain 0 and
+       ``u_apb_reset_sync`` at position 0 of chain 8, each first stage
+       followed by its own second stage, and no chain ends on a first
+       stage. Not yet run on the routed netlists.
    * - 18
      - The fakeram views carry about 3 mW each with a running clock, on top
        of the stated SRAM power.

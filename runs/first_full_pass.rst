@@ -1,0 +1,74 @@
+First full pass: clock trees, routing and sign-off
+==================================================
+
+Both levels were taken from their placed databases through the clock tree,
+global and detailed routing, the ECO stage and the final stage, with the
+flow of this pass (commits 387dd36 to the last flow commit named in
+:doc:`index`). Slack is at the slow corner with the specification's
+uncertainty and 5% derates; before extraction it uses placement or global
+routing estimates.
+
+Slice clock tree
+----------------
+
+The first tree came out 323 ps apart between the clock gates and the
+registers behind them, which the gates' enable paths pay for::
+
+    Clock clk
+     429.46 source latency bank_rst$_DFF_P_/CLK ^
+    -133.89 target latency u_stepper.u_gate.u_icg/CLK ^
+     323.56 setup skew
+
+That figure is the gate's own position at the top of its branch, not skew
+between registers. At the typical corner, with placement estimates, the
+registers' latency ran from 256 to 337 ps (81 ps of skew) and the worst
+clock-pin slew among the flops and gates was 44.8 ps. Repair after the tree
+closed setup (-23.1 to +8.4 ps) and hold (-60.8 to +14.6 ps, with a 15 ps
+margin) with 5,423 hold buffers, most of them on scan paths between flops of
+different branches. The SRAM clock pins, behind the wrapper gates, were not
+in that slew figure: on a test copy they read about 150 ps at the typical
+corner, against the sign-off's 60 ps, so the ECO stage upsizes those six
+gates.
+
+Global routing of the slice had no overflow (22% of the resources used, M4
+to M6 under 13%). Its first attempt stalled for over 15 minutes in
+electrical repair on the scan enable net, which still had 7,662 loads
+because the functional constraints hold it constant. The stage now buffers
+that net on placement estimates before routing (303 buffers in 53 s), and
+repair on the routes then left +6.7 ps of setup and +14.6 ps of hold, at
+45.9% utilization.
+
+Top clock tree
+--------------
+
+The tree builder counts each slice's published insertion delay
+(``max_clock_tree_path`` in its Liberty) and pads every other branch to it.
+With the slices on the same net as the spine's registers it put the spine's
+registers at 1,080 ps and the slices' registers at about 854 ps, which left
+2,544 hold misses at the interface, down to -212 ps::
+
+    Clock clk
+    1079.53 source latency g_row[0].u_row.slice_dsp_valid[1]$_SDFF_PN0_/CLK ^
+    -398.91 target latency u_slice[1]/clk ^
+
+The top's tree is now built in two branches (:doc:`../doc/floorplan`): the
+spine's tree alone, then an H-tree of its own to the eight slice pins, and a
+chain of small buffers at the port on the early branch, measured in place::
+
+    clock: spine registers 499.7 ps, slice registers 849.0 ps, slice insertion 402.3 ps
+    clock: spine early by 349.4 ps, 1 trim buffers
+    clock: spine early by 287.5 ps, 10 trim buffers
+    clock: spine early by 32.2 ps, 1 trim buffers
+    clock: spine registers 808.9 ps, slice registers 815.6 ps, slice insertion 402.3 ps
+
+The H-tree to the slice pins takes 413 ps, most of it wire on the 640 um
+from the port to the farthest row; with shorter hops it could come down,
+and the whole clock latency of the top with it.
+
+After the tree, the top missed setup by 190.6 ps on the chain outputs only
+(TNS -765.6 ps): ``u_slice[7]``'s last chain flop drives ``scan_out[7]``
+600 um away, against a 425 ps outside budget that the functional constraints
+had given the chain ports. Scan enable is held low in the functional mode,
+so those ports carry nothing that is sampled, and the shift mode holds them
+to the tester's 3.0 ns; their functional budget is now zero. Hold repair
+added 4,012 buffers (+14.8 ps).
