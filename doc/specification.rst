@@ -328,3 +328,34 @@ After both resets at their minimum lengths, ``job_ready``, ``res_valid``,
 ``res_first``, ``apb_pready``, ``apb_pslverr`` and ``scan_out`` are known
 from the first cycle after release; data outputs need only be known while
 their valid is high.
+
+RTL freeze and the outline
+--------------------------
+
+The RTL is not frozen yet. The first full pass (its run record in ``runs``)
+calls for two changes in the spine, each from a timing report of the top at
+global routing: the crossbar's clock gate enable, which comes straight from
+the slices' request and response pins while the gate is clocked about 240 ps
+before the registers behind it (-47 ps), and ``res_ready``, which fans out to
+the 128 result data registers inside the 470 ps that the outside leaves
+(-44 ps). Neither change touches the slice, so its routed area below stands.
+The RTL is frozen once both are made and the bench passes.
+
+The slice outline follows from the routed slice of that pass. Its standard
+cells (fill and decap aside, taps counted) take 8,903.5 um2. At 56% of the
+core less the macros, the core needs 8,903.5 / 0.56 = 15,899.1 um2 for
+cells and 5,628.0 um2 for the six macros, 21,527.1 um2 in all. The height
+stays at 172.8 um (640 rows, core 171.72 um), which holds the 84 um path
+buffers below the 42 um north row with the bridge and Sobol logic between
+them, so the core is 21,527.1 / 171.72 = 125.36 um wide and the die
+126.44 um. Rounded up to the 0.432 um step on which a mirrored copy stays on
+the site and the M1, M3 and M5 tracks, the slice is 126.576 x 172.8 um
+(293 steps by 640 rows). The macro columns need 77.2 um along the south edge
+and 60.2 um along the north, so the outline holds the floorplan.
+
+The block follows: two slice columns, the 40.32 um spine and 0.96 um edge
+margins give 2 x 126.576 + 40.32 + 2 x 0.96 = 295.392 um, and four rows with
+5.76 um channels and the south end of the spine keep the 710.4 um height,
+2.4 times the width. Both outlines take effect with the next pass, which
+builds both levels again at them; the pass above was laid out at the trial
+outline of 146.88 x 172.8 um and 336 x 710.4 um.

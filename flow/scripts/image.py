@@ -27,6 +27,9 @@ def layer_of(kind):
 with open(boxes_file) as boxes:
     for line in boxes:
         kind, *corners = line.split()
+        # clock and repair buffers carry no unit
+        if kind not in ("die", "macro", "pin") and not kind.startswith("u_"):
+            kind = "logic"
         x0, y0, x1, y1 = (float(value) for value in corners)
         shape = db.DBox(x0, y0, x1, y1)
         if kind == "die":
