@@ -83,8 +83,10 @@ First review
      - serious
      - First outline 105 x 128 um; the frozen outline comes from a routed
        slice's measured area.
-     - Utilization script on the routed slice. Not run yet: needs the first
-       routed slice.
+     - Utilization script on the routed slice (``make check-targets``): 45.9%
+       in the trial outline of the first full pass, 8,903.5 um2 of cells,
+       from which the specification derives the 126.576 x 172.8 um outline
+       for 56%. That outline is not laid out yet.
    * - 9
      - At 2 to 3 W/mm2 the top mesh drops 1.5 to 2.3% from bumps.
      - serious
@@ -145,7 +147,9 @@ First review
        ``u_core_reset_sync`` sits at position 118 of chain 0 and
        ``u_apb_reset_sync`` at position 0 of chain 8, each first stage
        followed by its own second stage, and no chain ends on a first
-       stage. Not yet run on the routed netlists.
+       stage. The routed slice's netlist of the first full pass passed too
+       (4 x 1,915 flops, every bit back after 1,915 cycles); the top was not
+       routed in that pass.
    * - 18
      - The fakeram views carry about 3 mW each with a running clock, on top
        of the stated SRAM power.

@@ -72,3 +72,63 @@ had given the chain ports. Scan enable is held low in the functional mode,
 so those ports carry nothing that is sampled, and the shift mode holds them
 to the tester's 3.0 ns; their functional budget is now zero. Hold repair
 added 4,012 buffers (+14.8 ps).
+
+Slice routing and the final stage
+---------------------------------
+
+Detailed routing (8 threads, with the top's routing beside it) took 84
+minutes and 23 GB, most of it in the first two iterations::
+
+    [INFO DRT-0199]   Number of violations = 16995.
+    [INFO DRT-0199]   Number of violations = 1963.
+    [INFO DRT-0199]   Number of violations = 1348.
+    [INFO DRT-0199]   Number of violations = 40.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+    Total wire length = 345607 um.
+    Total number of vias = 654049.
+
+On extracted parasitics the routed slice has +70.2 ps of setup at the slow
+corner, 70 ps better than the global routing estimate, and misses hold by
+58.7 ps at the fast corner; the worst hold endpoint is the table address
+register at the ``tbl_`` pins (``tab_addr[0]``). Its cells take 8,903.5 um2,
+45.9% of the core less the macros, with 2.6% SLVT.
+
+The ECO stage upsized the six SRAM clock gates and repaired hold to -21.8 ps
+(781 endpoints, +0.5% area, short of the 10 ps margin), then stopped when
+incremental global routing reported congestion::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+So the final stage of this pass ran on the routed database without the ECO
+(the ECO stage's database is the routed one, copied), and the hold miss and
+the SRAM clock-pin slew stand in the sign-off below. The ECO needs incremental
+routing that tolerates the first pass's congestion report, or the hold
+buffers placed before routing, where the CTS stage's 15 ps margin did not
+cover the extracted fast corner.
+
+Top routing
+-----------
+
+Global routing of the top had no overflow (16% of the resources used). On
+its estimates the top misses setup by 40.7 ps (TNS -1,691 ps), on two kinds
+of path that repair could not mend:
+
+- the crossbar's clock gate enable, an OR of the eight slices' request and
+  response valids straight from their pins; the gate's clock pin is at
+  566 ps and the registers behind it at about 809 ps, so the enable has
+  243 ps less than a register would (-47.0 ps at ``u_xbar.u_gate.u_icg/ENA``);
+- ``res_ready`` to the 128 result data registers: after the outside's 470 ps
+  the input fans out to all of them, and hold repair had put four buffers on
+  the way (-44.0 ps at ``res_data[21]``).
+
+Both are RTL changes in the spine, listed in the specification as the
+condition for RTL freeze. Hold was met on the estimates (+14.9 ps).
+
+Detailed routing of the top ran beside the slice's: its first iteration took
+31 minutes (14,278 violations after it) and the second was at 80% with
+5,611 violations after 45 minutes more, at 22 GB. It was stopped there, 80
+minutes in, so that the slice's sign-off and flat timing could finish within
+the session; the top has no routed database, GDS or sign-off run from this
+pass.

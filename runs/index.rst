@@ -49,5 +49,25 @@ an estimate. Area is standard-cell area without fill, decap and taps.
      - not routed
      - not routed
      - 8,226
+   * - :doc:`first_full_pass`
+     - 5bfde2e (flow), 194d61e (constraints)
+     - ``mce_slice``
+     - routed, filled, GDS; ECO stage failed
+     - +70.2 (extracted)
+     - 0
+     - -58.7 (extracted, fast)
+     - 0 at global routing
+     - 0 router violations
+     - 8,904
+   * - :doc:`first_full_pass`
+     - 5bfde2e (flow), 194d61e (constraints)
+     - ``tarberon_mce``
+     - global routing; detailed routing running
+     - -40.7 (estimate)
+     - -1,691
+     - +14.9 (estimate)
+     - 0 at global routing
+     - not routed
+     - 5,439 at the clock tree
 
-Pictures of the placed levels are in ``runs/images``.
+Pictures of the placed and routed levels are in ``runs/images``.
