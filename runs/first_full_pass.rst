@@ -88,11 +88,19 @@ minutes and 23 GB, most of it in the first two iterations::
     Total wire length = 345607 um.
     Total number of vias = 654049.
 
-On extracted parasitics the routed slice has +70.2 ps of setup at the slow
-corner, 70 ps better than the global routing estimate, and misses hold by
-58.7 ps at the fast corner; the worst hold endpoint is the table address
-register at the ``tbl_`` pins (``tab_addr[0]``). Its cells take 8,903.5 um2,
-45.9% of the core less the macros, with 2.6% SLVT.
+The flow's final session, with the slow, fast and typical corners loaded
+together, read +70.2 ps of setup and a hold miss of 58.7 ps at the table
+address register behind the ``tbl_`` pins (``tab_addr[0]``). The sign-off
+run, one corner a session on its own extraction, reads both as met::
+
+    func SS setup  +10.2 ps   hold +15.9 ps
+    func FF setup +162.9 ps   hold  +1.5 ps
+    shift SS setup +1633.5 ps hold +15.9 ps
+    shift FF setup +1785.9 ps hold  +1.5 ps
+
+The flow's figures of several corners in one session are therefore not used
+for decisions; the ECO stage below acted on them. The slice's cells take
+8,903.5 um2, 45.9% of the core less the macros, with 2.6% SLVT.
 
 The ECO stage upsized the six SRAM clock gates and repaired hold to -21.8 ps
 (781 endpoints, +0.5% area, short of the 10 ps margin), then stopped when
@@ -102,11 +110,11 @@ incremental global routing reported congestion::
     [ERROR GRT-0116] Global routing finished with congestion.
 
 So the final stage of this pass ran on the routed database without the ECO
-(the ECO stage's database is the routed one, copied), and the hold miss and
-the SRAM clock-pin slew stand in the sign-off below. The ECO needs incremental
-routing that tolerates the first pass's congestion report, or the hold
-buffers placed before routing, where the CTS stage's 15 ps margin did not
-cover the extracted fast corner.
+(the ECO stage's database is the routed one, copied), and the SRAM
+clock-pin slew stands in the sign-off below. The hold repair that the ECO
+attempted came from the several-corner session and was not needed. The ECO
+stage needs one corner a session for its repairs, and incremental routing
+that gets past the congestion report.
 
 Top routing
 -----------

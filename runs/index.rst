@@ -52,10 +52,10 @@ an estimate. Area is standard-cell area without fill, decap and taps.
    * - :doc:`first_full_pass`
      - 5bfde2e (flow), 194d61e (constraints)
      - ``mce_slice``
-     - routed, filled, GDS; ECO stage failed
-     - +70.2 (extracted)
+     - routed, filled, GDS, sign-off run; ECO stage failed
+     - +10.2 (sign-off, SS)
      - 0
-     - -58.7 (extracted, fast)
+     - +1.5 (sign-off, FF)
      - 0 at global routing
      - 0 router violations
      - 8,904

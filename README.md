@@ -12,8 +12,9 @@ crossbar to the shared Sobol direction table. It is built in ASAP7 at
 ![routed slice](runs/images/mce_slice_routed.png)
 
 **Status: not signed off.** The slice has been taken to GDS and through a
-full `signoff run`; the top has a clock tree and global routing, and its
-detailed routing was still running when this was written. The RTL is not
+full `signoff run`; the top has its clock tree and global routing, and its
+detailed routing was stopped unfinished to leave the session's time to the
+slice's sign-off. The RTL is not
 frozen yet, because the first full pass calls for two spine changes (see
 below). Figures come from the runs in [runs/index.rst](runs/index.rst),
 first full pass, with the flow and constraints of commit 194d61e and later
@@ -22,8 +23,8 @@ lock,design,bench` at both levels.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 943 ps at SS, 0.63 V, 100 C, 5% OCV | slice routed and extracted: WNS +70.2 ps; top at global routing: -40.7 ps (estimate) | runs/first_full_pass.rst |
-| hold at FF | met | slice routed: -58.7 ps, the ECO stage failed (see the record); top at global routing: +14.9 ps (estimate) | runs/first_full_pass.rst |
+| core clock, setup | 943 ps at SS, 0.63 V, 100 C, 5% OCV | slice, sign-off: +10.2 ps; top at global routing: -40.7 ps (estimate); flat, slice extracted and top estimated: -51.6 ps | runs/first_full_pass.rst |
+| hold at FF | met | slice, sign-off: +1.5 ps; top at global routing: +14.9 ps (estimate); flat: -2.0 ps at FF and -23.9 ps at SS | runs/first_full_pass.rst |
 | sustained rate | 1 path step a cycle (8 slices) | 1000 path steps per kilocycle | bench `workload` |
 | direction-table read latency | at most 8 cycles, equal for every bank | 8 to 8 cycles, all 64 slice and bank pairs | bench `latency` |
 | slice size | about 26,000 cells, 6 macros | 58,765 cells synthesized, 65,722 routed (without fill), 6 macros | runs/first_full_pass.rst |
@@ -84,8 +85,9 @@ tree, scan shift through every chain of the routed slice, and the project's
 own checks with their bad inputs.
 
 Open, each listed in `signoff/pending` with its figure and cause: the
-slice's hold at the fast corner, because the ECO stage stopped in
-incremental global routing; the items that the slice's sign-off run failed;
+SRAM clock-pin slew, because the ECO stage stopped in incremental global
+routing; the test-mode port buffer; the items of the slice's sign-off run
+that had not finished when these figures were taken;
 the top's detailed routing, GDS and sign-off run; flat timing on the routed
 levels; the slice utilization, which needs the derived outline; and two RTL
 changes in the spine that the first full pass calls for, after which the RTL
