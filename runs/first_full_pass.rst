@@ -110,11 +110,13 @@ incremental global routing reported congestion::
     [ERROR GRT-0116] Global routing finished with congestion.
 
 So the final stage of this pass ran on the routed database without the ECO
-(the ECO stage's database is the routed one, copied), and the SRAM
-clock-pin slew stands in the sign-off below. The hold repair that the ECO
-attempted came from the several-corner session and was not needed. The ECO
-stage needs one corner a session for its repairs, and incremental routing
-that gets past the congestion report.
+(the ECO stage's database is the routed one, copied). The SRAM clock pins
+keep their slew: 150.8 ps at the typical corner by the project's clock-tree
+script. The sign-off's clocks check passed all the same, and no SDC of the
+project limits clock-path slew, so it stands as a weakness, not a miss.
+The hold repair that the ECO attempted came from the several-corner
+session and was not needed. The ECO stage needs one corner a session for
+its repairs, and incremental routing that gets past the congestion report.
 
 Top routing
 -----------
@@ -140,3 +142,66 @@ Detailed routing of the top ran beside the slice's: its first iteration took
 minutes in, so that the slice's sign-off and flat timing could finish within
 the session; the top has no routed database, GDS or sign-off run from this
 pass.
+
+Clock trees as built
+--------------------
+
+The project's clock-tree script on the routed and extracted slice, one
+corner a session (``build/mce_slice/clock_tree.txt``):
+
+=========  ==============  ===========  ==========  ==================
+corner     insertion (ps)  range (ps)   skew (ps)   clock-pin slew
+=========  ==============  ===========  ==========  ==================
+slow       344.8           322 - 370    47.9        233.3 ps
+fast       211.3           197 - 231    33.9        107.4 ps
+typical    259.5           243 - 282    38.3        150.8 ps
+=========  ==============  ===========  ==========  ==================
+
+The worst slew in each row is at an SRAM clock pin, behind its wrapper's
+ICGx1; the flops and gates stay under 45 ps at the typical corner.
+
+The top's tree, on its global-routing database with placement estimates
+and the routed slice's views: the eight slice pins see 387.1 to 388.1 ps at
+the slow corner, and with the published insertion of 379.5 ps the slices'
+registers sit 1.3 to 2.2 ps after the spine's mean of 765.4 ps. At the fast
+corner they sit 33.2 to 34.0 ps after it, over the script's 30 ps bound,
+because the trim chain was sized at the slow corner only; the check fails
+there, as listed.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` in sta, on the routed slice's netlist and
+extracted parasitics for each of the eight copies, with the top's netlist
+and placement-estimated parasitics from its global-routing database (the
+top has no routed netlist in this pass):
+
+=================  ==============  =============
+mode and corner    setup (ps)      hold (ps)
+=================  ==============  =============
+func, slow         -51.6 (132)     -23.9 (138)
+func, fast         +141.7          -2.0 (1)
+shift, slow        +83.4           +32.6
+shift, fast        +381.4          +3.0
+=================  ==============  =============
+
+Setup misses only at ``res_data``, the ``res_ready`` fan-out above. The hold
+misses run from the slices' ``acc_data`` port registers to the reducer's
+registers in the spine: those port registers sit early in the slice's tree
+compared with the mean insertion that the top balances to, and the clock
+paths on either side share little, so 5% derates on about 800 ps of clock
+each way cost more than the top alone saw. Balancing the top to the port
+registers' latency and a shorter H-tree are the next step.
+
+Slice sign-off
+--------------
+
+``signoff run signoff/mce_slice.toml -j 6`` on the routed slice of this pass.
+Every check that had finished when these figures were taken passed except
+``electrical``, which found ``test_mode`` meeting logic with no port buffer;
+the flow's port buffering skips inputs held by case analysis. The checks
+that passed were lock, size, design, bench, coverage, placement, structure,
+grid, macros, routing, antenna (the kit has none), lvs (metal traced to the
+cells' pins; the kit has no device deck), equiv (with ``scan_en`` at 0),
+crossings, parasitics, corners, slack, clocks, sdc, constrained and
+exceptions.

@@ -85,8 +85,7 @@ tree, scan shift through every chain of the routed slice, and the project's
 own checks with their bad inputs.
 
 Open, each listed in `signoff/pending` with its figure and cause: the
-SRAM clock-pin slew, because the ECO stage stopped in incremental global
-routing; the test-mode port buffer; the items of the slice's sign-off run
+test-mode port buffer; the items of the slice's sign-off run
 that had not finished when these figures were taken;
 the top's detailed routing, GDS and sign-off run; flat timing on the routed
 levels; the slice utilization, which needs the derived outline; and two RTL
