@@ -60,8 +60,12 @@ First review
        synchronous reset.
      - serious
      - Every clock gate is forced open while its domain is in reset.
-     - Four-state reset simulation; gate-level simulation from random
-       starts (sign-off ``gatesim``). Not run yet.
+     - Four-state reset simulation (``make xprop``, in CI); gate-level
+       simulation from random starts (sign-off ``gatesim``). The first full
+       pass ran ``gatesim`` on the routed slice: every random-start run
+       stopped at time 0 on a spine assertion that checks the slices' sums
+       before the first reset, so the netlist's reset behaviour is not yet
+       judged there.
    * - 6
      - S0 = +inf gives an infinite payoff and a NaN delta; a NaN variance
        taken as max(v, 0) by a select runs as a valid path.
