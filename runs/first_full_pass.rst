@@ -203,5 +203,11 @@ the flow's port buffering skips inputs held by case analysis. The checks
 that passed were lock, size, design, bench, coverage, placement, structure,
 grid, macros, routing, antenna (the kit has none), lvs (metal traced to the
 cells' pins; the kit has no device deck), equiv (with ``scan_en`` at 0),
-crossings, parasitics, corners, slack, clocks, sdc, constrained and
-exceptions.
+crossings, parasitics, corners, slack, clocks, sdc, constrained,
+exceptions and drc (the deck on 54 of the die's 270 windows; 17,203 markers
+in 15 rules that stock blocks break too, which the check does not judge).
+``gatesim`` stopped at time 0 in every random-start run, on the spine
+assertion ``one_post_per_cycle`` in ``mce_spine_row``: it is disabled only
+while ``rst`` is high, so it reads the gate-level slice's random sums before
+the first reset. The assertion must wait for a reset; until then the
+netlist's behaviour in those runs is not judged.
