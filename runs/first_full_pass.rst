@@ -211,3 +211,14 @@ assertion ``one_post_per_cycle`` in ``mce_spine_row``: it is disabled only
 while ``rst`` is high, so it reads the gate-level slice's random sums before
 the first reset. The assertion must wait for a reset; until then the
 netlist's behaviour in those runs is not judged.
+
+Two more checks of the slice's run failed. ``mutants`` caught 22 of 30
+(73.3%, at least 85% asked) with the top's bench seen through
+``u_slice[0]``; the survivors include ``u_ctrl.bank_rst`` stuck at 0,
+``u_payoff.block_open`` bit 0 and the latency monitor's read-back select in
+``u_xreq``, which need better tests. ``rtl`` found 127 of 7,696 registers
+whose next state differs from the RTL's, in ``u_payoff`` and ``u_stepper``,
+with 23 and 18 registers unpaired, while ``equiv`` passed on the same
+netlist; the cause is not diagnosed yet. ``power`` and ``ir`` had not
+finished when these figures were taken, so the IR-drop figures of the design
+review are still missing.

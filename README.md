@@ -32,7 +32,7 @@ lock,design,bench` at both levels.
 | slice utilization | 56% routed | 45.9% routed in the trial outline of 146.88 x 172.8 um; the outline for 56% is derived in the specification | `check_targets.tcl` |
 | SLVT share | at most 32% | 2.6% (slice, routed), 0.2% (top, clock tree) | `check_targets.tcl`, runs/first_full_pass.rst |
 | channels between slices | at most 10 um | 5.76 um by the floorplan; not yet measured on a routed top | |
-| static IR drop | 0.3% slice, 1.7% top | see the slice's sign-off record | runs/first_full_pass.rst |
+| static IR drop | 0.3% slice, 1.7% top | not finished in the slice's sign-off run; top not run | runs/first_full_pass.rst |
 | coverage | 90% of lines and branches | top 99.15% and 98.73%, slice 98.92% and 98.39% | CI |
 
 ## Layout of the repository
@@ -85,8 +85,10 @@ tree, scan shift through every chain of the routed slice, and the project's
 own checks with their bad inputs.
 
 Open, each listed in `signoff/pending` with its figure and cause: the
-test-mode port buffer; the items of the slice's sign-off run
-that had not finished when these figures were taken;
+test-mode port buffer; the slice's gate-level runs, which stop on a spine
+assertion before the first reset; the slice-level mutant score (22 of 30);
+the register comparison with the RTL (127 registers differ, equivalence
+passed); power and IR drop, which had not finished;
 the top's detailed routing, GDS and sign-off run; flat timing on the routed
 levels; the slice utilization, which needs the derived outline; and two RTL
 changes in the spine that the first full pass calls for, after which the RTL
