@@ -5,6 +5,14 @@ YOSYS := yosys
 export NUM_CORES
 
 RTL := rtl/mce_pkg.sv $(filter-out rtl/mce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+# The slice reads only its own hierarchy, so that a change in the spine leaves
+# the hardened slice as it is. Synthesis stops on a module missing here.
+SLICE_RTL := rtl/mce_pkg.sv $(addprefix rtl/,mce_bank.sv mce_bridge.sv \
+	mce_clock_gate.sv mce_exp.sv mce_fp_add.sv mce_fp_booth.sv mce_fp_cmp.sv \
+	mce_fp_fix.sv mce_fp_lzc.sv mce_fp_mul.sv mce_fp_prefix_add.sv mce_icdf.sv \
+	mce_payoff.sv mce_rsqrt.sv mce_slice.sv mce_slice_ctrl.sv mce_sobol.sv \
+	mce_sram_128x64.sv mce_sram_256x128.sv mce_sram_256x32.sv mce_sram_256x64.sv \
+	mce_stepper.sv mce_xreq.sv)
 KIT_DIR := /opt/orfs/flow/platforms/asap7
 KIT_LIB_DIR := $(KIT_DIR)/lib/NLDM
 PYTHON_EXE ?= /opt/eda/bin/python3
@@ -54,9 +62,10 @@ endef
 SLICE_VIEWS := $(BUILD)/mce_slice/views
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/mce_slice.lef $(foreach corner,slow fast typical,$(SLICE_VIEWS)/mce_slice_$(corner).lib)
 
-# stages of one level: $(1) level, $(2) extra inputs of the floorplan, $(3) of synthesis
+# stages of one level: $(1) level, $(2) extra inputs of the floorplan, $(3) of
+# synthesis, $(4) GDS and $(5) LEF of its blocks, $(6) its RTL
 define level_flow
-$(eval $(call stage_key,$(1),synth,synthesis,,$(RTL) flow/scripts/synth.tcl flow/asap7.tcl $(3)))
+$(eval $(call stage_key,$(1),synth,synthesis,,$(6) flow/scripts/synth.tcl flow/asap7.tcl $(3)))
 $(eval $(call stage_key,$(1),floorplan,floorplan,$(BUILD)/$(1)/synth.key,flow/scripts/floorplan.tcl flow/$(1)/floorplan.tcl constraints/$(1)_func.sdc $(FLOW_COMMON) $(2)))
 $(eval $(call stage_key,$(1),pdn,power grid,$(BUILD)/$(1)/floorplan.key,flow/scripts/pdn.tcl flow/$(1)/grid.tcl))
 $(eval $(call stage_key,$(1),global,placement,$(BUILD)/$(1)/pdn.key,flow/scripts/global.tcl))
@@ -68,7 +77,7 @@ $(eval $(call stage_key,$(1),eco,eco,$(BUILD)/$(1)/route.key,flow/scripts/eco.tc
 $(eval $(call stage_key,$(1),final,final,$(BUILD)/$(1)/eco.key,flow/scripts/final.tcl flow/scripts/stream.py $(4)))
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/synth.key $(KIT_LIBS)/.unpacked $(3)
-	LEVEL=$(1) OUT=$(BUILD)/$(1) KIT_LIBS=$(KIT_LIBS) RTL="$(RTL)" \
+	LEVEL=$(1) OUT=$(BUILD)/$(1) KIT_LIBS=$(KIT_LIBS) RTL="$(6)" \
 	  $(YOSYS) -q -l $(BUILD)/$(1)/synth.log -c flow/scripts/synth.tcl
 	@cells=$$$$(awk '/ cells$$$$/ {print $$$$1; exit}' $(BUILD)/$(1)/synth_stat.txt); \
 	  echo "$$$$cells" > $(BUILD)/$(1)/synth_cells.txt; \
@@ -109,8 +118,8 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(4)
 	  -rd gds="$(KIT_GDS) $(4)" -rd empty='fakeram.*' -rd out=$$@ -r flow/scripts/stream.py
 endef
 
-$(eval $(call level_flow,mce_slice,))
-$(eval $(call level_flow,tarberon_mce,$(SLICE_VIEW_FILES),$(SLICE_VIEWS)/mce_slice_slow.lib,$(BUILD)/mce_slice/final.gds,$(SLICE_VIEWS)/mce_slice.lef))
+$(eval $(call level_flow,mce_slice,,,,,$(SLICE_RTL)))
+$(eval $(call level_flow,tarberon_mce,$(SLICE_VIEW_FILES),$(SLICE_VIEWS)/mce_slice_slow.lib,$(BUILD)/mce_slice/final.gds,$(SLICE_VIEWS)/mce_slice.lef,$(RTL)))
 
 slice-synth: $(BUILD)/mce_slice/1_synth.v
 slice-floorplan: $(BUILD)/mce_slice/2_floorplan.odb

@@ -3,6 +3,9 @@
 // added into it as they arrive from the spine, and the entry at the head is sent
 // as four beats once all slices have posted. The entry is freed when its last
 // beat is accepted, so results leave in reservation order and no sum is lost.
+// The beats pass through a buffer of two, loaded while a place was free at the
+// edge before, so that res_ready moves only the buffer's pointers and count
+// and reaches no data register.
 module mce_reduce
   import mce_pkg::*;
 (
@@ -61,15 +64,19 @@ module mce_reduce
   logic [63:0] new_sum;
   logic [31:0] new_count;
 
-  logic out_valid;
-  logic out_first;
-  logic out_last;
-  logic [127:0] out_data;
   logic [1:0] load_entry;
   logic [1:0] load_beat;
-  logic advance;
   logic can_load;
   logic [127:0] load_data;
+
+  logic [1:0] out_count;
+  logic out_write;
+  logic out_read;
+  logic out_push;
+  logic out_pop;
+  logic [1:0] out_first;
+  logic [1:0] out_last;
+  logic [127:0] out_data [2];
 
   mce_clock_gate u_gate (
     .clk(clk),
@@ -82,7 +89,7 @@ module mce_reduce
   assign entry_free = used != USED_BITS'(ENTRIES);
   assign entry_next = tail;
   assign entry_in_use = used != '0;
-  assign release_entry = out_valid & res_ready & out_last;
+  assign release_entry = out_pop & out_last[out_read];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -198,55 +205,89 @@ module mce_reduce
     endcase
   end
 
-  assign advance = ~out_valid | res_ready;
+  // Result buffer
+  // A beat is loaded while the buffer held fewer than two at the edge before,
+  // and leaves when res_ready takes it, so the buffer streams a beat a cycle.
   assign can_load = entry_done[load_entry];
+  assign out_push = can_load & (out_count != 2'd2);
+  assign out_pop = res_valid & res_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_valid <= 1'b0;
       load_entry <= 2'd0;
       load_beat <= 2'd0;
-    end else if (advance) begin
-      out_valid <= can_load;
-      if (can_load) begin
-        load_beat <= load_beat + 2'd1;
-        if (load_beat == 2'd3) begin
-          load_entry <= load_entry + 2'd1;
-        end
+    end else if (out_push) begin
+      load_beat <= load_beat + 2'd1;
+      if (load_beat == 2'd3) begin
+        load_entry <= load_entry + 2'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      out_first <= 1'b0;
-      out_last <= 1'b0;
-    end else if (advance & can_load) begin
-      out_first <= load_beat == 2'd0;
-      out_last <= load_beat == 2'd3;
+      out_count <= 2'd0;
+      out_write <= 1'b0;
+      out_read <= 1'b0;
+    end else begin
+      if (out_push & ~out_pop) begin
+        out_count <= out_count + 2'd1;
+      end else if (out_pop & ~out_push) begin
+        out_count <= out_count - 2'd1;
+      end
+      if (out_push) begin
+        out_write <= ~out_write;
+      end
+      if (out_pop) begin
+        out_read <= ~out_read;
+      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance & can_load) begin
-      out_data <= load_data;
+  for (genvar b = 0; b < 2; b++) begin : g_out
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        out_first[b] <= 1'b0;
+        out_last[b] <= 1'b0;
+      end else if (out_push && out_write == 1'(b)) begin
+        out_first[b] <= load_beat == 2'd0;
+        out_last[b] <= load_beat == 2'd3;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (out_push && out_write == 1'(b)) begin
+        out_data[b] <= load_data;
+      end
     end
   end
 
-  assign res_valid = out_valid & ~rst;
-  assign res_first = out_first;
-  assign res_data = out_data;
+  assign res_valid = (out_count != 2'd0) & ~rst;
+  assign res_first = out_first[out_read];
+  assign res_data = out_data[out_read];
 
   // posting rules
+  // They are checked once a reset has been seen, since before it the flops
+  // hold whatever power-up left in them.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Back-to-back words of one burst go to different fields, and bursts of
   // different slices are a slot apart, so the registered old value is never stale.
-  old_value_fresh: assert property (@(posedge clk) disable iff (rst)
+  old_value_fresh: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !(acc_valid && add_valid && acc_entry == add_entry && acc_field == add_field));
 
-  post_to_open_entry: assert property (@(posedge clk) disable iff (rst)
+  post_to_open_entry: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !acc_valid || (entry_in_use && !entry_done[acc_entry]));
 
-  reserve_free_entry: assert property (@(posedge clk) disable iff (rst)
+  reserve_free_entry: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !reserve_valid || entry_free);
+`endif
 
 endmodule

@@ -177,8 +177,20 @@ module mce_spine_row
     acc_data <= merged_data;
   end
 
-  // The frame stagger keeps the slices' sum bursts a slot apart.
-  one_post_per_cycle: assert property (@(posedge clk) disable iff (rst)
+  // The frame stagger keeps the slices' sum bursts a slot apart. It is checked
+  // once a reset has been seen, since before it the flops hold whatever
+  // power-up left in them.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  one_post_per_cycle: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !((above_acc_valid && |slice_acc_valid) || &slice_acc_valid));
+`endif
 
 endmodule

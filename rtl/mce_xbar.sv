@@ -4,6 +4,9 @@
 // The bank answers at a fixed time, so the spine keeps the requester's tag and
 // steers the word through the response stages in the bank's row (edge 6) and
 // in the requester's row (edge 7).
+// Each requester's queue, each bank's port and each requester's response stage
+// has its own clock gate beside its row, opened by that row's inputs and its
+// own state, so that no gate's enable crosses the spine.
 module mce_xbar
   import mce_pkg::*;
 (
@@ -23,8 +26,6 @@ module mce_xbar
   input  logic [32*NUM_BANKS-1:0] bks_data
 );
 
-  logic gclk;
-  logic active;
   logic [NUM_SLICES-1:0] head_valid;
   logic [NUM_SLICES-1:0] second_valid;
   logic [NUM_BANKS-1:0] bank_select [NUM_SLICES];
@@ -35,25 +36,15 @@ module mce_xbar
   logic [NUM_SLICES-1:0] pop;
   logic [NUM_SLICES-1:0] resp_select [NUM_BANKS];
   logic [31:0] resp_data [NUM_BANKS];
-  logic [NUM_BANKS-1:0] port_busy;
   logic [NUM_SLICES-1:0] route_valid;
   logic [31:0] route_data [NUM_SLICES];
-
-  // clock gate
-  assign active = |xrq_valid | |head_valid | |port_busy | |bks_valid | |xrs_valid;
-
-  mce_clock_gate u_gate (
-    .clk(clk),
-    .enable(active | rst),
-    .test_enable(test_en),
-    .gclk(gclk)
-  );
 
   // request stage
   for (genvar r = 0; r < NUM_SLICES; r++) begin : g_queue
     mce_xbar_queue u_queue (
-      .clk(gclk),
+      .clk(clk),
       .rst(rst),
+      .test_en(test_en),
       .push(xrq_valid[r]),
       .push_bank(xrq_bank[3*r +: 3]),
       .push_entry({xrq_row[8*r +: 8], xrq_word[2*r +: 2]}),
@@ -69,8 +60,9 @@ module mce_xbar
   // arbiters, bank and response stages
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_port
     mce_xbar_port u_port (
-      .clk(gclk),
+      .clk(clk),
       .rst(rst),
+      .test_en(test_en),
       .head_valid(head_valid),
       .second_valid(second_valid),
       .bank_request(bank_request[b]),
@@ -83,8 +75,7 @@ module mce_xbar
       .bks_valid(bks_valid[b]),
       .bks_data(bks_data[32*b +: 32]),
       .resp_select(resp_select[b]),
-      .resp_data(resp_data[b]),
-      .busy(port_busy[b])
+      .resp_data(resp_data[b])
     );
   end
 
@@ -115,17 +106,27 @@ module mce_xbar
     end
   end
 
-  // response stage, requester's row
-  always_ff @(posedge gclk) begin
-    if (rst) begin
-      xrs_valid <= '0;
-    end else begin
-      xrs_valid <= route_valid;
-    end
-  end
-
+  // Response stage, requester's row
+  // Its gate opens for a routed word and for the cycle that clears the valid.
   for (genvar r = 0; r < NUM_SLICES; r++) begin : g_route
-    always_ff @(posedge gclk) begin
+    logic route_gclk;
+
+    mce_clock_gate u_gate (
+      .clk(clk),
+      .enable(rst | route_valid[r] | xrs_valid[r]),
+      .test_enable(test_en),
+      .gclk(route_gclk)
+    );
+
+    always_ff @(posedge route_gclk) begin
+      if (rst) begin
+        xrs_valid[r] <= 1'b0;
+      end else begin
+        xrs_valid[r] <= route_valid[r];
+      end
+    end
+
+    always_ff @(posedge route_gclk) begin
       xrs_data[32*r +: 32] <= route_data[r];
     end
   end

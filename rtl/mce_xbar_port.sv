@@ -6,6 +6,7 @@ module mce_xbar_port
 ) (
   input  logic clk,
   input  logic rst,
+  input  logic test_en,
   input  logic [NUM_SLICES-1:0] head_valid,
   input  logic [NUM_SLICES-1:0] second_valid,
   input  logic [NUM_SLICES-1:0] bank_request,
@@ -18,8 +19,7 @@ module mce_xbar_port
   input  logic bks_valid,
   input  logic [31:0] bks_data,
   output logic [NUM_SLICES-1:0] resp_select,
-  output logic [31:0] resp_data,
-  output logic busy
+  output logic [31:0] resp_data
 );
 
   logic [NUM_SLICES-1:0] request;
@@ -34,6 +34,8 @@ module mce_xbar_port
   logic [TAG_BITS-1:0] data_tag;
   logic port_valid;
   logic sram_valid;
+  logic busy;
+  logic gclk;
 
   // Candidates
   // A granted entry leaves its queue one cycle later, because the pop has to
@@ -44,6 +46,19 @@ module mce_xbar_port
       request[r] = (granted[r] ? second_valid[r] : head_valid[r]) && bank_request[r];
     end
   end
+
+  // Clock gate
+  // The port changes only while a requester asks for it, while a read is in
+  // its stages and when the bank answers; the tags shift only inside that
+  // time, so they still meet the answer three cycles after the bank stage.
+  assign busy = bkq_valid | port_valid | sram_valid | |resp_select;
+
+  mce_clock_gate u_gate (
+    .clk(clk),
+    .enable(rst | |request | busy | bks_valid),
+    .test_enable(test_en),
+    .gclk(gclk)
+  );
 
   // round-robin grant, first requester above the last one granted
   assign masked = request & priority_mask;
@@ -61,7 +76,7 @@ module mce_xbar_port
   end
 
   // bank stage
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       granted <= '0;
       bkq_valid <= 1'b0;
@@ -75,7 +90,7 @@ module mce_xbar_port
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (|grant) begin
       bkq_row <= selected[9:2];
       bkq_word <= selected[1:0];
@@ -86,7 +101,7 @@ module mce_xbar_port
   // Tag delay
   // The bank answers a fixed three cycles after the bank stage, so the
   // requester's tag waits here and meets the data at the response stage.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       port_valid <= 1'b0;
       sram_valid <= 1'b0;
@@ -96,7 +111,7 @@ module mce_xbar_port
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     port_tag <= bank_tag;
     sram_tag <= port_tag;
     data_tag <= sram_tag;
@@ -104,7 +119,7 @@ module mce_xbar_port
 
   // Response stage
   // The tag is decoded here, so the requester rows only AND and OR.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       resp_select <= '0;
     end else begin
@@ -112,12 +127,10 @@ module mce_xbar_port
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (bks_valid) begin
       resp_data <= bks_data;
     end
   end
-
-  assign busy = bkq_valid | port_valid | sram_valid | |resp_select;
 
 endmodule

@@ -4,6 +4,7 @@ module mce_xbar_queue
 (
   input  logic clk,
   input  logic rst,
+  input  logic test_en,
   input  logic push,
   input  logic [2:0] push_bank,
   input  logic [9:0] push_entry,
@@ -25,6 +26,17 @@ module mce_xbar_queue
   logic [READ_CREDITS-2:0] load_pop;
   logic [READ_CREDITS-1:0] load_hold;
   logic [9:0] entry [READ_CREDITS];
+  logic gclk;
+
+  // Clock gate
+  // The queue changes only on a push or a pop, and a pop takes the head entry,
+  // so the gate opens for a push and while the queue holds a read.
+  mce_clock_gate u_gate (
+    .clk(clk),
+    .enable(rst | push | filled[0]),
+    .test_enable(test_en),
+    .gclk(gclk)
+  );
 
   assign head_valid = filled[0];
   assign second_valid = filled[1];
@@ -46,7 +58,7 @@ module mce_xbar_queue
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (rst) begin
       filled <= '0;
     end else begin
@@ -55,7 +67,7 @@ module mce_xbar_queue
   end
 
   // all outstanding reads of a requester are on one bank
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (push) begin
       bank_select <= NUM_BANKS'(1) << push_bank;
     end
@@ -74,7 +86,7 @@ module mce_xbar_queue
     end
     assign next_hold = load_hold[i] ? push_entry : entry[i];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge gclk) begin
       entry[i] <= pop ? next_pop : next_hold;
     end
   end
