@@ -39,7 +39,9 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $tree_buffers \
 # port to the centre between rows 1 and 2, two arms to the midpoints of rows
 # 0 and 1 and of rows 2 and 3, and a buffer at each row that drives its two
 # slices. Every slice pin is the same distance from the centre, so all eight
-# placements see one arrival.
+# placements see one arrival. Buffers stand at most h_tree_hop apart, so
+# that the branch's delay is mostly in cells, like the spine's own tree, and
+# scales with the corner as that tree does.
 set spine_x [expr {[[$block getDieArea] xMax] / 2}]
 set slice_insts {}
 foreach inst [instances_of mce_slice] {
@@ -52,23 +54,30 @@ foreach row {0 1 2 3} {
   lappend row_y [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 set centre_y [expr {([lindex $row_y 1] + [lindex $row_y 2]) / 2}]
-set trunk_net $clock_net
-set trunk_step [expr {($centre_y - $port_y) / 3}]
-for {set i 0} {$i < 3} {incr i} {
-  set name [expr {$i == 0 ? "slice_clock_root" : "slice_clock_trunk_$i"}]
-  set output [odb::dbNet_create $block ${name}_net]
-  port_buffer $name BUFx12f_ASAP7_75t_L $trunk_net $output $spine_x [expr {int($port_y + $i * $trunk_step)}]
-  set trunk_net $output
+
+# Buffers named NAME_1 to NAME_n on the spine's middle from y_from to y_to,
+# evenly spaced and the last at y_to; returns the net of the last.
+proc clock_line {name input y_from y_to} {
+  global block spine_x dbu h_tree_hop
+  set hops [expr {max(1, int(ceil(abs($y_to - $y_from) / ($h_tree_hop * $dbu))))}]
+  set net $input
+  for {set i 1} {$i <= $hops} {incr i} {
+    set output [odb::dbNet_create $block ${name}_${i}_net]
+    port_buffer ${name}_$i BUFx12f_ASAP7_75t_L $net $output $spine_x \
+      [expr {int($y_from + ($y_to - $y_from) * $i / double($hops))}]
+    set net $output
+  }
+  return $net
 }
-set centre_net [odb::dbNet_create $block slice_clock_centre_net]
-port_buffer slice_clock_centre BUFx12f_ASAP7_75t_L $trunk_net $centre_net $spine_x [expr {int($centre_y)}]
+
+set root_net [odb::dbNet_create $block slice_clock_root_net]
+port_buffer slice_clock_root BUFx12f_ASAP7_75t_L $clock_net $root_net $spine_x $port_y
+set centre_net [clock_line slice_clock_trunk $root_net $port_y $centre_y]
 foreach arm {low high} rows {{0 1} {2 3}} {
   set arm_y [expr {([lindex $row_y [lindex $rows 0]] + [lindex $row_y [lindex $rows 1]]) / 2}]
-  set arm_net [odb::dbNet_create $block slice_clock_${arm}_net]
-  port_buffer slice_clock_$arm BUFx12f_ASAP7_75t_L $centre_net $arm_net $spine_x [expr {int($arm_y)}]
+  set arm_net [clock_line slice_clock_$arm $centre_net $centre_y $arm_y]
   foreach row $rows {
-    set row_net [odb::dbNet_create $block slice_clock_row_${row}_net]
-    port_buffer slice_clock_row_$row BUFx12f_ASAP7_75t_L $arm_net $row_net $spine_x [lindex $row_y $row]
+    set row_net [clock_line slice_clock_row_$row $arm_net $arm_y [lindex $row_y $row]]
     foreach slice [list [expr {2 * $row}] [expr {2 * $row + 1}]] {
       [[dict get $slice_insts $slice] findITerm clk] connect $row_net
     }

@@ -73,6 +73,9 @@ set scan_band 10.8
 set setup_margin 10
 set hold_margin 15
 set hold_buffer_percent 25
+# The slices' H-tree has a buffer at least every 45 um, so that its wires
+# add little delay at any corner.
+set h_tree_hop 45
 
 # routing
 set route_adjustments {M2-M7 0.25}
