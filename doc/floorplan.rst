@@ -77,7 +77,16 @@ get an H-tree up the middle of the spine: a trunk from the port to the point
 between rows 1 and 2, two arms to the midpoints of rows 0 and 1 and of rows 2
 and 3, and one buffer per row that drives its two slices. Every slice pin is
 the same distance from that centre, so the eight placements and both
-orientations see one arrival.
+orientations see one arrival. Its buffers (BUFx12f) stand at most 45 um
+apart (``h_tree_hop``): 7 on the trunk, 4 on each arm and 2 to each row. In
+the first full pass the hops were up to 180 um long; their wire delay, which
+does not scale with the corner, left the slices 33 ps late at the fast
+corner when the slow corner was balanced, and the placement estimate put it
+about 120 ps above what the global routes gave.
+
+The crossbar's stages in the spine each have a clock gate of their own (one
+per requester queue, bank port and response stage), and the top's netlist
+has 37 clock gates in all.
 
 The two branches are then balanced at the registers: a slice's registers see
 its pin arrival plus its insertion delay, taken from its Liberty as the mean

@@ -107,7 +107,11 @@ core reset is told apart by ``res_first`` on the next result.
 Holding ``res_ready`` low stops the result stream; each result entry holds
 its job until its last beat is accepted, and no job starts without a free
 entry, so no sum is lost. Back-pressure therefore delays job starts, and
-``job_ready`` then falls once a descriptor waits.
+``job_ready`` then falls once a descriptor waits. While ``res_valid`` is
+high and ``res_ready`` low, ``res_first`` and ``res_data`` hold. The beats
+leave through a buffer of two, so a beat accepted in one cycle can be
+followed by the next in the following cycle, and ``res_ready`` is sampled
+only by that buffer's pointers and count, not by the data registers.
 
 APB registers
 -------------

@@ -332,14 +332,30 @@ their valid is high.
 RTL freeze and the outline
 --------------------------
 
-The RTL is not frozen yet. The first full pass (its run record in ``runs``)
-calls for two changes in the spine, each from a timing report of the top at
-global routing: the crossbar's clock gate enable, which comes straight from
-the slices' request and response pins while the gate is clocked about 240 ps
-before the registers behind it (-47 ps), and ``res_ready``, which fans out to
-the 128 result data registers inside the 470 ps that the outside leaves
-(-44 ps). Neither change touches the slice, so its routed area below stands.
-The RTL is frozen once both are made and the bench passes.
+The RTL is frozen at the commit that made the last two changes below
+(``Spine: a clock gate per crossbar queue, port and response stage``). The
+first full pass (its run record in ``runs``) called for two changes in the
+spine, each from a timing report of the top at global routing:
+
+- The crossbar had one clock gate whose enable came straight from the
+  slices' request and response pins, while the gate was clocked about
+  240 ps before the registers behind it (-47 ps). Each requester's queue,
+  each bank's port and each requester's response stage now has its own gate
+  beside its row, opened by that row's inputs and its own state, so no
+  enable crosses the spine.
+- ``res_ready`` fanned out to the 128 result data registers inside the
+  470 ps that the outside leaves (-44 ps). The beats now pass through a
+  buffer of two, loaded while a place was free at the edge before, so
+  ``res_ready`` moves only the buffer's pointers and count. What the port
+  shows is unchanged (see the interface).
+
+A third change came from the slice's gate-level runs: the spine's
+assertions are checked once a reset has been seen, since random-start runs
+stopped on them at time 0. None of the three touches the slice, whose
+netlist is byte-identical, so its routed area below stands. The bench passes
+on the frozen RTL with a bank latency of 8 to 8 cycles and 1000 path steps
+per kilocycle. Later RTL changes need a reason from a report, a review or a
+failing test.
 
 The slice outline follows from the routed slice of that pass. Its standard
 cells (fill and decap aside, taps counted) take 8,903.5 um2. At 56% of the
