@@ -1227,9 +1227,21 @@ module tarberon_mce_tb;
   endtask
 
   // the jobs of a case against its results
-  task automatic part_case(input string case_name, input bit sweep = 1'b0);
+  // With isolated set, every job runs alone and the engine must go idle after it. Two
+  // one-round jobs in a row then leave a block with no neighbour in each path buffer.
+  task automatic part_case(input string case_name, input bit sweep = 1'b0, input bit isolated = 1'b0);
     ensure_fresh(case_name);
     read_case(case_name);
+    if (isolated) begin
+      for (int job = 0; job < case_job_count(); job++) begin
+        push_case_job(job);
+        expect_case_result(job, 4);
+        state_fresh = 1'b0;
+        wait_results(4 * 3 * FRAME, $sformatf("%s job %0d alone", case_name, job));
+        wait_engine_idle(2 * FRAME);
+      end
+      return;
+    end
     push_case_jobs();
     if (sweep) begin
       queue_sweep(4 * (case_job_count() - 1));
@@ -1303,7 +1315,9 @@ module tarberon_mce_tb;
 
   // reset_core: rst_n alone for 50 ns in mid-descriptor, mid-result and mid-job, then in
   // mid-descriptor again. The jobs cut by the first reset run on whatever the tables hold
-  // and are lost. Then the tables again and the case's jobs.
+  // and are lost. Then the tables again and the case's jobs. The first reset comes after
+  // slice 0 has started the back end of its first block, so that a stepper and a payoff
+  // unit are cut in mid-block too, and STATUS must show the engine idle right after it.
   bit apb_resets_wanted;
 
   task automatic part_reset_core();
@@ -1329,7 +1343,9 @@ module tarberon_mce_tb;
     res_budget = 2;
     res_mode = READY_COUNT;
     wait (res_budget == 0);
-    wait_cycles(50 + random_below(500));
+    while (clk_cycle < start + longint'(FRAME + FRAME / 8 + random_below(FRAME / 8))) begin
+      @(posedge clk);
+    end
     if (expect_queue.size() != 0) begin
       fail("first beats of the held result missing");
     end
@@ -1821,7 +1837,7 @@ module tarberon_mce_tb;
       "workload": part_workload();
       "special": part_case("special");
       "extremes": part_case("extremes");
-      "refused": part_case("refused");
+      "refused": part_case("refused", 1'b0, 1'b1);
       "round_limit": part_case("round_limit");
       "reset_both": begin
         state_fresh = 1'b0;

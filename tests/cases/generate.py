@@ -46,11 +46,14 @@ def small_variance(exponent):
 # In the barrier jobs x0 = -100 flushes every price to +0, so the strike is
 # negative to leave a payoff. B = 2^-111 is above +0 and knocks nothing out,
 # while a subnormal B reads as zero and knocks out every path.
-# The last three jobs reach the ends of the FP32 range. With v0 = 0 the first
+# The last four jobs reach the ends of the FP32 range. With v0 = 0 the first
 # e2 is kdt*theta, whose significands 0xC00004 and 0xAAAAA7 give a product that
 # rounds up into the exponent. kdt at the largest finite value makes
 # kdt*(theta - v) overflow to +inf, and theta - v0 with both at the largest
-# magnitude overflows in the adder to -inf.
+# magnitude overflows in the adder to -inf. In the last job kdt = -1, theta = 0
+# and xi = 0 double the variance exactly at every step from v0 = 2, so vp is
+# +inf at the last step alone. There rsqrt(+inf) = +0 makes s a NaN, and so the
+# log-price, and every path ends invalid.
 def extreme_jobs():
     base = job_params()
     return [
@@ -65,6 +68,7 @@ def extreme_jobs():
         Job(0x68, 1, base._replace(v0=0, kdt=0x3C400004, theta=0x3D2AAAA7)),
         Job(0x69, 1, base._replace(kdt=0x7F7FFFFF, theta=bits(2.0))),
         Job(0x6A, 1, base._replace(v0=0x7F7FFFFF, theta=0xFF7FFFFF)),
+        Job(0x6B, 1, base._replace(v0=bits(2.0), kdt=bits(-1.0), theta=0, xi=0)),
     ]
 
 
@@ -94,6 +98,7 @@ CASES = {
     "refused": (None, [
         Job(0x50, 0, job_params()),
         Job(0x51, 1, job_params(strike=98.0)),
+        Job(0x52, 1, job_params(strike=101.0)),
     ]),
 }
 
