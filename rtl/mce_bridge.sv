@@ -554,36 +554,48 @@ module mce_bridge
     end
   end
 
-  path_collision: assert property (@(posedge clk) disable iff (rst)
+  // The checks start once a reset has been seen, since before it the flops
+  // hold whatever power-up left in them.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  path_collision: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !(path_ce && rd_en && path_buffer == rd_buffer));
 
-  write_order: assert property (@(posedge clk) disable iff (rst)
+  write_order: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !(path_ce && path_we && point_slot(path_addr) != '0) || point_slot(path_addr) == filled[path_buffer]);
 
-  ends_written: assert property (@(posedge clk) disable iff (rst)
+  ends_written: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !(path_ce && !path_we) || point_slot(path_addr) < filled[path_buffer]);
 
-  refill_after_read: assert property (@(posedge clk) disable iff (rst)
+  refill_after_read: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !(path_ce && path_we && point_slot(path_addr) == '0) || drained[path_buffer] == 9'd256);
 
   // Between the first and the last write of a block the SRAM output of the
   // buffer carries the bridge's ends, so the stepper stays off it.
-  read_outside_fill: assert property (@(posedge clk) disable iff (rst)
+  read_outside_fill: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !rd_en || !owned[rd_buffer]);
 
-  read_after_write: assert property (@(posedge clk) disable iff (rst)
+  read_after_write: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !rd_en || point_slot(rd_addr) < filled[rd_buffer]);
 
-  z_timing: assert property (@(posedge clk) disable iff (rst)
+  z_timing: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     z_valid == ((phase == 4'd13 && current_valid) || (phase[1:0] == 2'd1 && phase != 4'd13 && previous_valid)));
 
-  start_spacing: assert property (@(posedge clk) disable iff (rst)
+  start_spacing: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !(fe_start && start_wait));
 
-  start_aligned: assert property (@(posedge clk) disable iff (rst)
+  start_aligned: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !(launch && running) || (phase == 4'd15 && !(current_valid && slot != 8'd255)));
 
-  table_idle: assert property (@(posedge clk) disable iff (rst)
+  table_idle: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !tab_valid || (!busy && !fe_start && table_state == TABLE_IDLE));
+`endif
 
 endmodule

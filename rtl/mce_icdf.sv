@@ -274,13 +274,25 @@ module mce_icdf (
   assign active = rst | point_valid | valid_1 | valid_2 | valid_3 | (|pass) | valid_magnitude | z_valid
                 | tab_valid | table_read | table_write | tab_done;
 
-  point_spacing: assert property (@(posedge clk) disable iff (rst)
+  // The checks start once a reset has been seen, since before it the flops
+  // hold whatever power-up left in them.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  point_spacing: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !(point_valid && (valid_1 || valid_2 || valid_3)));
 
-  table_idle: assert property (@(posedge clk) disable iff (rst)
+  table_idle: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !(tab_valid && (valid_1 || valid_2 || valid_3 || (|pass) || table_read || table_write)));
 
-  table_before_points: assert property (@(posedge clk) disable iff (rst)
+  table_before_points: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !(point_valid && (table_read || table_write)));
+`endif
 
 endmodule

@@ -489,13 +489,25 @@ module mce_payoff
   assign busy = (|block_open) | (|age) | ring_active | post_active;
   assign active = rst | be_start | st_valid | busy;
 
-  step_spacing: assert property (@(posedge clk) disable iff (rst)
+  // The checks start once a reset has been seen, since before it the flops
+  // hold whatever power-up left in them.
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  step_spacing: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !(st_valid && (|age[7:1])));
 
-  multiplier_free: assert property (@(posedge clk) disable iff (rst)
+  multiplier_free: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !(st_valid && vega_turn));
 
-  ring_free: assert property (@(posedge clk) disable iff (rst)
+  ring_free: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !(ring_load && (ring_active || post_active)));
+`endif
 
 endmodule

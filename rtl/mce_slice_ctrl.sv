@@ -303,15 +303,25 @@ module mce_slice_ctrl
     end
   end
 
-  // Checks
+  // Checks, once a reset has been seen, since before it the flops hold
+  // whatever power-up left in them
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
 
-  table_one_at_a_time: assert property (@(posedge clk) disable iff (core_rst)
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  table_one_at_a_time: assert property (@(posedge clk) disable iff (core_rst || !reset_seen)
     !(tbl_valid_q && table_wait));
 
-  no_start_during_table_access: assert property (@(posedge clk) disable iff (core_rst)
+  no_start_during_table_access: assert property (@(posedge clk) disable iff (core_rst || !reset_seen)
     !(block_word && table_wait && table_code <= TABLE_WEIGHT));
 
-  words_after_back_end_start: assert property (@(posedge clk) disable iff (core_rst)
+  words_after_back_end_start: assert property (@(posedge clk) disable iff (core_rst || !reset_seen)
     !(dsp_valid_q && timer_active[block_buffer]));
+`endif
 
 endmodule
