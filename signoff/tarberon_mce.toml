@@ -92,8 +92,10 @@ sdc = ["constraints/tarberon_mce_func.sdc"]
 name = "shift"
 sdc = ["constraints/tarberon_mce_shift.sdc"]
 
+# The slices' scan inputs are tied low in the RTL and joined to the chains by
+# the stitching; with scan enable low no slice register reads them.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_slice*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop after the floorplan and stitches the nine chains, through the slices' own, after global placement"
@@ -105,12 +107,10 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "outside pins, synchronized in u_core_reset_sync and u_apb_reset_sync"
 
-# In shift mode every first stage takes its scan input through the flop's own mux.
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "scan shift selects the scan input of each synchronizer stage, so the reset pin reaches no flop"
+# The shift mode only shifts the chains and is not searched for crossings, so
+# the resets need no entry of their own there: each synchronizer's first
+# stage takes its scan input through the flop's own mux while scan enable is
+# high.
 
 # APB handshake: request and acknowledge through synchronizers
 [[crossing]]
@@ -124,3 +124,8 @@ reason = "four-phase request and acknowledge between pclk and clk, and the core'
 scheme = "qualified"
 from = ["u_cdc.held_command", "response_rdata", "response_error"]
 reason = "each word is held while its request or acknowledge is up and is sampled only after that level has passed the other side's synchronizer"
+
+# Power and IR drop from the workload run, with pclk at the 10 ns that the
+# functional mode signs off (the bench runs it with clk unless told).
+[power]
+workload = "+test=workload +pclk_ps=10000"

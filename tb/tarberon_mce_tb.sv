@@ -208,8 +208,11 @@ module tarberon_mce_tb;
     repeat (count) @(posedge clk);
   endtask
 
-  // watchdog in simulated time, restarted by every part of a run
+  // Watchdog in simulated time, restarted by every part of a run. A pclk
+  // slower than clk stretches the table loads over APB, so the time scales
+  // with the ratio of the periods.
   localparam real PART_TIME_NS = 400000.0;
+  real part_time_ns = PART_TIME_NS;
   real watchdog_deadline_ns;
   string part_name;
   initial begin
@@ -1822,7 +1825,7 @@ module tarberon_mce_tb;
 
   task automatic run_part(input string name);
     part_name = name;
-    watchdog_deadline_ns = $realtime + PART_TIME_NS;
+    watchdog_deadline_ns = $realtime + part_time_ns;
     case (name)
       "reset_core": part_reset_core();
       "reset_apb": begin
@@ -1891,13 +1894,16 @@ module tarberon_mce_tb;
     if (!$value$plusargs("pclk_ps=%d", pclk_period_ps)) begin
       pclk_period_ps = 0;
     end
+    if (real'(pclk_period_ps) > clk_period_ns * 1000.0) begin
+      part_time_ns = PART_TIME_NS * real'(pclk_period_ps) / (clk_period_ns * 1000.0);
+    end
     apb_resets_wanted = list_has(test_name, "reset_apb");
     set_pclk_period(list_has(test_name, "reset_both") ? 10000 : pclk_period_ps);
     clocks_running = 1'b1;
     $display("test %s, seed %0d, clk %0d ps, pclk %0d ps (0: with clk)", test_name, seed, clk_high_ps + clk_low_ps,
              pclk_high_ps + pclk_low_ps);
 
-    watchdog_deadline_ns = PART_TIME_NS;
+    watchdog_deadline_ns = part_time_ns;
     initial_reset();
     begin
       logic [31:0] status;
