@@ -13,6 +13,12 @@ SLICE_RTL := rtl/mce_pkg.sv $(addprefix rtl/,mce_bank.sv mce_bridge.sv \
 	mce_payoff.sv mce_rsqrt.sv mce_slice.sv mce_slice_ctrl.sv mce_sobol.sv \
 	mce_sram_128x64.sv mce_sram_256x128.sv mce_sram_256x32.sv mce_sram_256x64.sv \
 	mce_stepper.sv mce_xreq.sv)
+# The top reads its spine's files and the slice as a black box from its views,
+# so a change inside the slice alone leaves the top's netlist as it is.
+TOP_RTL := rtl/mce_pkg.sv $(addprefix rtl/,mce_apb_regs.sv mce_cdc_handshake.sv \
+	mce_clock_gate.sv mce_dispatch.sv mce_reduce.sv mce_spine_access.sv \
+	mce_spine_row.sv mce_spine_stage.sv mce_sync.sv mce_xbar.sv mce_xbar_port.sv \
+	mce_xbar_queue.sv tarberon_mce.sv)
 KIT_DIR := /opt/orfs/flow/platforms/asap7
 KIT_LIB_DIR := $(KIT_DIR)/lib/NLDM
 PYTHON_EXE ?= /opt/eda/bin/python3
@@ -119,7 +125,7 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(4)
 endef
 
 $(eval $(call level_flow,mce_slice,,,,,$(SLICE_RTL)))
-$(eval $(call level_flow,tarberon_mce,$(SLICE_VIEW_FILES),$(SLICE_VIEWS)/mce_slice_slow.lib,$(BUILD)/mce_slice/final.gds,$(SLICE_VIEWS)/mce_slice.lef,$(RTL)))
+$(eval $(call level_flow,tarberon_mce,$(SLICE_VIEW_FILES),$(SLICE_VIEWS)/mce_slice_slow.lib,$(BUILD)/mce_slice/final.gds,$(SLICE_VIEWS)/mce_slice.lef,$(TOP_RTL)))
 
 slice-synth: $(BUILD)/mce_slice/1_synth.v
 slice-floorplan: $(BUILD)/mce_slice/2_floorplan.odb

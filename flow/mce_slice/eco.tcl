@@ -1,5 +1,16 @@
 # mce_slice ECO: setup and hold misses left after routing, on extracted
-# parasitics, with only the changed nets routed again
+# parasitics, with only the changed nets routed again.
+#
+# The edits are off (eco_edits 0 in setup.tcl): in the first full pass the
+# incremental global routing of the changed nets stopped on congestion
+# (GRT-0116), and the top's stage later showed that the detailed router then
+# takes up every net again. The stage reports the extracted slack and the
+# hold misses, and the routed database goes on unchanged.
+if {!$eco_edits} {
+  report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end -digits 1
+  report_check_types -max_slew -max_capacitance -violators
+  return
+}
 
 set snapshot [instance_snapshot]
 

@@ -69,7 +69,9 @@ set hold_buffer_percent 25
 # routing
 set route_adjustments {M2-M6 0.25}
 
-# eco
+# eco: repairs on the routed database, off until incremental routing of the
+# changed nets works (see eco.tcl)
+set eco_edits 0
 set eco_hold_margin 10
 
 # final

@@ -56,4 +56,11 @@ source flow/$::env(LEVEL)/eco.tcl
 set added [expr {[llength [[ord::get_db_block] getInsts]] - $before}]
 puts "eco: $added cells added"
 
-save_stage 7_eco
+# extract_parasitics drops the router's patches (minimum-area fills), so with
+# the level's edits off the routed database itself goes on, unchanged.
+if {$eco_edits} {
+  save_stage 7_eco
+} else {
+  file copy -force $build/6_2_route.odb $build/7_eco.odb
+  puts "eco: edits off, the routed database goes on unchanged"
+}
