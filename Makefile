@@ -120,8 +120,8 @@ $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.key $(BUILD)/$(1)/7_eco.odb
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(4)
 	klayout -zz -rd def_file=$(BUILD)/$(1)/final.def -rd top=$(1) \
-	  -rd tech=$(KIT_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS) $(5)" \
-	  -rd gds="$(KIT_GDS) $(4)" -rd empty='fakeram.*' -rd out=$$@ -r flow/scripts/stream.py
+	  -rd tech=$(KIT_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS) $(abspath $(5))" \
+	  -rd gds="$(KIT_GDS) $(abspath $(4))" -rd empty='fakeram.*' -rd out=$$@ -r flow/scripts/stream.py
 endef
 
 $(eval $(call level_flow,mce_slice,,,,,$(SLICE_RTL)))
