@@ -1,5 +1,9 @@
 include = "signoff/mce_slice.limits.toml"
 design = "designs/mce_slice.json"
+# The gate-level runs of the whole top with this slice as a netlist took over
+# 20 minutes from the all-ones start on a loaded machine, so the time-outs
+# are doubled.
+patience = 2
 
 [files]
 synth = "build/mce_slice/1_synth.v"
@@ -54,3 +58,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop after the floorplan and stitches the four chains after global placement"
+
+# Power and IR drop from the bench's sustained workload alone: the whole main
+# run on the gate-level slice found no verdict within 40 minutes.
+[power]
+workload = "+test=workload"
