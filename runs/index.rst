@@ -62,12 +62,22 @@ an estimate. Area is standard-cell area without fill, decap and taps.
    * - :doc:`first_full_pass`
      - 5bfde2e (flow), 194d61e (constraints)
      - ``tarberon_mce``
-     - global routing; detailed routing running
+     - global routing; detailed routing stopped at its second iteration
      - -40.7 (estimate)
      - -1,691
      - +14.9 (estimate)
      - 0 at global routing
      - not routed
      - 5,439 at the clock tree
+   * - :doc:`frozen_rtl_pass`
+     - 13a7c05 (RTL), 099b829 and later (flow)
+     - ``tarberon_mce``
+     - routed, filled, GDS, sign-off run; ECO edits off
+     - SIGNOFF_SETUP
+     - SIGNOFF_TNS
+     - SIGNOFF_HOLD
+     - 0 at global routing
+     - 0 router violations
+     - 5,662 at global routing
 
 Pictures of the placed and routed levels are in ``runs/images``.

@@ -11,29 +11,30 @@ crossbar to the shared Sobol direction table. It is built in ASAP7 at
 
 ![routed slice](runs/images/mce_slice_routed.png)
 
-**Status: not signed off.** The slice has been taken to GDS and through a
-full `signoff run`; the top has its clock tree and global routing, and its
-detailed routing was stopped unfinished to leave the session's time to the
-slice's sign-off. The RTL is not
-frozen yet, because the first full pass calls for two spine changes (see
-below). Figures come from the runs in [runs/index.rst](runs/index.rst),
-first full pass, with the flow and constraints of commit 194d61e and later
-flow commits named there; bench figures from `signoff run --only
+**Status: not signed off.** The RTL is frozen (specification, "RTL freeze and
+the outline"). Both levels are routed to GDS at the trial outlines (slice
+146.88 x 172.8 um, block 336 x 710.4 um) and both have been through
+`signoff run`; neither says `SIGNOFF PASS`. Every miss is in
+`signoff/pending` with its figure and cause. Figures come from the runs in
+[runs/index.rst](runs/index.rst): the slice's from the first full pass
+(flow of commit 5bfde2e, RTL unchanged since in its netlist), the top's from
+the frozen-RTL pass (RTL of commit 13a7c05, flow of commit 44d8471 and the
+GDS stream fix after it); bench figures from `signoff run --only
 lock,design,bench` at both levels.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 943 ps at SS, 0.63 V, 100 C, 5% OCV | slice, sign-off: +10.2 ps; top at global routing: -40.7 ps (estimate); flat, slice extracted and top estimated: -51.6 ps | runs/first_full_pass.rst |
-| hold at FF | met | slice, sign-off: +1.5 ps; top at global routing: +14.9 ps (estimate); flat: -2.0 ps at FF and -23.9 ps at SS | runs/first_full_pass.rst |
+| core clock, setup | 943 ps at SS, 0.63 V, 100 C, 5% OCV | slice, sign-off: +10.2 ps; top, sign-off: -35.1 ps (27 endpoints, crossbar gate enables); flat, both levels extracted: -56.7 ps | runs/first_full_pass.rst, runs/frozen_rtl_pass.rst |
+| hold | met at every corner | slice, sign-off: +1.5 ps at FF; top, sign-off: -29.5 ps at FF (545 endpoints, spine to slice inputs); flat: -45.4 ps at FF | runs/first_full_pass.rst, runs/frozen_rtl_pass.rst |
 | sustained rate | 1 path step a cycle (8 slices) | 1000 path steps per kilocycle | bench `workload` |
 | direction-table read latency | at most 8 cycles, equal for every bank | 8 to 8 cycles, all 64 slice and bank pairs | bench `latency` |
 | slice size | about 26,000 cells, 6 macros | 58,765 cells synthesized, 65,722 routed (without fill), 6 macros | runs/first_full_pass.rst |
-| top size (spine) | about 17,000 cells | 35,224 synthesized, 44,816 with its clock tree and repair | runs/first_full_pass.rst |
-| slice utilization | 56% routed | 45.9% routed in the trial outline of 146.88 x 172.8 um; the outline for 56% is derived in the specification | `check_targets.tcl` |
-| SLVT share | at most 32% | 2.6% (slice, routed), 0.2% (top, clock tree) | `check_targets.tcl`, runs/first_full_pass.rst |
-| channels between slices | at most 10 um | 5.76 um by the floorplan; not yet measured on a routed top | |
-| static IR drop | 0.3% slice, 1.7% top | not finished in the slice's sign-off run; top not run | runs/first_full_pass.rst |
-| coverage | 90% of lines and branches | top 99.15% and 98.73%, slice 98.92% and 98.39% | CI |
+| top size (spine) | about 17,000 cells | 36,160 synthesized, 39,252 routed (without fill and taps) | runs/frozen_rtl_pass.rst |
+| slice utilization | 56% routed | 45.9% routed in the trial outline; the outline for 56% (126.576 x 172.8 um) is derived in the specification and not yet laid out | `check_targets.tcl` |
+| SLVT share | at most 32% | 2.6% (slice), 0.08% (top), routed | `check_targets.tcl` |
+| channels between slices | at most 10 um | 5.76 um, all six, routed top | `check_targets.tcl` |
+| static IR drop | 0.3% slice, 1.7% top | TOP_IR; slice not finished | runs/frozen_rtl_pass.rst |
+| coverage | 90% of lines and branches | top 99.16% and 98.75%, slice 98.92% and 98.39% | CI |
 
 ## Layout of the repository
 
@@ -63,39 +64,51 @@ make abstract                   # slice LEF and Liberty per corner, one corner a
 make handoff                    # GDS, netlist, SPEF and SDC of both levels, the slice's LEF and Liberty
 make signoff                    # all of the above, then signoff at both levels and the project's checks
 make model-check cases-check    # the model's checks; committed cases against a fresh generation
+make unit-check                 # unit benches of the crossbar and of the Sobol generators
 make xprop xprop-bad            # four-state reset run, and its deliberate bad input
 make scan-shift scan-shift-bad  # scan shift through every chain, and its bad input
 make check-targets check-clock-tree flat-timing    # each also has a -bad target
 ```
 
 The test command of continuous integration is `bash .ci/run`. It runs the
-model's checks, `signoff run --only lock,design,bench,coverage` at both
+model's checks, the unit benches, `signoff run --only lock,design,bench,coverage` at both
 levels with mutants at the top, the four-state run, the slice flow through
 global placement with the floorplan check, and `signoff run --early` at both
 levels.
 
 ## What is closed and what is open
 
-Closed: specification and interface, the design review with its tests,
-the full RTL at eight slices, the reference model, the self-checking bench
-(both figures printed, 28 of 30 and 19 of 20 mutants caught), coverage at
-both levels in CI, the four-state reset run, the slice through routing to
-GDS with no router violations, the slice's views, the top's designed clock
-tree, scan shift through every chain of the routed slice, and the project's
-own checks with their bad inputs.
+Closed: specification and interface, the design review with its tests, the
+full RTL at eight slices and its freeze, the reference model, the
+self-checking bench (both figures printed; at the top 28 of 30 and 19 of 20
+mutants caught), unit benches of the crossbar and Sobol generators,
+coverage at both levels in CI, the four-state reset run, both levels routed
+with no router violations and streamed to GDS, the slice's views, the top's
+designed clock tree, scan shift through every chain of both routed
+netlists, the project's own checks with their bad inputs, and gate-level
+runs from random starts at the top.
 
-Open, each listed in `signoff/pending` with its figure and cause: the
-test-mode port buffer; the slice's gate-level runs, which stop on a spine
-assertion before the first reset; the slice-level mutant score (22 of 30);
-the register comparison with the RTL (127 registers differ, equivalence
-passed); power and IR drop, which had not finished;
-the top's detailed routing, GDS and sign-off run; flat timing on the routed
-levels; the slice utilization, which needs the derived outline; and two RTL
-changes in the spine that the first full pass calls for, after which the RTL
-is frozen:
+Open, each listed in `signoff/pending` with its figure and cause:
 
-- the crossbar's clock gate takes its enable straight from the slices'
-  request and response pins, and the gate is clocked about 240 ps before the
-  registers behind it, so its enable path missed by 47 ps at global routing;
-- `res_ready` fans out to the 128 result data registers within the 470 ps
-  left by the outside, which missed by up to 44 ps.
+- Top timing after routing: setup -35.1 ps at the crossbar ports' gate
+  enables and hold -29.5 ps at FF into the slices. The placer drew the
+  crossbar to the middle of the spine instead of beside each row, and the
+  slices' clocks arrive 52 to 110 ps after the spine's, because the trim at
+  the port was measured on placement estimates. Repair on the routed
+  database is off: the ECO stage's detailed routing took up every net again.
+- Top electrical (136 pins over the slew limit on the extracted routing),
+  clock-pin slew and port skew in the spine's register tree, and the chain
+  ports' zero functional budget (sdc).
+- The slice: its utilization (45.9%, the derived outline not yet laid out),
+  the test-mode port buffer (electrical), the register comparison with the
+  RTL (naming after synthesis; cause found, fix needs a rebuild), the mutant
+  score (22 of 30 caught in the last run; three more caught by hand since),
+  and its power and IR runs.
+- Flat timing across both levels, and the top's IR drop from real bump
+  positions.
+
+The next pass lays out both levels at the derived outline with: the
+crossbar's stages fenced beside their rows, the trim measured on extracted
+parasitics, post-route repair that routes only the changed nets, the slice
+synthesized with its register names kept, and the test-mode port buffer in
+the slice.
