@@ -62,10 +62,11 @@ First review
      - Every clock gate is forced open while its domain is in reset.
      - Four-state reset simulation (``make xprop``, in CI); gate-level
        simulation from random starts (sign-off ``gatesim``). The first full
-       pass ran ``gatesim`` on the routed slice: every random-start run
-       stopped at time 0 on a spine assertion that checks the slices' sums
-       before the first reset, so the netlist's reset behaviour is not yet
-       judged there.
+       pass's slice run stopped at time 0 on a spine assertion that checked
+       the slices' sums before the first reset; the spine's and the slice's
+       assertions now wait for a reset. In the frozen-RTL pass ``gatesim``
+       passed at both levels, on the synthesized and the final netlists,
+       from three random starts and from all ones (runs/frozen_rtl_pass).
    * - 6
      - S0 = +inf gives an infinite payoff and a NaN delta; a NaN variance
        taken as max(v, 0) by a select runs as a valid path.
@@ -96,7 +97,11 @@ First review
      - serious
      - 0.3% for the slice and 1.7% for the top, bump-position sources, M8 and
        M9 sized for it.
-     - ``signoff`` ir at both levels. Not run yet: needs routed layouts.
+     - ``signoff`` ir at both levels. The top's run of the frozen-RTL pass
+       gave 0.93% on VDD and 1.08% on VSS, but with the slices at no power
+       (the slice's own power figure is not finished) and fed over the M9
+       pin shapes rather than bump positions, so the finding is not yet
+       answered; the slice's run is not finished.
    * - 10
      - The first result leaves about 11,776 cycles after the first frame
        boundary, not two frames later.
@@ -160,7 +165,9 @@ First review
      - minor
      - Each SRAM clock is gated by its chip enable in its wrapper; the rest
        is a conservative overcount.
-     - ``signoff`` power instance table. Not run yet.
+     - ``signoff`` power instance table of the slice's run, which holds the
+       SRAMs; not finished. The top's table counts the slices as blocks with
+       no power of their own.
    * - 19
      - 84 + 42 um of macros fill a 126 um slice exactly, off the rows.
      - minor

@@ -107,3 +107,110 @@ way through its first iteration, so it was stopped, and the stage's edits
 are off (``eco_edits 0``): the final stage runs on the routed database as
 it is. The hold misses above stand, and the post-route repair is the first
 thing for the next pass.
+
+Top sign-off
+------------
+
+``signoff run signoff/tarberon_mce.toml -j 8 --record`` on the final
+database and GDS of this pass (flow of commit 44d8471). The first attempt,
+on a final stage that had saved the ECO stage's database after extraction,
+counted 23,624 minimum-area markers on M2 in ``routing``: extraction drops
+the router's patches. The ECO stage now copies the routed database when its
+edits are off, and the run above is on that final stage; ``routing`` passed.
+
+The GDS of that run placed the four mirrored slices a slice's width off
+their places, because the stream did not find the slice's LEF (a relative
+path, read from the DEF's folder) and made a dummy macro: ``lvs`` reported 8
+cells that differ between the GDS and the database. With absolute paths
+(commit 86f387e) the GDS was streamed again, and ``signoff run --only
+lvs,drc -j 3`` on it passed ``lvs`` (metal and vias traced to the cells'
+pins; the kit has no device deck). Its ``drc`` is reported below.
+
+Passed: lock, size, design, bench, coverage, structure, grid, macros,
+placement, antenna, parasitics, corners, crossings, equiv (scan enable and
+the slices' scan inputs held low), rtl, gatesim (every random start and all
+ones, both netlists), power, ir, routing, constrained and exceptions; lvs in
+the second run. ``frozen`` and ``rebuilt`` had nothing to judge.
+
+Failed, each in ``signoff/pending``:
+
+- ``slack``: setup at SS -35.1 ps (27 endpoints, -505 ps in all) at the
+  crossbar ports' clock-gate enables, for instance from ``u_slice[0]/
+  bks_valid`` to ``u_xbar.g_port[0].u_port.u_gate.u_icg/ENA``. The slice's
+  pin sees the clock at 486.5 ps and its Liberty gives 601 ps to
+  ``bks_valid``; three placement buffers then take 263 ps over the spine to
+  the port's gate, whose clock arrives at 591.2 ps. The placer drew all
+  eight ports and queues to the middle of the spine (see the picture), not
+  beside their rows as the plan has them. Hold at FF -29.5 ps (545
+  endpoints) and at TT -8.6 ps (18), from the spine's registers into the
+  slices (``u_xbar.xrs_data`` to ``u_slice[3]/xrs_data``), and the same in
+  shift mode: the slices' clocks arrive late against the spine's (below).
+- ``clocks``: port skew of ``u_reduce.head[0]``, 125 ps after the mean clock
+  arrival at SS (at most 47 ps), and clock-pin slew of 203 ps at TT at 54
+  pins of the spine rows' registers (at most 60 ps).
+- ``electrical``: 136 pins over the 0.32 ns slew limit at SS, the worst
+  554 ps at a NOR2 input behind a placement buffer on a long spine net.
+- ``sdc``: the chain ports' functional budget of [0, 0] ns; sign-off wants
+  the maximum above 0.
+- ``levels``: the slice's own run is not PASS.
+
+The top's power comes from the workload run with ``pclk`` at 10 ns (the
+bench's watchdog now allows for the slower table loads). The slices count
+with no power of their own, since the slice's own run has no power figure
+yet, so the static drop of 0.93% on VDD and 1.08% on VSS is the spine's
+alone, fed over the 16 M9 pin shapes of each net rather than from bump
+positions. It is not the figure that the design review asks for.
+
+Clock trees as built
+--------------------
+
+The project's clock-tree script on the routed and extracted top, one corner
+a session:
+
+=========  ==============  ==========  ================  ==========================
+corner     spine mean      spine skew  clock-pin slew    slices after the spine
+=========  ==============  ==========  ================  ==========================
+slow       728.1 ps        169.3 ps    206.9 ps          +72.5 to +109.6 ps
+fast       463.2 ps        147.8 ps    202.8 ps          +51.9 to +82.3 ps
+typical    560.2 ps        155.5 ps    203.1 ps          +58.2 to +91.4 ps
+=========  ==============  ==========  ================  ==========================
+
+The last column counts each slice's pin arrival plus its published
+(largest) insertion delay. With the mean of its shortest and longest paths,
+which the trim used, the slices sit 37.8 to 74.8 ps after the spine at the
+slow corner. On placement estimates the trim had left them 12.7 ps after:
+extracted, the spine's tree came out 66 ps faster than estimated and the
+H-tree only 3 to 40 ps faster. The slice pins themselves spread 37 ps (421.1
+to 458.1 ps at the slow corner), rows 0 and 1 latest, so the two arms of the
+H-tree did not route alike. The trim has to be measured on extracted
+parasitics, on the routed database.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` in sta, on both levels' final netlists with each
+slice copy's extracted parasitics read with ``-path``:
+
+=================  ======================  ====================
+mode and corner    setup (ps)              hold (ps)
+=================  ======================  ====================
+func, slow         -56.7 (131, spine)      -21.7 (9, slices)
+func, fast         +157.8                  -45.4 (808)
+shift, slow        +51.8                   -21.7 (7)
+shift, fast        +371.4                  -39.8 (107)
+=================  ======================  ====================
+
+The setup misses are at the spine's inputs (``job_data`` to the
+dispatcher's beat registers, behind the hold buffers that repair put there).
+Flat, the SDC's port budgets count from a mean clock arrival over the
+slices' registers too, which are late, so the outside's 470 ps ends about
+45 ps later than at the top alone. 784 of the 808 hold misses at the fast
+corner are from the spine's registers into the slices: the same late slice
+clocks as above.
+
+Scan shift
+----------
+
+``make scan-shift-top`` on the routed netlists: nine chains, eight of 8,429
+or 8,430 flops (the spine's ``clk`` flops, then one slice's four chains) and
+one of 97 on ``pclk``, every bit back after the flush.
