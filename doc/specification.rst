@@ -357,6 +357,12 @@ on the frozen RTL with a bank latency of 8 to 8 cycles and 1000 path steps
 per kilocycle. Later RTL changes need a reason from a report, a review or a
 failing test.
 
+One change has been made since, for a failing sign-off run: the slice's
+assertions wait for a reset too, because the top's gate-level runs, which
+simulate the slices as RTL, stopped on ``mce_bridge``'s ``start_spacing``
+before the first reset. The checks are for simulation only, and the slice's
+netlist is byte-identical.
+
 The slice outline follows from the routed slice of that pass. Its standard
 cells (fill and decap aside, taps counted) take 8,903.5 um2. At 56% of the
 core less the macros, the core needs 8,903.5 / 0.56 = 15,899.1 um2 for
