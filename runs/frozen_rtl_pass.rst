@@ -126,11 +126,20 @@ cells that differ between the GDS and the database. With absolute paths
 lvs,drc -j 3`` on it passed ``lvs`` (metal and vias traced to the cells'
 pins; the kit has no device deck). Its ``drc`` is reported below.
 
-Passed: lock, size, design, bench, coverage, structure, grid, macros,
+The run ended ``SIGNOFF FAIL``. Most of its failures were rows of the
+pending list for checks that now pass (the list still described the first
+full pass, with no routed top), which sign-off counts as failures; those rows
+are gone. Its figures went to ``runs/signoff.csv`` (``--record``): setup
+-35.1 ps, hold -29.5 ps, 5,470.9 um2 of cells, 507,368 um of wire, 3.05 mW.
+
+Passed: lock, size, design, bench, coverage, mutants (28 of 30 and 19 of
+20), structure, grid, macros,
 placement, antenna, parasitics, corners, crossings, equiv (scan enable and
 the slices' scan inputs held low), rtl, gatesim (every random start and all
-ones, both netlists), power, ir, routing, constrained and exceptions; lvs in
-the second run. ``frozen`` and ``rebuilt`` had nothing to judge.
+ones, both netlists), power, ir, routing, constrained, exceptions and goals;
+lvs in the second run. ``frozen``, ``rebuilt`` and ``faults`` had nothing to
+judge. The full run's own ``drc`` read the GDS with the misplaced slices and
+was stopped, to give the corrected GDS's ``drc`` the machine.
 
 Failed, each in ``signoff/pending``:
 

@@ -73,11 +73,14 @@ an estimate. Area is standard-cell area without fill, decap and taps.
      - 13a7c05 (RTL), 099b829 and later (flow)
      - ``tarberon_mce``
      - routed, filled, GDS, sign-off run; ECO edits off
-     - SIGNOFF_SETUP
-     - SIGNOFF_TNS
-     - SIGNOFF_HOLD
+     - -35.1 (sign-off, SS)
+     - -505 (sign-off, SS)
+     - -29.5 (sign-off, FF)
      - 0 at global routing
      - 0 router violations
-     - 5,662 at global routing
+     - 5,471 (sign-off)
 
 Pictures of the placed and routed levels are in ``runs/images``.
+``runs/signoff.csv`` holds the main figures of the last whole sign-off run;
+it is written by ``signoff run --record``, whose ``record`` check compares
+later runs with it.
