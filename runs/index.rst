@@ -70,7 +70,7 @@ an estimate. Area is standard-cell area without fill, decap and taps.
      - not routed
      - 5,439 at the clock tree
    * - :doc:`frozen_rtl_pass`
-     - 13a7c05 (RTL), 099b829 and later (flow)
+     - 0853806 (RTL, netlist of 13a7c05), 44d8471 (flow), 86f387e (GDS)
      - ``tarberon_mce``
      - routed, filled, GDS, sign-off run; ECO edits off
      - -35.1 (sign-off, SS)

@@ -18,8 +18,8 @@ the outline"). Both levels are routed to GDS at the trial outlines (slice
 `signoff/pending` with its figure and cause. Figures come from the runs in
 [runs/index.rst](runs/index.rst): the slice's from the first full pass
 (flow of commit 5bfde2e, RTL unchanged since in its netlist), the top's from
-the frozen-RTL pass (RTL of commit 13a7c05, flow of commit 44d8471 and the
-GDS stream fix after it); bench figures from `signoff run --only
+the frozen-RTL pass (RTL of commit 0853806, whose netlists are those of the
+freeze at 13a7c05; flow of commit 44d8471, GDS stream of commit 86f387e); bench figures from `signoff run --only
 lock,design,bench` at both levels.
 
 | target | specification | measured | run |
@@ -33,7 +33,7 @@ lock,design,bench` at both levels.
 | slice utilization | 56% routed | 45.9% routed in the trial outline; the outline for 56% (126.576 x 172.8 um) is derived in the specification and not yet laid out | `check_targets.tcl` |
 | SLVT share | at most 32% | 2.6% (slice), 0.08% (top), routed | `check_targets.tcl` |
 | channels between slices | at most 10 um | 5.76 um, all six, routed top | `check_targets.tcl` |
-| static IR drop | 0.3% slice, 1.7% top | TOP_IR; slice not finished | runs/frozen_rtl_pass.rst |
+| static IR drop | 0.3% slice, 1.7% top | top: 0.93% (VDD) and 1.08% (VSS), with the slices at no power and fed over the M9 pins, not from bumps; slice: not finished | runs/frozen_rtl_pass.rst |
 | coverage | 90% of lines and branches | top 99.16% and 98.75%, slice 98.92% and 98.39% | CI |
 
 ## Layout of the repository
