@@ -166,8 +166,10 @@ First review
      - Each SRAM clock is gated by its chip enable in its wrapper; the rest
        is a conservative overcount.
      - ``signoff`` power instance table of the slice's run, which holds the
-       SRAMs; not finished. The top's table counts the slices as blocks with
-       no power of their own.
+       SRAMs. On the sustained workload (frozen-RTL pass) each SRAM takes
+       0.17 to 0.28 mW, 0.13 mW of it leakage, against about 3 mW with a
+       running clock. The top's table counts the slices as blocks with no
+       power of their own, since their figure is in the slice's run.
    * - 19
      - 84 + 42 um of macros fill a 126 um slice exactly, off the rows.
      - minor

@@ -223,3 +223,34 @@ Scan shift
 ``make scan-shift-top`` on the routed netlists: nine chains, eight of 8,429
 or 8,430 flops (the spine's ``clk`` flops, then one slice's four chains) and
 one of 97 on ``pclk``, every bit back after the flush.
+
+The slice in this pass
+----------------------
+
+The slice's layout is the first full pass's; its netlist did not change.
+Runs of some of its checks on it (``signoff run signoff/mce_slice.toml
+--only ...``, each in a folder of its own):
+
+- ``gatesim`` passed: the top's bench with this slice's synthesized and
+  final netlists, three random starts and all ones, once its assertions and
+  the spine's waited for a reset. The all-ones run on the final netlist
+  needed the doubled time-outs (``patience = 2``) on the loaded machine.
+- ``power`` passed on the bench's sustained workload alone (the whole main
+  run found no verdict within 40 minutes on the gate-level slice). Each of
+  the six SRAMs takes 0.17 to 0.28 mW, 0.13 mW of it leakage.
+- ``ir`` had not finished when this record was written.
+- ``rtl``: the 127 registers that differ were traced to names, not function.
+  Every output, clock, reset and macro input was proved equal to the RTL and
+  no counterexample was found. Yosys widens the stepper's state arrays (73
+  registers, RTL ``[i][j]`` named ``[0][32i+j]``), recodes
+  ``u_exp.result_kind`` as a one-hot state machine (32), and removes the
+  constant bit 23 of ``u_exp.table_held`` (22). In a trial synthesis with
+  ``-nofsm`` and the arrays mapped before widening, the names matched the
+  RTL's, for 1.2% more area. The third cause needs the RTL to hold 23 bits.
+  All of it changes the slice's netlist, so it waits for the next pass.
+- ``mutants``: the bench now catches three of the eight survivors of the
+  first full pass when each is planted by hand (``u_payoff.block_open`` bit
+  0, ``u_rsqrt.special`` stuck at 0, ``u_stepper.pending`` kept through a
+  core reset). The other five of the general draw, and the remaining control
+  survivor, were read against the RTL and cannot show at the top's ports;
+  the reasons are in the pending list. The check itself was not run again.
