@@ -248,9 +248,11 @@ Runs of some of its checks on it (``signoff run signoff/mce_slice.toml
   ``-nofsm`` and the arrays mapped before widening, the names matched the
   RTL's, for 1.2% more area. The third cause needs the RTL to hold 23 bits.
   All of it changes the slice's netlist, so it waits for the next pass.
-- ``mutants``: the bench now catches three of the eight survivors of the
-  first full pass when each is planted by hand (``u_payoff.block_open`` bit
-  0, ``u_rsqrt.special`` stuck at 0, ``u_stepper.pending`` kept through a
-  core reset). The other five of the general draw, and the remaining control
-  survivor, were read against the RTL and cannot show at the top's ports;
-  the reasons are in the pending list. The check itself was not run again.
+- ``mutants``: the bench now catches three of the first full pass's ten
+  survivors when each is planted by hand: two of the general draw's eight
+  (``u_payoff.block_open`` bit 0, ``u_rsqrt.special`` stuck at 0) and one
+  of the two control ones (``u_stepper.pending`` kept through a core
+  reset). That makes 24 of 30 in the general draw at best, still short of
+  85%. The other six of the general draw and the other control survivor
+  were read against the RTL and cannot show at the top's ports; the reasons
+  are in the pending list. The check itself was not run again.

@@ -102,7 +102,7 @@ Open, each listed in `signoff/pending` with its figure and cause:
 - The slice: its utilization (45.9%, the derived outline not yet laid out),
   the test-mode port buffer (electrical), the register comparison with the
   RTL (naming after synthesis; cause found, fix needs a rebuild), the mutant
-  score (22 of 30 caught in the last run; three more caught by hand since),
+  score (22 of 30 caught in the last run; two more, and one control mutant, caught by hand since),
   and its power and IR runs.
 - Flat timing across both levels, and the top's IR drop from real bump
   positions.
