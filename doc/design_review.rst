@@ -97,11 +97,13 @@ First review
      - serious
      - 0.3% for the slice and 1.7% for the top, bump-position sources, M8 and
        M9 sized for it.
-     - ``signoff`` ir at both levels. The top's run of the frozen-RTL pass
-       gave 0.93% on VDD and 1.08% on VSS, but with the slices at no power
-       (the slice's own power figure is not finished) and fed over the M9
-       pin shapes rather than bump positions, so the finding is not yet
-       answered; the slice's run is not finished.
+     - ``signoff`` ir at both levels. The slice (frozen-RTL pass, 21.6 mW on
+       the sustained workload, fed over its M6 pins) drops 0.27% on VDD and
+       0.26% on VSS, inside its 0.3%. The top's run gave 0.93% on VDD and
+       1.08% on VSS, but with the slices at no power (their figure came from
+       a run of their own, after the top's) and fed over the M9 pin shapes
+       rather than bump positions, so the finding is not yet answered at
+       the top.
    * - 10
      - The first result leaves about 11,776 cycles after the first frame
        boundary, not two frames later.

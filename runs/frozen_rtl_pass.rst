@@ -238,7 +238,9 @@ Runs of some of its checks on it (``signoff run signoff/mce_slice.toml
 - ``power`` passed on the bench's sustained workload alone (the whole main
   run found no verdict within 40 minutes on the gate-level slice). Each of
   the six SRAMs takes 0.17 to 0.28 mW, 0.13 mW of it leakage.
-- ``ir`` had not finished when this record was written.
+- ``ir`` passed: 0.27% on VDD and 0.26% on VSS at 21.6 mW, fed over the
+  slice's 32 M6 pin shapes of each net, inside the 0.3% that the slice is
+  given.
 - ``rtl``: the 127 registers that differ were traced to names, not function.
   Every output, clock, reset and macro input was proved equal to the RTL and
   no counterexample was found. Yosys widens the stepper's state arrays (73

@@ -33,7 +33,7 @@ lock,design,bench` at both levels.
 | slice utilization | 56% routed | 45.9% routed in the trial outline; the outline for 56% (126.576 x 172.8 um) is derived in the specification and not yet laid out | `check_targets.tcl` |
 | SLVT share | at most 32% | 2.6% (slice), 0.08% (top), routed | `check_targets.tcl` |
 | channels between slices | at most 10 um | 5.76 um, all six, routed top | `check_targets.tcl` |
-| static IR drop | 0.3% slice, 1.7% top | top: 0.93% (VDD) and 1.08% (VSS), with the slices at no power and fed over the M9 pins, not from bumps; slice: not finished | runs/frozen_rtl_pass.rst |
+| static IR drop | 0.3% slice, 1.7% top | slice: 0.27% (VDD) and 0.26% (VSS) at 21.6 mW; top: 0.93% and 1.08%, with the slices at no power and fed over the M9 pins, not from bumps | runs/frozen_rtl_pass.rst |
 | coverage | 90% of lines and branches | top 99.16% and 98.75%, slice 98.92% and 98.39% | CI |
 
 ## Layout of the repository
@@ -102,8 +102,8 @@ Open, each listed in `signoff/pending` with its figure and cause:
 - The slice: its utilization (45.9%, the derived outline not yet laid out),
   the test-mode port buffer (electrical), the register comparison with the
   RTL (naming after synthesis; cause found, fix needs a rebuild), the mutant
-  score (22 of 30 caught in the last run; two more, and one control mutant, caught by hand since),
-  and its power and IR runs.
+  score (22 of 30 caught in the last run; two more, and one control
+  mutant, caught by hand since).
 - Flat timing across both levels, and the top's IR drop from real bump
   positions.
 
