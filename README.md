@@ -105,7 +105,11 @@ Open, each listed in `signoff/pending` with its figure and cause:
   score (22 of 30 caught in the last run; two more, and one control
   mutant, caught by hand since).
 - Flat timing across both levels, and the top's IR drop from real bump
-  positions.
+  positions with the slices' power.
+- The top's drc, which did not finish: the deck takes about 15 minutes a
+  window and the top has 490 windows.
+- `make signoff` exists but has not been run end to end; its stages and
+  checks were run one by one, as the run records say.
 
 The next pass lays out both levels at the derived outline with: the
 crossbar's stages fenced beside their rows, the trim measured on extracted
