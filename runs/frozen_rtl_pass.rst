@@ -29,6 +29,12 @@ only as a latency of 11 cycles. The top's bench, coverage (99.16% of lines,
 98.75% of branches) and mutants (28 of 30 and 19 of 20, the same as before)
 pass on the frozen RTL (``signoff run --only mutants,coverage``).
 
+Each level is now synthesized from its own hierarchy's files only, so that
+a change in one leaves the other's netlist alone. Re-synthesis from the
+shorter lists gave byte-identical netlists at both levels, so the stage keys
+were written again with the routed results kept, and no stage was run
+again for it.
+
 Synthesis gave 36,160 cells (35,224 before), the extra ones the buffer's 256
 data flops and 24 more clock gates: the top's netlist has 37.
 
