@@ -363,21 +363,36 @@ simulate the slices as RTL, stopped on ``mce_bridge``'s ``start_spacing``
 before the first reset. The checks are for simulation only, and the slice's
 netlist is byte-identical.
 
+A second change since then is in the slice, for the register comparison of
+its sign-off: every entry of ``mce_exp``'s table of 2^(i/64) has bit 23
+set, so synthesis removed that bit of ``table_held`` as a constant and the
+comparison reported 22 registers whose next states it could not match. The
+register now holds the 23 bits below, and the constant bit is put back where
+it is read. The function is unchanged.
+
 The slice outline follows from the routed slice of that pass. Its standard
 cells (fill and decap aside, taps counted) take 8,903.5 um2. At 56% of the
 core less the macros, the core needs 8,903.5 / 0.56 = 15,899.1 um2 for
-cells and 5,628.0 um2 for the six macros, 21,527.1 um2 in all. The height
-stays at 172.8 um (640 rows, core 171.72 um), which holds the 84 um path
-buffers below the 42 um north row with the bridge and Sobol logic between
-them, so the core is 21,527.1 / 171.72 = 125.36 um wide and the die
-126.44 um. Rounded up to the 0.432 um step on which a mirrored copy stays on
-the site and the M1, M3 and M5 tracks, the slice is 126.576 x 172.8 um
-(293 steps by 640 rows). The macro columns need 77.2 um along the south edge
-and 60.2 um along the north, so the outline holds the floorplan.
+cells and 5,628.0 um2 for the six macros, 21,527.1 um2 in all. The block
+must be about twice as tall as it is wide, so the slice is wide and short
+rather than tall, and every figure sits on the kit's grids:
 
+- The height is whole 0.27 um rows, and the row pitch at the top (slice
+  height plus the 5.76 um channel) is a whole number of 0.192 um M6 pitches,
+  so every row's pins land on the top's tracks. 155.52 um (576 rows) gives a
+  pitch of 161.28 um (840 pitches) and a core of 154.44 um, which still
+  holds the 84 um path buffers below the 42 um north row with 28 um of
+  bridge logic between them.
+- The core is then 21,527.1 / 154.44 = 139.39 um wide and the die 140.47 um.
+  On the 0.432 um step that keeps a mirrored copy on the site and the M1, M3
+  and M5 tracks, 325 steps give 140.4 um, a core of 139.32 x 154.44 um and
+  56.0% for the first pass's cell area.
+
+The slice is 140.4 x 155.52 um (21,835 um2, under the 22,000 um2 goal).
 The block follows: two slice columns, the 40.32 um spine and 0.96 um edge
-margins give 2 x 126.576 + 40.32 + 2 x 0.96 = 295.392 um, and four rows with
-5.76 um channels and the south end of the spine keep the 710.4 um height,
-2.4 times the width. Both outlines take effect with the next pass, which
-builds both levels again at them; the pass above was laid out at the trial
-outline of 146.88 x 172.8 um and 336 x 710.4 um.
+margins give 2 x 140.4 + 40.32 + 2 x 0.96 = 322.64 um, and four rows with
+5.76 um channels give 4 x 155.52 + 3 x 5.76 + 2 x 0.96 = 641.28 um, 1.99
+times the width and 206,903 um2 (goal 210,000 um2). The floorplan check
+holds the block's height to 1.9 to 2.1 times its width. An earlier
+derivation kept the first pass's 172.8 um height and gave a 126.576 um slice,
+which made the block 2.4 times as tall as wide, so it was not used.

@@ -82,8 +82,9 @@ module mce_exp (
   end
 
   // 2^(i/64) in units of 2^-23
+  // Every entry has bit 23 set, so only the 23 bits below it are held.
   logic [23:0] table_value;
-  logic [23:0] table_held;
+  logic [22:0] table_held;
 
   always_comb begin
     case (index)
@@ -171,7 +172,7 @@ module mce_exp (
   always_ff @(posedge clk) begin
     phase <= {phase[5:0], start};
     if (phase[3]) begin
-      table_held <= table_value;
+      table_held <= table_value[22:0];
     end
   end
 
@@ -181,9 +182,9 @@ module mce_exp (
       narrow = remainder;
       carry_in = 24'd0;
     end else if (phase[4]) begin
-      wide = {table_held, 1'b0};
+      wide = {1'b1, table_held, 1'b0};
       narrow = product[17:0];
-      carry_in = table_held;
+      carry_in = {1'b1, table_held};
     end else begin
       wide = {7'd0, product[17:0]};
       narrow = product[17:0];

@@ -12,12 +12,13 @@ set synth_flavours {L}
 set synth_period 943
 set synth_blackboxes {}
 
-# floorplan: 640 rows, a height of 20 steps of 8.64 um, on which both the
-# rows and the M4 and M6 pin tracks repeat, and a width of 340 steps of
+# floorplan: 576 rows, a height of 18 steps of 8.64 um, on which both the
+# rows and the M4 and M6 pin tracks repeat, and a width of 325 steps of
 # 0.432 um, which is whole on the site and on the M1, M3 and M5 tracks, so a
-# mirrored copy stays on them
-set die_area {0 0 146.88 172.8}
-set core_area {0.54 0.54 146.34 172.26}
+# mirrored copy stays on them. The area gives 56% utilization to the routed
+# cell area of the first pass.
+set die_area {0 0 140.4 155.52}
+set core_area {0.54 0.54 139.86 154.98}
 set signal_layers M2-M6
 set clock_layers M4-M6
 set macro_halo_x 1.08
@@ -41,7 +42,7 @@ set pin_groups {
   {xrs_valid xrs_data*}
 }
 set pin_edge east
-set pin_span {0 172.8}
+set pin_span {0 155.52}
 set pin_layers {M4 M6}
 set pin_slot 0.384
 set pin_group_gap 3
@@ -52,7 +53,7 @@ set rail_width 0.018
 set strap_pitch 5.4
 
 # placement
-set place_density 0.60
+set place_density 0.64
 set scan_enable_port scan_en
 set scan_plan {}
 for {set chain 0} {$chain < 4} {incr chain} {

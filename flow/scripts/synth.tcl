@@ -41,8 +41,16 @@ hierarchy -check -top $design
 # which the layout and sign-off read as plain names. A slash would be escaped.
 scratchpad -set flatten.separator .
 
+# Small arrays become registers before yosys can merge their words, and state
+# machines keep their RTL encoding, so every register keeps its RTL name for
+# the register comparison.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # generic synthesis
-synth -top $design -flatten -booth -noabc \
+synth -top $design -flatten -nofsm -booth -noabc \
   -extra-map $flow_home/platforms/common/lcu_kogge_stone.v
 chformal -remove
 delete t:\$print
