@@ -38,7 +38,8 @@ ABSTRACT_KEY_final := final
 	slice-cts slice-grt slice-route slice-eco slice-final \
 	top-synth top-floorplan top-pdn top-global top-place \
 	top-cts top-grt top-route top-eco top-final \
-	ci-flow abstract floorplan-check floorplan-check-bad clean-slice clean-top FORCE
+	ci-flow abstract floorplan-check floorplan-check-bad floorplan-check-top \
+	floorplan-check-top-bad clean-slice clean-top FORCE
 
 all: slice-place top-place
 
@@ -74,7 +75,7 @@ define level_flow
 $(eval $(call stage_key,$(1),synth,synthesis,,$(6) flow/scripts/synth.tcl flow/asap7.tcl $(3)))
 $(eval $(call stage_key,$(1),floorplan,floorplan,$(BUILD)/$(1)/synth.key,flow/scripts/floorplan.tcl flow/$(1)/floorplan.tcl constraints/$(1)_func.sdc $(FLOW_COMMON) $(2)))
 $(eval $(call stage_key,$(1),pdn,power grid,$(BUILD)/$(1)/floorplan.key,flow/scripts/pdn.tcl flow/$(1)/grid.tcl))
-$(eval $(call stage_key,$(1),global,placement,$(BUILD)/$(1)/pdn.key,flow/scripts/global.tcl))
+$(eval $(call stage_key,$(1),global,placement,$(BUILD)/$(1)/pdn.key,flow/scripts/global.tcl $(wildcard flow/$(1)/fences.tcl)))
 $(eval $(call stage_key,$(1),place,placement,$(BUILD)/$(1)/global.key,flow/scripts/place.tcl))
 $(eval $(call stage_key,$(1),cts,clock tree,$(BUILD)/$(1)/place.key,flow/scripts/clock.tcl flow/$(1)/clock.tcl))
 $(eval $(call stage_key,$(1),grt,routing,$(BUILD)/$(1)/cts.key,flow/scripts/global_route.tcl))
@@ -125,7 +126,7 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(4)
 endef
 
 $(eval $(call level_flow,mce_slice,,,,,$(SLICE_RTL)))
-$(eval $(call level_flow,tarberon_mce,$(SLICE_VIEW_FILES),$(SLICE_VIEWS)/mce_slice_slow.lib,$(BUILD)/mce_slice/final.gds,$(SLICE_VIEWS)/mce_slice.lef,$(TOP_RTL)))
+$(eval $(call level_flow,tarberon_mce,$(SLICE_VIEW_FILES) flow/tarberon_mce/rows.tcl,$(SLICE_VIEWS)/mce_slice_slow.lib,$(BUILD)/mce_slice/final.gds,$(SLICE_VIEWS)/mce_slice.lef,$(TOP_RTL)))
 
 slice-synth: $(BUILD)/mce_slice/1_synth.v
 slice-floorplan: $(BUILD)/mce_slice/2_floorplan.odb
@@ -166,18 +167,49 @@ $(SLICE_VIEWS)/mce_slice_%.lib: $(BUILD)/mce_slice/views.key $(BUILD)/mce_slice/
 	@mkdir -p $(@D)
 	LEVEL=mce_slice STAGE=$(ABSTRACT_STAGE) VIEW=$* $(OPENROAD) -log $(SLICE_VIEWS)/$*.log flow/scripts/abstract.tcl
 
-# floorplan and scan targets on the placed slice, and the same check shown
-# failing on a copy with a turned macro and a moved pin
+# Floorplan and scan targets on the placed slice and top, and the same check
+# shown failing on a copy of each with one fault for every verdict. Each
+# listed line must fail, so a verdict that stops judging is seen.
 floorplan-check: $(BUILD)/mce_slice/4_place.odb
 	LEVEL=mce_slice STAGE=4_place $(OPENROAD) scripts/check_floorplan.tcl
 
-floorplan-check-bad: $(BUILD)/mce_slice/4_place.odb
-	LEVEL=mce_slice $(OPENROAD) -log $(BUILD)/mce_slice/bad_input.log scripts/make_bad_floorplan.tcl
-	@if LEVEL=mce_slice STAGE=bad_floorplan $(OPENROAD) scripts/check_floorplan.tcl; then \
-	  echo "floorplan check passed a bad floorplan"; exit 1; \
+floorplan-check-top: $(BUILD)/tarberon_mce/4_place.odb
+	LEVEL=tarberon_mce STAGE=4_place $(OPENROAD) scripts/check_floorplan.tcl
+
+SLICE_FLOORPLAN_FAULTS := "outline: width" "outline: height" "utilization" \
+	"macro u_bridge.u_path0.u_macro R0: pin edge" "macro u_bridge.u_path1.u_macro: 1 cells inside" \
+	"pins: .* off the east edge" "pins: 1 out of group order" "pins: 2 of .* off the tracks" \
+	"routing: database routing levels 2 to 7" "routing: 1 supply shapes above M6" \
+	"scan: 0 flops from scan_in\[2\] to nowhere" "scan: .* scan flops on a chain"
+TOP_FLOORPLAN_FAULTS := "outline: aspect 2.200" "macro u_slice\[6\]: 1 cells inside" \
+	"pins: .* off the south edge" "pins: 1 of .* outside the spine" "pins: 1 of .* off the tracks" \
+	"slice u_slice\[3\] at .* off the top's tracks" "slice u_slice\[7\] R0: .* off its west (spine) edge" \
+	"row pitch u_slice\[1\] to u_slice\[3\]" "row pitch u_slice\[3\] to u_slice\[5\]" \
+	"channel u_slice\[0\] to u_slice\[2\]" "spine channel u_slice\[1\]" \
+	"routing: database routing levels 2 to 8" "scan: .* from scan_in\[5\] to nowhere"
+
+# $(1) level, $(2) the lines that must fail
+define floorplan_check_bad
+	LEVEL=$(1) $(OPENROAD) -log $(BUILD)/$(1)/bad_input.log scripts/make_bad_floorplan.tcl > /dev/null
+	@LEVEL=$(1) STAGE=bad_floorplan $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/$(1)/bad_floorplan.log 2>&1; \
+	status=$$?; \
+	grep '^FAIL' $(BUILD)/$(1)/bad_floorplan.log; \
+	missed=0; \
+	for line in $(2); do \
+	  grep -q "^FAIL $$line" $(BUILD)/$(1)/bad_floorplan.log || { echo "passed: $$line"; missed=1; }; \
+	done; \
+	if [ $$status -eq 1 ] && [ $$missed -eq 0 ]; then \
+	  echo "floorplan check failed every fault of the bad $(1), as it must"; \
 	else \
-	  echo "floorplan check failed the bad floorplan, as it must"; \
+	  echo "floorplan check missed a fault of the bad $(1) (status $$status)"; exit 1; \
 	fi
+endef
+
+floorplan-check-bad: $(BUILD)/mce_slice/4_place.odb
+	$(call floorplan_check_bad,mce_slice,$(SLICE_FLOORPLAN_FAULTS))
+
+floorplan-check-top-bad: $(BUILD)/tarberon_mce/4_place.odb
+	$(call floorplan_check_bad,tarberon_mce,$(TOP_FLOORPLAN_FAULTS))
 
 clean-slice:
 	rm -rf $(BUILD)/mce_slice

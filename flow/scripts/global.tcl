@@ -11,7 +11,18 @@ set_dont_use $kit_dont_use
 remove_buffers
 buffer_ports
 
+# the level's placement fences, if it has any
+set fences flow/$::env(LEVEL)/fences.tcl
+if {[file exists $fences]} {
+  source $fences
+}
+
 global_placement -timing_driven -density $place_density
+
+# Fences guide global placement only: clock and repair buffers join no group.
+if {[llength [info procs release_fences]]} {
+  release_fences
+}
 
 # chains in the order that placement gives
 stitch_scan_chains $scan_enable_port $scan_plan $scan_band
