@@ -61,12 +61,9 @@ First review
      - serious
      - Every clock gate is forced open while its domain is in reset.
      - Four-state reset simulation (``make xprop``, in CI); gate-level
-       simulation from random starts (sign-off ``gatesim``). The first full
-       pass's slice run stopped at time 0 on a spine assertion that checked
-       the slices' sums before the first reset; the spine's and the slice's
-       assertions now wait for a reset. In the frozen-RTL pass ``gatesim``
-       passed at both levels, on the synthesized and the final netlists,
-       from three random starts and from all ones (runs/frozen_rtl_pass).
+       simulation from three random starts and from all ones at both
+       levels, on the synthesized and the final netlists (sign-off
+       ``gatesim``, frozen-RTL pass).
    * - 6
      - S0 = +inf gives an infinite payoff and a NaN delta; a NaN variance
        taken as max(v, 0) by a select runs as a valid path.
@@ -90,20 +87,19 @@ First review
        slice's measured area.
      - Utilization script on the routed slice (``make check-targets``): 45.9%
        in the trial outline of the first full pass, 8,903.5 um2 of cells,
-       from which the specification derives the 126.576 x 172.8 um outline
-       for 56%. That outline is not laid out yet.
+       from which the specification derives the 140.4 x 155.52 um outline
+       for 56%. The run on the routed slice at that outline is open.
    * - 9
      - At 2 to 3 W/mm2 the top mesh drops 1.5 to 2.3% from bumps.
      - serious
      - 0.3% for the slice and 1.7% for the top, bump-position sources, M8 and
        M9 sized for it.
-     - ``signoff`` ir at both levels. The slice (frozen-RTL pass, 21.6 mW on
-       the sustained workload, fed over its M6 pins) drops 0.27% on VDD and
-       0.26% on VSS, inside its 0.3%. The top's run gave 0.93% on VDD and
-       1.08% on VSS, but with the slices at no power (their figure came from
-       a run of their own, after the top's) and fed over the M9 pin shapes
-       rather than bump positions, so the finding is not yet answered at
-       the top.
+     - ``signoff`` ir at both levels. The slice drops 0.27% on VDD and
+       0.26% on VSS at 21.6 mW on the sustained workload, fed over its M6
+       pins, inside its 0.3% (frozen-RTL pass). The top's run with the
+       slices' power and bump-position sources is open. Its run in the
+       frozen-RTL pass (0.93% and 1.08%) had the slices at no power and was
+       fed over the M9 pin shapes.
    * - 10
      - The first result leaves about 11,776 cycles after the first frame
        boundary, not two frames later.
@@ -143,8 +139,8 @@ First review
        two banks every cycle.
      - minor
      - Stagger (4096/N)·s and one bank port per bank.
-     - Four-slice build elaborated; its latency run is not in the bench
-       (the bench runs the eight-slice build).
+     - The four-slice build elaborates. Its latency run is open, since the
+       bench runs the eight-slice build.
    * - 17
      - Reset synchronizers with an asynchronous reset cannot be scan flops
        in ASAP7.
@@ -152,36 +148,37 @@ First review
      - Two-flop synchronizers of scan flops; every register resets
        synchronously.
      - Scan-shift simulation through every chain (``make scan-shift``), with
-       a trace of each chain in the netlist. On the placed netlists every
-       chain returned its pattern at its traced length (slice 4 x 1,915
-       flops; top 8 chains of 8,412 or 8,413 and the ``pclk`` chain of 97).
-       ``u_core_reset_sync`` sits at position 118 of chain 0 and
-       ``u_apb_reset_sync`` at position 0 of chain 8, each first stage
-       followed by its own second stage, and no chain ends on a first
-       stage. The routed slice's netlist of the first full pass passed too
-       (4 x 1,915 flops, every bit back after 1,915 cycles); the top was not
-       routed in that pass.
+       a trace of each chain in the netlist. Every chain returned its pattern
+       at its traced length on the routed netlists: the slice's four chains
+       of 1,915 flops (first full pass), and the top's eight core chains of
+       8,429 or 8,430 and its ``pclk`` chain of 97 (frozen-RTL pass). In the
+       traces of the placed netlists each synchronizer's first stage is
+       followed on its chain by its own second stage, and no chain ends on a
+       first stage.
    * - 18
      - The fakeram views carry about 3 mW each with a running clock, on top
        of the stated SRAM power.
      - minor
      - Each SRAM clock is gated by its chip enable in its wrapper; the rest
        is a conservative overcount.
-     - ``signoff`` power instance table of the slice's run, which holds the
-       SRAMs. On the sustained workload (frozen-RTL pass) each SRAM takes
-       0.17 to 0.28 mW, 0.13 mW of it leakage, against about 3 mW with a
-       running clock. The top's table counts the slices as blocks with no
-       power of their own, since their figure is in the slice's run.
+     - ``signoff`` power instance table of the slice's run on the sustained
+       workload (frozen-RTL pass): each SRAM takes 0.17 to 0.28 mW, 0.13 mW
+       of it leakage, against about 3 mW with a running clock.
    * - 19
      - 84 + 42 um of macros fill a 126 um slice exactly, off the rows.
      - minor
      - Slice at least 128 um tall, a whole number of rows.
-     - Floorplan check in CI.
+     - Floorplan check of the placed slice (``make floorplan-check``, in
+       CI).
    * - 20
      - About 370 south-edge pins in 40 um exceed M5's slots.
      - minor
      - Pins on M5 and M7, no M5 straps on that stretch.
-     - Top placement and pin check.
+     - Top floorplan check (``make floorplan-check-top``), which holds the
+       ports to the spine's south end and to the M5 and M7 tracks. In the
+       frozen-RTL pass the 373 ports were placed on both layers and routed
+       with no router violations. The check's run on the top at the frozen
+       outline is open.
 
 Second review
 -------------
@@ -202,8 +199,8 @@ Second review
      - serious
      - rsqrt(+0) is +0, so s, ds and the tangent through v+ are zero and
        the path goes on.
-     - ``special`` (a job whose variance goes below zero); the stepper's unit
-       test; the model's rsqrt check.
+     - ``special`` (a job whose variance goes below zero); the model's
+       rsqrt check, which includes rsqrt(+0).
    * - 22
      - A core reset restores the round index but not the Sobol state
        memories, so later jobs silently repeat points.
@@ -226,3 +223,113 @@ Second review
      - serious
      - The crossing's held data registers on the core side are not reset.
      - ``reset_both``: core reset at each cycle of the handshake.
+
+Closure review
+--------------
+
+The frozen outline and the row-node clock plan were reviewed the same way,
+with the routed top of the frozen-RTL pass beside the plan, before both
+levels were laid out again at that outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 25
+     - A slice of 140 x 156 um is 577.8 rows high and 324.07 steps of
+       0.432 um wide, and a row pitch of 161.76 um is 842.5 M6 pitches, so
+       rows 1 and 3 put about 146 M6 pins each half a track off the top's
+       grid.
+     - serious
+     - The slice width is a whole number of 0.432 um steps, its height whole
+       rows, and the top's row pitch a whole number of 0.192 um M6 pitches:
+       140.4 x 155.52 um and a row pitch of 161.28 um.
+     - Floorplan check at both levels (``make floorplan-check`` and
+       ``make floorplan-check-top``): outline on the grids, pins on tracks,
+       row pitch, aspect 1.9 to 2.1. Its runs on the placed slice and top
+       at the frozen outline are open.
+   * - 26
+     - With the crossbar fenced by row, the clock-gate enables built from
+       the OR of the requests (each port reads all eight queues), from
+       ``route_valid`` (each response stage) and from ``rst`` cross up to
+       three row pitches, about 500 um, into gates clocked about 137 ps
+       ahead of their registers on another branch. That is about 655 ps of
+       path in about 650 ps.
+     - serious
+     - No clock-gate enable crosses rows, and a register with a load enable
+       takes the gate's place there. Each row's spine registers take the
+       row's registered reset, and cross-row buses run on M7 with repeaters
+       at most about 100 um apart.
+     - Top setup at SS and hold at FF in sign-off on the routed, extracted
+       top, and the clock-tree check per row branch
+       (``make check-clock-tree``). Both runs at the frozen outline are
+       open, as is the bench on the changed spine RTL.
+   * - 27
+     - Chains are stitched by location bands and split by count, so the
+       chains of row 1's slices hold row 0's registers and chains 4 to 7
+       change rows partway. Each change of branch needs about 57 ps of hold
+       at FF where a direct scan hop gives about 15 ps, and hold repair used
+       the functional constraints only: -39.8 ps in the shift mode at FF in
+       the flat timing of the frozen-RTL pass.
+     - serious
+     - Chains are ordered by branch, the south end's registers first and
+       then each row's spine registers before its slices, with a lockup
+       latch wherever a chain changes branch. Hold is repaired in the shift
+       mode as well as the functional one.
+     - Shift-mode hold at FF in sign-off and in flat timing
+       (``make flat-timing``), and scan shift through every chain
+       (``make scan-shift``), on the routed top at the frozen outline. All
+       three runs are open.
+
+Plan faults found on the routed top
+-----------------------------------
+
+Two faults of the plan showed only once the top was routed and extracted
+in the frozen-RTL pass. Both fixes are in "Floorplan and clocking".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 28
+     - The spine's registers had a tree of their own and the slices an
+       H-tree, and the two met only at the port. A spine-to-slice path
+       therefore carried the OCV of both trees, about 800 ps of clock each
+       way, and their drift between corners. Extracted, the slices'
+       registers sat 72 to 110 ps after the spine's mean at SS and 52 to
+       82 ps at FF (bound 30 ps), hold into the slices missed by 29.5 ps at
+       FF in sign-off (545 endpoints) and by 45.4 ps in flat timing, and
+       the spine's own registers spread 169 ps.
+     - serious
+     - One node per row drives that row's two slices and, through a tap of
+       its own, that row's spine registers, balanced to the slice's
+       published insertion delay. The shared registers at the south end
+       (dispatcher, reducer, APB block and synchronizers) are on a branch
+       of their own at the port.
+     - Top hold at FF and setup at SS in sign-off, flat timing, and the
+       clock-tree check per branch, on the routed and extracted top at the
+       frozen outline. All of these runs are open.
+   * - 29
+     - The plan put each row's crossbar stages beside that row's slice
+       pins, but nothing held them there, and the placer drew all eight
+       ports and queues to the middle of the spine. From slice 0's
+       ``bks_valid`` to its port's clock-gate enable was then about 263 ps
+       of buffered wire, and setup missed by 35.1 ps at SS (27 endpoints at
+       the ports' gate enables) in sign-off.
+     - serious
+     - A placement fence per row in the spine beside its slices holds that
+       row's crossbar stages and spine-row registers, and each clock gate
+       sits in the fence of the registers that it drives. The south end's
+       logic takes the lower part of row 0's band.
+     - Top setup at SS in sign-off on the routed top at the frozen outline,
+       with the placed top's picture. The run is open.

@@ -12,11 +12,10 @@ APB ports leave the block.
 Slice
 -----
 
-The plan's first slice of 105 x 128.25 um cannot hold the synthesized slice
-(about 7,500 um2 of cells before placement growth), so the slice is
-floorplanned at 146.88 x 172.8 um (640 rows of 0.27 um), which places at
-42% and leaves room for the clock tree, hold and scan growth before the 56%
-that the routed slice must reach. Its six macros take 5,628 um2:
+The slice is 140.4 x 155.52 um, 325 steps of 0.432 um by 576 rows of
+0.27 um, which gives 56% utilization to the routed cell area of the first
+full pass. The specification derives it in "RTL freeze and the outline".
+Its six macros take 5,628 um2:
 
 =================  ==========  =====================  ==============
 instance           macro       size (um)              area (um2)
@@ -35,13 +34,13 @@ from the north-west corner toward the spine: the state, coefficient and weight
 memories sit along the north edge beside the Sobol and inverse-normal logic,
 the two path buffers face each other across the bridge logic, and the
 direction bank stands back to back with one of them, its pins toward the
-spine-side logic that serves the bank port.
+spine-side logic that serves the bank port. The three 84 um macros stand on
+the south edge, and 28 um of bridge logic separates them from the 42 um
+north row. Each macro has a halo of 1.08 um east and west and 1.35 um north
+and south.
 
 Slice utilization is standard-cell area (every placed cell but fill and
-decap) over core area less macro area. With a core of 105 x 128.25 um that
-would leave 7,838 um2 for cells, and 56% of it is 4,389 um2, about half of
-what the slice needs. The outline is fixed at RTL freeze from a routed
-slice's measured cell area.
+decap) over core area less macro area, and the routed slice must reach 56%.
 
 The slice's signal pins run south to north on its east edge in interface
 order: ``acc_``, ``sts_``, ``tbl_``, ``dsp_``, then clock, reset, scan and
@@ -51,11 +50,24 @@ on 0.384 um slots. Mirrored copies keep that order.
 Top
 ---
 
-Two slice columns of 146.88 um and a spine of 40.32 um, with 0.96 um edge
-margins, give a width of 336 um. Four slice rows with 5.76 um channels, plus
-the south end of the spine for the dispatcher, reducer and APB block and
-their ports, give 710.4 um. The ports at the south end use M5 and M7, and the grid keeps its M5
-straps off that stretch.
+Two slice columns of 140.4 um and a spine of 40.32 um, with 0.96 um edge
+margins, give a width of 323.04 um. Four slice rows of 155.52 um with
+5.76 um channels and the same margins give 641.28 um. The row pitch of
+161.28 um is 840 M6 pitches, so every row's slice pins land on the top's
+tracks. Each slice has a halo of 2.88 um in which the top places no cells.
+
+The spine is placed in fences, one for each row of slices, reaching from
+that row's lower edge to the next row's. A row's fence holds its crossbar
+stages (the requester queues, bank ports and response stages of its two
+slices), its spine-row registers and the clock gates that drive them. The
+south end's logic (dispatcher, reducer, APB block and reset synchronizers)
+takes the lower part of row 0's band, in proportion to its cell area, so the
+block needs no extra height for it. The fences are needed because the
+placer otherwise draws the crossbar stages to the middle of the spine, far
+from the slice pins that they serve.
+
+The ports leave at the spine's south end on M5 and M7, and the top's grid
+has no M5 straps.
 
 Clock trees
 -----------
@@ -68,32 +80,29 @@ wires are estimated on M5, where they are routed, because the platform's
 average clock wire is almost three times as resistive and would make the
 builder choose long chains. The tree uses LVT buffers from x4 to x12.
 
-At the top (``flow/tarberon_mce/clock.tcl``) the tree has two branches from
-the ``clk`` port. The spine's registers and clock gates get a tree of their
-own. The eight slice clock pins are taken off the port net while it is built,
-because the tree builder otherwise balances the spine's registers against the
-slices' longest internal path and pads every branch to it. The slices then
-get an H-tree up the middle of the spine: a trunk from the port to the point
-between rows 1 and 2, two arms to the midpoints of rows 0 and 1 and of rows 2
-and 3, and one buffer per row that drives its two slices. Every slice pin is
-the same distance from that centre, so the eight placements and both
-orientations see one arrival. Its buffers (BUFx12f) stand at most 45 um
-apart (``h_tree_hop``): 7 on the trunk, 4 on each arm and 2 to each row. In
-the first full pass the hops were up to 180 um long; their wire delay, which
-does not scale with the corner, left the slices 33 ps late at the fast
-corner when the slow corner was balanced, and the placement estimate put it
-about 120 ps above what the global routes gave.
+At the top (``flow/tarberon_mce/clock.tcl``) ``clk`` runs from the port up
+the middle of the spine: a trunk to the point between rows 1 and 2, two arms
+to the midpoints of rows 0 and 1 and of rows 2 and 3, and a node at each row.
+Each node drives its row's two slice clock pins and, through a tap buffer of
+its own, that row's spine registers and clock gates. A path between a row's
+spine registers and its slices therefore shares every buffer above the node,
+and sees little OCV or drift between corners. The south end's registers hang
+on a tap of their own at the root. The trunk's buffers (BUFx12f) stand at
+most 45 um apart (``h_tree_hop``), so its delay is mostly in cells and
+scales with the corner as the slices' own trees do. Below each tap and each
+clock gate the tree builder makes an ordinary tree. The slice pins are kept
+away from the tree builder, because it would otherwise balance the spine's
+registers against the slices' longest internal path and pad every branch to
+it.
 
-The crossbar's stages in the spine each have a clock gate of their own (one
-per requester queue, bank port and response stage), and the top's netlist
-has 37 clock gates in all.
-
-The two branches are then balanced at the registers: a slice's registers see
-its pin arrival plus its insertion delay, taken from its Liberty as the mean
-of the shortest and longest clock path inside it (``min_clock_tree_path`` and
-``max_clock_tree_path``). The early branch gets a chain of small buffers at
-the port. One buffer is added first to measure its delay in place, then the
-rest, and the gap is read again after each round.
+Each branch is then balanced at the registers. A slice's registers see its
+pin arrival plus its insertion delay, taken from its Liberty as the mean of
+the shortest and longest clock path inside it (``min_clock_tree_path`` and
+``max_clock_tree_path``). A row's spine registers are balanced to that row's
+slices, and the south end to the mean of all eight. The early side gets a
+chain of small buffers ahead of its loads, one buffer first to measure its
+delay in place and then the rest, and the gap is read again after each
+round. ``pclk`` has a tree of its own to the APB block.
 
 Routing and power
 -----------------
@@ -117,3 +126,16 @@ slice port gets 60% of the period and the slice's side 40%, counted from the
 mean clock arrival. The top balances its clock to the slices' published
 insertion delay, so the same budgets hold in all eight placements and both
 orientations.
+
+A path between rows runs between two branches of the tree, so it pays their
+OCV and corner drift. No clock-gate enable crosses rows, because a gate is
+clocked well ahead of the registers behind it and a long enable path would
+lose that time. Where a row's registers are enabled from another row, a
+load enable on the registers takes the gate's place. Each row's spine registers take that
+row's registered reset, and buses between rows run on M7 with repeaters at
+most about 100 um apart.
+
+Scan chains are ordered by branch: the south end's registers first, then
+each row's spine registers ahead of that row's slices. A lockup latch stands
+wherever a chain changes branch, and hold is repaired in the shift mode as
+well as the functional one.

@@ -249,11 +249,29 @@ seven values on seven consecutive cycles, fields 0 to 6, with the entry.
 
 Monitor access. ``tbl_table`` 5: a write arms the monitor with
 ``tbl_wdata`` as in LATARM ([13:11] bank, [10:3] row, [1:0] word); a read
-of ``tbl_addr`` 0 gives LATRES and of 1 gives LATDAT.
+of ``tbl_addr`` 0 gives LATRES, of 1 gives LATDAT and of any other index
+zero, all without ``sts_error``.
 
 Table access. One ``tbl_valid`` cycle starts an access, and the slice
 answers with one ``sts_valid`` cycle, ``sts_error`` high when it refused.
 The spine starts no access until the previous one has been answered.
+
+Bank port. A request on ``bkq_valid`` is answered exactly three cycles
+later, with ``bks_valid`` high and the word at ``bkq_row`` and ``bkq_word``
+on ``bks_data``. A request is dropped when ``rst`` is high in its cycle or
+in one of the two cycles before it, and ``bks_valid`` is high only as an
+answer. ``bks_data`` changes only three cycles after a request, answered or
+not, and in the cycle before the ``sts_valid`` of a table read of that
+bank, which returns the new word. In every other cycle it holds. A table
+access of a bank waits for a cycle without a port request, so a request in
+every cycle holds it back. A port read of a word that a table write is
+changing returns the old or the new word.
+
+Reset. The slice registers ``rst`` at its pin, and each unit takes it from
+a register of its own one cycle later. From the fourth cycle of a reset
+(``rst`` high in that cycle and the three before it) until ``rst`` falls,
+``acc_valid``, ``xrq_valid``, ``bks_valid``, ``sts_valid`` and ``sts_busy``
+are low, whatever the other inputs do.
 
 Crossbar
 --------

@@ -20,17 +20,15 @@ Slice count
 also compiles; each of its slices then holds two direction banks, each with
 its own bank port.
 
-The first synthesis of each level counted 71,933 cells for the slice and
-35,417 for the top outside the slices; the slice is now 58,765 cells, 7,660
-of them flip-flops, after the payoff came to share its multiplier. Eight
-slices therefore come to about 506,000 cells and 48 macros, four slices to
-about 270,000 cells and 28 macros. The estimate of 26,000 cells a slice did not
-count the FP32 datapath at this clock: the stepper alone, with two
-multipliers, two adders and the reciprocal square root, is about 21,000
-cells. Four slices would come nearer the planned 225,000 cells but not the
-48 macros, and would retire half a path step a cycle, below the
-specification's one a cycle, so the block is built with eight. Neither level
-was padded or cut to move the count.
+The slice synthesizes to 58,765 cells, 7,660 of them flip-flops, and the
+spine to 36,160 cells. Eight slices therefore come to about 506,000 cells
+and 48 macros, four slices to about 270,000 cells and 28 macros. The
+estimate of 26,000 cells a slice did not count the FP32 datapath at this
+clock: the stepper alone, with two multipliers, two adders and the
+reciprocal square root, is about 21,000 cells. Four slices would come nearer
+the planned 225,000 cells but not the 48 macros, and would retire half a
+path step a cycle, below the required one a cycle, so the block is built
+with eight. Neither level was padded or cut to move the count.
 
 Rates and the block frame
 -------------------------
@@ -105,10 +103,11 @@ Fixed point
 ~~~~~~~~~~~
 
 ``fix(y)`` converts an FP32 value to a 64-bit two's-complement integer with
-the binary point at 24 bits: the magnitude is truncated, ``sign(y)·floor(|y|
-·2^24)``. The conversion marks the path invalid when y is a NaN or an
-infinity, or when |y| ≥ 2^24. Every sum of the engine is in this format and
-wraps modulo 2^64; the counts are 32 bits and wrap modulo 2^32.
+the binary point at 24 bits: the magnitude is truncated,
+``sign(y)·floor(|y|·2^24)``. The conversion marks the path invalid when y is
+a NaN or an infinity, or when ``|y|`` ≥ 2^24. Every sum of the engine is in
+this format and wraps modulo 2^64; the counts are 32 bits and wrap modulo
+2^32.
 
 Sobol generator
 ---------------
@@ -161,8 +160,8 @@ gives an infinite normal. The transform works on the lower half and mirrors:
 The coefficients are fitted by the host and loaded into ``u_coef``. The
 table that the reference model fits and the tests load has a largest error of
 9.84e-6 (10.3 units of 2^-20) against the true inverse normal, near
-u = 0.2577. The 24-bit result never wraps (|z| stays below 6.3), a zero result
-is +0, and segments that no point reaches hold zero.
+u = 0.2577. The 24-bit result never wraps (``|z|`` stays below 6.3), a zero
+result is +0, and segments that no point reaches hold zero.
 
 Brownian bridge
 ---------------
@@ -278,9 +277,9 @@ exp(x) = 2^(x·log2 e), computed as:
 #. M = (ROM[i]·p) >> 24. If M ≥ 2^24, M = M >> 1 and n = n + 1.
 #. The result has exponent n and significand M (n + 127 ≥ 255 gives +inf).
 
-The error against 2^y is at most 6.2 units in the last place. Rounding y adds
-to it in proportion to |x|: about 9 units for |x| < 5 and up to about 68 near
-x = 87, well inside what the payoff sums resolve.
+The error against 2^y is at most 6.2 units in the last place. Rounding y
+adds to it in proportion to ``|x|``: about 9 units for ``|x|`` < 5 and up to
+about 68 near x = 87, well inside what the payoff sums resolve.
 
 Reduction and results
 ---------------------
@@ -314,10 +313,10 @@ under way still completes in the core, and its response is dropped.
 the core's reset state reaches the APB domain, the pending request is
 withdrawn and the withdrawal reaches the core before the reset ends. The
 handshake needs 3 ``pclk`` plus 3 ``clk`` periods, about 33 ns, or 45 ns when
-each synchronizer loses a cycle to metastability; a spine-level test ran
-twice at 30 ns and passed from 32 ns. ``presetn`` must stay low for at least
-40 ns (four ``pclk`` periods); 20 ns is the least at which a ``pclk`` edge is
-sure to see it.
+each synchronizer loses a cycle to metastability.
+
+``presetn`` must stay low for at least 40 ns (four ``pclk`` periods); 20 ns
+is the least at which a ``pclk`` edge is sure to see it.
 
 Each slice receives the core reset through one register per spine row, so
 slices in row r leave reset r + 1 cycles after the spine. A slice takes
@@ -332,47 +331,23 @@ their valid is high.
 RTL freeze and the outline
 --------------------------
 
-The RTL is frozen at the commit that made the last two changes below
-(``Spine: a clock gate per crossbar queue, port and response stage``). The
-first full pass (its run record in ``runs``) called for two changes in the
-spine, each from a timing report of the top at global routing:
+The RTL is frozen at the commit ``Spine: a clock gate per crossbar queue,
+port and response stage``. A later change needs a reason from a report, a
+review or a failing test, and the run record of the pass that makes it gives
+that reason. The changes since the freeze are these:
 
-- The crossbar had one clock gate whose enable came straight from the
-  slices' request and response pins, while the gate was clocked about
-  240 ps before the registers behind it (-47 ps). Each requester's queue,
-  each bank's port and each requester's response stage now has its own gate
-  beside its row, opened by that row's inputs and its own state, so no
-  enable crosses the spine.
-- ``res_ready`` fanned out to the 128 result data registers inside the
-  470 ps that the outside leaves (-44 ps). The beats now pass through a
-  buffer of two, loaded while a place was free at the edge before, so
-  ``res_ready`` moves only the buffer's pointers and count. What the port
-  shows is unchanged (see the interface).
+- The slice's and the spine's assertions are checked once a reset has been
+  seen, because gate-level runs from a random start stopped on them at
+  time 0. They are for simulation only, and the netlists did not change.
+- ``mce_exp``'s ``table_held`` holds 23 bits. Every entry of the table of
+  2^(i/64) has bit 23 set, so synthesis removed that bit as a constant and
+  sign-off's register comparison could not match 22 registers. The constant
+  bit is now put back where the register is read, and the function is
+  unchanged.
 
-A third change came from the slice's gate-level runs: the spine's
-assertions are checked once a reset has been seen, since random-start runs
-stopped on them at time 0. None of the three touches the slice, whose
-netlist is byte-identical, so its routed area below stands. The bench passes
-on the frozen RTL with a bank latency of 8 to 8 cycles and 1000 path steps
-per kilocycle. Later RTL changes need a reason from a report, a review or a
-failing test.
-
-One change has been made since, for a failing sign-off run: the slice's
-assertions wait for a reset too, because the top's gate-level runs, which
-simulate the slices as RTL, stopped on ``mce_bridge``'s ``start_spacing``
-before the first reset. The checks are for simulation only, and the slice's
-netlist is byte-identical.
-
-A second change since then is in the slice, for the register comparison of
-its sign-off: every entry of ``mce_exp``'s table of 2^(i/64) has bit 23
-set, so synthesis removed that bit of ``table_held`` as a constant and the
-comparison reported 22 registers whose next states it could not match. The
-register now holds the 23 bits below, and the constant bit is put back where
-it is read. The function is unchanged.
-
-The slice outline follows from the routed slice of that pass. Its standard
-cells (fill and decap aside, taps counted) take 8,903.5 um2. At 56% of the
-core less the macros, the core needs 8,903.5 / 0.56 = 15,899.1 um2 for
+The slice outline follows from the routed slice of the first full pass. Its
+standard cells (fill and decap aside, taps counted) take 8,903.5 um2. At 56%
+of the core less the macros, the core needs 8,903.5 / 0.56 = 15,899.1 um2 for
 cells and 5,628.0 um2 for the six macros, 21,527.1 um2 in all. The block
 must be about twice as tall as it is wide, so the slice is wide and short
 rather than tall, and every figure sits on the kit's grids:
@@ -386,13 +361,11 @@ rather than tall, and every figure sits on the kit's grids:
 - The core is then 21,527.1 / 154.44 = 139.39 um wide and the die 140.47 um.
   On the 0.432 um step that keeps a mirrored copy on the site and the M1, M3
   and M5 tracks, 325 steps give 140.4 um, a core of 139.32 x 154.44 um and
-  56.0% for the first pass's cell area.
+  56.0% for the first full pass's cell area.
 
 The slice is 140.4 x 155.52 um (21,835 um2, under the 22,000 um2 goal).
 The block follows: two slice columns, the 40.32 um spine and 0.96 um edge
-margins give 2 x 140.4 + 40.32 + 2 x 0.96 = 322.64 um, and four rows with
+margins give 2 x 140.4 + 40.32 + 2 x 0.96 = 323.04 um, and four rows with
 5.76 um channels give 4 x 155.52 + 3 x 5.76 + 2 x 0.96 = 641.28 um, 1.99
-times the width and 206,903 um2 (goal 210,000 um2). The floorplan check
-holds the block's height to 1.9 to 2.1 times its width. An earlier
-derivation kept the first pass's 172.8 um height and gave a 126.576 um slice,
-which made the block 2.4 times as tall as wide, so it was not used.
+times the width and 207,159 um2 (goal 210,000 um2). The floorplan check
+holds the block's height to 1.9 to 2.1 times its width.
