@@ -52,20 +52,25 @@
     "sync": true
   },
   "bench": {
-    "top": "tarberon_mce_tb",
+    "top": "mce_slice_tb",
     "files": [
-      "tb/tarberon_mce_tb.sv"
+      "tb/mce_slice_tb.sv"
     ],
     "inc": [],
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
-      "+test=tables,latency,backpressure,reset_core,reset_apb,workload,special,extremes,refused,round_limit",
-      "+test=reset_both"
-    ],
-    "instance": "dut.u_slice[0]"
+      "+test=ports",
+      "+test=ports +seed=2",
+      "+test=workload",
+      "+test=reset_core",
+      "+test=special",
+      "+test=extremes",
+      "+test=round_limit",
+      "+test=refused"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/engine.py",

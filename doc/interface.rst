@@ -246,15 +246,25 @@ block. Indices 12 to 14 are unused.
 
 Sum words. After the back end of a job's last block, the slice sends its
 seven values on seven consecutive cycles, fields 0 to 6, with the entry.
+Field 0 comes 8,300 cycles after that block's control word on the
+``dsp_`` pins. The two counts are 32 bits, with ``acc_data[63:32]`` at
+zero. ``sts_busy`` rises two cycles after a control word and stays high
+while blocks follow every 4,096 cycles, up to the cycle of the last sum
+word. It is low from the next cycle on.
 
 Monitor access. ``tbl_table`` 5: a write arms the monitor with
-``tbl_wdata`` as in LATARM ([13:11] bank, [10:3] row, [1:0] word); a read
-of ``tbl_addr`` 0 gives LATRES, of 1 gives LATDAT and of any other index
-zero, all without ``sts_error``.
+``tbl_wdata`` as in LATARM ([13:11] bank, [10:3] row, [1:0] word), and is
+refused unless the requester is drained and the Sobol unit idle. A read of
+``tbl_addr`` 0 gives LATRES, of 1 gives LATDAT and of any other index zero,
+all without ``sts_error``.
 
 Table access. One ``tbl_valid`` cycle starts an access, and the slice
 answers with one ``sts_valid`` cycle, ``sts_error`` high when it refused.
-The spine starts no access until the previous one has been answered.
+The spine starts no access until the previous one has been answered. The
+slice refuses an access of tables 0 to 2 while a block is in flight, a word
+index past the table's size, table 4 on a slice with one bank, and table
+codes 6 and 7. A refused access reads zero. A read returns the word last
+written, except in the state table, which every block rewrites.
 
 Bank port. A request on ``bkq_valid`` is answered exactly three cycles
 later, with ``bks_valid`` high and the word at ``bkq_row`` and ``bkq_word``
@@ -271,7 +281,10 @@ Reset. The slice registers ``rst`` at its pin, and each unit takes it from
 a register of its own one cycle later. From the fourth cycle of a reset
 (``rst`` high in that cycle and the three before it) until ``rst`` falls,
 ``acc_valid``, ``xrq_valid``, ``bks_valid``, ``sts_valid`` and ``sts_busy``
-are low, whatever the other inputs do.
+are low, whatever the other inputs do. A reset stops every block, and no
+sum word of a stopped job follows it. The tables keep their contents, but a
+stopped block leaves the state table partly advanced, so the state is
+loaded again before the next block.
 
 Crossbar
 --------

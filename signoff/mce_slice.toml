@@ -1,8 +1,8 @@
 include = "signoff/mce_slice.limits.toml"
 design = "designs/mce_slice.json"
-# The gate-level runs of the whole top with this slice as a netlist took over
-# 20 minutes from the all-ones start on a loaded machine, so the time-outs
-# are doubled.
+# The bench stands in for each of the eight slices in turn, so its runs add
+# up to about 1.6 million cycles, and the time-outs are doubled for the
+# gate-level runs.
 patience = 2
 
 [files]
@@ -59,7 +59,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop after the floorplan and stitches the four chains after global placement"
 
-# Power and IR drop from the bench's sustained workload alone: the whole main
-# run on the gate-level slice found no verdict within 40 minutes.
+# Power and IR drop from the workload run alone, 64 blocks back to back
 [power]
 workload = "+test=workload"
