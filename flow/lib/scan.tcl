@@ -83,14 +83,17 @@ proc detach {term} {
   }
 }
 
-# The flop that a synchronizer's first stage feeds, directly or through one
-# inverter or buffer.
+# The flop that a synchronizer's first stage feeds, directly or through
+# inverters and buffers. Timing-driven global placement keeps the buffers
+# that it inserts, so there can be more than one.
 proc second_stage {first} {
   set nets [list [[$first findITerm QN] getNet]]
-  foreach iterm [[lindex $nets 0] getITerms] {
-    set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
-      lappend nets [[$inst findITerm Y] getNet]
+  for {set index 0} {$index < [llength $nets] && $index < 8} {incr index} {
+    foreach iterm [[lindex $nets $index] getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
     }
   }
   foreach net $nets {

@@ -95,3 +95,21 @@ flat-timing-bad: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v $(call CORN
 	else \
 	  echo "flat timing missed the scaled parasitics of u_slice[5] (status $$status)"; exit 1; \
 	fi
+
+# Bump feed points in the top's sign-off configuration against a fresh
+# generation from its grid, and the same comparison failing on a copy with
+# one VSS point moved by a strap pitch
+.PHONY: bump-sources-check bump-sources-check-bad
+bump-sources-check: $(BUILD)/tarberon_mce/3_pdn.odb
+	LEVEL=tarberon_mce STAGE=3_pdn SOURCES_FILE=$(BUILD)/tarberon_mce/bump_sources.txt \
+	  $(OPENROAD) scripts/bump_sources.tcl > /dev/null
+	grep '^sources\.' signoff/tarberon_mce.toml | diff - $(BUILD)/tarberon_mce/bump_sources.txt
+	@echo "bump sources match the grid"
+
+bump-sources-check-bad: bump-sources-check
+	sed 's/\["M9", 4.540, 58.800\]/["M9", 26.140, 58.800]/' signoff/tarberon_mce.toml > $(CHECKS_BAD)/bump_sources.toml
+	@if grep '^sources\.' $(CHECKS_BAD)/bump_sources.toml | diff -q - $(BUILD)/tarberon_mce/bump_sources.txt > /dev/null; then \
+	  echo "bump source comparison passed a moved point"; exit 1; \
+	else \
+	  echo "bump source comparison failed the moved point, as it must"; \
+	fi
