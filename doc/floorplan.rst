@@ -113,6 +113,13 @@ straps over the slices and spine and an M8 and M9 mesh that carries power
 only. The 2% static-drop limit per rail is shared as 0.3% in the slice and
 1.7% at the top, since the drops of the two levels add.
 
+The block is fed from bumps on a 43.2 um square array, two mesh pitches,
+with VDD and VSS alternating along both axes, so each rail has a bump every
+61 um on the diagonals. Each bump column stands over a pair of VSS and VDD
+M9 straps, and a bump's 16 um pad reaches its own rail's strap. Sign-off
+takes three feed points on that strap for each pad (``[power]`` sources in
+the top's configuration, written by ``scripts/bump_sources.tcl``).
+
 Clocks
 ------
 
