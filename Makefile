@@ -75,7 +75,7 @@ define level_flow
 $(eval $(call stage_key,$(1),synth,synthesis,,$(6) flow/scripts/synth.tcl flow/asap7.tcl $(3)))
 $(eval $(call stage_key,$(1),floorplan,floorplan,$(BUILD)/$(1)/synth.key,flow/scripts/floorplan.tcl flow/$(1)/floorplan.tcl constraints/$(1)_func.sdc $(FLOW_COMMON) $(2)))
 $(eval $(call stage_key,$(1),pdn,power grid,$(BUILD)/$(1)/floorplan.key,flow/scripts/pdn.tcl flow/$(1)/grid.tcl))
-$(eval $(call stage_key,$(1),global,placement,$(BUILD)/$(1)/pdn.key,flow/scripts/global.tcl $(wildcard flow/$(1)/fences.tcl)))
+$(eval $(call stage_key,$(1),global,placement,$(BUILD)/$(1)/pdn.key,flow/scripts/global.tcl $(wildcard flow/$(1)/fences.tcl flow/$(1)/scan.tcl)))
 $(eval $(call stage_key,$(1),place,placement,$(BUILD)/$(1)/global.key,flow/scripts/place.tcl))
 $(eval $(call stage_key,$(1),cts,clock tree,$(BUILD)/$(1)/place.key,flow/scripts/clock.tcl flow/$(1)/clock.tcl))
 $(eval $(call stage_key,$(1),grt,routing,$(BUILD)/$(1)/cts.key,flow/scripts/global_route.tcl))
@@ -186,7 +186,8 @@ TOP_FLOORPLAN_FAULTS := "outline: aspect 2.200" "macro u_slice\[6\]: 1 cells ins
 	"slice u_slice\[3\] at .* off the top's tracks" "slice u_slice\[7\] R0: .* off its west (spine) edge" \
 	"row pitch u_slice\[1\] to u_slice\[3\]" "row pitch u_slice\[3\] to u_slice\[5\]" \
 	"channel u_slice\[0\] to u_slice\[2\]" "spine channel u_slice\[1\]" \
-	"routing: database routing levels 2 to 8" "scan: .* from scan_in\[5\] to nowhere"
+	"routing: database routing levels 2 to 8" "scan: .* from scan_in\[5\] to nowhere" \
+	"scan: scan_in\[3\] by branch .*no lockup latch from row1 to u_slice\[3\]"
 
 # $(1) level, $(2) the lines that must fail
 define floorplan_check_bad

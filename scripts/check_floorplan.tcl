@@ -489,8 +489,8 @@ if {[group scan]} {
   verdict [expr {$plain == 0 && [llength $scan_flops] > 0}] "scan: [llength $scan_flops] scan flops, $plain plain flops"
 }
 
-# The next scan flop, block scan input or scan output of a chain, through the
-# buffers that repair puts on the way.
+# The next scan flop, lockup latch, block scan input or scan output of a
+# chain, through the buffers that repair puts on the way.
 proc next_on_chain {net} {
   if {$net eq "NULL"} {
     return {}
@@ -508,6 +508,9 @@ proc next_on_chain {net} {
       if {$pin eq "SI"} {
         return [list flop [$iterm getInst]]
       }
+      if {$pin eq "D" && [string match DLL* [[[$iterm getInst] getMaster] getName]]} {
+        return [list latch [$iterm getInst]]
+      }
       if {[[[$iterm getInst] getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
         return [list block [$iterm getInst] $bit]
       }
@@ -521,6 +524,59 @@ proc next_on_chain {net} {
   }
   return {}
 }
+# A chain that goes by clock branch passes each branch once, in the plan's
+# order, and changes branch only through a lockup latch on the launching
+# side's clock net. A flop's branch is that of its clock sink (the flop or
+# its gate), and a block is a branch of its own.
+proc branch_verdict {in_port order walk} {
+  set runs {}
+  set faults {}
+  set launch ""
+  set latches {}
+  foreach step $walk {
+    lassign $step kind inst
+    if {$kind eq "latch"} {
+      lappend latches $inst
+      continue
+    }
+    if {$kind eq "flop"} {
+      set branch [spine_branch [[clock_sink $inst] getName]]
+      set clock [[$inst findITerm CLK] getNet]
+    } else {
+      set branch [clean [$inst getName]]
+      set clock [[$inst findITerm clk] getNet]
+    }
+    if {$launch ne "" && $branch ne [lindex $launch 0]} {
+      if {![llength $latches]} {
+        lappend faults "no lockup latch from [lindex $launch 0] to $branch"
+      }
+    }
+    foreach latch $latches {
+      if {$launch eq "" || [[$latch findITerm CLK] getNet] ne [lindex $launch 1]} {
+        lappend faults "[clean [$latch getName]] not on the launching clock net"
+      }
+    }
+    if {[llength $runs] && [lindex $runs end 0] eq $branch} {
+      lset runs end 1 [expr {[lindex $runs end 1] + 1}]
+    } else {
+      lappend runs [list $branch 1]
+    }
+    set launch [list $branch $clock]
+    set latches {}
+  }
+  set position -1
+  foreach run $runs {
+    set next [lsearch -exact $order [lindex $run 0]]
+    if {$next <= $position} {
+      lappend faults "[lindex $run 0] out of order"
+    }
+    set position $next
+  }
+  set listing [join [lmap run $runs {expr {[string match u_slice* [lindex $run 0]] ? [lindex $run 0] : [join $run]}}] {, }]
+  verdict [expr {![llength $faults]}] \
+    "scan: $in_port by branch $listing[expr {[llength $faults] ? "; [join $faults {; }]" : ""}]"
+}
+
 if {"scan" in $groups_run} {
   set on_chain 0
   foreach chain $scan_plan {
@@ -541,18 +597,26 @@ if {"scan" in $groups_run} {
     set expected [lmap entry [lsort -integer -index 0 $expected] {lindex $entry 1}]
     set step [next_on_chain [[$block findBTerm $in_port] getNet]]
     set length 0
+    set latches 0
     set passed {}
+    set walk {}
     array unset visited
-    while {[lindex $step 0] in {flop block}} {
+    while {[lindex $step 0] in {flop latch block}} {
       set inst [lindex $step 1]
-      if {[lindex $step 0] eq "flop"} {
+      lappend walk $step
+      if {[lindex $step 0] in {flop latch}} {
         if {[info exists visited($inst)]} {
           set step [list loop [$inst getName]]
           break
         }
         set visited($inst) 1
-        incr length
-        set step [next_on_chain [[$inst findITerm QN] getNet]]
+        if {[lindex $step 0] eq "flop"} {
+          incr length
+          set step [next_on_chain [[$inst findITerm QN] getNet]]
+        } else {
+          incr latches
+          set step [next_on_chain [[$inst findITerm Q] getNet]]
+        }
       } else {
         set bit [lindex $step 2]
         lappend passed "[clean [$inst getName]]:$bit"
@@ -564,10 +628,14 @@ if {"scan" in $groups_run} {
     }
     set on_chain [expr {$on_chain + $length}]
     set end [expr {$step eq {} ? "nowhere" : [lindex $step 1]}]
-    set through [expr {[llength $passed] ? " and block chains [join $passed]" : ""}]
+    set through [expr {$latches ? ", $latches lockup latches" : ""}]
+    append through [expr {[llength $passed] ? " and block chains [join $passed]" : ""}]
     set missed [expr {$passed eq $expected ? "" : ", block chains [join $expected] expected"}]
     verdict [expr {$length > 0 && $step eq [list port $out_port] && $passed eq $expected}] \
       "scan: $length flops$through from $in_port to $end$missed"
+    if {[llength [lindex $chain 4]]} {
+      branch_verdict $in_port [concat [lindex $chain 4] $chain_blocks] $walk
+    }
   }
   verdict [expr {$on_chain == [llength $scan_flops]}] "scan: $on_chain of [llength $scan_flops] scan flops on a chain"
 }

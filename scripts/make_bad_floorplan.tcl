@@ -169,6 +169,35 @@ if {$design eq "mce_slice"} {
 
   # chain 5 cut inside u_slice[5]
   [[dict get $slice_names {u_slice[5]}] findITerm {scan_in[2]}] disconnect
+
+  # chain 3's lockup latch ahead of u_slice[3] taken out, its loads moved to
+  # its data net
+  set driver [[dict get $slice_names {u_slice[3]}] findITerm {scan_in[0]}]
+  while {[string match BUF* [[[$driver getInst] getMaster] getName]] || [$driver isInputSignal]} {
+    if {[$driver isInputSignal]} {
+      set net [$driver getNet]
+    } else {
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+  }
+  set latch [$driver getInst]
+  if {![string match DLL* [[$latch getMaster] getName]]} {
+    error "no lockup latch ahead of u_slice\[3\]"
+  }
+  set data [[$latch findITerm D] getNet]
+  foreach iterm [[$driver getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $data
+    }
+  }
+  odb::dbInst_destroy $latch
 }
 
 write_db $build/bad_floorplan.odb

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Faulty copies of a slice netlist for the scan checks to fail on."""
+"""Faulty copies of a slice or top netlist for the scan checks to fail on."""
 
 import argparse
 import re
@@ -21,20 +21,37 @@ def statement_span(text, name):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--models", nargs="+", required=True)
-    parser.add_argument("--fault", choices=["enable", "order"], required=True)
+    parser.add_argument("--fault", choices=["enable", "order", "lockup"], required=True)
+    parser.add_argument("--top", default="mce_slice")
+    parser.add_argument("--blocks", nargs="*", default=[], help="netlists of the blocks, read and left as they are")
     parser.add_argument("netlist")
     parser.add_argument("output")
     options = parser.parse_args()
 
     modules = {}
-    scan_chains.parse_netlist(options.netlist, modules)
+    for path in options.blocks + [options.netlist]:
+        scan_chains.parse_netlist(path, modules)
     scan_chains.connect(modules, scan_chains.read_directions(options.models))
-    module = modules["mce_slice"]
-    _, flops, _ = scan_chains.Tracer(modules).back(module, "scan_out[1]")
+    module = modules[options.top]
+    steps = []
+    _, flops, _ = scan_chains.Tracer(modules).back(module, "scan_out[1]", steps)
     with open(options.netlist) as handle:
         text = handle.read()
 
-    if options.fault == "enable":
+    if options.fault == "lockup":
+        # Chain 1's last lockup latch becomes a buffer, so the chain changes
+        # clock branch without one.
+        latches = [instance for kind, instance, _ in steps if kind == "latch"]
+        if not latches:
+            raise SystemExit("chain 1 has no lockup latch")
+        victim = latches[-1]
+        start, end = statement_span(text, victim.name)
+        statement = text[start:end]
+        pins = {pin: re.search(r"\." + pin + r"\(([^)]*)\)", statement).group(1) for pin in ("D", "Q")}
+        head = statement[:statement.index("(")].replace(victim.master, "BUFx2_ASAP7_75t_L", 1)
+        text = text[:start] + f"{head}(.A({pins['D']}), .Y({pins['Q']}))" + text[end:]
+        print(f"chain 1: lockup latch {victim.name} replaced by a buffer")
+    elif options.fault == "enable":
         # One flop in the middle of chain 1 loses its scan enable, so it
         # captures functional data at every shift.
         victim = flops[len(flops) // 2]

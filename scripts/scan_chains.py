@@ -2,16 +2,19 @@
 """Scan chains of a gate-level netlist, traced from each scan output back to its scan input."""
 
 import argparse
+import fnmatch
 import re
 import sys
 
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|\d+|\S")
 RANGE = re.compile(r"\[(\d+):(\d+)\]")
-ANSI_PORT = re.compile(r"^\s*(input|output|inout)\s+(?:logic\s+|wire\s+)?(\[\d+:\d+\]\s*)?([A-Za-z_]\w*)", re.M)
+ANSI_PORT = re.compile(r"(?:^|[(,])\s*(input|output|inout)\s+(?:logic\s+|wire\s+)?(\[\d+:\d+\]\s*)?([A-Za-z_]\w*)", re.M)
 SCAN_FLOP = re.compile(r"^SDF[HL]x\d")
 PLAIN_FLOP = re.compile(r"^DFF")
 BUFFER = re.compile(r"^(BUFx|HB\dx)")
 INVERTER = re.compile(r"^(INVx|CKINVDCx)")
+LOCKUP_LATCH = re.compile(r"^DLLx\d")
+CLOCK_GATE = re.compile(r"^ICGx")
 
 
 class ChainError(Exception):
@@ -195,9 +198,13 @@ class Tracer:
         self.modules = modules
         self.through = {}
 
-    def back(self, module, net):
-        """Scan flops (scan input first), the inversion and the input port reached from net."""
+    def back(self, module, net, steps=None):
+        """Scan flops (scan input first), the inversion and the input port reached from net.
+
+        steps, if given, gets the flops, lockup latches and block instances of
+        this module on the way, scan input first."""
         flops = []
+        found = []
         invert = 0
         visited = set()
         while True:
@@ -215,17 +222,24 @@ class Tracer:
             instance, pin = driver
             if instance == "port":
                 flops.reverse()
+                if steps is not None:
+                    steps += reversed(found)
                 return pin, flops, invert
             master = instance.master
             if master in self.modules:
                 port, inner, inner_invert = self.through_module(self.modules[master], pin)
                 flops += [f"{instance.name}/{name}" for name in reversed(inner)]
+                found.append(("block", instance, len(inner)))
                 invert ^= inner_invert
                 net = pin_net(instance, port)
             elif SCAN_FLOP.match(master):
                 flops.append(instance.name)
+                found.append(("flop", instance, 1))
                 invert ^= pin == "QN"
                 net = pin_net(instance, "SI")
+            elif LOCKUP_LATCH.match(master):
+                found.append(("latch", instance, 0))
+                net = pin_net(instance, "D")
             elif BUFFER.match(master):
                 net = pin_net(instance, "A")
             elif INVERTER.match(master):
@@ -272,12 +286,117 @@ def second_stage(module, first):
     return stages
 
 
+def clock_source(module, net, roots=()):
+    """What a clock pin's net comes from, through buffers, inverters and clock gates: ("port", name), ("tree", name)
+    for a tree cell named by one of roots, or ("cell", name) for any other driver."""
+    visited = set()
+    while net is not None and net not in visited:
+        visited.add(net)
+        if net in module.aliases:
+            net = module.aliases[net]
+            continue
+        driver = module.drivers.get(net)
+        if driver is None:
+            return ("open", net)
+        instance, pin = driver
+        if instance == "port":
+            return ("port", pin)
+        # A copy that the tree builder or repair made of a branch's head
+        # (clone_1_NAME) belongs to the same branch.
+        head = re.sub(r"^clone_\d+_", "", instance.name)
+        if any(fnmatch.fnmatchcase(head, root) for root in roots):
+            return ("tree", head)
+        if BUFFER.match(instance.master) or INVERTER.match(instance.master):
+            pin = "A"
+        elif CLOCK_GATE.match(instance.master):
+            pin = "CLK"
+        else:
+            return ("cell", instance.name)
+        net = pin_net(instance, pin)
+        if net is None:
+            return ("open", f"{instance.name}/{pin}")
+    return ("loop", str(net))
+
+
+class Branches:
+    """Clock branch of each flop, lockup latch and block instance on a chain of the top module. A branch is the tree
+    cell named by one of roots that the clock passes last, or else the clock port."""
+
+    def __init__(self, modules, top, roots):
+        self.modules = modules
+        self.top = top
+        self.roots = roots
+        self.block_ports = {}
+
+    def block_port(self, module):
+        """The input port that clocks every scan flop of a block, or None."""
+        if module.name not in self.block_ports:
+            sources = {clock_source(module, pin_net(instance, "CLK"))
+                       for instance in module.instances if SCAN_FLOP.match(instance.master)}
+            port = None
+            if len(sources) == 1:
+                kind, name = sources.pop()
+                port = name if kind == "port" else None
+            self.block_ports[module.name] = port
+        return self.block_ports[module.name]
+
+    def of(self, kind, instance):
+        if kind == "block":
+            port = self.block_port(self.modules[instance.master])
+            if port is None:
+                return f"{instance.name} (no single clock)"
+            net = pin_net(instance, port)
+        else:
+            net = pin_net(instance, "CLK")
+        source, name = clock_source(self.top, net, self.roots)
+        return name if source in ("port", "tree") else f"{name} ({source})"
+
+
+def check_lockups(index, steps, branches, errors):
+    """Runs of one branch along a chain, and its branch changes. Each change needs a lockup latch on the launching
+    side's branch."""
+    runs = []
+    changes = 0
+    launcher = None
+    latches = []
+    for kind, instance, flops in steps + [("end", None, 0)]:
+        if kind == "latch":
+            if launcher is None:
+                errors.append(f"chain {index}: lockup latch {instance.name} ahead of every flop")
+            latches.append(instance)
+            continue
+        if launcher is not None:
+            launch_branch = branches.of(*launcher)
+            for latch in latches:
+                latch_branch = branches.of("latch", latch)
+                if latch_branch != launch_branch:
+                    errors.append(f"chain {index}: lockup latch {latch.name} is clocked from {latch_branch},"
+                                  f" not from the launching side's {launch_branch}")
+        if kind == "end":
+            break
+        branch = branches.of(kind, instance)
+        if launcher is not None and branch != launch_branch:
+            changes += 1
+            if not latches:
+                errors.append(f"chain {index}: no lockup latch from {launcher[1].name} ({launch_branch})"
+                              f" to {instance.name} ({branch})")
+        if runs and runs[-1][0] == branch:
+            runs[-1][1] += flops
+        else:
+            runs.append([branch, flops])
+        launcher = (kind, instance)
+        latches = []
+    return runs, changes
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top", required=True)
     parser.add_argument("--models", nargs="+", required=True, help="cell and macro models, for pin directions")
     parser.add_argument("--plusargs", help="file for the chain lengths and inversions, as plusargs")
     parser.add_argument("--list", help="file for the flops of every chain, scan input first")
+    parser.add_argument("--clock-branch", action="append", default=[], metavar="PATTERN",
+                        help="name of the clock tree cells that head a branch, with * as wildcard (repeatable)")
     parser.add_argument("netlists", nargs="+")
     options = parser.parse_args()
 
@@ -301,17 +420,21 @@ def main():
     # chains, scan output back to scan input
     tracer = Tracer(modules)
     chains = []
+    walks = []
     for output in outputs:
         index = int(re.search(r"\[(\d+)\]", output).group(1)) if "[" in output else 0
+        steps = []
         try:
-            port, flops, invert = tracer.back(top, output)
+            port, flops, invert = tracer.back(top, output, steps)
         except ChainError as error:
             errors.append(f"chain {index}: {error}")
             chains.append((index, None, [], 0))
+            walks.append([])
             continue
         if port != f"scan_in[{index}]":
             errors.append(f"chain {index}: {output} comes from {port}")
         chains.append((index, port, flops, invert))
+        walks.append(steps)
 
     # every scan flop on exactly one chain
     every, plain = scan_flops(modules, top)
@@ -327,11 +450,20 @@ def main():
     if plain:
         errors.append(f"{len(plain)} flops without scan, first {plain[0]}")
 
-    print(f"{'chain':>5} {'input':>12} {'flops':>6} {'output polarity':>16}")
-    for index, port, flops, invert in chains:
+    print(f"{'chain':>5} {'input':>12} {'flops':>6} {'latches':>8} {'output polarity':>16}")
+    for (index, port, flops, invert), steps in zip(chains, walks):
         polarity = "inverted" if invert else "true"
-        print(f"{index:>5} {str(port):>12} {len(flops):>6} {polarity:>16}")
+        latches = sum(1 for step in steps if step[0] == "latch")
+        print(f"{index:>5} {str(port):>12} {len(flops):>6} {latches:>8} {polarity:>16}")
     print(f"scan flops in the netlist: {len(every)}, on chains: {len(seen)}")
+
+    # clock branches along each chain, and a lockup latch at every change
+    branches = Branches(modules, top, options.clock_branch)
+    for (index, _, _, _), steps in zip(chains, walks):
+        runs, changes = check_lockups(index, steps, branches, errors)
+        latches = sum(1 for step in steps if step[0] == "latch")
+        order = ", ".join(f"{branch} {flops}" for branch, flops in runs)
+        print(f"chain {index} by clock branch: {order}; {changes} branch changes, {latches} lockup latches")
 
     # synchronizers: the first stage shifts into its own second stage only
     position = {}

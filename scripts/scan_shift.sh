@@ -2,6 +2,8 @@
 # Scan shift simulation of a gate-level netlist in Verilator.
 # Usage: scan_shift.sh LEVEL OUTPUT_FOLDER NETLIST... (the top needs the slice
 # netlist too). Exits 0 on PASS, 1 when a chain fails, 2 when the run breaks.
+# SCAN_CLOCK_BRANCHES names the clock tree cells that head a branch, for the
+# lockup latch check.
 set -u
 level=$1
 out=$2
@@ -31,8 +33,15 @@ mkdir -p "$out"
 models=("$out/cells.v" "$out/clock_gates.v" "$root"/tb/models/*.sv)
 
 # chains traced in the netlist
+branch_options=()
+set -f
+for pattern in ${SCAN_CLOCK_BRANCHES:-}; do
+  branch_options+=(--clock-branch "$pattern")
+done
+set +f
 python3 "$root/scripts/scan_chains.py" --top "$level" --models "${models[@]}" \
-  --plusargs "$out/chains.plusargs" --list "$out/chains.txt" "${netlists[@]}" | tee "$out/chains.log"
+  --plusargs "$out/chains.plusargs" --list "$out/chains.txt" "${branch_options[@]}" \
+  "${netlists[@]}" | tee "$out/chains.log"
 trace=${PIPESTATUS[0]}
 [ "$trace" -eq 2 ] && exit 2
 [ "$trace" -eq 0 ] || { echo "scan shift FAIL ($level): the chains in the netlist are broken"; exit 1; }
