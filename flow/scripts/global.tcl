@@ -17,7 +17,13 @@ if {[file exists $fences]} {
   source $fences
 }
 
-global_placement -timing_driven -density $place_density
+# The buffers that timing-driven placement keeps join no group and land
+# outside every fence, so a fenced level keeps none of them.
+set keep_resize {}
+if {[file exists $fences]} {
+  set keep_resize {-keep_resize_below_overflow 0}
+}
+global_placement -timing_driven -density $place_density {*}$keep_resize
 
 # Fences guide global placement only: clock and repair buffers join no group.
 if {[llength [info procs release_fences]]} {

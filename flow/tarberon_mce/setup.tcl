@@ -6,6 +6,7 @@ set num_cores [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 6}]
 set flow_sdc constraints/tarberon_mce_func.sdc
 set block_views {mce_slice build/mce_slice/views}
 set place_flavours {L SL R}
+source flow/tarberon_mce/rows.tcl
 
 # synthesis
 set synth_flavours {L}
@@ -56,17 +57,22 @@ set m7_pitch 10.8
 set mesh_pitch 21.6
 
 # placement
-set place_density 0.60
+set place_density 0.72
 set scan_enable_port scan_en
 
-# Chain s runs through the spine's clk flops and then the four chains of
-# slice s; chain 8 holds the pclk flops.
+# Chain s runs through a share of the south end's clk flops, a share of row
+# s/2's spine clk flops and then the four chains of slice s, so that it
+# changes clock branch twice, each time through a lockup latch. Chain 8 holds
+# the pclk flops.
 set scan_plan {}
 for {set chain 0} {$chain < 8} {incr chain} {
-  lappend scan_plan [list "scan_in\[$chain\]" "scan_out\[$chain\]" clk [list "u_slice\[$chain\]"]]
+  lappend scan_plan [list "scan_in\[$chain\]" "scan_out\[$chain\]" clk [list "u_slice\[$chain\]"] \
+    [list south row[expr {$chain / 2}]]]
 }
-lappend scan_plan {scan_in[8] scan_out[8] pclk {}}
+lappend scan_plan {scan_in[8] scan_out[8] pclk {} {}}
 set scan_band 10.8
+set lockup_latch DLLx1_ASAP7_75t_L
+source flow/tarberon_mce/scan.tcl
 
 # clock tree and repair: hold is repaired with a margin, since flat timing
 # reads hold inside a block a few picoseconds worse than the block alone
