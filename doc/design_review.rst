@@ -268,7 +268,8 @@ levels were laid out again at that outline.
      - Top setup at SS and hold at FF in sign-off on the routed, extracted
        top, and the clock-tree check per row branch
        (``make check-clock-tree``). Both runs at the frozen outline are
-       open, as is the bench on the changed spine RTL.
+       open. On the changed spine RTL the bench passes with every bank at 8
+       cycles and 1000 path steps per kilocycle, and ``make xprop`` passes.
    * - 27
      - Chains are stitched by location bands and split by count, so the
        chains of row 1's slices hold row 0's registers and chains 4 to 7

@@ -194,8 +194,9 @@ Slice ports
 -----------
 
 Every slice port is registered next to its pin inside the slice, and the
-spine registers its side in the slice's row. B is the number of direction
-banks a slice holds (1, or 2 with four slices).
+spine registers its side in the slice's row, on that row's copy of the core
+reset. B is the number of direction banks a slice holds (1, or 2 with four
+slices).
 
 ==================  =====  =====  =========================================
 port                dir    width  function
@@ -313,3 +314,13 @@ bank, waiting for them before it moves to another. Under contention a request
 waits in its requester's queue at the bank's arbiter, which grants one
 request a cycle in round-robin order. Responses return in order, at most one
 a cycle.
+
+The queue and the edge 7 response stage sit in the requester's row, and the
+arbiter, bank stage, tag delay and edge 6 response stage in the bank's row,
+each on its row's reset. The arbiter takes requests from every row and the
+edge 7 stage words from every row, so both load on their valids with no
+clock gate. A queue is gated by its slice's request and its own occupancy,
+and a port's tag and response stages by the port's own registers, so no
+gate's enable comes from another row or from ``bks_valid``. The clock
+gating changes no cycle of the table above. Between responses ``xrs_data``
+holds the last word.

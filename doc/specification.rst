@@ -318,10 +318,24 @@ each synchronizer loses a cycle to metastability.
 ``presetn`` must stay low for at least 40 ns (four ``pclk`` periods); 20 ns
 is the least at which a ``pclk`` edge is sure to see it.
 
-Each slice receives the core reset through one register per spine row, so
-slices in row r leave reset r + 1 cycles after the spine. A slice takes
-transfers from the first cycle after its ``rst`` falls, and none while it is
-high. Its ``rst`` is at least 2 cycles long (it follows ``rst_n``).
+The dispatcher, reducer, register access and crossing at the south end of
+the spine take the synchronized reset directly. Each spine row takes it
+through one register of its own (``row_rst``), which resets every register
+of that row and of the crossbar stages beside it, so the rows enter and leave
+reset one cycle after the south end. Each slice's ``rst`` is registered once
+more beside its pin from its row's copy, so every slice, in any row, leaves
+reset two cycles after the south end. A slice takes transfers from the first
+cycle after its ``rst`` falls, and none while it is high. Its ``rst`` is at
+least 2 cycles long (it follows ``rst_n``). A clock gate in a row is forced
+open by that row's copy.
+
+The rows' extra cycle is not seen at the ports. Every port is served by the
+south end, which sees the reset as before, and nothing reaches a row early
+enough to meet it. The dispatcher sends no block word before its first frame
+boundary, 4,096 cycles after the reset, and a table access needs the APB
+crossing, several ``clk`` cycles after the core's reset state has reached
+the APB domain. A reply or sum word that leaves a row in the cycle after the
+south end has entered reset is dropped there, as every accepted job is.
 
 After both resets at their minimum lengths, ``job_ready``, ``res_valid``,
 ``res_first``, ``apb_pready``, ``apb_pslverr`` and ``scan_out`` are known
@@ -344,6 +358,45 @@ that reason. The changes since the freeze are these:
   sign-off's register comparison could not match 22 registers. The constant
   bit is now put back where the register is read, and the function is
   unchanged.
+- The spine was changed for the top's closure, as described below.
+
+With each row's crossbar stages fenced beside its slices and clocked from
+that row's node of the tree, a clock gate whose enable comes from another
+row is clocked about 137 ps ahead of registers on another branch, after up
+to three row pitches (about 500 um) of wire. The ports' enables (the OR of
+the requests of all eight queues), the response stages' ``route_valid`` and
+the spine's ``rst`` did so, about 655 ps of path in about 650 ps, as the
+closure review of the floorplan and clock plan found (:doc:`design_review`).
+The routed top also missed setup by -35.1 ps at the ports' gate enables from
+the slices' ``bks_valid`` pins. The spine now differs in three ways.
+
+- No clock-gate enable crosses rows or reaches the south end from a row.
+  The row registers, the row stages, the ports' arbiters and bank stages and
+  the requesters' response stages have lost their gates and load on their
+  valids instead. Each requester queue keeps its gate, opened by its slice's
+  request register and its own occupancy. Each port keeps one for its tag
+  and response stages, opened only by the port's own registers, with a new
+  register (``data_valid``) for the cycle in which the bank answers, so
+  ``bks_valid`` now reaches only register inputs. The reducer's gate no
+  longer takes ``acc_valid`` from row 0, and its add stage loads on it
+  instead. The top has 22 clock gates instead of 37.
+- Each row takes the reset through a register of its own (see Resets).
+  Slices now leave reset two cycles after the south end in every row, where
+  row r's slices used to leave it r + 1 cycles after the spine.
+- Every spine register sits in its row's hierarchy, ``g_row[r]`` at the top
+  and ``u_xbar.g_row[r]`` in the crossbar, and a ``keep`` attribute holds
+  its own name through synthesis. A register whose name begins with
+  ``g_row[r].`` or ``u_xbar.g_row[r].`` is in row r, and every other one is
+  at the south end. Before, synthesis named row r + 1's reply registers
+  after row r's ``above_*`` inputs, the queues' head entries after bank
+  port 0 and the dispatcher's block words after row 0. The per-row reset
+  registers are kept apart as well, since synthesis would otherwise merge
+  them into one.
+
+The read latency stays exactly 8 cycles for every bank, and the slice's
+files are untouched. The top's bench passes on the changed spine with a bank
+latency of 8 to 8 cycles and 1000 path steps per kilocycle, and so do the
+four-state reset run and the crossbar's unit benches.
 
 The slice outline follows from the routed slice of the first full pass. Its
 standard cells (fill and decap aside, taps counted) take 8,903.5 um2. At 56%

@@ -36,11 +36,13 @@ module mce_dispatch
   input  logic start_hold,
   output logic busy,
 
-  // block words to the spine's row stages
-  output logic word_valid,
-  output logic [2:0] word_slice,
-  output logic [3:0] word_addr,
-  output logic [31:0] word_data
+  // Block words to row 0 and the row stages
+  // Keep names these registers after themselves through flattening, so that
+  // layout does not take them for row 0's.
+  (* keep *) output logic word_valid,
+  (* keep *) output logic [2:0] word_slice,
+  (* keep *) output logic [3:0] word_addr,
+  (* keep *) output logic [31:0] word_data
 );
 
   localparam int COUNT_BITS = $clog2(FRAME_CYCLES);

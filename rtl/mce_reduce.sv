@@ -78,9 +78,13 @@ module mce_reduce
   logic [1:0] out_last;
   logic [127:0] out_data [2];
 
+  // Clock gate
+  // acc_valid comes from row 0's register on another branch of the clock
+  // tree, so it stays out of the enable, and the add stage that it loads is a
+  // load-enable register instead.
   mce_clock_gate u_gate (
     .clk(clk),
-    .enable(rst | reserve_valid | acc_valid | add_valid),
+    .enable(rst | reserve_valid | add_valid),
     .test_enable(test_en),
     .gclk(gclk)
   );
@@ -135,7 +139,7 @@ module mce_reduce
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge clk) begin
     if (acc_valid) begin
       add_entry <= acc_entry;
       add_field <= acc_field;

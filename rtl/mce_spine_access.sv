@@ -32,13 +32,15 @@ module mce_spine_access
   output logic [31:0] round_wdata,
   output logic start_hold,
 
-  // table accesses up the spine
-  output logic tbl_valid,
-  output logic [NUM_SLICES-1:0] tbl_mask,
-  output logic tbl_write,
-  output logic [2:0] tbl_table,
-  output logic [9:0] tbl_addr,
-  output logic [31:0] tbl_wdata,
+  // Table accesses up the spine
+  // Keep names these registers after themselves through flattening, so that
+  // layout does not take them for row 0's.
+  (* keep *) output logic tbl_valid,
+  (* keep *) output logic [NUM_SLICES-1:0] tbl_mask,
+  (* keep *) output logic tbl_write,
+  (* keep *) output logic [2:0] tbl_table,
+  (* keep *) output logic [9:0] tbl_addr,
+  (* keep *) output logic [31:0] tbl_wdata,
 
   // replies down the spine
   input  logic [NUM_SLICES-1:0] sts_done,

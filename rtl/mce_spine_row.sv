@@ -2,6 +2,10 @@
 // accesses are taken from the row's stage into each slice's port registers.
 // Table replies and sum words of the row's slices are merged with those coming
 // down from the rows above into one register each, which feeds the row below.
+// The row takes the spine's reset through a register of its own, row_rst,
+// which resets the row's registers and the crossbar's stages beside it and
+// feeds the slices' reset registers. Words and replies come from other rows,
+// so the row has no clock gate and its data registers load on their valids.
 module mce_spine_row
   import mce_pkg::*;
 #(
@@ -9,7 +13,7 @@ module mce_spine_row
 ) (
   input  logic clk,
   input  logic rst,
-  input  logic test_en,
+  (* keep *) output logic row_rst,
 
   // the row's stage
   input  logic word_valid,
@@ -22,7 +26,6 @@ module mce_spine_row
   input  logic [2:0] tbl_table,
   input  logic [9:0] tbl_addr,
   input  logic [31:0] tbl_wdata,
-  input  logic slice_reset,
 
   // replies from the rows above
   input  logic [NUM_SLICES-1:0] above_sts_done,
@@ -34,26 +37,28 @@ module mce_spine_row
   input  logic [1:0] above_acc_entry,
   input  logic [63:0] above_acc_data,
 
-  // merged replies to the row below
-  output logic [NUM_SLICES-1:0] sts_done,
-  output logic sts_error,
-  output logic [31:0] sts_rdata,
-  output logic sts_busy,
-  output logic acc_valid,
-  output logic [2:0] acc_field,
-  output logic [1:0] acc_entry,
-  output logic [63:0] acc_data,
+  // Merged replies to the row below
+  // Keep names these registers, and the others of the row, after themselves
+  // through flattening, so that layout reads their row from the name.
+  (* keep *) output logic [NUM_SLICES-1:0] sts_done,
+  (* keep *) output logic sts_error,
+  (* keep *) output logic [31:0] sts_rdata,
+  (* keep *) output logic sts_busy,
+  (* keep *) output logic acc_valid,
+  (* keep *) output logic [2:0] acc_field,
+  (* keep *) output logic [1:0] acc_entry,
+  (* keep *) output logic [63:0] acc_data,
 
   // the row's slices, 2 * ROW and 2 * ROW + 1
-  output logic [1:0] slice_rst,
-  output logic [1:0] slice_dsp_valid,
-  output logic [7:0] slice_dsp_addr,
-  output logic [63:0] slice_dsp_data,
-  output logic [1:0] slice_tbl_valid,
-  output logic [1:0] slice_tbl_write,
-  output logic [5:0] slice_tbl_table,
-  output logic [19:0] slice_tbl_addr,
-  output logic [63:0] slice_tbl_wdata,
+  (* keep *) output logic [1:0] slice_rst,
+  (* keep *) output logic [1:0] slice_dsp_valid,
+  (* keep *) output logic [7:0] slice_dsp_addr,
+  (* keep *) output logic [63:0] slice_dsp_data,
+  (* keep *) output logic [1:0] slice_tbl_valid,
+  (* keep *) output logic [1:0] slice_tbl_write,
+  (* keep *) output logic [5:0] slice_tbl_table,
+  (* keep *) output logic [19:0] slice_tbl_addr,
+  (* keep *) output logic [63:0] slice_tbl_wdata,
   input  logic [1:0] slice_sts_valid,
   input  logic [1:0] slice_sts_error,
   input  logic [63:0] slice_sts_rdata,
@@ -66,7 +71,6 @@ module mce_spine_row
 
   localparam int FIRST_SLICE = 2 * ROW;
 
-  logic gclk;
   logic [1:0] word_here;
   logic [1:0] tbl_here;
   logic [NUM_SLICES-1:0] row_done;
@@ -76,22 +80,24 @@ module mce_spine_row
   logic [1:0] merged_entry;
   logic [63:0] merged_data;
 
-  mce_clock_gate u_gate (
-    .clk(clk),
-    .enable(rst | word_valid | tbl_valid | |slice_sts_valid | above_sts_any
-            | |slice_acc_valid | above_acc_valid),
-    .test_enable(test_en),
-    .gclk(gclk)
-  );
+  // Row reset
+  // Every row's copy and every slice's has the same input, so each register
+  // is kept apart, or synthesis would merge them into one that spans rows.
+  (* keep *) always_ff @(posedge clk) begin
+    row_rst <= rst;
+  end
 
   // block words and table accesses
   for (genvar i = 0; i < 2; i++) begin : g_port
     assign word_here[i] = word_valid && word_slice == 3'(FIRST_SLICE + i);
     assign tbl_here[i] = tbl_valid && tbl_mask[FIRST_SLICE + i];
 
+    (* keep *) always_ff @(posedge clk) begin
+      slice_rst[i] <= row_rst;
+    end
+
     always_ff @(posedge clk) begin
-      slice_rst[i] <= slice_reset;
-      if (rst) begin
+      if (row_rst) begin
         slice_dsp_valid[i] <= 1'b0;
         slice_tbl_valid[i] <= 1'b0;
       end else begin
@@ -100,7 +106,7 @@ module mce_spine_row
       end
     end
 
-    always_ff @(posedge gclk) begin
+    always_ff @(posedge clk) begin
       if (word_here[i]) begin
         slice_dsp_addr[4*i +: 4] <= word_addr;
         slice_dsp_data[32*i +: 32] <= word_data;
@@ -134,7 +140,7 @@ module mce_spine_row
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (row_rst) begin
       sts_done <= '0;
       sts_error <= 1'b0;
       sts_busy <= 1'b0;
@@ -145,8 +151,10 @@ module mce_spine_row
     end
   end
 
-  always_ff @(posedge gclk) begin
-    sts_rdata <= merged_rdata;
+  always_ff @(posedge clk) begin
+    if (above_sts_any | |slice_sts_valid) begin
+      sts_rdata <= merged_rdata;
+    end
   end
 
   // sum words
@@ -164,17 +172,19 @@ module mce_spine_row
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (row_rst) begin
       acc_valid <= 1'b0;
     end else begin
       acc_valid <= above_acc_valid | |slice_acc_valid;
     end
   end
 
-  always_ff @(posedge gclk) begin
-    acc_field <= merged_field;
-    acc_entry <= merged_entry;
-    acc_data <= merged_data;
+  always_ff @(posedge clk) begin
+    if (above_acc_valid | |slice_acc_valid) begin
+      acc_field <= merged_field;
+      acc_entry <= merged_entry;
+      acc_data <= merged_data;
+    end
   end
 
   // The frame stagger keeps the slices' sum bursts a slot apart. It is checked
@@ -184,12 +194,12 @@ module mce_spine_row
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (row_rst) begin
       reset_seen <= 1'b1;
     end
   end
 
-  one_post_per_cycle: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+  one_post_per_cycle: assert property (@(posedge clk) disable iff (row_rst || !reset_seen)
     !((above_acc_valid && |slice_acc_valid) || &slice_acc_valid));
 `endif
 

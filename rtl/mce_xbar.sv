@@ -4,14 +4,19 @@
 // The bank answers at a fixed time, so the spine keeps the requester's tag and
 // steers the word through the response stages in the bank's row (edge 6) and
 // in the requester's row (edge 7).
-// Each requester's queue, each bank's port and each requester's response stage
-// has its own clock gate beside its row, opened by that row's inputs and its
-// own state, so that no gate's enable crosses the spine.
+// Every stage sits in the generate block of its row, with that row's reset. A
+// clock gate is kept only where its enable comes from its own row's registers
+// and pins (the queues and the ports' tag and response stages). The arbiters
+// and the requesters' response stages take requests and words from every row,
+// so they are load-enable registers on the row's clock.
 module mce_xbar
   import mce_pkg::*;
-(
+#(
+  localparam int NUM_ROWS = NUM_SLICES / 2,
+  localparam int ROW_PORTS = NUM_BANKS / NUM_ROWS
+) (
   input  logic clk,
-  input  logic rst,
+  input  logic [NUM_ROWS-1:0] row_rst,
   input  logic test_en,
   input  logic [NUM_SLICES-1:0] xrq_valid,
   input  logic [3*NUM_SLICES-1:0] xrq_bank,
@@ -39,44 +44,73 @@ module mce_xbar
   logic [NUM_SLICES-1:0] route_valid;
   logic [31:0] route_data [NUM_SLICES];
 
-  // request stage
-  for (genvar r = 0; r < NUM_SLICES; r++) begin : g_queue
-    mce_xbar_queue u_queue (
-      .clk(clk),
-      .rst(rst),
-      .test_en(test_en),
-      .push(xrq_valid[r]),
-      .push_bank(xrq_bank[3*r +: 3]),
-      .push_entry({xrq_row[8*r +: 8], xrq_word[2*r +: 2]}),
-      .pop(pop[r]),
-      .head_valid(head_valid[r]),
-      .second_valid(second_valid[r]),
-      .bank_select(bank_select[r]),
-      .head_entry(head_entry[10*r +: 10]),
-      .second_entry(second_entry[10*r +: 10])
-    );
-  end
+  for (genvar k = 0; k < NUM_ROWS; k++) begin : g_row
 
-  // arbiters, bank and response stages
-  for (genvar b = 0; b < NUM_BANKS; b++) begin : g_port
-    mce_xbar_port u_port (
-      .clk(clk),
-      .rst(rst),
-      .test_en(test_en),
-      .head_valid(head_valid),
-      .second_valid(second_valid),
-      .bank_request(bank_request[b]),
-      .head_entry(head_entry),
-      .second_entry(second_entry),
-      .granted(granted[b]),
-      .bkq_valid(bkq_valid[b]),
-      .bkq_row(bkq_row[8*b +: 8]),
-      .bkq_word(bkq_word[2*b +: 2]),
-      .bks_valid(bks_valid[b]),
-      .bks_data(bks_data[32*b +: 32]),
-      .resp_select(resp_select[b]),
-      .resp_data(resp_data[b])
-    );
+    // requesters 2k and 2k + 1: queue and response stage
+    for (genvar i = 0; i < 2; i++) begin : g_requester
+      localparam int R = 2 * k + i;
+
+      // Keep names these registers after themselves through flattening, so
+      // that layout reads their row from the name.
+      (* keep *) logic response_valid;
+      (* keep *) logic [31:0] response_data;
+
+      mce_xbar_queue u_queue (
+        .clk(clk),
+        .rst(row_rst[k]),
+        .test_en(test_en),
+        .push(xrq_valid[R]),
+        .push_bank(xrq_bank[3*R +: 3]),
+        .push_entry({xrq_row[8*R +: 8], xrq_word[2*R +: 2]}),
+        .pop(pop[R]),
+        .head_valid(head_valid[R]),
+        .second_valid(second_valid[R]),
+        .bank_select(bank_select[R]),
+        .head_entry(head_entry[10*R +: 10]),
+        .second_entry(second_entry[10*R +: 10])
+      );
+
+      always_ff @(posedge clk) begin
+        if (row_rst[k]) begin
+          response_valid <= 1'b0;
+        end else begin
+          response_valid <= route_valid[R];
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (route_valid[R]) begin
+          response_data <= route_data[R];
+        end
+      end
+
+      assign xrs_valid[R] = response_valid;
+      assign xrs_data[32*R +: 32] = response_data;
+    end
+
+    // bank ports of the row's slices: arbiter, bank, tag and response stages
+    for (genvar j = 0; j < ROW_PORTS; j++) begin : g_bank
+      localparam int B = ROW_PORTS * k + j;
+
+      mce_xbar_port u_port (
+        .clk(clk),
+        .rst(row_rst[k]),
+        .test_en(test_en),
+        .head_valid(head_valid),
+        .second_valid(second_valid),
+        .bank_request(bank_request[B]),
+        .head_entry(head_entry),
+        .second_entry(second_entry),
+        .granted(granted[B]),
+        .bkq_valid(bkq_valid[B]),
+        .bkq_row(bkq_row[8*B +: 8]),
+        .bkq_word(bkq_word[2*B +: 2]),
+        .bks_valid(bks_valid[B]),
+        .bks_data(bks_data[32*B +: 32]),
+        .resp_select(resp_select[B]),
+        .resp_data(resp_data[B])
+      );
+    end
   end
 
   // requests by bank, and queue pops one cycle after the grant
@@ -103,31 +137,6 @@ module mce_xbar
           route_data[r] = route_data[r] | resp_data[b];
         end
       end
-    end
-  end
-
-  // Response stage, requester's row
-  // Its gate opens for a routed word and for the cycle that clears the valid.
-  for (genvar r = 0; r < NUM_SLICES; r++) begin : g_route
-    logic route_gclk;
-
-    mce_clock_gate u_gate (
-      .clk(clk),
-      .enable(rst | route_valid[r] | xrs_valid[r]),
-      .test_enable(test_en),
-      .gclk(route_gclk)
-    );
-
-    always_ff @(posedge route_gclk) begin
-      if (rst) begin
-        xrs_valid[r] <= 1'b0;
-      end else begin
-        xrs_valid[r] <= route_valid[r];
-      end
-    end
-
-    always_ff @(posedge route_gclk) begin
-      xrs_data[32*r +: 32] <= route_data[r];
     end
   end
 

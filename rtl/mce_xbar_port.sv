@@ -12,14 +12,17 @@ module mce_xbar_port
   input  logic [NUM_SLICES-1:0] bank_request,
   input  logic [10*NUM_SLICES-1:0] head_entry,
   input  logic [10*NUM_SLICES-1:0] second_entry,
-  output logic [NUM_SLICES-1:0] granted,
-  output logic bkq_valid,
-  output logic [7:0] bkq_row,
-  output logic [1:0] bkq_word,
+
+  // Keep names these registers after themselves through flattening, so that
+  // layout reads their row from the name.
+  (* keep *) output logic [NUM_SLICES-1:0] granted,
+  (* keep *) output logic bkq_valid,
+  (* keep *) output logic [7:0] bkq_row,
+  (* keep *) output logic [1:0] bkq_word,
   input  logic bks_valid,
   input  logic [31:0] bks_data,
-  output logic [NUM_SLICES-1:0] resp_select,
-  output logic [31:0] resp_data
+  (* keep *) output logic [NUM_SLICES-1:0] resp_select,
+  (* keep *) output logic [31:0] resp_data
 );
 
   logic [NUM_SLICES-1:0] request;
@@ -34,6 +37,7 @@ module mce_xbar_port
   logic [TAG_BITS-1:0] data_tag;
   logic port_valid;
   logic sram_valid;
+  logic data_valid;
   logic busy;
   logic gclk;
 
@@ -48,14 +52,17 @@ module mce_xbar_port
   end
 
   // Clock gate
-  // The port changes only while a requester asks for it, while a read is in
-  // its stages and when the bank answers; the tags shift only inside that
-  // time, so they still meet the answer three cycles after the bank stage.
-  assign busy = bkq_valid | port_valid | sram_valid | |resp_select;
+  // Only the tag and response stages are gated, and only by the port's own
+  // registers. The requests come from every row and bks_valid from the
+  // slice's pin, both too late for a gate that is clocked ahead of its
+  // registers, so the arbiter and the bank stage are load-enable registers.
+  // data_valid marks the cycle in which the bank answers, so the gate is
+  // open at the response stage's edge.
+  assign busy = bkq_valid | port_valid | sram_valid | data_valid | |resp_select;
 
   mce_clock_gate u_gate (
     .clk(clk),
-    .enable(rst | |request | busy | bks_valid),
+    .enable(rst | busy),
     .test_enable(test_en),
     .gclk(gclk)
   );
@@ -76,7 +83,7 @@ module mce_xbar_port
   end
 
   // bank stage
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge clk) begin
     if (rst) begin
       granted <= '0;
       bkq_valid <= 1'b0;
@@ -90,7 +97,7 @@ module mce_xbar_port
     end
   end
 
-  always_ff @(posedge gclk) begin
+  always_ff @(posedge clk) begin
     if (|grant) begin
       bkq_row <= selected[9:2];
       bkq_word <= selected[1:0];
@@ -105,9 +112,11 @@ module mce_xbar_port
     if (rst) begin
       port_valid <= 1'b0;
       sram_valid <= 1'b0;
+      data_valid <= 1'b0;
     end else begin
       port_valid <= bkq_valid;
       sram_valid <= port_valid;
+      data_valid <= sram_valid;
     end
   end
 

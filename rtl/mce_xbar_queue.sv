@@ -9,11 +9,13 @@ module mce_xbar_queue
   input  logic [2:0] push_bank,
   input  logic [9:0] push_entry,
   input  logic pop,
-  output logic head_valid,
-  output logic second_valid,
-  output logic [NUM_BANKS-1:0] bank_select,
-  output logic [9:0] head_entry,
-  output logic [9:0] second_entry
+  // Keep names the registers behind these after the queue through flattening,
+  // so that layout reads their row from the name.
+  (* keep *) output logic head_valid,
+  (* keep *) output logic second_valid,
+  (* keep *) output logic [NUM_BANKS-1:0] bank_select,
+  (* keep *) output logic [9:0] head_entry,
+  (* keep *) output logic [9:0] second_entry
 );
 
   // Occupancy
@@ -30,7 +32,9 @@ module mce_xbar_queue
 
   // Clock gate
   // The queue changes only on a push or a pop, and a pop takes the head entry,
-  // so the gate opens for a push and while the queue holds a read.
+  // so the gate opens for a push and while the queue holds a read. Both come
+  // from this row, the push from the slice's request register and filled from
+  // the queue itself, and the pop from the other rows stays out of the enable.
   mce_clock_gate u_gate (
     .clk(clk),
     .enable(rst | push | filled[0]),

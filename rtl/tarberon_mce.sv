@@ -104,7 +104,7 @@ module tarberon_mce
   logic [NUM_ROWS-1:0][2:0] tbl_table;
   logic [NUM_ROWS-1:0][9:0] tbl_addr;
   logic [NUM_ROWS-1:0][31:0] tbl_wdata;
-  logic [NUM_ROWS-1:0] slice_reset;
+  logic [NUM_ROWS-1:0] row_rst;
 
   // merged replies down the spine, index NUM_ROWS empty
   logic [NUM_ROWS:0][NUM_SLICES-1:0] sts_done;
@@ -309,39 +309,10 @@ module tarberon_mce
     .sts_busy(sts_busy[0])
   );
 
-  // spine rows
-  assign slice_reset[0] = rst;
-
-  for (genvar r = 1; r < NUM_ROWS; r++) begin : g_stage
-    mce_spine_stage u_stage (
-      .clk(clk),
-      .rst(rst),
-      .test_en(test_en),
-      .word_in_valid(word_valid[r-1]),
-      .word_in_slice(word_slice[r-1]),
-      .word_in_addr(word_addr[r-1]),
-      .word_in_data(word_data[r-1]),
-      .tbl_in_valid(tbl_valid[r-1]),
-      .tbl_in_mask(tbl_mask[r-1]),
-      .tbl_in_write(tbl_write[r-1]),
-      .tbl_in_table(tbl_table[r-1]),
-      .tbl_in_addr(tbl_addr[r-1]),
-      .tbl_in_wdata(tbl_wdata[r-1]),
-      .slice_reset_in(slice_reset[r-1]),
-      .word_valid(word_valid[r]),
-      .word_slice(word_slice[r]),
-      .word_addr(word_addr[r]),
-      .word_data(word_data[r]),
-      .tbl_valid(tbl_valid[r]),
-      .tbl_mask(tbl_mask[r]),
-      .tbl_write(tbl_write[r]),
-      .tbl_table(tbl_table[r]),
-      .tbl_addr(tbl_addr[r]),
-      .tbl_wdata(tbl_wdata[r]),
-      .slice_reset(slice_reset[r])
-    );
-  end
-
+  // Spine rows
+  // Every register of row r sits below g_row[r], the crossbar's stages below
+  // u_xbar.g_row[r]. Row 0 takes its words and accesses straight from the
+  // south end, every other row from its own stage.
   assign sts_done[NUM_ROWS] = '0;
   assign sts_error[NUM_ROWS] = 1'b0;
   assign sts_rdata[NUM_ROWS] = 32'd0;
@@ -352,12 +323,39 @@ module tarberon_mce
   assign acc_data[NUM_ROWS] = 64'd0;
 
   for (genvar r = 0; r < NUM_ROWS; r++) begin : g_row
+    if (r > 0) begin : g_stage
+      mce_spine_stage u_stage (
+        .clk(clk),
+        .rst(row_rst[r]),
+        .word_in_valid(word_valid[r-1]),
+        .word_in_slice(word_slice[r-1]),
+        .word_in_addr(word_addr[r-1]),
+        .word_in_data(word_data[r-1]),
+        .tbl_in_valid(tbl_valid[r-1]),
+        .tbl_in_mask(tbl_mask[r-1]),
+        .tbl_in_write(tbl_write[r-1]),
+        .tbl_in_table(tbl_table[r-1]),
+        .tbl_in_addr(tbl_addr[r-1]),
+        .tbl_in_wdata(tbl_wdata[r-1]),
+        .word_valid(word_valid[r]),
+        .word_slice(word_slice[r]),
+        .word_addr(word_addr[r]),
+        .word_data(word_data[r]),
+        .tbl_valid(tbl_valid[r]),
+        .tbl_mask(tbl_mask[r]),
+        .tbl_write(tbl_write[r]),
+        .tbl_table(tbl_table[r]),
+        .tbl_addr(tbl_addr[r]),
+        .tbl_wdata(tbl_wdata[r])
+      );
+    end
+
     mce_spine_row #(
       .ROW(r)
     ) u_row (
       .clk(clk),
       .rst(rst),
-      .test_en(test_en),
+      .row_rst(row_rst[r]),
       .word_valid(word_valid[r]),
       .word_slice(word_slice[r]),
       .word_addr(word_addr[r]),
@@ -368,7 +366,6 @@ module tarberon_mce
       .tbl_table(tbl_table[r]),
       .tbl_addr(tbl_addr[r]),
       .tbl_wdata(tbl_wdata[r]),
-      .slice_reset(slice_reset[r]),
       .above_sts_done(sts_done[r+1]),
       .above_sts_error(sts_error[r+1]),
       .above_sts_rdata(sts_rdata[r+1]),
@@ -445,7 +442,7 @@ module tarberon_mce
   // direction-table crossbar
   mce_xbar u_xbar (
     .clk(clk),
-    .rst(rst),
+    .row_rst(row_rst),
     .test_en(test_en),
     .xrq_valid(xrq_valid),
     .xrq_bank(xrq_bank),

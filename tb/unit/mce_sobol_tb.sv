@@ -135,7 +135,7 @@ module mce_sobol_tb;
 
   mce_xbar u_xbar (
     .clk(clk),
-    .rst(rst),
+    .row_rst({N / 2{rst}}),
     .test_en(test_en),
     .xrq_valid(xrq_valid),
     .xrq_bank(xrq_bank),
