@@ -1,5 +1,7 @@
-# tarberon_mce clock trees: clk up the spine to its registers and gates, a
-# branch of its own to the eight slice clock pins, and pclk to the APB block
+# tarberon_mce clock trees: clk up the spine to a node at each row of slices,
+# which drives the row's two slices and, through a tap of its own, the row's
+# spine registers; the south-end registers on a tap at the port; pclk to the
+# APB block
 
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
@@ -8,46 +10,48 @@ set dbu [$block getDbUnitsPerMicron]
 set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
 set port_y [expr {[$port_box yMax] + 2 * $dbu}]
+set spine_x [expr {[[$block getDieArea] xMax] / 2}]
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 
-# A buffer placed near the clock port, for the legalizer to settle
-proc port_buffer {name master input output x y} {
+# A buffer placed for the legalizer to settle
+proc clock_buffer {name master input output x y} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
+  $output setSigType CLOCK
   return $inst
 }
 
-# The slice clock pins leave the port net while the spine's tree is built,
-# since the tree builder would balance the spine's registers against the
-# slices' longest internal path and pad every branch to it.
-set slice_pins {}
-foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] getName] eq "mce_slice"} {
-    lappend slice_pins $iterm
-    $iterm disconnect
-  }
-}
-
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list $tree_buffers \
-  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
-  -repair_clock_nets -dont_use_dummy_load
-
-# The slices' branch is an H-tree up the middle of the spine: a trunk from the
-# port to the centre between rows 1 and 2, two arms to the midpoints of rows
-# 0 and 1 and of rows 2 and 3, and a buffer at each row that drives its two
-# slices. Every slice pin is the same distance from the centre, so all eight
-# placements see one arrival. Buffers stand at most h_tree_hop apart, so
-# that the branch's delay is mostly in cells, like the spine's own tree, and
-# scales with the corner as that tree does.
-set spine_x [expr {[[$block getDieArea] xMax] / 2}]
+# sinks of clk by branch
 set slice_insts {}
 foreach inst [instances_of mce_slice] {
   regexp {\[(\d+)\\?\]$} [$inst getName] -> index
   dict set slice_insts $index $inst
 }
+set branch_sinks {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] ne "mce_slice"} {
+    set branch [spine_branch [$inst getName]]
+    if {$branch eq ""} {
+      error "clock: no branch for [$inst getName]"
+    }
+    dict lappend branch_sinks $branch $iterm
+  }
+  $iterm disconnect
+}
+
+# The trunk runs up the middle of the spine: from the port to the centre
+# between rows 1 and 2, two arms to the midpoints of rows 0 and 1 and of rows
+# 2 and 3, and a node at each row. Every row node is the same distance from
+# the centre. Buffers stand at most h_tree_hop apart, so that the trunk's
+# delay is mostly in cells and scales with the corner as the slices' own
+# trees do.
 set row_y {}
 foreach row {0 1 2 3} {
   set box [[[dict get $slice_insts [expr {2 * $row}]] findITerm clk] getBBox]
@@ -63,31 +67,50 @@ proc clock_line {name input y_from y_to} {
   set net $input
   for {set i 1} {$i <= $hops} {incr i} {
     set output [odb::dbNet_create $block ${name}_${i}_net]
-    port_buffer ${name}_$i BUFx12f_ASAP7_75t_L $net $output $spine_x \
+    clock_buffer ${name}_$i BUFx12f_ASAP7_75t_L $net $output $spine_x \
       [expr {int($y_from + ($y_to - $y_from) * $i / double($hops))}]
     set net $output
   }
   return $net
 }
 
-set root_net [odb::dbNet_create $block slice_clock_root_net]
-port_buffer slice_clock_root BUFx12f_ASAP7_75t_L $clock_net $root_net $spine_x $port_y
-set centre_net [clock_line slice_clock_trunk $root_net $port_y $centre_y]
+# A tap: one buffer whose net takes a branch's spine sinks
+proc clock_tap {name input x y sinks} {
+  set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  clock_buffer $name BUFx12f_ASAP7_75t_L $input $output $x $y
+  foreach iterm $sinks {
+    $iterm connect $output
+  }
+  return ${name}_net
+}
+
+set root_net [odb::dbNet_create $block clock_root_net]
+clock_buffer clock_root BUFx12f_ASAP7_75t_L $clock_net $root_net $spine_x $port_y
+set tap_nets [list [clock_tap clock_tap_south $root_net $spine_x [expr {$port_y + 2 * $dbu}] [dict get $branch_sinks south]]]
+set centre_net [clock_line clock_trunk $root_net $port_y $centre_y]
 foreach arm {low high} rows {{0 1} {2 3}} {
   set arm_y [expr {([lindex $row_y [lindex $rows 0]] + [lindex $row_y [lindex $rows 1]]) / 2}]
-  set arm_net [clock_line slice_clock_$arm $centre_net $centre_y $arm_y]
+  set arm_net [clock_line clock_arm_$arm $centre_net $centre_y $arm_y]
   foreach row $rows {
-    set row_net [clock_line slice_clock_row_$row $arm_net $arm_y [lindex $row_y $row]]
+    set node_net [clock_line clock_row_$row $arm_net $arm_y [lindex $row_y $row]]
     foreach slice [list [expr {2 * $row}] [expr {2 * $row + 1}]] {
-      [[dict get $slice_insts $slice] findITerm clk] connect $row_net
+      [[dict get $slice_insts $slice] findITerm clk] connect $node_net
     }
+    lappend tap_nets [clock_tap clock_tap_row_$row $node_net $spine_x [lindex $row_y $row] [dict get $branch_sinks row$row]]
   }
 }
-foreach net [$block getNets] {
-  if {[string match slice_clock_* [$net getName]]} {
-    $net setSigType CLOCK
+
+# Each tap, each gated net below a gate and pclk get a tree of their own.
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
+clock_tree_synthesis -clk_nets [join [concat $tap_nets $gated_nets pclk]] \
+  -root_buf BUFx12f_ASAP7_75t_L -buf_list $tree_buffers \
+  -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
+  -repair_clock_nets -dont_use_dummy_load
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -100,76 +123,110 @@ regexp {min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)}
 regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} $lib_text -> slice_max
 set slice_insertion [expr {($slice_min + $slice_max) / 2.0}]
 
-# Mean rising arrival of clk, in ps, at the spine's registers and at the
-# slices' registers (clock pin plus insertion delay)
-proc clock_arrivals {slice_insertion} {
+# Mean rising arrival of clk in ps by branch: the spine registers of each
+# tap, and each row's slice registers (clock pin plus insertion delay)
+proc branch_arrivals {} {
+  global slice_insertion
   sta::worst_slack_cmd max
-  set spine {}
-  set slices {}
+  set arrivals {}
   foreach pin [sta::all_registers -clock_pins] {
     set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
     if {$path eq "NULL" || ![regexp {^\S+ \S+ \S+ clk [v^]} [$path tag]]} {
       continue
     }
     set arrival [expr {[$path arrival] * 1e12}]
-    if {[[[$pin instance] cell] name] eq "mce_slice"} {
-      lappend slices [expr {$arrival + $slice_insertion}]
+    set inst [$pin instance]
+    if {[[$inst cell] name] eq "mce_slice"} {
+      regexp {\[(\d+)\\?\]$} [get_full_name $inst] -> index
+      dict lappend arrivals slices[expr {$index / 2}] [expr {$arrival + $slice_insertion}]
     } else {
-      lappend spine $arrival
+      dict lappend arrivals [spine_branch [get_full_name $inst]] $arrival
     }
   }
-  set mean_spine [expr {[tcl::mathop::+ {*}$spine] / [llength $spine]}]
-  set mean_slices [expr {[tcl::mathop::+ {*}$slices] / [llength $slices]}]
-  puts [format "clock: spine registers %.1f ps, slice registers %.1f ps, slice insertion %.1f ps" \
-    $mean_spine $mean_slices $slice_insertion]
-  return [list $mean_spine $mean_slices]
+  set means {}
+  dict for {branch values} $arrivals {
+    dict set means $branch [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  set all_slices {}
+  foreach row {0 1 2 3} {
+    lappend all_slices [dict get $means slices$row]
+  }
+  dict set means slices [expr {[tcl::mathop::+ {*}$all_slices] / 4.0}]
+  return $means
 }
 
-# The branch that arrives early gets a chain of small buffers at the port:
-# one first, to measure a buffer's delay in place, then the rest.
-proc trim_branch {early count first} {
+# The early side of a branch gets a chain of small buffers ahead of its
+# loads: the tap buffer on the spine side, the two slice pins on the other.
+proc delay_chain {name loads count first} {
+  global dbu
   set block [ord::get_db_block]
-  set entry [[$block findInst slice_clock_root] findITerm A]
-  set net [$entry getNet]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && (($iterm eq $entry) == ($early eq "slices"))} {
-      lappend loads $iterm
-    }
-  }
-  set input $net
+  set input [[lindex $loads 0] getNet]
+  set box [[lindex $loads 0] getBBox]
   for {set i $first} {$i < $first + $count} {incr i} {
-    set output [odb::dbNet_create $block clock_trim_$i]
-    $output setSigType CLOCK
-    port_buffer clock_trim_buffer_$i BUFx4_ASAP7_75t_L $input $output $::port_x [expr {$::port_y + [$block getDbUnitsPerMicron]}]
+    set output [odb::dbNet_create $block ${name}_${i}_net]
+    clock_buffer ${name}_$i BUFx4_ASAP7_75t_L $input $output [$box xMin] [expr {[$box yMin] + $dbu}]
     set input $output
   }
   foreach iterm $loads {
     $iterm disconnect
     $iterm connect $input
   }
-  estimate_parasitics -placement
 }
 
-# The chain also lightens the port net, which speeds up the other branch a
-# little, so a buffer's delay is read from the early side alone and the gap
-# is measured again after each round.
-set trim_count 0
-set step 25.0
+# Each branch is compared with its target: a row's spine registers with the
+# row's slice registers, the south end with the mean of all slices. A
+# buffer's delay is measured from the first one, then the rest go in.
+proc branch_sides {branch} {
+  set block [ord::get_db_block]
+  if {$branch eq "south"} {
+    return [list slices [list [[$block findInst clock_tap_south] findITerm A]] {}]
+  }
+  set row [string range $branch 3 end]
+  set slice_pins {}
+  foreach slice [list [expr {2 * $row}] [expr {2 * $row + 1}]] {
+    lappend slice_pins [[dict get $::slice_insts $slice] findITerm clk]
+  }
+  return [list slices$row [list [[$block findInst clock_tap_row_$row] findITerm A]] $slice_pins]
+}
+
+set chain_count {}
+set step {}
+foreach branch {south row0 row1 row2 row3} {
+  dict set chain_count $branch 0
+  dict set step $branch 15.0
+}
 for {set round 0} {$round < 3} {incr round} {
-  lassign [clock_arrivals $slice_insertion] mean_spine mean_slices
-  set early [expr {$mean_spine < $mean_slices ? "spine" : "slices"}]
-  set gap [expr {abs($mean_spine - $mean_slices)}]
-  set buffers [expr {$round == 0 ? 1 : int(round($gap / $step))}]
-  puts "clock: $early early by [format %.1f $gap] ps, $buffers trim buffers"
-  if {$gap < 10.0 || $buffers == 0} {
+  set means [branch_arrivals]
+  set changed 0
+  foreach branch {south row0 row1 row2 row3} {
+    lassign [branch_sides $branch] target spine_loads slice_loads
+    set gap [expr {[dict get $means $target] - [dict get $means $branch]}]
+    set buffers [expr {$round == 0 ? 1 : int(round(abs($gap) / [dict get $step $branch]))}]
+    puts [format "clock: %s %.1f ps, target %.1f ps, %d buffers" $branch [dict get $means $branch] [dict get $means $target] $buffers]
+    if {abs($gap) < 5.0 || $buffers == 0 || ($gap < 0 && $branch eq "south")} {
+      continue
+    }
+    set loads [expr {$gap > 0 ? $spine_loads : $slice_loads}]
+    delay_chain clock_delay_$branch $loads $buffers [dict get $chain_count $branch]
+    dict incr chain_count $branch $buffers
+    dict set before $branch [expr {$gap > 0 ? [dict get $means $branch] : [dict get $means $target]}]
+    dict set added $branch $buffers
+    incr changed
+  }
+  if {!$changed} {
     break
   }
-  set before [expr {$early eq "spine" ? $mean_spine : $mean_slices}]
-  trim_branch $early $buffers $trim_count
-  incr trim_count $buffers
-  lassign [clock_arrivals $slice_insertion] mean_spine mean_slices
-  set after [expr {$early eq "spine" ? $mean_spine : $mean_slices}]
-  set step [expr {max(5.0, ($after - $before) / $buffers)}]
+  estimate_parasitics -placement
+  set after [branch_arrivals]
+  dict for {branch buffers} $added {
+    lassign [branch_sides $branch] target
+    set moved [expr {abs([dict get $after $branch] - [dict get $means $branch]) + abs([dict get $after $target] - [dict get $means $target])}]
+    dict set step $branch [expr {max(5.0, $moved / $buffers)}]
+  }
+  set added {}
+}
+set means [branch_arrivals]
+dict for {branch mean} $means {
+  puts [format "clock: %s mean arrival %.1f ps" $branch $mean]
 }
 detailed_placement

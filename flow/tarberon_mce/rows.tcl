@@ -2,23 +2,19 @@
 # each row of slices, south for the dispatcher, reducer, APB block and
 # synchronizers at the spine's south end
 
-# Branch of a register or gate by its name, or "" when the name tells none
+# Branch of a register or gate by its name, or "" when the name tells none.
+# Row r's spine registers and crossbar stages sit under g_row[r] and
+# u_xbar.g_row[r]; the south end's registers under their units, and those
+# that drive top-level nets take the nets' names.
 proc spine_branch {name} {
   set name [string map {\\ ""} $name]
   regsub {^clone_\d+_} $name {} name
-  if {[regexp {^g_(?:row|stage)\[(\d+)\]} $name -> row]} {
+  if {[regexp {^(?:u_xbar\.)?g_row\[(\d+)\]\.} $name -> row]} {
     return row$row
   }
-  if {[regexp {^u_xbar\.g_(?:queue|port|route)\[(\d+)\]} $name -> index]} {
-    return row[expr {$index / 2}]
-  }
-  if {[regexp {^u_xbar\.xrs_valid\[(\d+)\]} $name -> bit]} {
-    return row[expr {$bit / 2}]
-  }
-  if {[regexp {^u_xbar\.xrs_data\[(\d+)\]} $name -> bit]} {
-    return row[expr {$bit / 64}]
-  }
-  foreach pattern {u_dispatch.* u_reduce.* u_apb_regs.* u_cdc.* u_access.* u_core_reset_sync.* u_apb_reset_sync.*} {
+  foreach pattern {u_dispatch.* u_reduce.* u_access.* u_cdc.* u_apb_regs.* u_core_reset_sync.* u_apb_reset_sync.*
+      apb_prdata* apb_pslverr* apb_running* command_* core_running* dispatch_busy* entry_next* reserve_id*
+      reserve_round* reserve_status* response_error* response_rdata* round_write* state_loaded*} {
     if {[string match $pattern $name]} {
       return south
     }
