@@ -9,7 +9,8 @@ CHECKS_BAD := $(BUILD)/checks_bad
 LEVELS := mce_slice tarberon_mce
 CORNER_SPEFS = $(foreach corner,slow fast typical,$(BUILD)/$(1)/final_$(corner).spef)
 
-.PHONY: check-targets check-targets-bad check-clock-tree check-clock-tree-bad flat-timing flat-timing-bad
+.PHONY: check-targets check-targets-bad check-clock-tree check-clock-tree-bad flat-timing flat-timing-bad \
+	check-eco-wires check-eco-wires-bad
 
 check-targets: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
 	@status=0; \
@@ -112,4 +113,33 @@ bump-sources-check-bad: bump-sources-check
 	  echo "bump source comparison passed a moved point"; exit 1; \
 	else \
 	  echo "bump source comparison failed the moved point, as it must"; \
+	fi
+
+# Wires of the nets that the ECO stage did not release, unchanged from the
+# routed database
+check-eco-wires: $(foreach level,$(LEVELS),$(BUILD)/$(level)/7_eco.odb)
+	@status=0; \
+	for level in $(LEVELS); do \
+	  echo "== $$level"; \
+	  LEVEL=$$level $(OPENROAD) flow/scripts/check_wires.tcl || status=1; \
+	done; \
+	exit $$status
+
+# the global-routing database as the ECO's result, in which every net has
+# lost its wire
+check-eco-wires-bad: $(foreach level,$(LEVELS),$(BUILD)/$(level)/7_eco.odb)
+	@mkdir -p $(CHECKS_BAD)
+	@for level in $(LEVELS); do \
+	  LEVEL=$$level AFTER=$(BUILD)/$$level/6_1_grt.odb $(OPENROAD) flow/scripts/check_wires.tcl \
+	    > $(CHECKS_BAD)/$$level.wires.log 2>&1; \
+	  echo "$$?" > $(CHECKS_BAD)/$$level.wires.status; \
+	done
+	@grep -h '^check_wires: [0-9]' $(CHECKS_BAD)/*.wires.log
+	@if [ "$$(cat $(CHECKS_BAD)/mce_slice.wires.status)" = 1 ] && \
+	    [ "$$(cat $(CHECKS_BAD)/tarberon_mce.wires.status)" = 1 ] && \
+	    grep -q '^check_wires: FAIL' $(CHECKS_BAD)/mce_slice.wires.log && \
+	    grep -q '^check_wires: FAIL' $(CHECKS_BAD)/tarberon_mce.wires.log; then \
+	  echo "wire check failed the databases without wires, as it must"; \
+	else \
+	  echo "wire check missed the lost wires"; exit 1; \
 	fi

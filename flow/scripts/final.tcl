@@ -32,6 +32,11 @@ write_spef $build/final_slow.spef
 foreach corner {fast typical} {
   file copy -force $build/final_slow.spef $build/final_$corner.spef
 }
+
+# extract_parasitics alone leaves the timer without wire parasitics
+foreach corner {slow fast typical} {
+  read_spef -corner $corner $build/final_$corner.spef
+}
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 record_stage final

@@ -86,9 +86,8 @@ set h_tree_hop 45
 # routing
 set route_adjustments {M2-M7 0.25}
 
-# eco: repairs on the routed database, off until incremental routing of the
-# changed nets works (see eco.tcl)
-set eco_edits 0
+# eco: repairs on the routed database, with new wires for the changed nets
+set eco_edits 1
 set eco_hold_margin 10
 
 # final
