@@ -47,16 +47,17 @@ set_output_delay {*}$apb_side -min 0 [get_ports {apb_prdata* apb_pready apb_pslv
 # Scan chains 0 to 7 run on clk and chain 8 on pclk. Scan enable is held
 # low here, so the chain inputs reach only deselected scan-mux inputs and the
 # chain outputs carry nothing that the chip samples. They are still timed as
-# core ports, with a tenth of the period outside (94 ps), because a chain
-# starts and ends up to 600 um from its ports in the far row of slices; the
-# shift mode holds them to the tester's budget.
+# core ports. An input takes a tenth of the period outside (94 ps). A chain
+# ends in its slice, up to 600 um from its output port, so an output leaves
+# the outside 20 ps, about one buffer beside the port. The shift mode holds
+# both to the tester's budget.
 set_input_delay {*}$core_side -max 470 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_side -min 0 [get_ports {scan_en test_mode}]
 set_input_delay {*}$core_side -max 94 [get_ports $core_chains]
 set_input_delay {*}$core_side -min 0 [get_ports $core_chains]
 set_input_delay {*}$apb_side -max 4000 [get_ports {scan_in[8]}]
 set_input_delay {*}$apb_side -min 0 [get_ports {scan_in[8]}]
-set_output_delay {*}$core_side -max 94 [get_ports $core_chain_outputs]
+set_output_delay {*}$core_side -max 20 [get_ports $core_chain_outputs]
 set_output_delay {*}$core_side -min 0 [get_ports $core_chain_outputs]
 set_output_delay {*}$apb_side -max 4000 [get_ports {scan_out[8]}]
 set_output_delay {*}$apb_side -min 0 [get_ports {scan_out[8]}]

@@ -51,6 +51,10 @@ set pin_length 0.3
 # power grid
 set rail_width 0.018
 set strap_pitch 5.4
+# M5 straps at half the M6 pitch. With both at 5.4 um the routed slice at
+# 56% dropped 0.39% on VDD at its workload, over its 0.3% share, mostly in
+# the M1 and M2 rails between the vias to M5.
+set m5_pitch 2.7
 
 # placement
 set place_density 0.64
@@ -70,9 +74,8 @@ set hold_buffer_percent 25
 # routing
 set route_adjustments {M2-M6 0.25}
 
-# eco: repairs on the routed database, off until incremental routing of the
-# changed nets works (see eco.tcl)
-set eco_edits 0
+# eco: repairs on the routed database, with new wires for the changed nets
+set eco_edits 1
 set eco_hold_margin 10
 
 # final

@@ -1,5 +1,15 @@
 # tarberon_mce ECO edits on extracted parasitics
 
+# A database from before the floorplan kept test_mode's port buffer through
+# global placement has none, so it is put back here.
+set port_loads [[[[ord::get_db_block] findBTerm test_mode] getNet] getITerms]
+if {[llength $port_loads] != 1 || ![string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
+  insert_buffer -net test_mode -buffer_cell BUFx4_ASAP7_75t_L -buffer_name test_mode_port_buffer
+  foreach iterm [[[[ord::get_db_block] findBTerm test_mode] getNet] getITerms] {
+    [$iterm getInst] setDoNotTouch 1
+  }
+}
+
 # Repairs see estimates from the global routes for the nets that they change
 # and the extracted parasitics for every other net. The global router takes
 # its routes from the guides in the database. With placement estimates,
