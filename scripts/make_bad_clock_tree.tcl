@@ -1,18 +1,23 @@
 # Finished level with a broken clock tree: at the slice one leaf clock buffer
-# loses its input, at the top u_slice[3] gets a chain of buffers ahead of its
-# clock pin (openroad, with LEVEL, FINAL_DIR and BAD_DIR set)
+# loses its input, at the top row 2's spine tap gets a chain of buffers ahead
+# of it (openroad, with LEVEL, FINAL_DIR and BAD_DIR set)
 source flow/asap7.tcl
 source flow/lib/flow.tcl
 source flow/$::env(LEVEL)/setup.tcl
 
+# CLOCK_TREE_STAGE=5_cts breaks the clock-tree stage's database instead,
+# which the check reads on placement estimates.
+set stage [expr {[info exists ::env(CLOCK_TREE_STAGE)] ? $::env(CLOCK_TREE_STAGE) : "final"}]
 file mkdir $::env(BAD_DIR)
-read_db $::env(FINAL_DIR)/final.odb
+read_db $::env(FINAL_DIR)/$stage.odb
 set block [ord::get_db_block]
 
 if {$design eq "mce_slice"} {
   # The netlist changes by one pin only, so the extracted parasitics serve.
-  foreach corner {slow fast typical} {
-    file copy -force $::env(FINAL_DIR)/final_$corner.spef $::env(BAD_DIR)/final_$corner.spef
+  if {$stage eq "final"} {
+    foreach corner {slow fast typical} {
+      file copy -force $::env(FINAL_DIR)/final_$corner.spef $::env(BAD_DIR)/final_$corner.spef
+    }
   }
   set cut ""
   foreach inst [$block getInsts] {
@@ -30,24 +35,31 @@ if {$design eq "mce_slice"} {
   }
   puts "clock buffer [$cut getName] disconnected from [[[$cut findITerm A] getNet] getName]"
   [$cut findITerm A] disconnect
-  write_db $::env(BAD_DIR)/final.odb
+  write_db $::env(BAD_DIR)/$stage.odb
   exit
 }
 
-# Six buffers delay the slice's clock by some 100 ps. They are left where
-# they are inserted, unlegalized, since the level is filled. The new nets
-# need parasitics, so every net is estimated again from placement.
+# Eight buffers ahead of the tap delay row 2's spine registers by about
+# 80 ps at the fast corner and 140 ps at the slow one, more than the whole
+# 60 ps window, so that a row which passed fails at every corner. The slice
+# pins stay where they are. The buffers are left where they are inserted,
+# unlegalized, since the level is filled. The new nets need parasitics, so
+# every net is estimated again from placement, the clock nets on M5 as the
+# clock-tree stage estimates them.
 if {[info exists ::env(SLICE_VIEWS)]} {
   dict set block_views mce_slice $::env(SLICE_VIEWS)
 }
 read_corner_libs slow
 source $kit_rc_file
-set pin u_slice\[3\]/clk
-for {set i 0} {$i < 6} {incr i} {
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin] -buffer_name bad_clock_delay_$i -net_name bad_clock_net_$i
+set_wire_rc -clock -layer M5
+set tap_input [get_pins clock_tap_row_2/A]
+for {set i 0} {$i < 8} {incr i} {
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $tap_input -buffer_name bad_clock_delay_$i -net_name bad_clock_net_$i
 }
-estimate_parasitics -placement -spef_file $::env(BAD_DIR)/final_slow.spef
-foreach corner {fast typical} {
-  file copy -force $::env(BAD_DIR)/final_slow.spef $::env(BAD_DIR)/final_$corner.spef
+if {$stage eq "final"} {
+  estimate_parasitics -placement -spef_file $::env(BAD_DIR)/final_slow.spef
+  foreach corner {fast typical} {
+    file copy -force $::env(BAD_DIR)/final_slow.spef $::env(BAD_DIR)/final_$corner.spef
+  }
 }
-write_db $::env(BAD_DIR)/final.odb
+write_db $::env(BAD_DIR)/$stage.odb

@@ -9,7 +9,7 @@ CHECKS_BAD := $(BUILD)/checks_bad
 LEVELS := mce_slice tarberon_mce
 CORNER_SPEFS = $(foreach corner,slow fast typical,$(BUILD)/$(1)/final_$(corner).spef)
 
-.PHONY: check-targets check-targets-bad check-clock-tree check-clock-tree-bad flat-timing flat-timing-bad \
+.PHONY: check-targets check-targets-bad check-clock-tree check-clock-tree-cts check-clock-tree-bad flat-timing flat-timing-bad \
 	check-eco-wires check-eco-wires-bad
 
 check-targets: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
@@ -52,8 +52,15 @@ check-clock-tree: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb $(call C
 	done; \
 	exit $$status
 
-# a slice leaf buffer without its input, and a top whose clock to u_slice[3]
-# runs through six more buffers
+# The top's tree on the clock-tree stage's database, on placement estimates,
+# before routing
+check-clock-tree-cts: $(BUILD)/tarberon_mce/5_cts.odb \
+	$(foreach corner,slow fast typical,$(SLICE_VIEWS)/mce_slice_$(corner).lib)
+	LEVEL=tarberon_mce FINAL_DIR=$(BUILD)/tarberon_mce CLOCK_TREE_STAGE=5_cts SLICE_VIEWS=$(SLICE_VIEWS) \
+	  SLICE_CLOCK_FIGURES=$(BUILD)/mce_slice/clock_tree.txt $(OPENROAD) scripts/check_clock_tree.tcl
+
+# A slice leaf buffer without its input, and a top whose row 2 spine tap
+# runs eight buffers late. Each fault must fail at every corner in both modes.
 check-clock-tree-bad: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb $(call CORNER_SPEFS,$(level))) \
 	$(foreach corner,slow fast typical,$(SLICE_VIEWS)/mce_slice_$(corner).lib)
 	@mkdir -p $(CHECKS_BAD)
@@ -67,9 +74,9 @@ check-clock-tree-bad: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb $(ca
 	@grep -h '^FAIL' $(CHECKS_BAD)/*.clock.log
 	@if [ "$$(cat $(CHECKS_BAD)/mce_slice.clock.status)" = 1 ] && \
 	    [ "$$(cat $(CHECKS_BAD)/tarberon_mce.clock.status)" = 1 ] && \
-	    [ "$$(grep -c '^FAIL .*reached by no clock' $(CHECKS_BAD)/mce_slice.clock.log)" = 3 ] && \
-	    [ "$$(grep -c '^FAIL .*: u_slice\[3\]: .* +[0-9.]* ps, limit' $(CHECKS_BAD)/tarberon_mce.clock.log)" = 3 ]; then \
-	  echo "clock tree check failed the bad trees at every corner, as it must"; \
+	    [ "$$(grep -c '^FAIL .*reached by no clock' $(CHECKS_BAD)/mce_slice.clock.log)" = 6 ] && \
+	    [ "$$(grep -c '^FAIL [a-z]* [a-z]*: row2: spine registers .* -[0-9.]* ps, limit' $(CHECKS_BAD)/tarberon_mce.clock.log)" = 6 ]; then \
+	  echo "clock tree check failed the bad trees at every corner in both modes, as it must"; \
 	else \
 	  echo "clock tree check missed a fault in the bad trees"; exit 1; \
 	fi

@@ -1,0 +1,155 @@
+Closure pass at the frozen outline
+==================================
+
+This pass lays both levels out at the frozen outline (slice 140.4 x
+155.52 um, block 323.04 x 641.28 um, row pitch 161.28 um) with the changes
+that the first two passes called for. Slack is at the slow corner with the
+specification's uncertainty and 5% derates. Before extraction it uses
+placement or global-routing estimates; "extracted" figures come from
+OpenROAD's extraction read back as SPEF. Runs were made at 4 to 6 threads
+beside each other on the 15-core machine.
+
+The slice, first build
+----------------------
+
+Flow of commit 1d90c57 (outline, names kept through synthesis, the
+``table_held`` change) with the later flow changes that leave the slice's
+result alone (scan stitcher, fences hook, ECO scripts). The synthesized
+netlist has 59,472 cells, as in the session that derived the outline.
+
+=================  ==========  ===========  ================================
+stage              WNS (ps)    utilization  notes
+=================  ==========  ===========  ================================
+placement          -13.4       52.29%       ideal clocks
+clock tree         -2.9        55.72%       hold +14.8 ps with the margin
+global routing     -12.0       56.47%       0 overflow, 26.5% of resources
+detailed routing   extracted   56.47%       0 violations, 53 min at 6
+                   +8.7                     threads, 20.96 GB peak
+=================  ==========  ===========  ================================
+
+Extracted, the routed slice has setup +8.7 ps (SS) and +176.4 ps (FF) and
+hold +27.8 ps (SS) and +3.5 ps (FF), with no slew or capacitance misses.
+
+The whole sign-off run on that database (``signoff run
+signoff/mce_slice.toml -j 6 --record``) passed 24 checks, among them
+timing at every corner in both modes (setup +8.7 ps, hold +3.4 ps), drc,
+lvs, routing, gatesim, power, clocks (skew 64 ps, port skew 37 ps), the
+register comparison with the RTL (the naming fix of the outline session is
+confirmed), coverage and mutants (90% of the general draw, 95% of the
+control draw, on the slice's own bench). ``rtl``, ``goals`` and ``record``
+failed only because their pending rows had nothing left to hold, and the
+rows were removed. Two items failed:
+
+- ``electrical``: ``test_mode`` meets the clock gates with no port buffer.
+  The floorplan inserts the buffer, and the buffer removal ahead of global
+  placement takes it out again. The floorplan now makes it dont_touch at
+  both levels.
+- ``ir``: 0.39% on VDD and 0.35% on VSS at 43.1 mW, over the slice's 0.3%.
+  The new bench keeps one slice busy all the time with bank requests in
+  the background, so its workload draws twice the 21.6 mW of the earlier
+  runs, and the density is 56.5% against 45.9%. The worst points sit on the
+  M1 and M2 rails between the vias to M5, so the M5 straps now stand at
+  2.7 um, half the M6 pitch.
+
+The project's target check gives 56.47% utilization (bounds 54% to 58%)
+and 2.67% SLVT.
+
+The ECO stage on the routed slice
+---------------------------------
+
+The stage was run on the same routed database in a build of its own, with
+its edits on. It swapped the six SRAM clock gates for ICGx4 and added 13
+hold buffers (hold margin 10 ps), released the 44 nets that those edits
+touched and routed them in 29 minutes at 4 threads, with 96 violations in
+the first iteration and none at the end. ``check_wires`` found every one of
+the other 67,126 nets with its wires unchanged::
+
+    check_wires: 44 nets released, 0 of them without wires, 67126 kept their wires, 0 changed and 0 are gone
+    check_wires: PASS
+
+==========  ==============  ==============
+extracted   before the ECO  after the ECO
+==========  ==============  ==============
+setup SS    +8.7 ps         +7.6 ps
+setup FF    +176.4 ps       +161.3 ps
+hold SS     +27.8 ps        +27.8 ps
+hold FF     +3.5 ps         +10.3 ps
+==========  ==============  ==============
+
+The earlier ECO took up every net because ``extract_parasitics`` rewrites
+the wires that it reads and drops the router's patches, and because the
+router read the root clock nets' spacing rule as violations against their
+own driver pins. Extraction now runs in a session of its own, and the rule
+is hidden from the router on the nets that keep their wires. Its slack
+figures had also been read with no parasitics at all, since
+``extract_parasitics`` does not annotate the timer, so the ECO-stage
+figures of the frozen-RTL pass are without wires.
+
+The top: fences
+---------------
+
+OpenROAD treats an INCLUSIVE region as exclusive in both global and
+detailed placement (GPL-0301, DPL-0036), so every spine cell joins the group
+of its branch: registers by name, or by the slice pin or port they touch,
+logic through its fan-in and fan-out. The groups are fenced in the spine by
+row band and released after global placement. Tie cells have the types
+CORE_TIEHIGH and CORE_TIELOW and must be grouped too, or global placement
+does not converge.
+
+Timing-driven global placement keeps the buffers that its repair inserts.
+They join no group, so it placed them outside every fence: with them kept,
+placement of the frozen-RTL netlist ended at -1,989 ps, with paths running
+between rows through buffers in the south end. Without them (only at a
+fenced level) the same netlist placed at -103.3 ps. Its worst paths ran
+from a port's grant in one row to a queue in another. The scan stitcher
+also stopped on that netlist, since the reset synchronizer's second stage
+sat behind two buffers; it now follows any number of them.
+
+The spine RTL change
+--------------------
+
+With the crossbar fenced, 31 of the 37 clock gates took an enable from
+another row. The spine now has 22 gates and none does (the specification,
+"RTL freeze and the outline"). The same fenced flow then placed the top at
++2.5 ps with ideal clocks (-0.3 ps in a trial with the slice's placement
+views). The top's bench passes on it (latency 8 to 8 cycles, 1000 path
+steps per kilocycle, mutants 27 of 30 and 18 of 20).
+
+The top: clock tree
+-------------------
+
+The row-node tree (``flow/tarberon_mce/clock.tcl``) trimmed each branch to
+its target in three rounds, with the slices' published insertion from the
+final views (placement estimates, slow corner):
+
+=======  ===================  =====================
+branch   spine mean (ps)      target (ps)
+=======  ===================  =====================
+south    764.4                763.8 (all slices)
+row 0    760.9                765.3
+row 1    771.6                762.7
+row 2    768.6                762.6
+row 3    771.8                764.6
+=======  ===================  =====================
+
+After the tree and repair, setup was -132.6 ps and hold +14.8 ps. At global
+routing (0 overflow, 21.9% of resources) setup stood at -102.0 ps. The
+worst path is ``job_data[74]`` into the dispatcher through 11 hold buffers.
+At the fast corner the dispatcher's gated registers are clocked 123 ps after
+the register that the port budgets count from, on the ungated part of the
+same tap's tree. The tree builder splits each tap's tree into a part for
+the gates and a part for the registers, and builds each gated net apart,
+so the trim by branch means leaves that gap inside a branch. The clock
+stage now also balances each branch's gated registers against its free
+ones, with a delay chain ahead of the earlier part's root.
+
+The second worst path was chain 7's output from slice 7 to its port, about
+500 um, which missed its 94 ps outside budget by 72 ps; the outputs now
+leave 20 ps outside, with the reason in the SDC.
+
+Not run in this pass
+--------------------
+
+Detailed routing, the ECO stage, the final stage and sign-off at the top;
+flat timing, the clock-tree check and scan shift on final netlists of both
+levels; the top's drc.
