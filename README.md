@@ -9,32 +9,34 @@ crossbar to the shared Sobol direction table. It is built in ASAP7 at
 1.06 GHz (943 ps) and is signed off at two levels, `mce_slice` and the top
 `tarberon_mce`.
 
-![routed slice](runs/images/mce_slice_routed.png)
+![placed block, slices and fenced spine](runs/images/tarberon_mce_frozen_place.png)
 
-**Status: not signed off.** The RTL is frozen (specification, "RTL freeze and
-the outline"). Both levels are routed to GDS at the trial outlines (slice
-146.88 x 172.8 um, block 336 x 710.4 um) and both have been through
-`signoff run`; neither says `SIGNOFF PASS`. Every miss is in
-`signoff/pending` with its figure and cause. Figures come from the runs in
-[runs/index.rst](runs/index.rst): the slice's from the first full pass
-(flow of commit 5bfde2e, RTL unchanged since in its netlist), the top's from
-the frozen-RTL pass (RTL of commit 0853806, whose netlists are those of the
-freeze at 13a7c05; flow of commit 44d8471, GDS stream of commit 86f387e); bench figures from `signoff run --only
-lock,design,bench` at both levels.
+**Status: not signed off.** Both levels are laid out at the frozen outline
+(slice 140.4 x 155.52 um, block 323.04 x 641.28 um, the specification's
+"RTL freeze and the outline"). The slice has been routed and through a
+whole `signoff run`, which failed on two items (below); the top has been
+taken to global routing and not yet routed at this outline. Every open item
+is in `signoff/pending` with its figure and cause. Figures come from
+[runs/closure_pass.rst](runs/closure_pass.rst): the slice's from its whole
+sign-off run on the database built by the flow of commit 1d90c57 (the run
+at commit 2b37718), the top's from its placement and global routing with
+the spine RTL of commit 2f375b4 and the flow of commit 94f0ff2; bench
+figures from `signoff run --only lock,design,bench` at both levels.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 943 ps at SS, 0.63 V, 100 C, 5% OCV | slice, sign-off: +10.2 ps; top, sign-off: -35.1 ps (27 endpoints, crossbar gate enables); flat, both levels extracted: -56.7 ps | runs/first_full_pass.rst, runs/frozen_rtl_pass.rst |
-| hold | met at every corner | slice, sign-off: +1.5 ps at FF; top, sign-off: -29.5 ps at FF (545 endpoints, spine to slice inputs); flat: -45.4 ps at FF | runs/first_full_pass.rst, runs/frozen_rtl_pass.rst |
-| sustained rate | 1 path step a cycle (8 slices) | 1000 path steps per kilocycle | bench `workload` |
-| direction-table read latency | at most 8 cycles, equal for every bank | 8 to 8 cycles, all 64 slice and bank pairs | bench `latency` |
-| slice size | about 26,000 cells, 6 macros | 58,765 cells synthesized, 65,722 routed (without fill), 6 macros | runs/first_full_pass.rst |
-| top size (spine) | about 17,000 cells | 36,160 synthesized, 39,252 routed (without fill and taps) | runs/frozen_rtl_pass.rst |
-| slice utilization | 56% routed | 45.9% routed in the trial outline; the outline for 56% (126.576 x 172.8 um) is derived in the specification and not yet laid out | `check_targets.tcl` |
-| SLVT share | at most 32% | 2.6% (slice), 0.08% (top), routed | `check_targets.tcl` |
-| channels between slices | at most 10 um | 5.76 um, all six, routed top | `check_targets.tcl` |
-| static IR drop | 0.3% slice, 1.7% top | slice: 0.27% (VDD) and 0.26% (VSS) at 21.6 mW; top: 0.93% and 1.08%, with the slices at no power and fed over the M9 pins, not from bumps | runs/frozen_rtl_pass.rst |
-| coverage | 90% of lines and branches | top 99.16% and 98.75%, slice 98.92% and 98.39% | CI |
+| core clock, setup | 943 ps at SS, 0.63 V, 100 C, 5% OCV | slice, sign-off: +8.7 ps; top: +2.5 ps placed (ideal clocks), -102.0 ps at global routing (estimate; inputs into the dispatcher behind hold buffers, see the record); flat: not run at this outline | runs/closure_pass.rst |
+| hold | met at every corner | slice, sign-off: +3.4 ps at FF; top: +15.0 ps at global routing (estimate, with the flow's 15 ps margin) | runs/closure_pass.rst |
+| sustained rate | 1 path step a cycle (8 slices) | 1000 path steps per kilocycle | top bench `workload` |
+| direction-table read latency | at most 8 cycles, equal for every bank | 8 to 8 cycles, all 64 slice and bank pairs | top bench `latency` |
+| slice size | about 26,000 cells, 6 macros | 59,466 cells synthesized, 66,477 routed (without fill), 6 macros | slice sign-off |
+| top size (spine) | about 17,000 cells | 38,068 placed (without fill and taps) | top early check |
+| slice utilization | 56% routed | 56.47% routed (bounds 54% to 58%) | `check_targets.tcl` |
+| block outline | height 1.9 to 2.1 times the width, under 210,000 um2 | 323.04 x 641.28 um, 1.99, 207,159 um2 | floorplan check |
+| SLVT share | at most 32% | 2.67% (slice, routed), 0.7% (top, global routing) | `check_targets.tcl`, stage record |
+| static IR drop | 0.3% slice, 1.7% top | slice: 0.39% (VDD) and 0.35% (VSS) at 43.1 mW, over its share; top: not run at this outline | slice sign-off |
+| coverage | 90% of lines and branches | top 99.17% and 98.78%, slice 99.53% and 99.53% | CI |
+| mutants | 26 of 30 and 14 of 20 | top 27 and 18, slice 27 and 19 | CI, slice sign-off |
 
 ## Layout of the repository
 
@@ -70,49 +72,45 @@ make scan-shift scan-shift-bad  # scan shift through every chain, and its bad in
 make check-targets check-clock-tree flat-timing    # each also has a -bad target
 ```
 
-The test command of continuous integration is `bash .ci/run`. It runs the
-model's checks, the unit benches, `signoff run --only lock,design,bench,coverage` at both
-levels with mutants at the top, the four-state run, the slice flow through
-global placement with the floorplan check, and `signoff run --early` at both
-levels.
+The test command of continuous integration is `bash .ci/run`. It runs four
+groups side by side with their own thread shares: the model's checks, the
+unit benches and the four-state run; `signoff run --only
+lock,design,bench,mutants,coverage` at each level; and the slice flow through
+placement with the floorplan check, the slice's abstract, the top's
+synthesis and `signoff run --early` at both levels. A whole run from a
+clean copy took 19.75 minutes on 15 threads. The top's floorplan check needs
+the top placed, which would bring CI to about 30 minutes, so it runs only
+with `CI_TOP_PLACE=1`.
 
 ## What is closed and what is open
 
 Closed: specification and interface, the design review with its tests, the
-full RTL at eight slices and its freeze, the reference model, the
-self-checking bench (both figures printed; at the top 28 of 30 and 19 of 20
-mutants caught), unit benches of the crossbar and Sobol generators,
-coverage at both levels in CI, the four-state reset run, both levels routed
-with no router violations and streamed to GDS, the slice's views, the top's
-designed clock tree, scan shift through every chain of both routed
-netlists, the project's own checks with their bad inputs, and gate-level
-runs from random starts at the top.
+full RTL at eight slices with the spine change after the freeze (no clock
+gate's enable crosses rows), the reference model, the self-checking benches
+of the top and of the slice, coverage and mutants at both levels in CI,
+unit benches, the four-state reset run, the slice routed at the frozen
+outline with 0 router violations and 56.47% utilization, the slice's whole
+sign-off run on every item but the two below (timing in both modes at
+every corner, drc, lvs, the register comparison with the RTL, gatesim,
+power, clocks, mutants), the ECO stage on the routed slice (44 nets routed
+again, every other net's wires unchanged), the top placed in fences by row
+with the row-node clock tree and scan chains ordered by branch, and the
+top's sdc with real budgets on every port.
 
-Open, each listed in `signoff/pending` with its figure and cause:
+Open, each in `signoff/pending` with its figure and cause:
 
-- Top timing after routing: setup -35.1 ps at the crossbar ports' gate
-  enables and hold -29.5 ps at FF into the slices. The placer drew the
-  crossbar to the middle of the spine instead of beside each row, and the
-  slices' clocks arrive 52 to 110 ps after the spine's, because the trim at
-  the port was measured on placement estimates. Repair on the routed
-  database is off: the ECO stage's detailed routing took up every net again.
-- Top electrical (136 pins over the slew limit on the extracted routing),
-  clock-pin slew and port skew in the spine's register tree, and the chain
-  ports' zero functional budget (sdc).
-- The slice: its utilization (45.9%, the derived outline not yet laid out),
-  the test-mode port buffer (electrical), the register comparison with the
-  RTL (naming after synthesis; cause found, fix needs a rebuild), the mutant
-  score (22 of 30 caught in the last run; two more, and one control
-  mutant, caught by hand since).
-- Flat timing across both levels, and the top's IR drop from real bump
-  positions with the slices' power.
-- The top's drc, which did not finish: the deck takes about 15 minutes a
-  window and the top has 490 windows.
-- `make signoff` exists but has not been run end to end; its stages and
-  checks were run one by one, as the run records say.
+- The slice: the `test_mode` port buffer, which the buffer removal ahead of
+  global placement took out (the floorplan now makes it dont_touch), and
+  its IR drop at the new density and the slice bench's workload, 0.39% on
+  VDD (the M5 straps now stand at half the M6 pitch). A slice built with
+  both fixes is not yet signed off.
+- The top at the frozen outline: detailed routing, the ECO stage and the
+  whole sign-off run; at global routing the dispatcher's inputs miss setup
+  behind hold buffers that a 60 ps gap between the gated and free parts of
+  the south branch called for, which the clock stage now balances.
+- Flat timing, the clock-tree check on extracted parasitics and scan shift
+  on the final netlists of this outline.
+- The top's drc: the deck took about 15 minutes a window over 490 windows
+  in the last measured run.
+- `make signoff` from a clean checkout has not been run end to end.
 
-The next pass lays out both levels at the derived outline with: the
-crossbar's stages fenced beside their rows, the trim measured on extracted
-parasitics, post-route repair that routes only the changed nets, the slice
-synthesized with its register names kept, and the test-mode port buffer in
-the slice.
