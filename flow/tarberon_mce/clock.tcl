@@ -189,6 +189,123 @@ proc branch_sides {branch} {
   return [list slices$row [list [[$block findInst clock_tap_row_$row] findITerm A]] $slice_pins]
 }
 
+# The tree builder makes each gated net's tree apart from its tap's tree,
+# and splits each tap's tree into a part for the gates and a part for the
+# registers (the net named after the tap with _regs). A shallow gated tree
+# then reaches its registers up to about 100 ps before a deep one at the
+# fast corner. Within each branch, every part (a gate's registers, or the
+# registers on the tap itself) that is early against the branch's latest
+# part gets a delay chain ahead of its root, measured with one buffer first,
+# as the branches are below.
+
+# The gate that a register hangs below, or "" for one on its tap's tree
+proc clock_gate_of {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set step 0} {$step < 40 && $net ne "NULL"} {incr step} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [string match clock_tap_* [$driver getName]]} {
+      return ""
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Mean rising arrival in ps of each part of each branch: {branch {part mean}}
+proc part_arrivals {} {
+  sta::worst_slack_cmd max
+  set arrivals {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set inst [$pin instance]
+    if {[[$inst cell] name] eq "mce_slice"} {
+      continue
+    }
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL" || ![regexp {^\S+ \S+ \S+ clk [v^]} [$path tag]]} {
+      continue
+    }
+    set db_inst [sta::sta_to_db_inst $inst]
+    set branch [spine_branch [$db_inst getName]]
+    if {$branch eq ""} {
+      continue
+    }
+    set gate [clock_gate_of $db_inst]
+    set part [expr {$gate eq "" ? "free" : [$gate getName]}]
+    dict lappend arrivals [list $branch $part] [expr {[$path arrival] * 1e12}]
+  }
+  set means {}
+  dict for {key values} $arrivals {
+    dict set means {*}$key [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  }
+  return $means
+}
+
+# Root of a part: the gate's clock pin, or the loads of the tap net that lead
+# (through the delay chains of earlier rounds) to its _regs net
+proc part_loads {branch part} {
+  set block [ord::get_db_block]
+  if {$part ne "free"} {
+    return [list [[$block findInst $part] findITerm CLK]]
+  }
+  set tap [expr {$branch eq "south" ? "clock_tap_south" : "clock_tap_row_[string range $branch 3 end]"}]
+  set loads {}
+  foreach iterm [[[[$block findInst $tap] findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set output [[$iterm getInst] findITerm Y]
+    while {$output ne "NULL" && [string match clock_part_* [[$output getInst] getName]]} {
+      set next [lindex [lsearch -all -inline -not [[$output getNet] getITerms] $output] 0]
+      set output [[$next getInst] findITerm Y]
+    }
+    if {$output ne "NULL" && [string match *_regs [[$output getNet] getName]]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+set part_step {}
+set chains 0
+for {set round 0} {$round < 3} {incr round} {
+  set means [part_arrivals]
+  set changed {}
+  dict for {branch parts} $means {
+    set latest [tcl::mathfunc::max {*}[dict values $parts]]
+    dict for {part mean} $parts {
+      set gap [expr {$latest - $mean}]
+      set step [expr {[dict exists $part_step "$branch $part"] ? [dict get $part_step "$branch $part"] : 15.0}]
+      set buffers [expr {$round == 0 ? 1 : int(round($gap / $step))}]
+      set loads [part_loads $branch $part]
+      if {$gap < 8.0 || $buffers == 0 || ![llength $loads]} {
+        continue
+      }
+      puts [format "clock: %s %s %.1f ps, latest %.1f ps, %d buffers" $branch $part $mean $latest $buffers]
+      delay_chain clock_part_$chains $loads $buffers 0
+      incr chains
+      dict set changed [list $branch $part] [list $mean $buffers]
+    }
+  }
+  if {![dict size $changed]} {
+    break
+  }
+  estimate_parasitics -placement
+  set after [part_arrivals]
+  dict for {key entry} $changed {
+    lassign $entry mean buffers
+    set moved [expr {[dict get $after {*}$key] - $mean}]
+    dict set part_step [join $key] [expr {max(5.0, $moved / $buffers)}]
+  }
+}
+
 set chain_count {}
 set step {}
 foreach branch {south row0 row1 row2 row3} {

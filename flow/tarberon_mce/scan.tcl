@@ -61,8 +61,11 @@ proc serpentine {insts band_dbu} {
 # A negative-level latch after the last flop of a branch, on that flop's clock
 # net, so that the next branch samples the bit half a cycle later. Its name
 # extends the launching flop's, so that spine_branch gives it the flop's
-# branch when the clock tree sorts the sinks of clk.
-proc lockup_latch {launcher branch data} {
+# branch when the clock tree sorts the sinks of clk. It stands beside the
+# receiving flop or slice pin: the hop into the latch has a whole cycle and
+# the hop out of it half of one, and the functional mode times both, since
+# the scan flops' checks on SI do not depend on scan enable.
+proc lockup_latch {launcher branch data receiver} {
   set block [ord::get_db_block]
   set name "[$launcher getName]_scan_lockup"
   set latch [odb::dbInst_create $block [[ord::get_db] findMaster $::lockup_latch] $name]
@@ -72,7 +75,13 @@ proc lockup_latch {launcher branch data} {
   [$latch findITerm D] connect $data
   set output [odb::dbNet_create $block "${name}_q"]
   [$latch findITerm Q] connect $output
-  lassign [$launcher getLocation] x y
+  if {[[$receiver getMaster] isBlock]} {
+    set pin_box [[$receiver findITerm "scan_in\[0\]"] getBBox]
+    set x [$pin_box xMin]
+    set y [$pin_box yMin]
+  } else {
+    lassign [$receiver getLocation] x y
+  }
   $latch setLocation $x $y
   $latch setPlacementStatus PLACED
   if {[llength [$clock getBTerms]] && [spine_branch $name] ne $branch} {
@@ -215,7 +224,7 @@ proc stitch_scan_chains {enable_port plan band} {
       set members [dict get $parts $index "$clock $branch"]
       foreach inst $members {
         if {$launcher ne "" && $branch ne $launch_branch} {
-          set previous [lockup_latch $launcher $launch_branch $previous]
+          set previous [lockup_latch $launcher $launch_branch $previous $inst]
           incr latches
         }
         set si [$inst findITerm SI]
@@ -241,7 +250,7 @@ proc stitch_scan_chains {enable_port plan band} {
         }
       }
       if {$launcher ne ""} {
-        set previous [lockup_latch $launcher $launch_branch $previous]
+        set previous [lockup_latch $launcher $launch_branch $previous $inst]
         incr latches
       }
       set bit 0
