@@ -118,34 +118,81 @@ steps per kilocycle, mutants 27 of 30 and 18 of 20).
 The top: clock tree
 -------------------
 
-The row-node tree (``flow/tarberon_mce/clock.tcl``) trimmed each branch to
+The row-node tree (``flow/tarberon_mce/clock.tcl``) trims each branch to
 its target in three rounds, with the slices' published insertion from the
-final views (placement estimates, slow corner):
+final views of the first slice build (placement estimates, slow corner).
+Four runs of the clock and global-routing stages decided its form; the
+first three started from the same placement, the fourth from a new global
+placement with the lockup latches moved:
+
+=====  ==========================================  ===========  =========  ==========
+run    clock stage                                 after tree   at global  hold at
+                                                   and repair   routing    global
+                                                   (ps)         (ps)       routing
+=====  ==========================================  ===========  =========  ==========
+1      branches trimmed by their means             -132.6       -102.0     +15.0
+2      and each branch's gated and free halves     -131.4       stopped    
+       (measured on a subset of the registers)
+3      halves measured on every register           -129.3       -57.0      +14.7
+4      every gated part trimmed to the branch's    +7.7         -42.7      +15.0
+       latest; latches beside their receivers
+=====  ==========================================  ===========  =========  ==========
+
+In run 1 every branch's spine mean stood within 9 ps of its slices', but
+the worst path at global routing was ``job_data[74]`` into the dispatcher
+through 11 hold buffers. At the fast corner the ports' reference register
+(``command_round``, below a gate with a shallow tree) was clocked about
+95 ps before the dispatcher's registers (below a gate with 955 sinks), and
+the port's hold budget at the reference asked for that delay. The tree
+builder builds every gated net apart from its tap's tree and splits each
+tap's tree into a part for the gates and a part for the registers, so the
+trim by branch means left the parts of a branch up to 124 ps apart (south
+branch, slow corner). The clock stage now delays every part that is early
+against its branch's latest, which brought the south branch's parts within
+about 23 ps in run 4. The first attempt at it (run 2) looked up the
+registers by their database names, which missed every name with a bracket
+in its hierarchy, and it was stopped before global routing.
+
+Runs 1 and 3 also showed scan hops from the south end's lockup latches
+into rows 2 and 3 at -53.8 and -62.0 ps: half a cycle over about 400 um,
+timed in the functional mode because the scan flops' checks on SI do not
+depend on scan enable. The latch now stands beside its receiving flop or
+slice pin, so the long wire is in the whole-cycle hop into it; in run 4
+none of those paths is among the misses. Chain 7's output from slice 7 to
+its port (about 500 um) missed a 94 ps outside budget by 72 ps in run 1,
+and the outputs now leave 20 ps outside, with the reason in the SDC.
+
+After run 4 the branches stand at these means against their targets (slow
+corner, placement estimates):
 
 =======  ===================  =====================
 branch   spine mean (ps)      target (ps)
 =======  ===================  =====================
-south    764.4                763.8 (all slices)
-row 0    760.9                765.3
-row 1    771.6                762.7
-row 2    768.6                762.6
-row 3    771.8                764.6
+south    774.0                763.4 (all slices)
+row 0    763.8                763.6
+row 1    771.1                762.7
+row 2    768.1                762.7
+row 3    775.3                764.6
 =======  ===================  =====================
 
-After the tree and repair, setup was -132.6 ps and hold +14.8 ps. At global
-routing (0 overflow, 21.9% of resources) setup stood at -102.0 ps. The
-worst path is ``job_data[74]`` into the dispatcher through 11 hold buffers.
-At the fast corner the dispatcher's gated registers are clocked 123 ps after
-the register that the port budgets count from, on the ungated part of the
-same tap's tree. The tree builder splits each tap's tree into a part for
-the gates and a part for the registers, and builds each gated net apart,
-so the trim by branch means leaves that gap inside a branch. The clock
-stage now also balances each branch's gated registers against its free
-ones, with a delay chain ahead of the earlier part's root.
+At global routing in run 4 there is no overflow (21.9% of resources, M3
+the fullest at 42.9%), hold is +15.0 ps with the flow's 15 ps margin, and
+setup misses at four endpoints, -42.7 ps at worst::
 
-The second worst path was chain 7's output from slice 7 to its port, about
-500 um, which missed its 94 ps outside budget by 72 ps; the outputs now
-leave 20 ps outside, with the reason in the SDC.
+    job_valid (in) -> input224 -> _37854_ (OR5x2) -> u_dispatch.u_gate.u_icg/ENA   -42.2
+    u_reduce.add_old[15]$_DFFE_PP_/D                                              -11.1
+    u_xbar.g_row[0].g_bank[0].u_port.bkq_word[0]$_DFFE_PP_/D                      -10.3
+    u_xbar.g_row[0].g_bank[0].u_port.bank_tag[0]$_SDFFCE_PP1P_/D                   -8.8
+
+The first is a port reaching a clock-gate enable: ``job_valid`` has 470 ps
+of the period outside, and the dispatcher's gate is clocked about 310 ps
+ahead of its 955 registers. It is the same hazard as the cross-row
+enables, and its fix is in the RTL (the dispatcher's capture registers on
+load enables, so no port reaches a gate's enable). Detailed routing of the
+top waits for it. The placed top passes the project's floorplan check
+(outline, aspect 1.985, pins on tracks, row pitch 161.28 um, channels,
+scan chains by branch with two latches each), and the check fails each of
+the 14 faults of its bad copy.
 
 Not run in this pass
 --------------------

@@ -80,6 +80,47 @@ an estimate. Area is standard-cell area without fill, decap and taps.
      - 0 router violations
      - 5,471 (sign-off)
 
+   * - :doc:`closure_pass`
+     - 1d90c57 (flow), signed off at 2b37718
+     - ``mce_slice``
+     - routed at the frozen outline, GDS, whole sign-off run (electrical and ir failed)
+     - +8.7 (sign-off, SS)
+     - 0
+     - +3.4 (sign-off, FF)
+     - 0 at global routing
+     - 0 router violations
+     - 8,886 (sign-off)
+   * - :doc:`closure_pass`
+     - 2b37718 (ECO stage)
+     - ``mce_slice``
+     - ECO stage on the routed slice: 13 hold buffers, 6 gates swapped, 44 nets routed again
+     - +7.6 (extracted, SS)
+     - 0
+     - +10.3 (extracted, FF)
+     - not run
+     - 0 router violations
+     - not measured
+   * - :doc:`closure_pass`
+     - 2f375b4 (RTL), 94f0ff2 (flow), runs 1 to 3
+     - ``tarberon_mce``
+     - global routing at the frozen outline, clock stage tried three ways
+     - -102.0, -57.0 (estimate)
+     - -382.4, -182.6
+     - +15.0, +14.7 (estimate)
+     - 0 at global routing
+     - not routed
+     - 6,678 (run 1)
+   * - :doc:`closure_pass`
+     - 2f375b4 (RTL), d5d9de6 (flow), run 4
+     - ``tarberon_mce``
+     - global routing at the frozen outline; gated parts trimmed, latches moved
+     - -42.7 (estimate)
+     - -42.7
+     - +15.0 (estimate)
+     - 0 at global routing
+     - not routed
+     - not measured
+
 Pictures of the placed and routed levels are in ``runs/images``.
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run;
 it is written by ``signoff run --record``, whose ``record`` check compares

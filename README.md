@@ -9,7 +9,7 @@ crossbar to the shared Sobol direction table. It is built in ASAP7 at
 1.06 GHz (943 ps) and is signed off at two levels, `mce_slice` and the top
 `tarberon_mce`.
 
-![placed block, slices and fenced spine](runs/images/tarberon_mce_frozen_place.png)
+![block at global routing, slices and fenced spine](runs/images/tarberon_mce_frozen_grt.png)
 
 **Status: not signed off.** Both levels are laid out at the frozen outline
 (slice 140.4 x 155.52 um, block 323.04 x 641.28 um, the specification's
