@@ -20,12 +20,12 @@ is in `signoff/pending` with its figure and cause. Figures come from
 [runs/closure_pass.rst](runs/closure_pass.rst): the slice's from its whole
 sign-off run on the database built by the flow of commit 1d90c57 (the run
 at commit 2b37718), the top's from its placement and global routing with
-the spine RTL of commit 2f375b4 and the flow of commit 94f0ff2; bench
+the spine RTL of commit 2f375b4 and the flow of commit d5d9de6; bench
 figures from `signoff run --only lock,design,bench` at both levels.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 943 ps at SS, 0.63 V, 100 C, 5% OCV | slice, sign-off: +8.7 ps; top: +2.5 ps placed (ideal clocks), -102.0 ps at global routing (estimate; inputs into the dispatcher behind hold buffers, see the record); flat: not run at this outline | runs/closure_pass.rst |
+| core clock, setup | 943 ps at SS, 0.63 V, 100 C, 5% OCV | slice, sign-off: +8.7 ps; top: +1.0 ps placed (ideal clocks), +7.7 ps after the clock tree, -42.7 ps at global routing (estimate; job_valid into the dispatcher's clock-gate enable); flat: not run at this outline | runs/closure_pass.rst |
 | hold | met at every corner | slice, sign-off: +3.4 ps at FF; top: +15.0 ps at global routing (estimate, with the flow's 15 ps margin) | runs/closure_pass.rst |
 | sustained rate | 1 path step a cycle (8 slices) | 1000 path steps per kilocycle | top bench `workload` |
 | direction-table read latency | at most 8 cycles, equal for every bank | 8 to 8 cycles, all 64 slice and bank pairs | top bench `latency` |
@@ -105,9 +105,10 @@ Open, each in `signoff/pending` with its figure and cause:
   VDD (the M5 straps now stand at half the M6 pitch). A slice built with
   both fixes is not yet signed off.
 - The top at the frozen outline: detailed routing, the ECO stage and the
-  whole sign-off run; at global routing the dispatcher's inputs miss setup
-  behind hold buffers that a 60 ps gap between the gated and free parts of
-  the south branch called for, which the clock stage now balances.
+  whole sign-off run. At global routing it misses setup by 42.7 ps, from
+  the `job_valid` port into the dispatcher's clock-gate enable; the fix is
+  in the dispatcher's RTL (no port may reach a gate's enable), and routing
+  waits for it.
 - Flat timing, the clock-tree check on extracted parasitics and scan shift
   on the final netlists of this outline.
 - The top's drc: the deck took about 15 minutes a window over 490 windows
