@@ -251,8 +251,10 @@ levels were laid out again at that outline.
        140.4 x 155.52 um and a row pitch of 161.28 um.
      - Floorplan check at both levels (``make floorplan-check`` and
        ``make floorplan-check-top``): outline on the grids, pins on tracks,
-       row pitch, aspect 1.9 to 2.1. Its runs on the placed slice and top
-       at the frozen outline are open.
+       row pitch, aspect 1.9 to 2.1. Passed on the placed slice and the
+       placed top at the frozen outline (aspect 1.985, every pin of every
+       row on the top's tracks, row pitch 840 M6 pitches), and each bad
+       copy fails every listed fault (closure pass record).
    * - 26
      - With the crossbar fenced by row, the clock-gate enables built from
        the OR of the requests (each port reads all eight queues), from
@@ -267,9 +269,13 @@ levels were laid out again at that outline.
        at most about 100 um apart.
      - Top setup at SS and hold at FF in sign-off on the routed, extracted
        top, and the clock-tree check per row branch
-       (``make check-clock-tree``). Both runs at the frozen outline are
-       open. On the changed spine RTL the bench passes with every bank at 8
-       cycles and 1000 path steps per kilocycle, and ``make xprop`` passes.
+       (``make check-clock-tree``). Both runs on the routed top at the
+       frozen outline are open. On the changed spine RTL the bench passes
+       with every bank at 8 cycles and 1000 path steps per kilocycle, and
+       ``make xprop`` passes. At global routing of the fenced top no path
+       into a gate enable from another row is among the misses; one from
+       the ``job_valid`` port into the dispatcher's gate is (-42.2 ps), with
+       its fix in the dispatcher's RTL.
    * - 27
      - Chains are stitched by location bands and split by count, so the
        chains of row 1's slices hold row 0's registers and chains 4 to 7
@@ -285,7 +291,8 @@ levels were laid out again at that outline.
      - Shift-mode hold at FF in sign-off and in flat timing
        (``make flat-timing``), and scan shift through every chain
        (``make scan-shift``), on the routed top at the frozen outline. All
-       three runs are open.
+       three runs are open. On the placed top every chain runs south, row,
+       slice with two lockup latches, which the floorplan check verifies.
 
 Plan faults found on the routed top
 -----------------------------------
@@ -319,7 +326,10 @@ in the frozen-RTL pass. Both fixes are in "Floorplan and clocking".
        of their own at the port.
      - Top hold at FF and setup at SS in sign-off, flat timing, and the
        clock-tree check per branch, on the routed and extracted top at the
-       frozen outline. All of these runs are open.
+       frozen outline. All of these runs are open. With placement
+       estimates every branch's spine mean stands within 11 ps of its
+       target at the slow corner, and hold at global routing is +15.0 ps
+       with the flow's margin.
    * - 29
      - The plan put each row's crossbar stages beside that row's slice
        pins, but nothing held them there, and the placer drew all eight
@@ -333,4 +343,6 @@ in the frozen-RTL pass. Both fixes are in "Floorplan and clocking".
        sits in the fence of the registers that it drives. The south end's
        logic takes the lower part of row 0's band.
      - Top setup at SS in sign-off on the routed top at the frozen outline,
-       with the placed top's picture. The run is open.
+       with the placed top's picture. The run is open. The fenced top
+       places at +1.0 ps with ideal clocks, against -1,989 ps when the
+       placer's kept buffers landed outside the fences.
