@@ -239,9 +239,13 @@ every input and 4 fF on every output, in both modes.
      - clk
      - 470 ps, held low
      - 3.0 ns
-   * - ``scan_in[7:0]`` (in), ``scan_out[7:0]`` (out)
+   * - ``scan_in[7:0]`` (in)
      - clk
      - 94 ps
+     - 3.0 ns
+   * - ``scan_out[7:0]`` (out)
+     - clk
+     - 20 ps
      - 3.0 ns
    * - ``scan_in[8]`` (in), ``scan_out[8]`` (out)
      - pclk
@@ -286,10 +290,14 @@ M7         straps 0.544 um wide over the slices and the spine, every
 M1, M2     rails of the spine's standard-cell rows
 =========  ==============================================================
 
-The plan feeds the top at bump positions on M9. No bump pitch has been set
-for the engine yet, so the sign-off configuration has no bump positions,
-and every IR figure so far was computed with each net fed along all of its
-M9 stripes.
+The top is fed from bumps on a 43.2 um square array, two mesh pitches,
+with VDD and VSS alternating along both axes. Each bump column stands over
+a pair of VSS and VDD M9 straps, whose first pair lies 4.54 um from the
+block's west edge, and the first bump row 21.6 um above its south edge
+(``scripts/bump_sources.tcl`` writes the positions into the sign-off
+configuration). The die's bump array must land on these positions. The IR
+figures below that predate the array were computed with each net fed along
+all of its M9 stripes.
 
 The 2% static drop per rail is shared between the levels, since their drops
 add: 0.3% in the slice and 1.7% at the top. Both shares count from the M9
@@ -343,19 +351,22 @@ no chain mixes clocks. Shifting takes ``scan_en`` high and both clocks at
 ``test_mode`` holds every clock gate open. Every flop of the block is on a
 chain, the reset synchronizers included.
 
-=======  ======  =====================================  ==============================
-chain    clock   contents                               flops (frozen-RTL pass)
-=======  ======  =====================================  ==============================
-0 to 7   clk     spine registers, then slice s's four   8,429 or 8,430
-                 chains of 1,915
-8        pclk    the APB block                          97
-=======  ======  =====================================  ==============================
+=======  ======  =============================================  ==========================
+chain    clock   contents                                       flops, placed top
+=======  ======  =============================================  ==========================
+0 to 7   clk     a share of the south end's registers, a share  772 or 773 in the spine,
+                 of row s/2's spine registers, then slice s's   then 4 x 1,915 in the slice
+                 four chains, with a lockup latch at each of
+                 the two changes of branch
+8        pclk    the APB block                                  97
+=======  ======  =============================================  ==========================
 
-These lengths are from ``make scan-shift-top`` on the routed netlists of
-the frozen-RTL pass, where every chain returned its pattern after the
-flush. At the frozen outline the chains are ordered by clock branch, with a
-lockup latch wherever a chain changes branch, so their lengths change. They
-are not yet measured.
+These lengths are from the floorplan check on the placed top at the frozen
+outline (closure pass record). The lockup latches are DLLx1 cells named
+after their launching flop with ``_scan_lockup``, clocked from the
+launching flop's clock net and placed beside the receiving flop or slice
+pin. Scan shift through every chain has not yet run on the final netlists
+of this outline.
 
 What was not checked
 --------------------
