@@ -292,7 +292,7 @@ M1, M2     rails of the spine's standard-cell rows
 
 The top is fed from bumps on a 43.2 um square array, two mesh pitches,
 with VDD and VSS alternating along both axes. Each bump column stands over
-a pair of VSS and VDD M9 straps, whose first pair lies 4.54 um from the
+a pair of VSS and VDD M9 straps, the first pair centred 4.54 and 7.74 um from the
 block's west edge, and the first bump row 21.6 um above its south edge
 (``scripts/bump_sources.tcl`` writes the positions into the sign-off
 configuration). The die's bump array must land on these positions. The IR
