@@ -358,6 +358,15 @@ that reason. The changes since the freeze are these:
   sign-off's register comparison could not match 22 registers. The constant
   bit is now put back where the register is read, and the function is
   unchanged.
+- The dispatcher's clock gate no longer opens on ``job_valid``. Its deep
+  gated tree puts the gate's clock pin about 310 ps ahead of its registers,
+  so the top's report at global routing missed setup by -42.2 ps from the
+  ``job_valid`` port, 470 ps into the cycle, to the gate's enable. The beat
+  register ``beat_data`` now sits on the free clock and loads on
+  ``accept``, and the gate opens only on ``rst``, ``beat_keep``, ``issue``
+  and ``emit``, which come from registers alone. No input port reaches the
+  enable any more, and the gate clocks 827 registers instead of 955. Every
+  cycle at the ports is unchanged.
 - The spine was changed for the top's closure, as described below.
 
 With each row's crossbar stages fenced beside its slices and clocked from

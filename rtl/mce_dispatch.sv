@@ -102,7 +102,7 @@ module mce_dispatch
 
   mce_clock_gate u_gate (
     .clk(clk),
-    .enable(rst | job_valid | beat_keep | issue | emit),
+    .enable(rst | beat_keep | issue | emit),
     .test_enable(test_en),
     .gclk(gclk)
   );
@@ -136,14 +136,21 @@ module mce_dispatch
     end
   end
 
+  // beat capture
+  // The beat is taken on the free clock with accept as its load enable, so
+  // that the job_valid port does not reach the gate's enable. The gate is
+  // clocked about 310 ps ahead of its registers, which the port's input
+  // budget cannot spare.
   always_ff @(posedge clk) begin
     beat_last <= complete;
     beat_slot <= take_header ? 2'd0 : next_beat;
+    if (accept) begin
+      beat_data <= job_data;
+    end
   end
 
   // descriptor store, one cycle behind acceptance
   always_ff @(posedge gclk) begin
-    beat_data <= job_data;
     if (beat_keep) begin
       case (beat_slot)
         2'd0: begin
