@@ -106,9 +106,10 @@ Open, each in `signoff/pending` with its figure and cause:
   both fixes is not yet signed off.
 - The top at the frozen outline: detailed routing, the ECO stage and the
   whole sign-off run. At global routing it misses setup by 42.7 ps, from
-  the `job_valid` port into the dispatcher's clock-gate enable; the fix is
-  in the dispatcher's RTL (no port may reach a gate's enable), and routing
-  waits for it.
+  the `job_valid` port into the dispatcher's clock-gate enable. The
+  dispatcher's RTL no longer lets a port reach a gate's enable (commit
+  d290442, bench, coverage and mutants passed), and the top is being laid
+  out again with it.
 - Flat timing, the clock-tree check on extracted parasitics and scan shift
   on the final netlists of this outline.
 - The top's drc: the deck took about 15 minutes a window over 490 windows
