@@ -28,11 +28,3 @@ place_block [find_instance *u_state.u_macro] [expr {$weight_x + $wide + 1.08}] $
 
 # pins on the spine edge
 place_edge_pins $pin_edge $pin_span $pin_groups $pin_layers $pin_slot $pin_group_gap $pin_length
-
-# The functional constraints hold test_mode constant, and buffer_ports skips
-# inputs under case analysis, so its port buffer is inserted here.
-insert_buffer -net test_mode -buffer_cell BUFx4_ASAP7_75t_L -buffer_name test_mode_port_buffer
-# dont_touch keeps it through the buffer removal ahead of global placement
-foreach iterm [[[[ord::get_db_block] findBTerm test_mode] getNet] getITerms] {
-  [$iterm getInst] setDoNotTouch 1
-}

@@ -11,6 +11,10 @@ set_dont_use $kit_dont_use
 remove_buffers
 buffer_ports
 
+# buffer_ports skips inputs under case analysis, so test_mode gets its port
+# buffer here, after the synthesis buffers have gone.
+insert_buffer -net test_mode -buffer_cell BUFx4_ASAP7_75t_L -buffer_name test_mode_port_buffer
+
 # the level's placement fences, if it has any
 set fences flow/$::env(LEVEL)/fences.tcl
 if {[file exists $fences]} {

@@ -1,13 +1,10 @@
 # tarberon_mce ECO edits on extracted parasitics
 
-# A database from before the floorplan kept test_mode's port buffer through
-# global placement has none, so it is put back here.
+# A database from before global placement inserted test_mode's port buffer
+# has none, so it is put back here.
 set port_loads [[[[ord::get_db_block] findBTerm test_mode] getNet] getITerms]
 if {[llength $port_loads] != 1 || ![string match BUF* [[[[lindex $port_loads 0] getInst] getMaster] getName]]} {
   insert_buffer -net test_mode -buffer_cell BUFx4_ASAP7_75t_L -buffer_name test_mode_port_buffer
-  foreach iterm [[[[ord::get_db_block] findBTerm test_mode] getNet] getITerms] {
-    [$iterm getInst] setDoNotTouch 1
-  }
 }
 
 # Repairs see estimates from the global routes for the nets that they change

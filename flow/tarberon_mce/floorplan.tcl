@@ -20,12 +20,3 @@ foreach slice [instances_of mce_slice] {
 set spine_left [expr {$edge_margin + $slice_width}]
 place_edge_pins $pin_edge [list $spine_left [expr {$spine_left + $spine_width}]] \
   $pin_groups $pin_layers $pin_slot $pin_group_gap $pin_length
-
-# The functional constraints hold test_mode constant, and buffer_ports skips
-# inputs under case analysis, so its port buffer is inserted here. Scan enable
-# gets its buffer tree from electrical repair at global routing.
-insert_buffer -net test_mode -buffer_cell BUFx4_ASAP7_75t_L -buffer_name test_mode_port_buffer
-# dont_touch keeps it through the buffer removal ahead of global placement
-foreach iterm [[[[ord::get_db_block] findBTerm test_mode] getNet] getITerms] {
-  [$iterm getInst] setDoNotTouch 1
-}
