@@ -194,9 +194,56 @@ top waits for it. The placed top passes the project's floorplan check
 scan chains by branch with two latches each), and the check fails each of
 the 14 faults of its bad copy.
 
+The top with the dispatcher's fix (run 5)
+-----------------------------------------
+
+The dispatcher's beat register now loads on ``accept`` from the free clock
+(commit d290442), so ``job_valid`` reaches no gate enable. The top built
+again from synthesis with it (views of the first slice build, flow of
+commit d5d9de6) placed at -2.7 ps with ideal clocks and reached global
+routing at -57.3 ps (TNS -683.3 ps), hold +12.9 ps. Every miss is now on
+the new path, ``job_valid`` through ``accept`` to the 128 load enables of
+``beat_data``, and that path carries five hold buffers. The beat register
+now sits on the south tap's free part, which the part trim delays to the
+branch's latest part, so at the fast corner it is clocked after the
+ports' reference register and the port's hold budget of 0 at that
+reference asks for delay on the same net that setup needs short. Both
+ends of the port budget meet only if the port's first register stands at
+the reference, so the next step registers each job input at its port,
+as the slice does, before any logic or fan-out.
+
+The slice, second build
+-----------------------
+
+The slice was built again from its netlist with the floorplan's
+``test_mode`` buffer kept and the M5 straps at 2.7 um (flow of commit
+882dee6, in a build of its own). It routed with no violations, but its
+timing came out worse than the first build's at every stage:
+
+=================  ===============  ==================
+stage              first build      second build
+=================  ===============  ==================
+placement          -13.4 ps         -33.5 ps
+clock tree         -2.9 ps          -29.7 ps
+global routing     -12.0 ps         -41.2 ps
+extracted, SS      +8.7 ps          -20.9 ps (8 endpoints)
+hold, FF           +3.5 ps          +5.4 ps
+=================  ===============  ==================
+
+The worst path at the clock tree ran from the ``bkq_valid`` port into the
+bank's clock-gate enable behind two hold buffers. The denser M5 straps
+take 3.3% of the routing resources (2,124,907 against 2,198,060 at global
+routing). The ECO stage's repairs added 19 cells and released 625 nets, and
+its detailed routing stopped in the first iteration on a pin without an
+access point (``DRT-1231`` at ``u_ctrl.block_values[0][68]``'s SE pin, a
+flop that the edits did not touch). A retry that read the blocked pins from
+the stage's log found none, since the log is not yet written when the
+error returns, and it was taken out again. The second build is therefore
+not signed off.
+
 Not run in this pass
 --------------------
 
 Detailed routing, the ECO stage, the final stage and sign-off at the top;
 flat timing, the clock-tree check and scan shift on final netlists of both
-levels; the top's drc.
+levels; the top's drc; the second slice build's sign-off.
