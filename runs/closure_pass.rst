@@ -241,6 +241,15 @@ the stage's log found none, since the log is not yet written when the
 error returns, and it was taken out again. The second build is therefore
 not signed off.
 
+Its routed database, taken on without the ECO, went through the final
+stage and ``signoff run --only power,ir,electrical`` (power 43.2 mW). The
+IR run could not count ``test_mode``'s port buffer, whose supply pins were
+on no supply net: ``global_connect`` leaves a dont_touch instance alone.
+The buffer now goes in at global placement, right after ``buffer_ports``,
+with no dont_touch. The electrical check then found ``scan_in[0]`` meeting
+logic with no port buffer, which the first build did not show; its cause
+is not yet found.
+
 Not run in this pass
 --------------------
 

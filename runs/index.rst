@@ -120,6 +120,26 @@ an estimate. Area is standard-cell area without fill, decap and taps.
      - 0 at global routing
      - not routed
      - not measured
+   * - :doc:`closure_pass`
+     - d290442 (RTL), d5d9de6 (flow), run 5
+     - ``tarberon_mce``
+     - global routing with the dispatcher's fix
+     - -57.3 (estimate)
+     - -683.3
+     - +12.9 (estimate)
+     - 0 at global routing
+     - not routed
+     - not measured
+   * - :doc:`closure_pass`
+     - 882dee6 (flow), second build
+     - ``mce_slice``
+     - routed (M5 straps at 2.7 um); ECO stopped on DRT-1231
+     - -20.9 (extracted, SS)
+     - not measured
+     - +5.4 (extracted, FF)
+     - 0 at global routing
+     - 0 router violations
+     - not measured
 
 Pictures of the placed and routed levels are in ``runs/images``.
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run;

@@ -25,7 +25,7 @@ figures from `signoff run --only lock,design,bench` at both levels.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 943 ps at SS, 0.63 V, 100 C, 5% OCV | slice, sign-off: +8.7 ps; top: +1.0 ps placed (ideal clocks), +7.7 ps after the clock tree, -42.7 ps at global routing (estimate; job_valid into the dispatcher's clock-gate enable); flat: not run at this outline | runs/closure_pass.rst |
+| core clock, setup | 943 ps at SS, 0.63 V, 100 C, 5% OCV | slice, sign-off: +8.7 ps; top: +1.0 ps placed (ideal clocks), +7.7 ps after the clock tree, -42.7 ps at global routing (estimate; job_valid into the dispatcher's clock-gate enable), -57.3 ps with the dispatcher's fix (job_valid into 128 load enables behind hold buffers); flat: not run at this outline | runs/closure_pass.rst |
 | hold | met at every corner | slice, sign-off: +3.4 ps at FF; top: +15.0 ps at global routing (estimate, with the flow's 15 ps margin) | runs/closure_pass.rst |
 | sustained rate | 1 path step a cycle (8 slices) | 1000 path steps per kilocycle | top bench `workload` |
 | direction-table read latency | at most 8 cycles, equal for every bank | 8 to 8 cycles, all 64 slice and bank pairs | top bench `latency` |
@@ -100,16 +100,24 @@ top's sdc with real budgets on every port.
 Open, each in `signoff/pending` with its figure and cause:
 
 - The slice: the `test_mode` port buffer, which the buffer removal ahead of
-  global placement took out (the floorplan now makes it dont_touch), and
-  its IR drop at the new density and the slice bench's workload, 0.39% on
-  VDD (the M5 straps now stand at half the M6 pitch). A slice built with
-  both fixes is not yet signed off.
+  global placement took out (it now goes in after that removal, not yet
+  built), and its IR drop at the new density and the slice bench's
+  workload, 0.39% on VDD. A second build with the M5 straps at half the M6
+  pitch routed at -20.9 ps of setup, its ECO stopped on a pin without an
+  access point (DRT-1231), and its IR could not be measured; the denser
+  straps cost about 30 ps at every stage, so the grid change is not yet
+  settled.
+- The ECO stage stops when the router finds a pin without an access point
+  on a net that the edits did not touch (DRT-1231); it routed the first
+  slice build's 44 changed nets cleanly.
 - The top at the frozen outline: detailed routing, the ECO stage and the
   whole sign-off run. At global routing it misses setup by 42.7 ps, from
   the `job_valid` port into the dispatcher's clock-gate enable. The
   dispatcher's RTL no longer lets a port reach a gate's enable (commit
-  d290442, bench, coverage and mutants passed), and the top is being laid
-  out again with it.
+  d290442, bench, coverage and mutants passed), and with it the top misses
+  by 57.3 ps on `job_valid` into the beat register's 128 load enables,
+  behind hold buffers that the port's hold budget calls for at FF. The
+  job inputs need a register at the port.
 - Flat timing, the clock-tree check on extracted parasitics and scan shift
   on the final netlists of this outline.
 - The top's drc: the deck took about 15 minutes a window over 490 windows
