@@ -78,7 +78,9 @@ unit benches and the four-state run; `signoff run --only
 lock,design,bench,mutants,coverage` at each level; and the slice flow through
 placement with the floorplan check, the slice's abstract, the top's
 synthesis and `signoff run --early` at both levels. A whole run from a
-clean copy took 19.75 minutes on 15 threads. The top's floorplan check needs
+clean clone of commit b07c5cb with an empty HOME passed all 17 steps in
+about 19 minutes on 15 threads (the top's function run with mutants, 1,068
+s, is the longest step). The top's floorplan check needs
 the top placed, which would bring CI to about 30 minutes, so it runs only
 with `CI_TOP_PLACE=1`.
 
