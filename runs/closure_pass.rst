@@ -67,8 +67,8 @@ the other 67,126 nets with its wires unchanged::
     check_wires: 44 nets released, 0 of them without wires, 67126 kept their wires, 0 changed and 0 are gone
     check_wires: PASS
 
-The check was seen to fail on the kit's small example design routed by
-the stock flow: with every net routed again it found 139 of 424 kept nets
+The check was seen to fail on the stock flow's small example design (gcd)
+in ASAP7: with every net routed again it found 139 of 424 kept nets
 changed, on a global-routing database in place of the ECO's result 414,
 and with one released net's wire removed it failed too. Its make target's
 bad input (``check-eco-wires-bad``) has not yet run on the project's
