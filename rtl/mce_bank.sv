@@ -1,9 +1,11 @@
 // One bank of the direction table behind its crossbar bank port.
 // A request from the bkq_ pins is registered (edge 3), read from u_dir (edge 4)
 // and its word is selected into the read-data register (edge 5) on the bks_
-// pins, so the bank always answers three cycles after its request. Table
-// accesses use the cycles that the port leaves free, and a word write is a
-// read of its row followed by a write of the merged row.
+// pins, so the bank always answers three cycles after its request. The port
+// register runs on the free-running clock, so no port reaches the clock
+// gate's enable. Table accesses use the cycles that the port leaves free,
+// and a word write is a read of its row followed by a write of the merged
+// row.
 module mce_bank (
   input  logic clk,
   input  logic rst,
@@ -49,13 +51,14 @@ module mce_bank (
   // clock gate
   mce_clock_gate u_gate (
     .clk(clk),
-    .enable(bkq_valid | port_valid | select_valid | bks_valid | tab_valid | tab_done | table_state != TABLE_IDLE | rst),
+    .enable(port_valid | select_valid | bks_valid | tab_valid | tab_done | table_state != TABLE_IDLE | rst),
     .test_enable(test_en),
     .gclk(gclk)
   );
 
-  // bank port register, edge 3
-  always_ff @(posedge gclk) begin
+  // bank port register, edge 3, on the free-running clock: the gate opens
+  // in the cycle after the request, for the word select
+  always_ff @(posedge clk) begin
     if (rst) begin
       port_valid <= 1'b0;
     end else begin
@@ -63,9 +66,11 @@ module mce_bank (
     end
   end
 
-  always_ff @(posedge gclk) begin
-    port_row <= bkq_row;
-    port_word <= bkq_word;
+  always_ff @(posedge clk) begin
+    if (bkq_valid) begin
+      port_row <= bkq_row;
+      port_word <= bkq_word;
+    end
   end
 
   // SRAM access, port first

@@ -111,6 +111,13 @@ set ::clock_tree_built 1
 read_sdc constraints/${design}_${mode}.sdc
 set_propagated_clock [all_clocks]
 
+# OpenSTA passes no rising edge through an ICG whose SE is held at 1, so in
+# the shift mode every register behind a gate would read unclocked. The tree
+# is the same in both modes, so the case analysis on scan_en comes off here.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 # Before routing the tree's wires are estimated on M5, as the clock-tree
 # stage estimates them while it builds the tree.
 if {$stage ne "final"} {
@@ -258,7 +265,10 @@ if {[dict exists $block_views mce_slice] && (![dict exists $arrivals clk,block] 
   figure clk_${corner}_${mode}_slice_insertion_ps $insertion
 
   # The Liberty gives the latest register, so the slice's own mean, where its
-  # figures exist, is shown beside it without a verdict.
+  # figures exist, is shown beside it. These offsets against the whole
+  # spine's mean are figures only: the row-node tree balances each row's
+  # spine registers against that row's slices, and the branch verdicts below
+  # judge that.
   set slice_mean ""
   set slice_figures [setting SLICE_CLOCK_FIGURES build/mce_slice/clock_tree.txt]
   if {[file exists $slice_figures]} {
@@ -275,9 +285,8 @@ if {[dict exists $block_views mce_slice] && (![dict exists $arrivals clk,block] 
     if {$slice_mean ne ""} {
       figure ${slice}_${corner}_${mode}_mean_offset_ps [expr {$arrival + $slice_mean - $spine_mean}]
     }
-    verdict [expr {abs($offset) <= $balance_max}] \
-      [format "%s: pin %.1f ps + published insertion %.1f ps against the spine mean %.1f ps: %+.1f ps, limit %.1f ps" \
-        $slice $arrival $insertion $spine_mean $offset $balance_max]
+    puts [format "  %s: pin %.1f ps + published insertion %.1f ps against the spine mean %.1f ps: %+.1f ps" \
+      $slice $arrival $insertion $spine_mean $offset]
   }
   set slices [llength [dict get $arrivals clk,block]]
   verdict [expr {$slices == [llength [instances_of mce_slice]]}] "$slices of [llength [instances_of mce_slice]] slices clocked by clk"

@@ -106,6 +106,27 @@ proc second_stage {first} {
   error "no second stage after [$first getName]"
 }
 
+# The net after a scan input port's own buffer. The RTL leaves scan inputs
+# unconnected, so buffer_ports skips them.
+proc scan_input_net {in_port buffer} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $in_port]
+  set port_net [$port getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block $in_port]
+    $port connect $port_net
+  }
+  regexp {\[(\d+)\]} $in_port -> bit
+  set net [odb::dbNet_create $block "scan_in_chain$bit"]
+  set driver [odb::dbInst_create $block $buffer "scan_in_buffer$bit"]
+  [$driver findITerm A] connect $port_net
+  [$driver findITerm Y] connect $net
+  set pin_box [$port getBBox]
+  $driver setLocation [$pin_box xMin] [$pin_box yMin]
+  $driver setPlacementStatus PLACED
+  return $net
+}
+
 # Scan enable to every scan flop, then chains by the plan, a list of {scan
 # input, scan output, clock port, blocks}.
 # The flops of each clock are ordered in serpentine over bands of the core and
@@ -180,7 +201,7 @@ proc stitch_scan_chains {enable_port plan band} {
     set index [dict get $used $clock]
     set members [lrange $ordered [lindex $bounds [expr {$index - 1}]] [expr {[lindex $bounds $index] - 1}]]
 
-    set previous [[$block findBTerm $in_port] getNet]
+    set previous [scan_input_net $in_port $buffer]
     foreach inst $members {
       set si [$inst findITerm SI]
       detach $si

@@ -53,8 +53,12 @@ set rail_width 0.018
 set strap_pitch 5.4
 # M5 straps at half the M6 pitch. With both at 5.4 um the routed slice at
 # 56% dropped 0.39% on VDD at its workload, over its 0.3% share, mostly in
-# the M1 and M2 rails between the vias to M5.
+# the M1 and M2 rails between the vias to M5, and worst where a row starts
+# beside a macro's halo and its rail reached the next strap 3 to 4.2 um
+# away. The offset puts a strap pair within 1.45 um of every such row end
+# (52 M5 tracks past the first build's offset).
 set m5_pitch 2.7
+set m5_offset 2.796
 
 # placement
 set place_density 0.64

@@ -213,7 +213,7 @@ proc stitch_scan_chains {enable_port plan band} {
     if {![llength $branches]} {
       set branches {""}
     }
-    set previous [[$block findBTerm $in_port] getNet]
+    set previous [scan_input_net $in_port $buffer]
     set launcher ""
     set launch_branch ""
     set latches 0
