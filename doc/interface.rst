@@ -67,6 +67,27 @@ beats with ``job_first`` low are dropped until the next header.
 ``job_ready`` is low while the core is in reset and while a complete
 descriptor waits for a frame boundary and a free result entry.
 
+Every job input goes straight into a register at the port, and
+``job_ready`` comes straight from a register. The dispatcher frames a beat
+in the cycle after its transfer and writes it into the descriptor store at
+the second rising edge after it. The round checks take two more edges, so a
+descriptor whose last beat is transferred at edge n is refused, or starts at
+a frame boundary, at edge n + 4 at the earliest, and ``job_ready`` is high
+again from that edge on.
+
+Since ``job_ready`` is decided a cycle before the dispatcher sees the beat
+that it answers, it is low in every cycle that follows one in which a
+descriptor's last beat could have been transferred. A sender that streams a
+descriptor sees no gap, and ``job_ready`` then stays low until the
+descriptor starts or is refused. A sender that pauses before the last beat
+sees ``job_ready`` high every other cycle until that beat comes, and a
+header in place of the last beat costs one cycle.
+
+The core reset clears ``job_ready`` at the edge at which the dispatcher
+enters reset, the third rising edge of ``clk`` after ``rst_n`` falls (the
+fourth when the synchronizer loses a cycle). A beat transferred at that edge
+is dropped, as every accepted job is.
+
 The dispatcher refuses a job, with an error result and no frames, when R is
 zero (status 1), else when the state-loaded flag is clear (status 2), else
 when its last round k + R - 1, computed without wrapping, would pass the last
@@ -109,9 +130,11 @@ its job until its last beat is accepted, and no job starts without a free
 entry, so no sum is lost. Back-pressure therefore delays job starts, and
 ``job_ready`` then falls once a descriptor waits. While ``res_valid`` is
 high and ``res_ready`` low, ``res_first`` and ``res_data`` hold. The beats
-leave through a buffer of two, so a beat accepted in one cycle can be
-followed by the next in the following cycle, and ``res_ready`` is sampled
-only by that buffer's pointers and count, not by the data registers.
+leave through a buffer of two, and a beat accepted in one cycle can be
+followed by the next in the following cycle. ``res_ready`` goes straight
+into a register, and the buffer takes each transfer from that register in
+the next cycle, while its outputs already show the following beat. An entry
+is freed in the cycle after its last beat is accepted.
 
 APB registers
 -------------

@@ -367,6 +367,26 @@ that reason. The changes since the freeze are these:
   and ``emit``, which come from registers alone. No input port reaches the
   enable any more, and the gate clocks 827 registers instead of 955. Every
   cycle at the ports is unchanged.
+- The job and result ports are registered at the pins. With the change
+  above, the top's fifth layout run missed setup at global routing by
+  -57.3 ps (TNS -683 ps) from ``job_valid`` through ``accept`` to the 128
+  load enables of ``beat_data``. That path carried five hold buffers, which
+  the port's hold budget of 0 at the ports' reference register asked for at
+  the fast corner, so setup and hold wanted the same net short and long. A
+  port meets both ends of its budget only when it goes straight into a
+  register, as at the slice's ports. ``job_valid``, ``job_first`` and
+  ``job_data`` now enter flops on the free clock with no enable and no logic
+  ahead of them, ``job_ready`` is a register output, and the dispatcher
+  frames each beat one cycle later than before. Ready is decided a cycle
+  ahead, so it is low in every cycle that follows one in which a
+  descriptor's last beat could have been transferred, and no beat arrives
+  behind a complete descriptor.
+  ``res_ready`` reached 12 registers through logic, the result buffer's
+  count and read pointer and, through the release of an entry, the ring's
+  head, count and done flags. It now goes into one register as well. The
+  buffer takes each transfer from that register a cycle later, and the
+  outputs select the next beat by it. Both streams still carry a beat a
+  cycle (see :doc:`interface`).
 - The spine was changed for the top's closure, as described below.
 
 With each row's crossbar stages fenced beside its slices and clocked from

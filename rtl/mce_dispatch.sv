@@ -1,9 +1,10 @@
-// Job dispatcher. Descriptor beats are framed by job_first into one waiting
-// descriptor, which starts at a slice-0 frame boundary once the running job has
-// issued its last round and a result entry is free. A descriptor that fails the
-// round checks is refused at once with an error entry instead. Every round sends
-// each slice its 13 block words up the spine, timed so that slice s receives its
-// control word STAGGER_CYCLES * s cycles after slice 0.
+// Job dispatcher. Descriptor beats are registered at the ports and framed by
+// job_first into one waiting descriptor, which starts at a slice-0 frame
+// boundary once the running job has issued its last round and a result entry
+// is free. A descriptor that fails the round checks is refused at once with an
+// error entry instead. Every round sends each slice its 13 block words up the
+// spine, timed so that slice s receives its control word STAGGER_CYCLES * s
+// cycles after slice 0.
 module mce_dispatch
   import mce_pkg::*;
 (
@@ -54,13 +55,20 @@ module mce_dispatch
 
   logic gclk;
 
+  logic port_valid;
+  logic port_first;
+  logic [127:0] port_data;
   logic ready_q;
+  logic ready_seen;
   logic accept;
   logic take_header;
   logic take_param;
   logic complete;
   logic receiving;
   logic [1:0] next_beat;
+  logic receiving_next;
+  logic [1:0] next_beat_next;
+  logic last_beat_due;
   logic desc_full;
   logic desc_full_next;
   logic beat_keep;
@@ -107,13 +115,45 @@ module mce_dispatch
     .gclk(gclk)
   );
 
+  // Port registers
+  // Every job input goes straight into a flop on the free clock, and
+  // job_ready comes straight from one, so that both ends of the port budget
+  // can be met at the port. The dispatcher sees each beat one cycle after its
+  // transfer, with the ready that it met. That copy needs no reset, since
+  // ready_q is low from the first edge of a reset, which lasts many cycles.
+  always_ff @(posedge clk) begin
+    port_valid <= job_valid;
+    port_first <= job_first;
+    port_data <= job_data;
+    ready_seen <= ready_q;
+  end
+
   // descriptor framing
-  assign job_ready = ready_q & ~rst;
-  assign accept = job_valid & job_ready;
-  assign take_header = accept & job_first;
-  assign take_param = accept & ~job_first & receiving;
+  assign job_ready = ready_q;
+  assign accept = port_valid & ready_seen;
+  assign take_header = accept & port_first;
+  assign take_param = accept & ~port_first & receiving;
   assign complete = take_param & (next_beat == 2'd3);
   assign desc_full_next = complete | (desc_full & ~consume);
+
+  always_comb begin
+    receiving_next = receiving;
+    next_beat_next = next_beat;
+    if (take_header) begin
+      receiving_next = 1'b1;
+      next_beat_next = 2'd1;
+    end else if (take_param) begin
+      receiving_next = ~complete;
+      next_beat_next = next_beat + 2'd1;
+    end
+  end
+
+  // Ready is decided a cycle ahead, before the beat of this cycle is seen.
+  // When that beat may be a descriptor's last, ready drops for the next
+  // cycle, so that no beat arrives behind a complete descriptor and no store
+  // is needed. A sender that pauses before the last beat sees ready every
+  // other cycle until it comes.
+  assign last_beat_due = ready_q & receiving_next & (next_beat_next == 2'd3);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -123,33 +163,22 @@ module mce_dispatch
       next_beat <= 2'd0;
       beat_keep <= 1'b0;
     end else begin
-      ready_q <= ~desc_full_next;
+      ready_q <= ~desc_full_next & ~last_beat_due;
       desc_full <= desc_full_next;
+      receiving <= receiving_next;
+      next_beat <= next_beat_next;
       beat_keep <= take_header | take_param;
-      if (take_header) begin
-        receiving <= 1'b1;
-        next_beat <= 2'd1;
-      end else if (take_param) begin
-        receiving <= ~complete;
-        next_beat <= next_beat + 2'd1;
-      end
     end
   end
 
   // beat capture
-  // The beat is taken on the free clock with accept as its load enable, so
-  // that the job_valid port does not reach the gate's enable. The gate is
-  // clocked about 310 ps ahead of its registers, which the port's input
-  // budget cannot spare.
   always_ff @(posedge clk) begin
     beat_last <= complete;
     beat_slot <= take_header ? 2'd0 : next_beat;
-    if (accept) begin
-      beat_data <= job_data;
-    end
+    beat_data <= port_data;
   end
 
-  // descriptor store, one cycle behind acceptance
+  // descriptor store, two cycles behind the transfer
   always_ff @(posedge gclk) begin
     if (beat_keep) begin
       case (beat_slot)

@@ -3,9 +3,9 @@
 // added into it as they arrive from the spine, and the entry at the head is sent
 // as four beats once all slices have posted. The entry is freed when its last
 // beat is accepted, so results leave in reservation order and no sum is lost.
-// The beats pass through a buffer of two, loaded while a place was free at the
-// edge before, so that res_ready moves only the buffer's pointers and count
-// and reaches no data register.
+// The beats pass through a buffer of two. res_ready goes straight into a
+// register, and the buffer takes a transfer from that register one cycle
+// later, with the outputs already showing the beat after it.
 module mce_reduce
   import mce_pkg::*;
 (
@@ -73,7 +73,11 @@ module mce_reduce
   logic out_write;
   logic out_read;
   logic out_push;
-  logic out_pop;
+  logic ready_seen;
+  logic valid_shown;
+  logic taken;
+  logic out_head;
+  logic [1:0] out_level;
   logic [1:0] out_first;
   logic [1:0] out_last;
   logic [127:0] out_data [2];
@@ -93,7 +97,7 @@ module mce_reduce
   assign entry_free = used != USED_BITS'(ENTRIES);
   assign entry_next = tail;
   assign entry_in_use = used != '0;
-  assign release_entry = out_pop & out_last[out_read];
+  assign release_entry = taken & out_last[out_read];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -210,11 +214,22 @@ module mce_reduce
   end
 
   // Result buffer
-  // A beat is loaded while the buffer held fewer than two at the edge before,
-  // and leaves when res_ready takes it, so the buffer streams a beat a cycle.
+  // A transfer is known one cycle late, from the registered res_ready and
+  // res_valid, so the buffer's count and read pointer still hold the beat
+  // that was taken. The outputs show the next one through out_head, and a
+  // beat is loaded while fewer than two wait, so the stream keeps a beat a
+  // cycle. The registered res_valid needs no reset, since res_valid is low
+  // in reset.
+  always_ff @(posedge clk) begin
+    ready_seen <= res_ready;
+    valid_shown <= res_valid;
+  end
+
+  assign taken = valid_shown & ready_seen;
+  assign out_head = out_read ^ taken;
+  assign out_level = out_count - 2'(taken);
   assign can_load = entry_done[load_entry];
-  assign out_push = can_load & (out_count != 2'd2);
-  assign out_pop = res_valid & res_ready;
+  assign out_push = can_load & (out_level != 2'd2);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -234,15 +249,15 @@ module mce_reduce
       out_write <= 1'b0;
       out_read <= 1'b0;
     end else begin
-      if (out_push & ~out_pop) begin
+      if (out_push & ~taken) begin
         out_count <= out_count + 2'd1;
-      end else if (out_pop & ~out_push) begin
+      end else if (taken & ~out_push) begin
         out_count <= out_count - 2'd1;
       end
       if (out_push) begin
         out_write <= ~out_write;
       end
-      if (out_pop) begin
+      if (taken) begin
         out_read <= ~out_read;
       end
     end
@@ -266,9 +281,9 @@ module mce_reduce
     end
   end
 
-  assign res_valid = (out_count != 2'd0) & ~rst;
-  assign res_first = out_first[out_read];
-  assign res_data = out_data[out_read];
+  assign res_valid = (out_level != 2'd0) & ~rst;
+  assign res_first = out_first[out_head];
+  assign res_data = out_data[out_head];
 
   // posting rules
   // They are checked once a reset has been seen, since before it the flops

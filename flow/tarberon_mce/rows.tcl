@@ -13,7 +13,7 @@ proc spine_branch {name} {
     return row$row
   }
   foreach pattern {u_dispatch.* u_reduce.* u_access.* u_cdc.* u_apb_regs.* u_core_reset_sync.* u_apb_reset_sync.*
-      apb_prdata* apb_pslverr* apb_running* command_* core_running* dispatch_busy* entry_next* reserve_id*
+      apb_prdata* apb_pslverr* apb_running* job_ready* command_* core_running* dispatch_busy* entry_next* reserve_id*
       reserve_round* reserve_status* response_error* response_rdata* round_write* state_loaded*} {
     if {[string match $pattern $name]} {
       return south
