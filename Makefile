@@ -80,7 +80,7 @@ $(eval $(call stage_key,$(1),place,placement,$(BUILD)/$(1)/global.key,flow/scrip
 $(eval $(call stage_key,$(1),cts,clock tree,$(BUILD)/$(1)/place.key,flow/scripts/clock.tcl flow/$(1)/clock.tcl))
 $(eval $(call stage_key,$(1),grt,routing,$(BUILD)/$(1)/cts.key,flow/scripts/global_route.tcl))
 $(eval $(call stage_key,$(1),route,routing,$(BUILD)/$(1)/grt.key,flow/scripts/detail_route.tcl))
-$(eval $(call stage_key,$(1),eco,eco,$(BUILD)/$(1)/route.key,flow/scripts/eco.tcl flow/scripts/extract.tcl flow/$(1)/eco.tcl))
+$(eval $(call stage_key,$(1),eco,eco,$(BUILD)/$(1)/route.key,flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/extract.tcl flow/$(1)/eco.tcl))
 $(eval $(call stage_key,$(1),final,final,$(BUILD)/$(1)/eco.key,flow/scripts/final.tcl flow/scripts/stream.py $(4)))
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/synth.key $(KIT_LIBS)/.unpacked $(3)

@@ -16,6 +16,15 @@ proc report_eco_figures {label} {
   report_tns -digits 1
 }
 
+proc destroy_wires {names} {
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+
 # SPEF of a stage at both corners
 proc read_extracted_parasitics {stage} {
   global build
@@ -117,15 +126,7 @@ foreach name [dict keys $before] {
   }
 }
 set released [lsort -unique $released]
-foreach name $released {
-  set net [[ord::get_db_block] findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-set file [open $build/7_eco_released.txt w]
-puts $file [join $released \n]
-close $file
+destroy_wires $released
 puts "eco: [llength $released] nets released"
 
 # The level's edits opened the global router's incremental mode. Its routes
@@ -133,33 +134,94 @@ puts "eco: [llength $released] nets released"
 # so the overflow is allowed and the detailed router's violations judge it.
 global_route -end_incremental -allow_congestion -congestion_report_file $build/7_eco_congestion.rpt
 
-# The router reads the tree's double-spacing rule as violations against the
-# driving cells' own pins on M1, also on clock wires that it has not touched,
-# and routes those again with their neighbours. The nets that keep their
-# wires lose the rule while the router runs and get it back afterwards.
-set rules {}
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && [$net getName] ni $released} {
-    dict set rules [$net getName] [$net getNonDefaultRule]
-    $net setNonDefaultRule NULL
+# The detailed router runs in a session of its own, since an error stops it
+# before its log is written. It can stop on a pin without an access point
+# (DRT-1231) on a net that the edits did not touch. We then release that
+# net, or on a later stop at the same pin the nets of the cells within one
+# more row of it, and route again.
+file delete $build/7_eco.odb
+set row_height [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]
+set reach {}
+set attempt 0
+while 1 {
+  incr attempt
+  set file [open $build/7_eco_released.txt w]
+  puts $file [join $released \n]
+  close $file
+  save_stage 7_eco_edited
+
+  set log $build/7_eco_route_$attempt.log
+  set start [clock seconds]
+  set failed [catch {
+    exec openroad -no_init -no_splash -exit -log $log flow/scripts/eco_route.tcl >& /dev/null
+  }]
+  puts "eco: attempt $attempt, the routing session took [expr {[clock seconds] - $start}] s"
+  if {!$failed && [file exists $build/7_eco.odb]} {
+    break
+  }
+  file delete $build/7_eco.odb
+
+  set channel [open $log]
+  set text [read $channel]
+  close $channel
+  set pins {}
+  foreach {line pin} [regexp -all -inline -line {^\[ERROR DRT-1231\] Pin (\S+) does not have access point} $text] {
+    lappend pins $pin
+  }
+  set pins [lsort -unique $pins]
+  if {![llength $pins]} {
+    error "eco: detailed routing stopped in attempt $attempt, see $log"
+  }
+
+  # blocked pins' nets, or the nets of the cells within some rows of the pin
+  set new_names {}
+  foreach pin $pins {
+    set slash [string last / $pin]
+    set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      error "eco: no instance for the blocked pin $pin"
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getName] ni $released} {
+      lappend new_names [$net getName]
+      continue
+    }
+    dict incr reach $pin
+    set margin [expr {[dict get $reach $pin] * $row_height}]
+    set box [$inst getBBox]
+    foreach other [[ord::get_db_block] getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < [$box xMin] - $margin || [$other_box xMin] > [$box xMax] + $margin
+          || [$other_box yMax] < [$box yMin] - $margin || [$other_box yMin] > [$box yMax] + $margin} {
+        continue
+      }
+      foreach iterm [$other getITerms] {
+        set other_net [$iterm getNet]
+        if {$other_net ne "NULL" && ![$other_net isSpecial] && [$other_net getName] ni $released} {
+          lappend new_names [$other_net getName]
+        }
+      }
+    }
+  }
+  set new_names [lsort -unique $new_names]
+  puts "eco: attempt $attempt found no access point at [join $pins {, }],\
+    releasing [llength $new_names] more nets"
+  if {![llength $new_names]} {
+    error "eco: no more nets to release around the blocked pins, see $log"
+  }
+  if {$attempt == 4} {
+    error "eco: detailed routing stopped in $attempt attempts, see $log"
+  }
+  destroy_wires $new_names
+  set released [lsort -unique [concat $released $new_names]]
+}
+puts "eco: routed in attempt $attempt with [llength $released] nets released"
+
+# router's violations and the figures after the ECO
+set channel [open $log]
+foreach line [split [read $channel] \n] {
+  if {[string match "eco: *" $line] || [string match "tns *" $line] || [string match "*DRT-0199*" $line]} {
+    puts $line
   }
 }
-set start [clock seconds]
-detailed_route \
-  -output_drc $build/7_eco_drc.rpt \
-  -droute_end_iter 64 \
-  -or_seed 42 \
-  -verbose 1
-puts "eco: detailed routing took [expr {[clock seconds] - $start}] s"
-dict for {name rule} $rules {
-  [[ord::get_db_block] findNet $name] setNonDefaultRule $rule
-}
-global_connect
-save_stage 7_eco
-
-# Extraction after the database is saved, and its SPEF read back, since
-# extract_parasitics alone does not annotate the timer.
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build/7_eco.spef
-read_extracted_parasitics 7_eco
-report_eco_figures after
+close $channel
