@@ -31,6 +31,7 @@ module tarberon_mce_tb;
   localparam int READY_HOLD = 1;
   localparam int READY_RANDOM = 2;
   localparam int READY_COUNT = 3;
+  localparam int READY_SPARSE = 4;
 
   // ordinary job parameters, FP32
   localparam logic [31:0] FP_X0 = 32'h40935D8E;
@@ -201,6 +202,18 @@ module tarberon_mce_tb;
       core_reset_cycles <= core_reset_cycles + 1;
     end else begin
       core_reset_cycles <= 0;
+    end
+  end
+
+  // Rising edges of clk strictly after rst_n fell. A fall at the very time of an edge leaves
+  // that edge out, since the simulator may order the two either way.
+  realtime reset_fall_ns;
+  int reset_edges;
+  always @(posedge clk) begin
+    if (!rst_n && $realtime > reset_fall_ns) begin
+      reset_edges <= reset_edges + 1;
+    end else if (rst_n) begin
+      reset_edges <= 0;
     end
   end
 
@@ -396,12 +409,31 @@ module tarberon_mce_tb;
   endtask
 
   // descriptor port
+  // With job_gap_max above zero the sender idles up to that many cycles before every beat,
+  // with junk on job_first and job_data. It has its own random numbers, so that the other
+  // parts of a run see the same sequence with or without pauses.
   logic [128:0] job_queue [$];
   bit job_pause;
   int job_beats_accepted;
   longint job_accept_cycle;
   int job_stall;
   int job_stall_max;
+  int job_gap_max;
+  int job_gap;
+  int job_beat_in_descriptor;
+  int job_ready_low_run;
+  int descriptors_sent;
+  int last_beat_pauses;
+  bit job_gap_seen;
+  longint descriptor_last_cycle [$];
+  logic [31:0] gap_state;
+
+  function automatic logic [31:0] gap_word();
+    gap_state = gap_state ^ (gap_state << 13);
+    gap_state = gap_state ^ (gap_state >> 17);
+    gap_state = gap_state ^ (gap_state << 5);
+    return gap_state;
+  endfunction
 
   initial begin
     job_valid = 1'b0;
@@ -412,18 +444,36 @@ module tarberon_mce_tb;
     job_accept_cycle = 0;
     job_stall = 0;
     job_stall_max = 0;
+    job_gap_max = 0;
+    job_gap = 0;
+    job_beat_in_descriptor = 0;
+    job_ready_low_run = 0;
+    descriptors_sent = 0;
+    last_beat_pauses = 0;
+    job_gap_seen = 1'b0;
     wait (clocks_running);
+    gap_state = 32'h7F4A7C15 ^ 32'(seed);
     forever begin
       @(negedge clk);
-      if (!job_pause && job_queue.size() > 0) begin
+      if (!job_pause && job_queue.size() > 0 && job_gap == 0) begin
         job_valid = 1'b1;
         job_first = job_queue[0][128];
         job_data = job_queue[0][127:0];
         if (job_ready) begin
+          job_beat_in_descriptor = job_first ? 1 : job_beat_in_descriptor + 1;
+          if (!job_first && job_beat_in_descriptor == 4) begin
+            last_beat_pauses = last_beat_pauses + int'(job_gap_seen);
+            descriptors_sent = descriptors_sent + 1;
+            descriptor_last_cycle.push_back(clk_cycle + 1);
+          end
           void'(job_queue.pop_front());
+          job_gap_seen = 1'b0;
           job_beats_accepted = job_beats_accepted + 1;
           job_accept_cycle = clk_cycle + 1;
           job_stall = 0;
+          if (job_gap_max > 0) begin
+            job_gap = int'(gap_word() % 32'(job_gap_max + 1));
+          end
         end else begin
           job_stall = job_stall + 1;
           if (job_stall > job_stall_max) begin
@@ -433,6 +483,28 @@ module tarberon_mce_tb;
       end else begin
         job_valid = 1'b0;
         job_stall = 0;
+        if (job_gap > 0) begin
+          job_gap = job_gap - 1;
+          job_gap_seen = 1'b1;
+        end
+        if (job_gap_max > 0) begin
+          job_first = 1'(gap_word());
+          job_data = {gap_word(), gap_word(), gap_word(), gap_word()};
+        end
+      end
+
+      // Before a descriptor's last beat, ready is high every other cycle at least, whether
+      // the sender pauses or waits.
+      if (job_gap_max > 0 && rst_n && job_beat_in_descriptor == 3 && !job_ready) begin
+        job_ready_low_run = job_ready_low_run + 1;
+        if (job_ready_low_run == 2) begin
+          fail("job_ready low for two cycles running before a descriptor's last beat");
+        end
+      end else begin
+        job_ready_low_run = 0;
+      end
+      if (!rst_n) begin
+        job_beat_in_descriptor = 0;
       end
     end
   end
@@ -461,6 +533,12 @@ module tarberon_mce_tb;
   int beats_received;
   int results_received;
   int beat_in_result;
+  longint result_last_cycle [$];
+  bit beat_timing;
+  longint beat_cycles [$];
+  bit held_valid;
+  logic held_first;
+  logic [127:0] held_data;
 
   function automatic logic [128:0] refusal_beat(input logic [15:0] id, input logic [3:0] status,
                                                 input logic [31:0] round);
@@ -487,8 +565,14 @@ module tarberon_mce_tb;
       if (beat_in_result > 3) begin
         fail($sformatf("result %0d has more than four beats", results_received - 1));
       end
+      if (beat_in_result == 3) begin
+        result_last_cycle.push_back(cycle);
+      end
     end
     beats_received = beats_received + 1;
+    if (beat_timing) begin
+      beat_cycles.push_back(cycle);
+    end
     if (!results_checked) begin
       return;
     end
@@ -515,6 +599,8 @@ module tarberon_mce_tb;
     beats_received = 0;
     results_received = 0;
     beat_in_result = 0;
+    beat_timing = 1'b0;
+    held_valid = 1'b0;
     wait (clocks_running);
     forever begin
       @(negedge clk);
@@ -522,6 +608,14 @@ module tarberon_mce_tb;
         READY_ALWAYS: res_ready = 1'b1;
         READY_HOLD: res_ready = 1'b0;
         READY_COUNT: res_ready = (res_budget > 0);
+        READY_SPARSE: begin
+          if (res_stretch == 0) begin
+            res_level = !res_level;
+            res_stretch = res_level ? 1 + random_below(2) : 2 + random_below(12);
+          end
+          res_stretch = res_stretch - 1;
+          res_ready = res_level;
+        end
         default: begin
           if (res_stretch == 0) begin
             res_level = !res_level;
@@ -535,9 +629,15 @@ module tarberon_mce_tb;
         if (core_reset_cycles >= 6 && res_valid) begin
           fail("res_valid high while the core is in reset");
         end
-        if (core_reset_cycles >= 6 && job_ready) begin
-          fail("job_ready high while the core is in reset");
+        if (reset_edges >= 3 && job_ready) begin
+          fail($sformatf("job_ready high at rising edge %0d after rst_n fell", reset_edges));
         end
+        if (held_valid && rst_n && (!res_valid || res_first !== held_first || res_data !== held_data)) begin
+          fail("result beat changed while res_ready was low");
+        end
+        held_valid = res_valid && !res_ready;
+        held_first = res_first;
+        held_data = res_data;
         if (res_valid && res_ready) begin
           take_result_beat(res_first, res_data, clk_cycle + 1);
           if (res_mode == READY_COUNT) begin
@@ -864,6 +964,7 @@ module tarberon_mce_tb;
   // resets
   task automatic core_reset_pulse(input int length_ps);
     result_cut_allowed = 1'b1;
+    reset_fall_ns = $realtime;
     rst_n = 1'b0;
     #(length_ps / 1000.0);
     rst_n = 1'b1;
@@ -1232,9 +1333,16 @@ module tarberon_mce_tb;
   // the jobs of a case against its results
   // With isolated set, every job runs alone and the engine must go idle after it. Two
   // one-round jobs in a row then leave a block with no neighbour in each path buffer.
-  task automatic part_case(input string case_name, input bit sweep = 1'b0, input bit isolated = 1'b0);
+  // With paused set, the sender idles up to three cycles before every beat.
+  task automatic part_case(input string case_name, input bit sweep = 1'b0, input bit isolated = 1'b0,
+                           input bit paused = 1'b0);
+    int pauses;
+    int descriptors;
     ensure_fresh(case_name);
     read_case(case_name);
+    job_gap_max = paused ? 3 : 0;
+    pauses = last_beat_pauses;
+    descriptors = descriptors_sent;
     if (isolated) begin
       for (int job = 0; job < case_job_count(); job++) begin
         push_case_job(job);
@@ -1243,14 +1351,19 @@ module tarberon_mce_tb;
         wait_results(4 * 3 * FRAME, $sformatf("%s job %0d alone", case_name, job));
         wait_engine_idle(2 * FRAME);
       end
-      return;
+    end else begin
+      push_case_jobs();
+      if (sweep) begin
+        queue_sweep(4 * (case_job_count() - 1));
+      end
+      wait_results((case_job_count() + 3) * 3 * FRAME, case_name);
+      wait_engine_idle(2 * FRAME);
     end
-    push_case_jobs();
-    if (sweep) begin
-      queue_sweep(4 * (case_job_count() - 1));
+    if (paused) begin
+      $display("%s: %0d of %0d descriptors paused before their last beat", case_name, last_beat_pauses - pauses,
+               descriptors_sent - descriptors);
     end
-    wait_results((case_job_count() + 3) * 3 * FRAME, case_name);
-    wait_engine_idle(2 * FRAME);
+    job_gap_max = 0;
   endtask
 
   // workload: back-to-back jobs and the step rate between whole jobs in steady state
@@ -1806,6 +1919,196 @@ module tarberon_mce_tb;
     wait_results(FRAME, "zero-round job after the sweep");
   endtask
 
+  // streams: refused descriptors only, so that no table load is needed
+  // Every result entry is filled while res_ready is low, and a descriptor then waits. It may
+  // be refused only after the oldest result's last beat has left, which a sparse res_ready
+  // drain spreads out. Then bursts of four held results with res_ready high give the beat
+  // rate, and last a core reset in mid-descriptor gives the edge at which job_ready falls.
+  localparam logic [31:0] ROUNDS_PAST_LIMIT = 32'h08000001;
+  localparam int RATE_BURSTS = 8;
+  localparam int RATE_MIN_PER_KCYCLE = 980;
+
+  int refusal_count;
+
+  task automatic push_refusal(input logic [31:0] round, input bit state_loaded);
+    logic [15:0] id;
+    logic [31:0] rounds;
+    logic [3:0] status;
+    id = 16'hC000 | 16'(refusal_count);
+    refusal_count = refusal_count + 1;
+    if (random_below(2) == 0) begin
+      rounds = 32'd0;
+      status = 4'd1;
+    end else if (!state_loaded) begin
+      rounds = 32'd1 + 32'(random_below(1000));
+      status = 4'd2;
+    end else begin
+      rounds = ROUNDS_PAST_LIMIT + (random_word() >> 5);
+      status = 4'd3;
+    end
+    job_queue.push_back(header_beat(id, rounds));
+    repeat (3) job_queue.push_back({1'b0, random_word(), random_word(), random_word(), random_word()});
+    expect_refusal(id, status, round);
+  endtask
+
+  // Descriptor c, counted from 1, may be refused only once result c - 4 has left, so that
+  // result's last beat must leave at an edge before the one at which job_ready rises again.
+  task automatic watch_refusals(input int first_descriptor, input int first_result, input int count,
+                                input longint limit, output int waited);
+    int descriptor;
+    int result;
+    bit low_seen;
+    descriptor = first_descriptor;
+    waited = 0;
+    low_seen = 1'b0;
+    while (descriptor < first_descriptor + count && clk_cycle < limit) begin
+      @(negedge clk);
+      #0.01;
+      if (descriptors_sent <= descriptor) begin
+        low_seen = 1'b0;
+        continue;
+      end
+      if (!job_ready) begin
+        low_seen = 1'b1;
+        continue;
+      end
+      if (!low_seen) begin
+        continue;
+      end
+      result = descriptor - first_descriptor - 4;
+      if (result >= 0) begin
+        if (result_last_cycle.size() <= first_result + result) begin
+          fail($sformatf("descriptor %0d refused with every entry in use, before result %0d left",
+                         descriptor - first_descriptor + 1, result + 1));
+        end else if (result_last_cycle[first_result + result] >= clk_cycle) begin
+          fail($sformatf("descriptor %0d refused at cycle %0d, its entry's last beat left at cycle %0d",
+                         descriptor - first_descriptor + 1, clk_cycle, result_last_cycle[first_result + result]));
+        end else if (descriptor_last_cycle[descriptor] < result_last_cycle[first_result + result]) begin
+          waited = waited + 1;
+        end
+      end
+      descriptor = descriptor + 1;
+      low_seen = 1'b0;
+    end
+  endtask
+
+  task automatic part_streams();
+    int first_descriptor;
+    int first_result;
+    int waited;
+    int first_beats;
+    int beats;
+    longint cycles;
+    longint figure;
+    logic [31:0] round;
+    bit loaded;
+    bit error;
+    refusal_count = 0;
+
+    // every entry in use, then a sparse drain
+    res_mode = READY_HOLD;
+    job_gap_max = 3;
+    round = 32'd0;
+    loaded = 1'b0;
+    first_descriptor = descriptors_sent;
+    first_result = result_last_cycle.size();
+    first_beats = beats_received;
+    fork
+      watch_refusals(first_descriptor, first_result, 32, clk_cycle + 20000, waited);
+      begin
+        repeat (5) push_refusal(round, loaded);
+        wait (job_queue.size() == 0);
+        wait_cycles(300);
+        if (beats_received != first_beats || !res_valid) begin
+          fail("held results: a beat left while res_ready was low, or none was shown");
+        end
+        if (job_ready) begin
+          fail("held results: the fifth descriptor did not wait for a free entry");
+        end
+        res_mode = READY_SPARSE;
+        for (int descriptor = 5; descriptor < 32; descriptor++) begin
+          wait (job_queue.size() == 0);
+          push_refusal(round, loaded);
+        end
+        wait_results(20000, "sparse drain of held results");
+      end
+    join
+    $display("streams: %0d descriptors refused after waiting for a free entry, %0d of %0d paused before their last beat",
+             waited, last_beat_pauses, descriptors_sent);
+    if (waited < 16) begin
+      fail($sformatf("only %0d descriptors waited for a free entry", waited));
+    end
+
+    // beat rate of held results with res_ready high, refused past the last round too
+    wait_engine_idle(1000);
+    round = 32'h00ABC000 | 32'(random_below(4096));
+    write_table_entry(ADDR_ROUND, round, error);
+    if (error) begin
+      fail("ROUND write refused with the engine idle");
+    end
+    loaded = 1'b1;
+    beats = 0;
+    cycles = 0;
+    for (int burst = 0; burst < RATE_BURSTS; burst++) begin
+      res_mode = READY_HOLD;
+      repeat (5) push_refusal(round, loaded);
+      wait (job_queue.size() == 0);
+      wait_cycles(40);
+      beat_cycles.delete();
+      beat_timing = 1'b1;
+      res_mode = READY_ALWAYS;
+      wait_results(2000, "beat rate burst");
+      beat_timing = 1'b0;
+      if (beat_cycles.size() != 20) begin
+        fail($sformatf("beat rate burst %0d: %0d beats", burst, beat_cycles.size()));
+      end else begin
+        beats = beats + 16;
+        cycles = cycles + beat_cycles[15] - beat_cycles[0] + 1;
+      end
+    end
+    job_gap_max = 0;
+    if (cycles > 0) begin
+      figure = (longint'(beats) * 1000) / cycles;
+      $display("streams: %0d held result beats in %0d cycles with res_ready high", beats, cycles);
+      $display("FIGURE result_beats_per_kcycle %0d", figure);
+      if (figure < RATE_MIN_PER_KCYCLE) begin
+        fail($sformatf("result beat rate %0d per kcycle, expected at least %0d", figure, RATE_MIN_PER_KCYCLE));
+      end
+    end
+
+    // A descriptor whose last beat meets the third edge after rst_n falls is dropped, and
+    // job_ready is high up to that edge.
+    wait_cycles(20);
+    if (!job_ready) begin
+      fail("job_ready low with the engine idle");
+    end
+    job_queue.push_back(header_beat(16'hC0DE, 32'd0));
+    repeat (3) job_queue.push_back({1'b0, random_word(), random_word(), random_word(), random_word()});
+    wait (job_queue.size() == 3);
+    @(posedge clk);
+    #0.3;
+    fork
+      core_reset_pulse(CORE_RESET_PS);
+      begin
+        for (int edge_count = 0; edge_count < 8; edge_count++) begin
+          @(negedge clk);
+          if (reset_edges != edge_count) begin
+            fail($sformatf("reset edge count %0d at sample %0d", reset_edges, edge_count));
+          end
+          if (edge_count < 3 && !job_ready) begin
+            fail($sformatf("job_ready low at rising edge %0d after rst_n fell", edge_count));
+          end
+        end
+        if (job_queue.size() != 0) begin
+          fail("descriptor beats left over after the reset edge");
+        end
+      end
+    join
+    wait_core_running();
+    push_refusal(32'd0, 1'b0);
+    wait_results(2000, "refusal after the reset in mid-descriptor");
+  endtask
+
   // Runs
   // +test= takes a list of parts separated by commas, run in order on one table load. A part
   // that needs a fresh state writes the state table alone when the rest is in place.
@@ -1838,10 +2141,11 @@ module tarberon_mce_tb;
       "contention": part_contention();
       "backpressure": part_backpressure();
       "workload": part_workload();
-      "special": part_case("special");
-      "extremes": part_case("extremes");
-      "refused": part_case("refused", 1'b0, 1'b1);
-      "round_limit": part_case("round_limit");
+      "special": part_case("special", 1'b0, 1'b0, 1'b1);
+      "extremes": part_case("extremes", 1'b0, 1'b0, 1'b1);
+      "refused": part_case("refused", 1'b0, 1'b1, 1'b1);
+      "round_limit": part_case("round_limit", 1'b0, 1'b0, 1'b1);
+      "streams": part_streams();
       "reset_both": begin
         state_fresh = 1'b0;
         set_pclk_period(10000);
@@ -1857,6 +2161,8 @@ module tarberon_mce_tb;
     error_count = 0;
     clk_cycle = 0;
     core_reset_cycles = 0;
+    reset_fall_ns = 0.0;
+    reset_edges = 0;
     clocks_running = 1'b0;
     apb_abort = 1'b0;
     apb_setup_cycle = 0;
