@@ -88,15 +88,18 @@ First review
      - Utilization script on the routed slice (``make check-targets``): 45.9%
        in the trial outline of the first full pass, 8,903.5 um2 of cells,
        from which the specification derives the 140.4 x 155.52 um outline
-       for 56%. The run on the routed slice at that outline is open.
+       for 56%. The slice's third build at that outline routes at 55.91%
+       (closure pass).
    * - 9
      - At 2 to 3 W/mm2 the top mesh drops 1.5 to 2.3% from bumps.
      - serious
      - 0.3% for the slice and 1.7% for the top, bump-position sources, M8 and
        M9 sized for it.
-     - ``signoff`` ir at both levels. The slice drops 0.27% on VDD and
-       0.26% on VSS at 21.6 mW on the sustained workload, fed over its M6
-       pins, inside its 0.3% (frozen-RTL pass). The top's run with the
+     - ``signoff`` ir at both levels. The slice's third build drops 0.15%
+       on VDD and 0.14% on VSS at 42.8 mW on the slice bench's workload,
+       fed over its M6 pins, inside its 0.3% (closure pass), with the M5
+       straps at 2.7 um and a strap of each net within 1.45 um of every
+       row end beside a macro. The top's run with the
        slices' power and bump-position sources is open. Its run in the
        frozen-RTL pass (0.93% and 1.08%) had the slices at no power and was
        fed over the M9 pin shapes.

@@ -257,6 +257,148 @@ with no dont_touch. The electrical check then found ``scan_in[0]`` meeting
 logic with no port buffer, which the first build did not show; its cause
 is not yet found.
 
+The slice, third build
+----------------------
+
+The third build (commit bb20954, with the ECO stage of b4b3d9f) differs
+from the second in three ways. The bank's port register runs on the free
+clock, so ``bkq_valid`` no longer reaches the bank's clock-gate enable.
+Each scan input gets a port buffer of its own when its chain is stitched,
+since the RTL leaves scan inputs unconnected and ``buffer_ports`` skips
+them. The M5 straps keep the 2.7 um pitch, but their offset moves by 52
+M5 tracks so that a strap of each net lies within 1.45 um of every row
+end beside a macro's halo. In the first build the rails there reached
+3 to 4.2 um to the next strap, and the worst drops sat at those ends
+(0.39% at x = 18.8 um, beside ``u_bridge.u_path0``'s halo, where a clock
+buffer sat 4.2 um from the nearest via).
+
+=================  ==========  ===========  ====================================
+stage              WNS (ps)    utilization  notes
+=================  ==========  ===========  ====================================
+placement          +1.1        51.88%       ideal clocks
+clock tree         +2.8                     hold repaired with the 15 ps margin
+global routing     +8.9        55.90%       0 overflow, 27.6% of resources,
+                                            hold +15.0 ps
+detailed routing   extracted                0 violations, 42 min at 8 threads,
+                   +6.7                     22.1 GB peak
+ECO                +6.2        55.91%       11 cells, 42 nets released, routed
+                                            in the first attempt in 966 s
+=================  ==========  ===========  ====================================
+
+The whole flow from the power grid to GDS took 96 minutes at 8 threads (72
+to the routed database, 24 for the ECO, final stage and stream). The ECO
+raised extracted hold at FF from +3.8 to +10.3 ps for setup at SS from
++6.7 to +6.2 ps, with no slew or capacitance miss before or after. The
+project's wire check found 5 nets outside the 42 released whose wires the
+detailed router changed while it cleared its violations, so it fails
+(``check_wires: 42 nets released, 0 of them without wires, 66133 kept
+their wires, 5 changed and 0 are gone``).
+
+The whole sign-off run on the final database (``signoff run
+signoff/mce_slice.toml -j 6``) passed 27 checks and failed only ``ir``
+and ``electrical``, each because its pending row had nothing left to hold:
+
+- ``ir``: 0.15% on VDD and 0.14% on VSS at 42.8 mW (0.39% and 0.35% in
+  the first build), within the slice's 0.3%.
+- ``electrical``: every port has its buffer, and slew and capacitance meet
+  their limits.
+- timing: setup +6.2 ps and hold +10.3 ps; drc, lvs, gatesim, power,
+  clocks, the register comparison with the RTL, coverage and mutants (27 of
+  30 and 19 of 20) passed.
+
+Both rows were removed from the pending list and the whole run was made
+again on the same database and RTL (``signoff run signoff/mce_slice.toml
+-j 6``, 35 minutes beside the top's detailed routing). It ended in
+``SIGNOFF PASS mce_slice: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults``. Its main figures:
+
+==========================  ==========================================
+item                        figure
+==========================  ==========================================
+setup, hold                 +6.2 ps (SS), +10.3 ps (FF), 32,190 endpoints
+power                       42.8 mW on the slice bench's workload
+IR drop                     0.15% (VDD), 0.14% (VSS), fed over the M6 pins
+drc                         48 of 240 windows, no marker beyond a stock
+                            block's rules
+cells, wire                 59,365 synthesized, 8,797 um2, 342,110 um
+mutants                     27 of 30 (90%), 19 of 20 (95%)
+==========================  ==========================================
+
+The mutants that survive (19, 25, 34 and 101 in the general and control
+draws) were each read against the RTL and probed in simulation. Mutant
+19 holds the chip enable of a path buffer's SRAM at 1, which only shows
+while ``test_mode`` holds its clock gate open, and with the gates held
+open the stepper's slot registers, which use their gates as load
+enables, give no defined function. Mutants 25 and 34 end
+``u_payoff.block_open`` at an earlier path of the block, and ``busy``
+stayed the same over about 1.26 million payoff cycles. Mutant 101 leaves
+a stale ``negate`` bit beside an empty slot after a short reset, and no
+valid sign sample changed in 320,145. None of them is visible at the
+slice's ports, so no test was added; these are arguments with simulation
+evidence, not proofs.
+
+The project's target check gives 55.91%
+utilization and 1.63% SLVT. The project's clock check fails at every corner:
+the registers' clock arrivals span 118.5 ps at SS (limit 60 ps), from the
+six SRAMs at 260 to 281 ps, which the ECO's stronger gates clock early, to
+the bank's gated registers at 391 ps; the flops alone span about 64 ps.
+Sign-off's own clock check (port registers within 30 ps of the mean)
+passes.
+
+The top with registered job ports (run 6)
+----------------------------------------
+
+Each job input and ``res_ready`` now loads a single flop at the top's
+ports, and ``job_ready`` comes from one (commit 842215e). A trial run of
+this RTL to global routing, with slice views taken from the slice's
+global-routing stage, came out at 0.0 ps (hold +14.8 ps), so the top was
+started again with the final views of the slice's third build (run 6,
+``make NUM_CORES=6 top-grt``, 40 minutes from synthesis).
+
+=================  ==========  ==========  ===================================
+stage              WNS (ps)    TNS (ps)    notes
+=================  ==========  ==========  ===================================
+placement          -1.2        -2.6        ideal clocks
+clock tree         -4.9        -7.8        rows and slices within 12 ps
+global routing     -5.1        -5.1        one endpoint, hold +12.2 ps,
+                                           0 overflow, 22.58% of resources
+=================  ==========  ==========  ===================================
+
+At global routing the worst path before repair ran inside the reducer
+(``u_reduce.add_old[21]``, -153.8 ps), and repair brought it to 0 before
+the hold buffers (258 at FF) took 5.1 ps at one endpoint. Run 5 had
+missed by 57.3 ps (TNS -683 ps) on ``job_valid``, and no path from a
+port is among the misses now. The tree ends with these mean arrivals at
+the slow corner on placement estimates (each row's slices at their pins
+plus the published insertion of 312.6 ps):
+
+==========  =====================  ==========================
+branch      spine registers (ps)   slices (ps)
+==========  =====================  ==========================
+south       762.3                  765.0 (all eight)
+row 0       765.7                  765.2
+row 1       772.6                  764.3
+row 2       769.2                  764.2
+row 3       776.5                  766.1
+==========  =====================  ==========================
+
+Usage by layer at global routing:
+
+=====  ========  ========  =======
+layer  resource  demand    usage
+=====  ========  ========  =======
+M2     916,772   132,531   14.46%
+M3     1,126,345 488,983   43.41%
+M4     878,049   69,510    7.92%
+M5     840,436   333,316   39.66%
+M6     596,135   21,806    3.66%
+M7     544,599   60,855    11.17%
+=====  ========  ========  =======
+
+The placement picture is ``runs/images/tarberon_mce_place_sixth.png``.
+Detailed routing was started at 12 threads with no overflow and timing
+within 5.1 ps.
+
 Not run in this pass
 --------------------
 

@@ -140,8 +140,30 @@ an estimate. Area is standard-cell area without fill, decap and taps.
      - 0 at global routing
      - 0 router violations
      - not measured
+   * - :doc:`closure_pass`
+     - bb20954 (RTL and flow), b4b3d9f (ECO), third build
+     - ``mce_slice``
+     - whole sign-off run, ``SIGNOFF PASS``
+     - +6.2 (sign-off, SS)
+     - 0
+     - +10.3 (sign-off, FF)
+     - 0 at global routing
+     - 0 router violations, drc passed
+     - 8,797
+   * - :doc:`closure_pass`
+     - 842215e (RTL), b4b3d9f (flow), run 6
+     - ``tarberon_mce``
+     - global routing with the job ports registered and the third build's views
+     - -5.1 (estimate)
+     - -5.1
+     - +12.2 (estimate)
+     - 0 at global routing
+     - routing
+     - 6,722 at global routing
 
-Pictures of the placed and routed levels are in ``runs/images``.
+Pictures of the placed and routed levels are in ``runs/images``: placement
+pictures come from the placement stage, pictures of a streamed layout from
+``scripts/layout_picture.py``.
 ``runs/signoff.csv`` holds the main figures of the last whole sign-off run;
 it is written by ``signoff run --record``, whose ``record`` check compares
 later runs with it.

@@ -13,28 +13,29 @@ crossbar to the shared Sobol direction table. It is built in ASAP7 at
 
 **Status: not signed off.** Both levels are laid out at the frozen outline
 (slice 140.4 x 155.52 um, block 323.04 x 641.28 um, the specification's
-"RTL freeze and the outline"). The slice has been routed and through a
-whole `signoff run`, which failed on two items (below); the top has been
-taken to global routing and not yet routed at this outline. Every open item
-is in `signoff/pending` with its figure and cause. Figures come from
+"RTL freeze and the outline"). The slice is signed off: its whole `signoff
+run` on the third build ended in `SIGNOFF PASS` (29 checks). The top has
+been taken to global routing with that slice's views and is being routed;
+its whole sign-off run has not been made. Every open item is in
+`signoff/pending` with its figure and cause. Figures come from
 [runs/closure_pass.rst](runs/closure_pass.rst): the slice's from its whole
-sign-off run on the database built by the flow of commit 1d90c57 (the run
-at commit 2b37718), the top's from its placement and global routing with
-the spine RTL of commit 2f375b4 and the flow of commit d5d9de6; bench
-figures from `signoff run --only lock,design,bench` at both levels.
+sign-off run on the database built by the flow of commit b4b3d9f (RTL of
+bb20954), the top's from its sixth run to global routing (RTL of
+842215e); bench figures from `signoff run --only
+lock,design,bench,coverage,mutants` at both levels on commit 080f461.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 943 ps at SS, 0.63 V, 100 C, 5% OCV | slice, sign-off: +8.7 ps; top: +1.0 ps placed (ideal clocks), +7.7 ps after the clock tree, -42.7 ps at global routing (estimate; job_valid into the dispatcher's clock-gate enable), -57.3 ps with the dispatcher's fix (job_valid into 128 load enables behind hold buffers); flat: not run at this outline | runs/closure_pass.rst |
-| hold | met at every corner | slice, sign-off: +3.4 ps at FF; top: +15.0 ps at global routing (estimate, with the flow's 15 ps margin) | runs/closure_pass.rst |
+| core clock, setup | 943 ps at SS, 0.63 V, 100 C, 5% OCV | slice, sign-off: +6.2 ps; top: -1.2 ps placed (ideal clocks), -4.9 ps after the clock tree, -5.1 ps at global routing (estimate, one endpoint); flat: not run at this outline | runs/closure_pass.rst |
+| hold | met at every corner | slice, sign-off: +10.3 ps at FF; top: +12.2 ps at global routing (estimate, with the flow's 15 ps margin) | runs/closure_pass.rst |
 | sustained rate | 1 path step a cycle (8 slices) | 1000 path steps per kilocycle | top bench `workload` |
 | direction-table read latency | at most 8 cycles, equal for every bank | 8 to 8 cycles, all 64 slice and bank pairs | top bench `latency` |
-| slice size | about 26,000 cells, 6 macros | 59,466 cells synthesized, 66,477 routed (without fill), 6 macros | slice sign-off |
+| slice size | about 26,000 cells, 6 macros | 59,365 cells synthesized, 65,500 routed (without fill and taps), 6 macros | slice sign-off |
 | top size (spine) | about 17,000 cells | 38,068 placed (without fill and taps) | top early check |
-| slice utilization | 56% routed | 56.47% routed (bounds 54% to 58%) | `check_targets.tcl` |
+| slice utilization | 56% routed | 55.91% routed (bounds 54% to 58%) | `check_targets.tcl` |
 | block outline | height 1.9 to 2.1 times the width, under 210,000 um2 | 323.04 x 641.28 um, 1.99, 207,159 um2 | floorplan check |
-| SLVT share | at most 32% | 2.67% (slice, routed), 0.7% (top, global routing) | `check_targets.tcl`, stage record |
-| static IR drop | 0.3% slice, 1.7% top | slice: 0.39% (VDD) and 0.35% (VSS) at 43.1 mW, over its share; top: not run at this outline | slice sign-off |
+| SLVT share | at most 32% | 1.63% (slice, routed), 1.2% (top, global routing) | `check_targets.tcl`, stage record |
+| static IR drop | 0.3% slice, 1.7% top | slice: 0.15% (VDD) and 0.14% (VSS) at 42.8 mW; top: not run at this outline | slice sign-off |
 | coverage | 90% of lines and branches | top 99.17% and 98.78%, slice 99.53% and 99.53% | CI |
 | mutants | 26 of 30 and 14 of 20 | top 27 and 18, slice 27 and 19 | CI, slice sign-off |
 
@@ -87,42 +88,33 @@ with `CI_TOP_PLACE=1`.
 ## What is closed and what is open
 
 Closed: specification and interface, the design review with its tests, the
-full RTL at eight slices with the spine change after the freeze (no clock
-gate's enable crosses rows), the reference model, the self-checking benches
-of the top and of the slice, coverage and mutants at both levels in CI,
-unit benches, the four-state reset run, the slice routed at the frozen
-outline with 0 router violations and 56.47% utilization, the slice's whole
-sign-off run on every item but the two below (timing in both modes at
-every corner, drc, lvs, the register comparison with the RTL, gatesim,
-power, clocks, mutants), the ECO stage on the routed slice (44 nets routed
-again, every other net's wires unchanged), the top placed in fences by row
-with the row-node clock tree and scan chains ordered by branch, and the
-top's sdc with real budgets on every port.
+full RTL at eight slices with the changes after the freeze (no clock
+gate's enable crosses rows or takes a port, and every job and result
+input goes straight into a register at the top's ports), the reference
+model, the self-checking benches of the top and of the slice, coverage and
+mutants at both levels in CI, unit benches, the four-state reset run, and
+the slice at the frozen outline: routed with 0 violations at 55.91%, the
+ECO stage on its routed database (11 cells, 42 nets released and routed in
+one attempt), and its whole sign-off run, `SIGNOFF PASS` (timing in both
+modes at every corner, IR drop 0.15%, drc, lvs, the register comparison
+with the RTL, gatesim, power, clocks, mutants). The top places in fences by
+row with the row-node clock tree and scan chains ordered by branch, and
+reaches global routing with no overflow at -5.1 ps.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- The slice: the `test_mode` port buffer, which the buffer removal ahead of
-  global placement took out (it now goes in after that removal, not yet
-  built), and its IR drop at the new density and the slice bench's
-  workload, 0.39% on VDD. A second build with the M5 straps at half the M6
-  pitch routed at -20.9 ps of setup, its ECO stopped on a pin without an
-  access point (DRT-1231), and its IR could not be measured; the denser
-  straps cost about 30 ps at every stage, so the grid change is not yet
-  settled.
-- The ECO stage stops when the router finds a pin without an access point
-  on a net that the edits did not touch (DRT-1231); it routed the first
-  slice build's 44 changed nets cleanly.
-- The top at the frozen outline: detailed routing, the ECO stage and the
-  whole sign-off run. At global routing it misses setup by 42.7 ps, from
-  the `job_valid` port into the dispatcher's clock-gate enable. The
-  dispatcher's RTL no longer lets a port reach a gate's enable (commit
-  d290442, bench, coverage and mutants passed), and with it the top misses
-  by 57.3 ps on `job_valid` into the beat register's 128 load enables,
-  behind hold buffers that the port's hold budget calls for at FF. The
-  job inputs need a register at the port.
-- Flat timing, the clock-tree check on extracted parasitics and scan shift
-  on the final netlists of this outline.
+- The top at the frozen outline: detailed routing (running), the ECO
+  stage, the final stage and the whole sign-off run, its IR drop with the
+  bump sources, flat timing and scan shift on its final netlist.
 - The top's drc: the deck took about 15 minutes a window over 490 windows
-  in the last measured run.
+  in the last measured run; a run of drc alone on an idle machine has not
+  been made.
+- The project's clock check fails on the slice: its registers' clock
+  arrivals span 118.5 ps at SS against the check's 60 ps, since the six
+  SRAMs are clocked 50 to 65 ps ahead of the flops by their own gates.
+- The project's ECO wire check fails on the slice: the router changed the
+  wires of 5 nets beside the 42 that the ECO released.
+- Surviving mutants (four at the slice, five at the top) have no test: each
+  was argued invisible at its level's ports, with simulation evidence, and
+  two of the top's were proved equivalent.
 - `make signoff` from a clean checkout has not been run end to end.
-
