@@ -180,8 +180,9 @@ First review
      - Top floorplan check (``make floorplan-check-top``), which holds the
        ports to the spine's south end and to the M5 and M7 tracks. In the
        frozen-RTL pass the 373 ports were placed on both layers and routed
-       with no router violations. The check's run on the top at the frozen
-       outline is open.
+       with no router violations. At the frozen outline the check passes
+       on the placed top of run 4 (closure pass), and its bad copy fails
+       every one of its 14 faults.
 
 Second review
 -------------

@@ -15,18 +15,19 @@ Slice
 The slice is 140.4 x 155.52 um, 325 steps of 0.432 um by 576 rows of
 0.27 um, which gives 56% utilization to the routed cell area of the first
 full pass. The specification derives it in "RTL freeze and the outline".
-Its six macros take 5,628 um2:
+The signed-off build routes at 55.91%. Its six macros take 5,628 um2, and
+stand as placed in that build:
 
-=================  ==========  =====================  ==============
-instance           macro       size (um)              area (um2)
-=================  ==========  =====================  ==============
-u_bridge/u_path0   256x128     16.72 x 84.0           1,404
-u_bridge/u_path1   256x128     16.72 x 84.0           1,404
-u_bank[0]/u_dir    256x128     16.72 x 84.0           1,404
-u_icdf/u_coef      256x64      16.72 x 42.0           702
-u_bridge/u_weight  128x64      16.72 x 21.6           361
-u_sobol/u_state    256x32      8.36 x 42.0            351
-=================  ==========  =====================  ==============
+==================  ==========  =============  ===========  ======  ===============
+instance            macro       size (um)      area (um2)   orient  lower left (um)
+==================  ==========  =============  ===========  ======  ===============
+u_bridge.u_path0    256x128     16.72 x 84.0   1,404        MY      0.54, 0.576
+u_bridge.u_path1    256x128     16.72 x 84.0   1,404        R0      43.18, 0.576
+u_bank[0].u_dir     256x128     16.72 x 84.0   1,404        MY      60.98, 0.576
+u_icdf.u_coef       256x64      16.72 x 42.0   702          MY      0.54, 112.896
+u_bridge.u_weight   128x64      16.72 x 21.6   361          R0      34.54, 133.296
+u_sobol.u_state     256x32      8.36 x 42.0    351          MY      52.34, 112.896
+==================  ==========  =============  ===========  ======  ===============
 
 The fakeram pins all lie on one vertical edge of each macro, so every macro
 faces the logic with that edge and none faces the slice boundary. Data flows
@@ -45,7 +46,8 @@ decap) over core area less macro area, and the routed slice must reach 56%.
 The slice's signal pins run south to north on its east edge in interface
 order: ``acc_``, ``sts_``, ``tbl_``, ``dsp_``, then clock, reset, scan and
 test, then ``bkq_``, ``bks_``, ``xrq_`` and ``xrs_``, alternating M4 and M6
-on 0.384 um slots. Mirrored copies keep that order.
+on 0.384 um slots from y = 17.1 to 138.06 um. Mirrored copies keep that
+order. "Integration notes", under "Pins", gives each group's span.
 
 Top
 ---
@@ -62,9 +64,18 @@ stages (the requester queues, bank ports and response stages of its two
 slices), its spine-row registers and the clock gates that drive them. The
 south end's logic (dispatcher, reducer, APB block and reset synchronizers)
 takes the lower part of row 0's band, in proportion to its cell area, so the
-block needs no extra height for it. The fences are needed because the
-placer otherwise draws the crossbar stages to the middle of the spine, far
-from the slice pins that they serve.
+block needs no extra height for it (0.54 to 138.03 um, with row 0's fence
+above it up to row 1). The fences are needed because the placer otherwise
+draws the crossbar stages to the middle of the spine, far from the slice
+pins that they serve.
+
+OpenROAD treats an inclusive region as exclusive in global and detailed
+placement, so every spine cell joins the group of its branch: registers by
+name or by the slice pin or port they touch, other logic through its fan-in
+and fan-out, tie cells included. The fences hold through global placement
+and are released after it. Global placement keeps none of the buffers that
+its timing repair adds, because they would join no group and land outside
+every fence.
 
 The ports leave at the spine's south end on M5 and M7, and the top's grid
 has no M5 straps.
@@ -74,11 +85,20 @@ Clock trees
 
 The slice's tree is built from its ``clk`` pin on the east edge
 (``flow/mce_slice/clock.tcl``). Every unit's registers sit behind their own
-clock gate, and each SRAM's clock comes from the gate in its wrapper, so the
-macros hang on the register tree and need no macro tree of their own. Clock
-wires are estimated on M5, where they are routed, because the platform's
-average clock wire is almost three times as resistive and would make the
-builder choose long chains. The tree uses LVT buffers from x4 to x12.
+clock gate, and each SRAM's clock comes from the gate in its wrapper (24
+gates in all), so the macros hang on the register tree and need no macro
+tree of their own. The bank's port register is the exception. It runs on
+the free clock, because a gate opened by ``bkq_valid`` put that port on the
+enable of a gate clocked well ahead of its registers. Clock wires are
+estimated on M5, where they are routed, because the platform's average
+clock wire is almost three times as resistive and would make the builder
+choose long chains. The tree uses LVT buffers from x4 to x12.
+
+The ECO stage swaps the six SRAM gates for ICGx4 to meet the clock slew
+limit, and the SRAMs are then clocked well ahead of the flops. On the
+signed-off slice the clock pins span 118.5 ps at the slow corner, against
+about 64 ps for the flops alone ("Integration notes", under "Clock",
+gives each corner).
 
 At the top (``flow/tarberon_mce/clock.tcl``) ``clk`` runs from the port up
 the middle of the spine: a trunk to the point between rows 1 and 2, two arms
@@ -95,6 +115,14 @@ away from the tree builder, because it would otherwise balance the spine's
 registers against the slices' longest internal path and pad every branch to
 it.
 
+The tree builder makes each gated net's tree apart from its tap's tree and
+splits each tap's tree into a part for the gates and a part for the
+registers, so a shallow gated tree reaches its registers up to about
+100 ps before a deep one at the fast corner. Within each branch we
+therefore give every part (a gate's registers, or the registers on the tap
+itself) that is early against the branch's latest part a chain of small
+buffers ahead of its root, in up to three rounds.
+
 Each branch is then balanced at the registers. A slice's registers see its
 pin arrival plus its insertion delay, taken from its Liberty as the mean of
 the shortest and longest clock path inside it (``min_clock_tree_path`` and
@@ -108,10 +136,18 @@ Routing and power
 -----------------
 
 Slices route on M1 to M6 and the top on M1 to M7. The slice grid has M1 and
-M2 rails and M5 and M6 straps, with its supply pins on M6. The top has M7
-straps over the slices and spine and an M8 and M9 mesh that carries power
-only. The 2% static-drop limit per rail is shared as 0.3% in the slice and
-1.7% at the top, since the drops of the two levels add.
+M2 rails and M5 and M6 straps, with its supply pins on M6. The M6 straps
+are 0.288 um wide every 5.4 um. The M5 straps are 0.12 um wide every
+2.7 um, half the M6 pitch, from an offset of 2.796 um
+(``flow/mce_slice/setup.tcl``). With M5 at 5.4 um as well, the routed slice
+dropped 0.39% on VDD at its workload, mostly in the rails between vias to
+M5 and worst where a row starts beside a macro's halo, 3 to 4.2 um from the
+next strap. The offset puts a strap pair within 1.45 um of every such row
+end. The top has M7 straps 0.544 um wide every 10.8 um over the slices and
+spine, no M5 straps, and an M8 and M9 mesh of 1.6 um stripes every 21.6 um
+that carries power only. The 2% static-drop limit per rail is shared as
+0.3% in the slice and 1.7% at the top, since the drops of the two levels
+add.
 
 The block is fed from bumps on a 43.2 um square array, two mesh pitches,
 with VDD and VSS alternating along both axes, so each rail has a bump every

@@ -7,13 +7,16 @@ it. All of its signal ports leave at the south end of the spine, its supply
 comes in on an M9 mesh, and it runs on two clocks, ``clk`` at 943 ps and
 ``pclk`` at 10 ns. What the ports do is given in "Tarberon-MCE interface".
 
-Both levels have been routed only at trial outlines (slice 146.88 x
-172.8 um, block 336 x 710.4 um). The frozen outline below has not been laid
-out yet, so every figure measured on a layout is not yet measured at that
-outline, and the tables give the latest figure with its run. Runs are named
-by their records in the run table: the first full pass ("First full pass:
-clock trees, routing and sign-off") and the frozen-RTL pass ("Frozen RTL:
-the top routed to GDS and signed off").
+Both levels are laid out at the frozen outline, and the figures below come
+from the closure pass at that outline (the run record "Closure pass at the
+frozen outline"). The slice is signed off. Its whole sign-off run on the
+build of the section "The slice, third build" ended in ``SIGNOFF PASS``
+(29 checks), and every slice figure here comes from that database, its
+views and its clock check, named "slice third build" in the tables. The top
+has reached global routing in the section "The top with registered job
+ports (run 6)", named "top run 6", and is being routed. Every top figure
+that needs the routed and extracted top is marked as not yet measured at
+the frozen outline.
 
 Outline and origin
 ------------------
@@ -22,24 +25,25 @@ The outline and every position below are in microns from the block's lower
 left corner. The specification derives the outline in "RTL freeze and the
 outline", and the top's floorplan script builds it from the slice's
 abstract, the 40.32 um spine, the 5.76 um channels and 0.96 um edge
-margins.
+margins. The positions were read from the database of top run 6.
 
 ==================  ===========================================================
 item                value
 ==================  ===========================================================
 outline             323.04 x 641.28, 207,159 um2
-core                0.54 to 322.50 in x, 0.54 to 640.71 in y
+core                0.54 to 322.488 in x, 0.54 to 640.71 in y
 west slices (R0)    x = 0.96, rows at y = 0.96, 162.24, 323.52 and 484.80
 east slices (MY)    x = 181.68, the same rows
 spine               x = 141.36 to 181.68
 slice               140.4 x 155.52, row pitch 161.28
 ==================  ===========================================================
 
-The block is built as drawn (R0), and no other orientation has been built
-or checked. The kit's tracks and rows all repeat every 8.64 um in both
-directions, so an engine whose origin sits on a multiple of 8.64 um keeps
-its pins, mesh and rows on the die's tracks and rows, provided the die uses
-the kit's track offsets.
+The core's east edge stops at 322.488 rather than 322.50 because it ends on
+a whole 0.054 um site. The block is built as drawn (R0), and no other
+orientation has been built or checked. The kit's tracks and rows all repeat
+every 8.64 um in both directions, so an engine whose origin sits on a
+multiple of 8.64 um keeps its pins, mesh and rows on the die's tracks and
+rows, provided the die uses the kit's track offsets.
 
 Pins
 ----
@@ -85,16 +89,48 @@ upward.
      - 171.468 to 179.916
      - M5
 
-The positions follow from the floorplan settings of the top
-(``flow/tarberon_mce/setup.tcl``) at the frozen outline. The pins are
-placed by ``make top-floorplan``, and the full table of every pin's layer
-and position is the PINS section of the DEF that ``make top-final`` writes
-(``build/tarberon_mce/final.def``). No separate pin table is written. In the
-frozen-RTL pass the same 373 ports, at the trial outline, were placed this
-way and routed with no router violations.
+The 373 positions in the table were read from the database of top run 6,
+and they follow from the floorplan settings of the top
+(``flow/tarberon_mce/setup.tcl``). The pins are placed by ``make
+top-floorplan``, and the full table of every pin's layer and position is the
+PINS section of the DEF that ``make top-final`` writes
+(``build/tarberon_mce/final.def``). No separate pin table is written. The
+project's floorplan check, which holds pin sides, layers and tracks, passed
+on the placed top of run 4 (the section "The top: clock tree"), with the
+same pin settings. No routed top exists yet at this outline, so the router
+has not yet been seen to reach every pin.
 
-The supply pins are the M9 stripes of the mesh, one VDD and one VSS stripe
-in every 21.6 um across the block's width (see "Supply and IR drop").
+The supply pins are the 15 VDD and 15 VSS stripes of the M9 mesh (see
+"Supply and IR drop").
+
+The slice's abstract (``mce_slice.lef``) has its 292 signal pins on its east
+edge, 0.3 um long from x = 140.1 to 140.4, in nine groups from south to
+north. Slots are 0.384 um apart with three empty slots between groups, and
+the layers alternate between M4 and M6 slot by slot, across group
+boundaries too. The mirrored slices of the east column keep this order from
+south to north on their west edge.
+
+=========  ==============================================  =====  ==================
+group      ports, south to north                           count  pin centres, y (um)
+=========  ==============================================  =====  ==================
+acc        ``acc_valid``, ``acc_field``, ``acc_entry``,    70     17.100 to 43.600
+           ``acc_data``
+sts        ``sts_valid``, ``sts_error``, ``sts_busy``,     35     45.136 to 58.192
+           ``sts_rdata``
+tbl        ``tbl_valid``, ``tbl_write``, ``tbl_table``,    47     59.728 to 77.392
+           ``tbl_addr``, ``tbl_wdata``
+dsp        ``dsp_valid``, ``dsp_addr``, ``dsp_data``       37     78.928 to 92.752
+clock      ``clk``, ``rst``, ``scan_en``, ``test_mode``,   12     94.288 to 98.508
+and test   ``scan_in[3:0]``, ``scan_out[3:0]``
+bkq        ``bkq_valid``, ``bkq_row``, ``bkq_word``        11     100.044 to 103.884
+bks        ``bks_valid``, ``bks_data``                     33     105.420 to 117.708
+xrq        ``xrq_valid``, ``xrq_bank``, ``xrq_row``,       14     119.244 to 124.240
+           ``xrq_word``
+xrs        ``xrs_valid``, ``xrs_data``                     33     125.776 to 138.064
+=========  ==============================================  =====  ==================
+
+The slice's supply pins are 29 VDD and 29 VSS stripes on M6, each
+139.32 um long and 0.288 um wide.
 
 Keep-outs and halos
 -------------------
@@ -103,6 +139,8 @@ Keep-outs and halos
 where                            keep-out
 ===============================  ============================================
 around each slice, at the top    2.88 um on every side, no top cells
+over each slice                  M1 to M6 blocked over the whole slice in its
+                                 abstract, so the top crosses it on M7 only
 around each SRAM, in the slice   1.08 um east and west, 1.35 um north and
                                  south
 between slices and block edge    0.96 um, the core 0.54 um inside the edge
@@ -112,41 +150,69 @@ over the whole block             M1 to M7 carry signals and M7 to M9 power,
 ===============================  ============================================
 
 The die's wiring reaches the ports from the south, on M5 and M7, over the
-37 um stretch in the table above.
+37 um stretch in the pin table.
 
 Clock
 -----
 
-``clk`` enters at its south-edge pin, and a BUFx12f root buffer just inside
-it drives a trunk up the middle of the spine to a node at each row of
-slices. Each node drives its row's two slices and that row's spine
-registers, and the south end's registers have a branch of their own at the
-root (see "Floorplan and clocking"). ``pclk`` has a small tree of its own to
-the APB block.
+``clk`` enters at its south-edge pin (x = 155.984, M7), and a BUFx12f root
+buffer just inside it drives a trunk up the middle of the spine to a node
+at each row of slices. Each node drives its row's two slice clock pins and,
+through a tap of its own, that row's spine registers, and the south end's
+registers hang on a tap of their own at the root (see "Floorplan and
+clocking"). ``pclk`` (x = 171.468, M5) has a small tree of its own to the
+APB block.
 
-The latest figures are from the frozen-RTL pass, at the trial outline and
-with the tree of that pass, in which the spine's registers and the slices
-had separate trees that met at the port. They were read by the project's
-clock-tree script on the routed and extracted top, one corner a session.
-The row-node tree at the frozen outline is not yet measured.
+The slice's ``clk`` pin is on M6 at y = 94.288 on its east edge. Its
+Liberty views publish the shortest and longest clock path inside the slice
+(``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``, from the
+pin with no driver on it), and the project's clock check
+(``build/mce_slice/clock_tree.txt``) measured every clock pin of the slice's
+final database, 7,657 flops and 6 SRAMs, in the functional mode. All
+figures are from the slice third build, in ps.
 
-=========  ==================  =================  ===========================  ==============
-corner     spine registers,    spread of spine    slices' registers after the  clock-pin slew
-           mean arrival (ps)   registers (ps)     spine's mean (ps)            (ps)
-=========  ==================  =================  ===========================  ==============
-slow       728.1               169.3              +72.5 to +109.6              206.9
-fast       463.2               147.8              +51.9 to +82.3               202.8
-typical    560.2               155.5              +58.2 to +91.4               203.1
-=========  ==================  =================  ===========================  ==============
+=========  ============  ============  ================  =======  ========  ===========  ==========
+corner     shortest      longest       registers,        mean     spread    clock-pin    ``clk``
+           path, rise /  path, rise /  earliest to                          slew, worst  pin load
+           fall          fall          latest                                            (fF)
+=========  ============  ============  ================  =======  ========  ===========  ==========
+slow       240.5 /       372.3 /       244.5 to 363.0    333.0    118.5     66.2         16.36
+           252.2         401.9
+fast       146.9 /       230.4 /       149.1 to 225.8    204.5    76.7      42.1         17.27
+           148.8         237.4
+typical    181.0 /       281.8 /       183.9 to 275.5    251.0    91.7      45.5         16.72
+           185.2         292.5
+=========  ============  ============  ================  =======  ========  ===========  ==========
 
-A slice's registers count here as its clock pin's arrival plus its largest
-published insertion delay. The slice's own tree, from the first full pass,
-has an insertion delay of 344.8 ps at the slow corner (skew 47.9 ps),
-211.3 ps at the fast corner (33.9 ps) and 259.5 ps at the typical corner
-(38.3 ps). The clock-tree check (``make check-clock-tree``) holds the
-slices' registers within 30 ps of the spine's, and the sign-off holds
-clock-pin slew to 60 ps at the typical corner. Both failed on the layout
-above.
+The top balances each branch to the slices' pin arrival plus the mean of
+the shortest and longest rising path at the slow corner, 306.4 ps. The
+spread fails the project's clock check at every corner (limit 60 ps),
+because the six SRAM clock pins, whose gates the ECO stage swapped for
+ICGx4, are clocked well ahead of the flops. The flops alone span about
+64 ps. Sign-off's own clock check of the slice passes. It puts the clock
+port's BUFx4 driver ahead of the pin and finds the mean clock arrival at
+360.6 ps (slow), 215.6 ps (fast) and 267.6 ps (typical). Every one of the
+289 port registers is within 33.1, 20.6 and 25.5 ps of that mean, where
+47.15 ps is allowed, and the worst clock-pin slew is 45.5 ps at the
+typical corner against its 60 ps limit.
+
+At the top, the clock stage of top run 6 ends with these mean arrivals at
+the slow corner, on placement estimates. Each row's slices count as their
+clock pins' arrival plus the published insertion.
+
+==========  =====================  ==========================
+branch      spine registers (ps)   slices (ps)
+==========  =====================  ==========================
+south       762.3                  765.0 (all eight)
+row 0       765.7                  765.2
+row 1       772.6                  764.3
+row 2       769.2                  764.2
+row 3       776.5                  766.1
+==========  =====================  ==========================
+
+The routed top's tree, its fast and typical corners and its clock-pin slew
+are not yet measured at the frozen outline, and neither is ``pclk``'s
+tree.
 
 The block expects this of the die's clock:
 
@@ -157,10 +223,11 @@ The block expects this of the die's clock:
 - Every port budget counts from the mean clock arrival at the block's
   registers, not from the clock pin. The die's tree should therefore treat
   the ``clk`` pin like a macro clock pin whose insertion delay is that mean
-  arrival (728.1 ps at the slow corner in the frozen-RTL pass, not yet
-  measured at the frozen outline), and clock the die's registers on the job
-  and result paths at that time. The APB paths count from ``pclk``'s mean
-  arrival in the same way, and no run has reported that figure.
+  arrival, and clock the die's registers on the job and result paths at
+  that time. After the clock stage of top run 6 it is about 765 ps at the
+  slow corner on placement estimates, and it is not yet measured on the
+  routed top at any corner. The APB paths count from ``pclk``'s mean arrival
+  in the same way, and no run at this outline has reported that figure.
 - ``pclk`` at 10 ns, asynchronous to ``clk``, and at 5 ns in the shift mode.
   No phase relation between the two clocks is assumed.
 
@@ -177,7 +244,9 @@ port           clock   active  minimum length  resets
 Both may be asserted and released at any time, alone or together. Each
 enters a two-flop synchronizer of its own clock, and the path from the pin
 to the synchronizer is held to one core period with no hold check. The
-slices in row r leave reset r + 1 cycles after the spine. While ``rst_n`` is
+spine's rows take the synchronized core reset through a register of their
+own, and each slice's ``rst`` is registered once more beside its pin, so
+every slice leaves reset two cycles after the south end. While ``rst_n`` is
 low, ``job_ready`` and ``res_valid`` are low, and an APB access that needs
 the core ends at once with ``pslverr``. After both resets at their minimum
 lengths, ``job_ready``, ``res_valid``, ``res_first``, ``apb_pready``,
@@ -193,10 +262,12 @@ Port budgets
 
 Each budget below is the outside's share of the period, as the maximum
 input or output delay, counted from the mean clock arrival at the block's
-registers. Every minimum delay is 0. The SDC of each mode sets these
-budgets, and the top's sign-off configuration holds it to the job, result,
-APB and shift figures. Both assume a BUFx4 (``BUFx4_ASAP7_75t_L``) driving
-every input and 4 fF on every output, in both modes.
+registers. Every minimum delay is 0. The SDC of each mode
+(``constraints/tarberon_mce_func.sdc`` and ``tarberon_mce_shift.sdc``) sets
+these budgets, and the top's sign-off configuration holds it to them. Both
+assume a BUFx4 (``BUFx4_ASAP7_75t_L``) driving every input and 4 fF on
+every output, in both modes. Each job input and ``res_ready`` goes straight
+into one flop at its port, and ``job_ready`` comes straight from one.
 
 .. list-table::
    :header-rows: 1
@@ -259,16 +330,23 @@ every input and 4 fF on every output, in both modes.
 The die must hold ``scan_en`` and ``test_mode`` low in the functional
 mode and ``scan_en`` high in the shift mode, where case analysis holds them.
 The chain ports 0 to 7 carry nothing that is sampled in the functional mode.
-Their functional budget is a tenth of the period, because a chain starts
-and ends up to 600 um from its ports.
+Their functional budget is a tenth of the period in and 20 ps out, because
+a chain starts and ends up to 600 um from its ports.
 
-The port paths have not been timed at the frozen outline. In the
-frozen-RTL pass, flat timing across both levels missed setup by 56.7 ps at
-the slow corner on 131 endpoints, from ``job_data`` to the dispatcher's
-beat registers, because the mean clock arrival there included the late
-slices' registers. The top's sign-off of that pass found a port register,
-``u_reduce.head[0]``, clocked 125 ps after the mean arrival at the slow
-corner, where at most 47 ps is allowed.
+Inside the block every slice port has the same budget, since each is
+registered beside its pin on both sides (``constraints/mce_slice_func.sdc``
+and ``mce_slice_shift.sdc``). The spine's side takes 566 ps, 60% of the
+period, on every input and output in the functional mode, and 3.0 ns in the
+shift mode, from the slice's mean clock arrival, with every minimum delay
+0. A BUFx4 drives every input, and every output carries 4 fF. The slice's
+views leave the driver off ``clk``, because the timing model would add its
+delay to every arc. In the slice third build every budget was met in both
+modes, the tightest output being ``bks_data[2]`` at +38.9 ps (setup, slow
+corner).
+
+The top's port paths have not been timed on a routed top at the frozen
+outline. At global routing in top run 6, setup missed by 5.1 ps at one
+endpoint inside the reducer, and no path from a port was among the misses.
 
 Supply and IR drop
 ------------------
@@ -282,7 +360,7 @@ layer      use
 =========  ==============================================================
 M9         vertical VDD and VSS stripes, 1.6 um wide and 1.6 um apart,
            one pair every 21.6 um across the width, which are the block's
-           supply pins
+           supply pins (VSS first, centred at x = 4.54, VDD at 7.74)
 M8         horizontal stripes of the same size, one pair every 21.6 um
            up the height
 M7         straps 0.544 um wide over the slices and the spine, every
@@ -290,56 +368,65 @@ M7         straps 0.544 um wide over the slices and the spine, every
 M1, M2     rails of the spine's standard-cell rows
 =========  ==============================================================
 
-The top is fed from bumps on a 43.2 um square array, two mesh pitches,
-with VDD and VSS alternating along both axes. Each bump column stands over
-a pair of VSS and VDD M9 straps, the first pair centred 4.54 and 7.74 um from the
-block's west edge, and the first bump row 21.6 um above its south edge
-(``scripts/bump_sources.tcl`` writes the positions into the sign-off
-configuration). The die's bump array must land on these positions. The IR
-figures below that predate the array were computed with each net fed along
-all of its M9 stripes.
+Inside each slice the grid has M1 and M2 rails, M5 straps 0.12 um wide
+every 2.7 um and M6 straps 0.288 um wide every 5.4 um, and its supply pins
+are the M6 straps.
+
+The top is to be fed from bumps on a 43.2 um square array, two mesh
+pitches, with VDD and VSS alternating along both axes. Each bump column
+stands over a pair of VSS and VDD M9 straps, the first pair centred 4.54
+and 7.74 um from the block's west edge, and the first bump row 21.6 um
+above its south edge (``scripts/bump_sources.tcl`` writes the positions
+into the sign-off configuration). The die's bump array must land on these
+positions. The M8 and M9 mesh was sized for this array, but the top's IR
+drop has not yet been computed at this pitch or at the frozen outline.
 
 The 2% static drop per rail is shared between the levels, since their drops
-add: 0.3% in the slice and 1.7% at the top. Both shares count from the M9
-feed points, so a drop in the die's grid ahead of the bumps is outside them.
+add: 0.3% in the slice and 1.7% at the top. Both shares count from the feed
+points (the slice's M6 pins and the top's bumps), so a drop in the die's
+grid ahead of the bumps is outside them.
 
-=====  =====  ==========================================  ======================
-level  share  latest figure                               run
-=====  =====  ==========================================  ======================
-slice  0.3%   0.27% on VDD, 0.26% on VSS at 21.6 mW,      frozen-RTL pass (the
-              fed over its M6 pins                        first full pass's
-                                                          layout)
-top    1.7%   0.93% on VDD, 1.08% on VSS, with the        frozen-RTL pass
-              slices at no power and fed over the M9
-              stripes
-=====  =====  ==========================================  ======================
+=====  =====  ============================================  ======================
+level  share  figure                                        run
+=====  =====  ============================================  ======================
+slice  0.3%   0.15% (1.06 mV) on VDD, 0.14% (0.99 mV) on    slice third build
+              VSS, at 42.8 mW, fed over its 29 M6 pins of
+              each net
+top    1.7%   not yet measured at the frozen outline        none
+=====  =====  ============================================  ======================
 
-The top's drop with the slices' power and bump positions has not been
-measured, and neither level has been measured at the frozen outline.
+The top's sign-off counts each slice at its own run's power, 42.8 mW,
+which already holds the specification's SRAM figures (see "Power").
 
 Power
 -----
 
 Power comes from the sign-off's power check at the typical corner, on the
-testbench's sustained workload (one path step a cycle), with ``clk`` at
-943 ps and ``pclk`` at 10 ns. All of it is an estimate, because the SRAM
-views are typical-only. No run has measured the whole engine as one figure.
+testbench's sustained workload, with ``clk`` at the bench's 944 ps against
+the 943 ps signed off. All of it is an estimate, because the SRAM views are
+typical-only and the activity comes from a simulation without cell delays,
+which leaves out glitch power.
 
 ==============================  =========  ===================================
 part                            power      run
 ==============================  =========  ===================================
-one slice                       21.6 mW    frozen-RTL pass, the slice's power
-                                           run on the first full pass's layout
-spine, the slices left out      3.05 mW    frozen-RTL pass, the top's sign-off
-one engine, by addition         176 mW     eight slices and the spine
-sixteen engines, by addition    2.8 W      sixteen engines
+one slice                       42.8 mW    slice third build, on the slice
+                                           bench's workload
+the spine                       not yet    the top's power check has not run
+                                measured   at the frozen outline
+eight slices, by addition       342.5 mW   the spine's share not included
 ==============================  =========  ===================================
 
-In the slice's run each SRAM takes 0.17 to 0.28 mW, because its clock is
-gated by its chip enable. The IR checks count each SRAM at the
-specification's figure instead (3.0 mW for a 256x128, 2.0 for a 256x64, 1.5
-for a 128x64 and 1.2 for a 256x32), which is conservative. At the frozen
-outline, 176 mW is about 0.85 W/mm2.
+The slice's 42.8 mW is 18.5 mW internal, 9.7 mW switching and 0.86 mW
+leakage in the cells and SRAM views (29.1 mW in the instance table), plus
+the specification's SRAM figures (3.0 mW for each 256x128, 2.0 for the
+256x64, 1.5 for the 128x64 and 1.2 for the 256x32, 13.7 mW in all), which
+sign-off adds to each SRAM's own view. The views alone give 0.28 to 0.90 mW
+an SRAM, because each SRAM's clock is gated by its chip enable, so the
+added figures are conservative. The slice bench keeps its slice busy all
+the time with bank reads in the background, as every slice is in a
+sustained job at the top. Eight slices alone come to about 1.65 W/mm2 over
+the block's outline.
 
 Scan
 ----
@@ -351,32 +438,50 @@ no chain mixes clocks. Shifting takes ``scan_en`` high and both clocks at
 ``test_mode`` holds every clock gate open. Every flop of the block is on a
 chain, the reset synchronizers included.
 
-=======  ======  =============================================  ==========================
-chain    clock   contents                                       flops, placed top
-=======  ======  =============================================  ==========================
-0 to 7   clk     a share of the south end's registers, a share  772 or 773 in the spine,
-                 of row s/2's spine registers, then slice s's   then 4 x 1,915 in the slice
-                 four chains, with a lockup latch at each of
-                 the two changes of branch
-8        pclk    the APB block                                  97
-=======  ======  =============================================  ==========================
+Chain s of 0 to 7 takes a share of the south end's registers, then a share
+of row s/2's spine registers, then slice s's four chains in order, with a
+lockup latch at each of the two changes of branch. The slice's chains hold
+1,914, 1,914, 1,914 and 1,915 flops (7,657 in all, slice third build). The
+top's lengths come from the scan stitching at global placement of top run 6
+(its ``scan:`` lines).
 
-These lengths are from the floorplan check on the placed top at the frozen
-outline (closure pass record). The lockup latches are DLLx1 cells named
-after their launching flop with ``_scan_lockup``, clocked from the
-launching flop's clock net and placed beside the receiving flop or slice
-pin. Scan shift through every chain has not yet run on the final netlists
-of this outline.
+=====  =====  ============  ============  ==========  ==========
+chain  clock  south end     row           slice       flops
+=====  =====  ============  ============  ==========  ==========
+0      clk    481           309 (row 0)   7,657       8,447
+1      clk    482           308 (row 0)   7,657       8,447
+2      clk    435           355 (row 1)   7,657       8,447
+3      clk    434           355 (row 1)   7,657       8,446
+4      clk    435           354 (row 2)   7,657       8,446
+5      clk    435           354 (row 2)   7,657       8,446
+6      clk    436           353 (row 3)   7,657       8,446
+7      clk    436           353 (row 3)   7,657       8,446
+8      pclk   97 (APB)      none          none        97
+=====  =====  ============  ============  ==========  ==========
+
+Chains 0 to 7 also hold two lockup latches each, and chain 8 none. The
+latches are DLLx1 cells named after their launching flop with
+``_scan_lockup``, clocked from the launching flop's clock net and placed
+beside the receiving flop or slice pin. Scan shift through every chain has
+not yet run on the final netlists of this outline.
 
 What was not checked
 --------------------
 
-- Every layout figure at the frozen outline: timing, clock tree, IR drop,
-  power, scan lengths and pin positions as built.
-- The top's DRC, which did not finish on the trial-outline GDS.
+- At the top, at the frozen outline: detailed routing, the ECO and final
+  stages, extracted timing in both modes, the clock tree as routed, IR drop,
+  power, slew and capacitance, DRC and the whole sign-off run.
+- Flat timing across both levels, the project's clock check on the routed
+  top, and scan shift through every chain on the final netlists.
 - ``make signoff`` from a clean checkout, end to end. Its stages and checks
   have been run one by one.
-- The top's IR drop from bump positions with the slices' power.
+- Two of the project's own checks fail on the slice: the clock check, on
+  the spread described under "Clock", and the wire check of its ECO,
+  because the detailed router changed the wires of 5 nets beside the 42
+  that the ECO released.
+- The slice's DRC ran on 48 of its 240 windows. Its equivalence proofs hold
+  with ``scan_en`` low only, and 122 of the 23,804 compare points of its
+  register comparison with the RTL rest on random simulation, not proof.
 - Any orientation of the block other than R0, and its placement among other
   engines on the die.
 - Current density in the mesh, which the sign-off does not judge.
@@ -385,9 +490,10 @@ What was not checked
 
 The SRAM views are typical-only, so every corner reads the same SRAM
 timing, with a 10% derate on those instances. Timing through the SRAMs at
-the slow and fast corners, and the SRAMs' power, are estimates. The top is
-timed with the slice's Liberty abstract, and only flat timing sees paths
-across both levels.
+the slow and fast corners, the SRAMs' power, and the IR drops that rest on
+it are estimates. The top is timed with the slice's Liberty abstract, so its
+own timing leaves out the paths inside the slices, and only flat timing
+sees paths across both levels.
 
 The hand-off (``make handoff``) gives the GDS, netlist, SPEF and SDC of
 both levels and the slice's LEF and Liberty. It gives no LEF or Liberty of

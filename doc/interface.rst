@@ -144,21 +144,21 @@ others cross into the core and complete after the crossing and the access,
 typically within 20 ``pclk`` cycles. Addresses are byte addresses of 32-bit
 words.
 
-=================  ======  ====  ==============================================
-address            name    acc.  contents
-=================  ======  ====  ==============================================
-0x00000            ID      R     0x4D434501 (APB)
-0x00004            STATUS  R     [0] core in reset (APB), [1] state loaded,
-                                 [2] engine busy, [7:4] slice count
-0x00008            ROUND   RW    round index k; a write also sets state loaded
-0x0000C            LATARM  W     [18:16] slice, [13:11] bank, [10:3] row,
-                                 [1:0] word: arm that slice's latency monitor
-0x00100 + 4s       LATRES  R     slice s: [31] done, [7:0] cycles counted
-0x00140 + 4s       LATDAT  R     slice s: the word that the monitor read
-0x10000 +          (bcast) W     broadcast to every slice: [13:12] table,
-                                 [11:2] word index
-0x20000 +          (slice) RW    [16:14] slice, [13:12] table, [11:2] word
-=================  ======  ====  ==============================================
+=================  =======  ====  ==============================================
+address            name     acc.  contents
+=================  =======  ====  ==============================================
+0x00000            ID       R     0x4D434501 (APB)
+0x00004            STATUS   R     [0] core in reset (APB), [1] state loaded,
+                                  [2] engine busy, [7:4] slice count
+0x00008            ROUND    RW    round index k; a write also sets state loaded
+0x0000C            LATARM   W     [18:16] slice, [13:11] bank, [10:3] row,
+                                  [1:0] word: arm that slice's latency monitor
+0x00100 + 4s       LATRES   R     slice s: [31] done, [7:0] cycles counted
+0x00140 + 4s       LATDAT   R     slice s: the word that the monitor read
+0x10000 +          (bcast)  W     broadcast to every slice: [13:12] table,
+                                  [11:2] word index
+0x20000 +          (slice)  RW    [16:14] slice, [13:12] table, [11:2] word
+=================  =======  ====  ==============================================
 
 Table codes: 0 the Sobol state (256 words), 1 the inverse-normal
 coefficients (512 words, word 2i + 1 is the upper half of row i), 2 the
@@ -344,6 +344,8 @@ each on its row's reset. The arbiter takes requests from every row and the
 edge 7 stage words from every row, so both load on their valids with no
 clock gate. A queue is gated by its slice's request and its own occupancy,
 and a port's tag and response stages by the port's own registers, so no
-gate's enable comes from another row or from ``bks_valid``. The clock
+gate's enable comes from another row or from ``bks_valid``. In the bank's
+slice the port register of edge 3 runs on the free clock and loads on
+``bkq_valid``, so ``bkq_valid`` reaches no gate's enable either. The clock
 gating changes no cycle of the table above. Between responses ``xrs_data``
 holds the last word.

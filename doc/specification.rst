@@ -20,15 +20,17 @@ Slice count
 also compiles; each of its slices then holds two direction banks, each with
 its own bank port.
 
-The slice synthesizes to 58,765 cells, 7,660 of them flip-flops, and the
-spine to 36,160 cells. Eight slices therefore come to about 506,000 cells
-and 48 macros, four slices to about 270,000 cells and 28 macros. The
-estimate of 26,000 cells a slice did not count the FP32 datapath at this
-clock: the stepper alone, with two multipliers, two adders and the
-reciprocal square root, is about 21,000 cells. Four slices would come nearer
-the planned 225,000 cells but not the 48 macros, and would retire half a
-path step a cycle, below the required one a cycle, so the block is built
-with eight. Neither level was padded or cut to move the count.
+As built at the frozen outline, the slice synthesizes to 59,365 cells and
+its six macros, 7,657 of the cells flip-flops, and the spine to 38,265
+cells, 6,412 of them flip-flops (at RTL freeze the figures were 58,765 and
+36,160). Eight slices therefore come to about 513,000 cells and 48 macros,
+four slices to about 275,000 cells and 28 macros. The estimate of 26,000
+cells a slice did not count the FP32 datapath at this clock: the stepper
+alone, with two multipliers, two adders and the reciprocal square root, is
+about 21,000 cells. Four slices would come nearer the planned 225,000 cells
+but not the 48 macros, and would retire half a path step a cycle, below the
+required one a cycle, so the block is built with eight. Neither level was
+padded or cut to move the count.
 
 Rates and the block frame
 -------------------------
@@ -387,6 +389,12 @@ that reason. The changes since the freeze are these:
   buffer takes each transfer from that register a cycle later, and the
   outputs select the next beat by it. Both streams still carry a beat a
   cycle (see :doc:`interface`).
+- The slice's bank port register (edge 3 of the crossbar) runs on the free
+  clock and loads on ``bkq_valid``. Its clock gate used to open on
+  ``bkq_valid``, so the port pin reached the gate's enable, and the slice's
+  second build at the frozen outline missed setup on that path at the clock
+  tree (-29.7 ps). The gate now opens in the cycle after a request, for the
+  word select, and the bank still answers three cycles after its request.
 - The spine was changed for the top's closure, as described below.
 
 With each row's crossbar stages fenced beside its slices and clocked from
@@ -422,10 +430,11 @@ the slices' ``bks_valid`` pins. The spine now differs in three ways.
   registers are kept apart as well, since synthesis would otherwise merge
   them into one.
 
-The read latency stays exactly 8 cycles for every bank, and the slice's
-files are untouched. The top's bench passes on the changed spine with a bank
-latency of 8 to 8 cycles and 1000 path steps per kilocycle, and so do the
-four-state reset run and the crossbar's unit benches.
+The read latency stays exactly 8 cycles for every bank, and the spine's
+change leaves the slice's files alone. The top's bench passes on the
+changed spine with a bank latency of 8 to 8 cycles and 1000 path steps per
+kilocycle, and so do the four-state reset run and the crossbar's unit
+benches.
 
 The slice outline follows from the routed slice of the first full pass. Its
 standard cells (fill and decap aside, taps counted) take 8,903.5 um2. At 56%
@@ -446,6 +455,7 @@ rather than tall, and every figure sits on the kit's grids:
   56.0% for the first full pass's cell area.
 
 The slice is 140.4 x 155.52 um (21,835 um2, under the 22,000 um2 goal).
+Its signed-off build routes at 55.91% by the same measure.
 The block follows: two slice columns, the 40.32 um spine and 0.96 um edge
 margins give 2 x 140.4 + 40.32 + 2 x 0.96 = 323.04 um, and four rows with
 5.76 um channels give 4 x 155.52 + 3 x 5.76 + 2 x 0.96 = 641.28 um, 1.99

@@ -339,9 +339,10 @@ evidence, not proofs.
 
 The project's target check gives 55.91%
 utilization and 1.63% SLVT. The project's clock check fails at every corner:
-the registers' clock arrivals span 118.5 ps at SS (limit 60 ps), from the
-six SRAMs at 260 to 281 ps, which the ECO's stronger gates clock early, to
-the bank's gated registers at 391 ps; the flops alone span about 64 ps.
+the registers' clock arrivals (midway between early and late) span 118.5 ps
+at SS, from 244.5 to 363.0 ps (limit 60 ps). The six SRAMs come first,
+since their own gates, swapped to ICGx4 by the ECO, drive them directly,
+and the bank's registers come last; the flops alone span about 64 ps.
 Sign-off's own clock check (port registers within 30 ps of the mean)
 passes.
 
@@ -370,7 +371,7 @@ the hold buffers (258 at FF) took 5.1 ps at one endpoint. Run 5 had
 missed by 57.3 ps (TNS -683 ps) on ``job_valid``, and no path from a
 port is among the misses now. The tree ends with these mean arrivals at
 the slow corner on placement estimates (each row's slices at their pins
-plus the published insertion of 312.6 ps):
+plus the slice's published mean insertion of 306.4 ps):
 
 ==========  =====================  ==========================
 branch      spine registers (ps)   slices (ps)
