@@ -398,7 +398,11 @@ M7     544,599   60,855    11.17%
 
 The placement picture is ``runs/images/tarberon_mce_place_sixth.png``.
 Detailed routing was started at 12 threads with no overflow and timing
-within 5.1 ps.
+within 5.1 ps. After its sixth iteration (71 violations, on M3, 60
+minutes in) the kernel's out-of-memory killer stopped it at 46.8 GB
+resident, while the router itself reported 21.8 GB and a continuous
+integration run from a clean clone shared the machine. It was started
+again at 8 threads with nothing else of size beside it.
 
 Not run in this pass
 --------------------

@@ -79,9 +79,11 @@ unit benches and the four-state run; `signoff run --only
 lock,design,bench,mutants,coverage` at each level; and the slice flow through
 placement with the floorplan check, the slice's abstract, the top's
 synthesis and `signoff run --early` at both levels. A whole run from a
-clean clone of commit b07c5cb with an empty HOME passed all 17 steps in
-about 19 minutes on 15 threads (the top's function run with mutants, 1,068
-s, is the longest step). The top's floorplan check needs
+clean clone of commit 17495c2 with an empty HOME passed all 17 steps; it
+was made on 4 threads beside the top's detailed routing and took 79
+minutes, most of it the top's function run with mutants on one thread
+(4,711 s). The last run on all 15 threads, from a clean clone of commit
+b07c5cb, took about 19 minutes. The top's floorplan check needs
 the top placed, which would bring CI to about 30 minutes, so it runs only
 with `CI_TOP_PLACE=1`.
 
@@ -103,9 +105,12 @@ reaches global routing with no overflow at -5.1 ps.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- The top at the frozen outline: detailed routing (running), the ECO
-  stage, the final stage and the whole sign-off run, its IR drop with the
-  bump sources, flat timing and scan shift on its final netlist.
+- The top at the frozen outline: detailed routing, the ECO stage, the
+  final stage and the whole sign-off run, its IR drop with the bump
+  sources, flat timing and scan shift on its final netlist. Its first
+  detailed routing at 12 threads was stopped by the kernel's
+  out-of-memory killer at 46.8 GB after six iterations (71 violations),
+  and it is being routed again at 8 threads.
 - The top's drc: the deck took about 15 minutes a window over 490 windows
   in the last measured run; a run of drc alone on an idle machine has not
   been made.
