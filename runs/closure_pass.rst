@@ -402,7 +402,12 @@ within 5.1 ps. After its sixth iteration (71 violations, on M3, 60
 minutes in) the kernel's out-of-memory killer stopped it at 46.8 GB
 resident, while the router itself reported 21.8 GB and a continuous
 integration run from a clean clone shared the machine. It was started
-again at 8 threads with nothing else of size beside it.
+again at 8 threads with nothing else of size beside it. That run went
+through the same point 96 minutes in (71 violations after the sixth
+iteration), and in the seventh iteration the router reported up to 47.2 GB
+on the 47 GB machine, then came down to 15 violations and about 40 GB.
+From the seventh iteration on it held between 14 and 16 violations, each
+iteration taking about eight minutes.
 
 Not run in this pass
 --------------------
