@@ -409,6 +409,49 @@ on the 47 GB machine, then came down to 15 violations and about 40 GB.
 From the seventh iteration on it held between 14 and 16 violations, each
 iteration taking about eight minutes.
 
+The top, routed (run 6)
+-----------------------
+
+Detailed routing at 8 threads ended with 0 violations after 101.7 minutes
+(peak 47.5 GB as the router reports it). Extracted, the routed top misses
+badly, far from the 20 to 45 ps gain over global routing that smaller
+blocks show:
+
+==================  ====================  ====================
+figure              slow corner           fast corner
+==================  ====================  ====================
+setup               -112.8 ps             0.0 ps
+hold                +19.6 ps              -12.5 ps
+missed endpoints    276 setup, 60 hold
+slew                393 pins over the limit
+==================  ====================  ====================
+
+The worst paths run from row 0's spine registers into the reducer's
+accumulator read (``u_reduce.add_old``), and one from row 3's requester::
+
+  g_row[0].u_row.acc_entry[1]$_DFFE_PP_/QN (SDFHx4)     849.5
+  wire19261/Y (BUFx16f, 61 loads)                        913.8
+  load_slew19260/Y (BUFx16f, 60 loads, 55.2 fF)         1035.9
+  load_slew19259/Y (BUFx16f, 58 loads, 59.6 fF)         1117.0
+  load_slew19257/Y (BUFx16f)                            1245.4
+  load_slew19256/Y (BUFx16f, 58 loads)                  1274.6
+  _55915_/Y (OA211x2)                                   1434.6
+  ...
+  u_reduce.add_old[27]$_DFFE_PP_/D                      1710.3
+  slack                                                 -112.8
+
+``acc_entry`` and ``acc_field`` select a 64-bit word out of the four
+entries' 1,280 bits of sums and counts, so each select bit drives about
+240 mux inputs, and repair buffered it into a chain of wide buffers on
+long wires whose delay the global-routing estimate put well lower. The
+cause is in the reducer's RTL: the select comes straight from a spine
+register of row 0 into a wide mux. The fix is to decode the select into a
+one-hot register per entry and field, duplicated by bit slice, so that no
+select bit meets more than a few tens of loads; that is an RTL change
+after the freeze and needs the top's bench, coverage and mutants again.
+The ECO stage was started on this database to see how far repair on
+extracted parasitics goes.
+
 Not run in this pass
 --------------------
 
