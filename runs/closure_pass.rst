@@ -449,8 +449,19 @@ register of row 0 into a wide mux. The fix is to decode the select into a
 one-hot register per entry and field, duplicated by bit slice, so that no
 select bit meets more than a few tens of loads; that is an RTL change
 after the freeze and needs the top's bench, coverage and mutants again.
-The ECO stage was started on this database to see how far repair on
-extracted parasitics goes.
+Of the 300 worst endpoints, 116 are the crossbar requesters'
+``response_data`` registers, 83 the reducer's ``out_data``, 18
+``add_old`` and the rest the bank ports' request registers. The result
+buffer's load select (``load_entry``, a 2-bit counter) had 1,743 loads
+before buffering, the same kind of wide select. The requesters' paths are
+a clock fault as well: from ``g_row[3].g_bank[1].u_port.resp_data[1]``,
+clocked at 795.3 ps, to ``g_row[3].g_requester[0].response_data[1]``,
+clocked at 688.2 ps, the capture register stands 107 ps ahead of the
+launch on the same row's branch, and the data crosses three wide buffers
+of about 95 ps each. The per-part trim of the clock stage was made on
+placement estimates, and on extracted wires the parts of a branch no
+longer line up. The ECO stage was started on this database to see how far
+repair on extracted parasitics goes.
 
 Not run in this pass
 --------------------

@@ -9,25 +9,26 @@ crossbar to the shared Sobol direction table. It is built in ASAP7 at
 1.06 GHz (943 ps) and is signed off at two levels, `mce_slice` and the top
 `tarberon_mce`.
 
-![block at global routing, slices and fenced spine](runs/images/tarberon_mce_frozen_grt.png)
+![block placed in run 6, slices and fenced spine](runs/images/tarberon_mce_place_sixth.png)
 
 **Status: not signed off.** Both levels are laid out at the frozen outline
 (slice 140.4 x 155.52 um, block 323.04 x 641.28 um, the specification's
 "RTL freeze and the outline"). The slice is signed off: its whole `signoff
-run` on the third build ended in `SIGNOFF PASS` (29 checks). The top has
-been taken to global routing with that slice's views and is being routed;
-its whole sign-off run has not been made. Every open item is in
-`signoff/pending` with its figure and cause. Figures come from
-[runs/closure_pass.rst](runs/closure_pass.rst): the slice's from its whole
-sign-off run on the database built by the flow of commit b4b3d9f (RTL of
-bb20954), the top's from its sixth run to global routing (RTL of
-842215e); bench figures from `signoff run --only
+run` on the third build ended in `SIGNOFF PASS` (29 checks). The top is
+routed with that slice's views (0 router violations) but misses setup by
+112.8 ps and hold by 12.5 ps on extracted parasitics, at the reducer's wide
+selects and the crossbar's response buses; its whole sign-off run has not
+been made. Every open item is in `signoff/pending` with its figure and
+cause. Figures come from [runs/closure_pass.rst](runs/closure_pass.rst):
+the slice's from its whole sign-off run on the database built by the flow
+of commit b4b3d9f (RTL of bb20954), the top's from its sixth run (RTL of
+842215e, flow of b4b3d9f); bench figures from `signoff run --only
 lock,design,bench,coverage,mutants` at both levels on commit 080f461.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 943 ps at SS, 0.63 V, 100 C, 5% OCV | slice, sign-off: +6.2 ps; top: -1.2 ps placed (ideal clocks), -4.9 ps after the clock tree, -5.1 ps at global routing (estimate, one endpoint); flat: not run at this outline | runs/closure_pass.rst |
-| hold | met at every corner | slice, sign-off: +10.3 ps at FF; top: +12.2 ps at global routing (estimate, with the flow's 15 ps margin) | runs/closure_pass.rst |
+| core clock, setup | 943 ps at SS, 0.63 V, 100 C, 5% OCV | slice, sign-off: +6.2 ps; top: -5.1 ps at global routing (estimate), -112.8 ps routed and extracted (276 endpoints, before the ECO); flat: not run at this outline | runs/closure_pass.rst |
+| hold | met at every corner | slice, sign-off: +10.3 ps at FF; top: -12.5 ps at FF routed and extracted (60 endpoints, before the ECO) | runs/closure_pass.rst |
 | sustained rate | 1 path step a cycle (8 slices) | 1000 path steps per kilocycle | top bench `workload` |
 | direction-table read latency | at most 8 cycles, equal for every bank | 8 to 8 cycles, all 64 slice and bank pairs | top bench `latency` |
 | slice size | about 26,000 cells, 6 macros | 59,365 cells synthesized, 65,500 routed (without fill and taps), 6 macros | slice sign-off |
@@ -105,12 +106,18 @@ reaches global routing with no overflow at -5.1 ps.
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- The top at the frozen outline: detailed routing, the ECO stage, the
-  final stage and the whole sign-off run, its IR drop with the bump
-  sources, flat timing and scan shift on its final netlist. Its first
-  detailed routing at 12 threads was stopped by the kernel's
-  out-of-memory killer at 46.8 GB after six iterations (71 violations),
-  and it is being routed again at 8 threads.
+- The top at the frozen outline is routed (101.7 minutes at 8 threads,
+  0 violations; a first try at 12 threads was stopped by the kernel's
+  out-of-memory killer at 46.8 GB) but misses timing on extracted
+  parasitics: setup -112.8 ps at SS (276 endpoints) and hold -12.5 ps at
+  FF (60 endpoints), with 393 slew violations. The worst paths take row
+  0's entry and field selects into the reducer's 64-bit read of its 1,280
+  bits of sums, each select bit driving about 240 mux inputs, and the
+  result buffer's load select (1,743 loads); 116 endpoints sit on the
+  crossbar's response buses, where a row's requester is clocked about
+  107 ps ahead of the bank port that launches. The ECO stage, the final
+  stage, the whole sign-off run, the top's IR drop with the bump sources,
+  flat timing and scan shift on its final netlist are open.
 - The top's drc: the deck took about 15 minutes a window over 490 windows
   in the last measured run; a run of drc alone on an idle machine has not
   been made.
