@@ -460,8 +460,26 @@ clocked at 688.2 ps, the capture register stands 107 ps ahead of the
 launch on the same row's branch, and the data crosses three wide buffers
 of about 95 ps each. The per-part trim of the clock stage was made on
 placement estimates, and on extracted wires the parts of a branch no
-longer line up. The ECO stage was started on this database to see how far
-repair on extracted parasitics goes.
+longer line up.
+
+The ECO stage on this database (``make NUM_CORES=8 top-eco``, 39 minutes)
+added 371 cells, released 1,032 nets and routed them in the first attempt
+(1,969 s, 0 violations):
+
+==================  ====================  ====================
+figure              before the ECO        after the ECO
+==================  ====================  ====================
+setup, SS           -112.8 ps (276)       -53.4 ps (92)
+hold, FF            -12.5 ps (60)         +7.5 ps (0)
+slew violations     393                   11
+TNS, SS             -9,206.8 ps           -1,062.9 ps
+==================  ====================  ====================
+
+Hold and nearly all the slew misses close by repair; setup does not, since
+its cause is in the reducer's RTL and the crossbar's clock trim. The wire
+check finds 201 nets outside the released 1,032 whose wires the router
+changed (43,420 kept theirs), so it fails at the top as it does at the
+slice.
 
 Not run in this pass
 --------------------

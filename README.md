@@ -115,17 +115,20 @@ Open, each in `signoff/pending` with its figure and cause:
   bits of sums, each select bit driving about 240 mux inputs, and the
   result buffer's load select (1,743 loads); 116 endpoints sit on the
   crossbar's response buses, where a row's requester is clocked about
-  107 ps ahead of the bank port that launches. The ECO stage, the final
-  stage, the whole sign-off run, the top's IR drop with the bump sources,
-  flat timing and scan shift on its final netlist are open.
+  107 ps ahead of the bank port that launches. The ECO stage (371 cells,
+  1,032 nets routed again) closes hold (+7.5 ps at FF) and all but 11 slew
+  misses and leaves setup at -53.4 ps (92 endpoints). The whole sign-off
+  run, the top's IR drop with the bump sources, flat timing and scan shift
+  on its final netlist are open.
 - The top's drc: the deck took about 15 minutes a window over 490 windows
   in the last measured run; a run of drc alone on an idle machine has not
   been made.
 - The project's clock check fails on the slice: its registers' clock
   arrivals span 118.5 ps at SS against the check's 60 ps, since the six
   SRAMs are clocked 50 to 65 ps ahead of the flops by their own gates.
-- The project's ECO wire check fails on the slice: the router changed the
-  wires of 5 nets beside the 42 that the ECO released.
+- The project's ECO wire check fails at both levels: the router changed
+  the wires of 5 nets beside the 42 that the ECO released at the slice, and
+  of 201 beside 1,032 at the top.
 - Surviving mutants (four at the slice, five at the top) have no test: each
   was argued invisible at its level's ports, with simulation evidence, and
   two of the top's were proved equivalent.
