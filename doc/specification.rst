@@ -395,6 +395,19 @@ that reason. The changes since the freeze are these:
   second build at the frozen outline missed setup on that path at the clock
   tree (-29.7 ps). The gate now opens in the cycle after a request, for the
   word select, and the bank still answers three cycles after its request.
+- The reducer's two wide selects come from one-hot registers. The routed
+  top missed setup by -112.8 ps at ``u_reduce.add_old`` and at 83
+  endpoints of ``u_reduce.out_data``. The binary ``acc_entry`` and
+  ``acc_field`` of row 0 selected the old value out of 1,280 bits, and the
+  2-bit ``load_entry`` selected the result beat, so single registers drove
+  hundreds of mux inputs (``load_entry`` 1,743 before buffering) through
+  chains of wide buffers. Row 0 now also registers a one-hot select of the
+  28 entry and field words in the same cycle as ``acc_entry``, and the
+  reducer reads the old value as an AND-OR of the words. The reducer keeps
+  a one-hot copy of its beat counter, one bit per entry and beat, in two
+  copies for the low and high halves of the beat. No select bit drives more
+  than 65 inputs after generic synthesis, and every cycle at the ports and
+  in the add stage is unchanged.
 - The spine was changed for the top's closure, as described below.
 
 With each row's crossbar stages fenced beside its slices and clocked from

@@ -3,6 +3,8 @@
 // added into it as they arrive from the spine, and the entry at the head is sent
 // as four beats once all slices have posted. The entry is freed when its last
 // beat is accepted, so results leave in reservation order and no sum is lost.
+// The old value of a sum word is read with row 0's one-hot select, and the
+// beats are loaded with a one-hot copy of the beat counter.
 // The beats pass through a buffer of two. res_ready goes straight into a
 // register, and the buffer takes a transfer from that register one cycle
 // later, with the outputs already showing the beat after it.
@@ -26,6 +28,7 @@ module mce_reduce
   input  logic acc_valid,
   input  logic [2:0] acc_field,
   input  logic [1:0] acc_entry,
+  input  logic [7*RESULT_ENTRIES-1:0] acc_select,
   input  logic [63:0] acc_data,
 
   // results
@@ -38,6 +41,8 @@ module mce_reduce
   localparam int ENTRIES = RESULT_ENTRIES;
   localparam int POST_BITS = $clog2(NUM_SLICES + 1);
   localparam int USED_BITS = $clog2(ENTRIES + 1);
+  localparam int FIELDS = 7;
+  localparam int BEATS = 4 * ENTRIES;
 
   logic gclk;
 
@@ -66,6 +71,9 @@ module mce_reduce
 
   logic [1:0] load_entry;
   logic [1:0] load_beat;
+  logic [BEATS-1:0] load_select_low;
+  logic [BEATS-1:0] load_select_high;
+  logic [127:0] beat_word [BEATS];
   logic can_load;
   logic [127:0] load_data;
 
@@ -119,19 +127,19 @@ module mce_reduce
     end
   end
 
-  // read the old value
+  // Read the old value
+  // acc_select has bit 7 * entry + field set, and each of its bits gates one
+  // word, so no select bit meets more than 64 inputs.
   always_comb begin
-    old_value = entry_sum[320*acc_entry +: 64];
-    for (int f = 1; f < 5; f++) begin
-      if (acc_field == 3'(f)) begin
-        old_value = entry_sum[320*acc_entry + 64*f +: 64];
+    old_value = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int f = 0; f < 5; f++) begin
+        old_value = old_value | ({64{acc_select[FIELDS*e + f]}} & entry_sum[320*e + 64*f +: 64]);
       end
-    end
-    if (acc_field == FIELD_VALID) begin
-      old_value = {32'd0, entry_count[64*acc_entry +: 32]};
-    end
-    if (acc_field == FIELD_INVALID) begin
-      old_value = {32'd0, entry_count[64*acc_entry + 32 +: 32]};
+      old_value[31:0] = old_value[31:0]
+                        | ({32{acc_select[FIELDS*e + int'(FIELD_VALID)]}} & entry_count[64*e +: 32]);
+      old_value[31:0] = old_value[31:0]
+                        | ({32{acc_select[FIELDS*e + int'(FIELD_INVALID)]}} & entry_count[64*e + 32 +: 32]);
     end
   end
 
@@ -204,13 +212,21 @@ module mce_reduce
 
   // result beats
   always_comb begin
-    case (load_beat)
-      2'd0: load_data = {entry_round[32*load_entry +: 32], entry_count[64*load_entry +: 64],
-                         12'd0, entry_status[4*load_entry +: 4], entry_id[16*load_entry +: 16]};
-      2'd1: load_data = entry_sum[320*load_entry +: 128];
-      2'd2: load_data = entry_sum[320*load_entry + 128 +: 128];
-      default: load_data = {64'd0, entry_sum[320*load_entry + 256 +: 64]};
-    endcase
+    for (int e = 0; e < ENTRIES; e++) begin
+      beat_word[4*e] = {entry_round[32*e +: 32], entry_count[64*e +: 64],
+                        12'd0, entry_status[4*e +: 4], entry_id[16*e +: 16]};
+      beat_word[4*e + 1] = entry_sum[320*e +: 128];
+      beat_word[4*e + 2] = entry_sum[320*e + 128 +: 128];
+      beat_word[4*e + 3] = {64'd0, entry_sum[320*e + 256 +: 64]};
+    end
+  end
+
+  always_comb begin
+    load_data = '0;
+    for (int b = 0; b < BEATS; b++) begin
+      load_data[63:0] = load_data[63:0] | ({64{load_select_low[b]}} & beat_word[b][63:0]);
+      load_data[127:64] = load_data[127:64] | ({64{load_select_high[b]}} & beat_word[b][127:64]);
+    end
   end
 
   // Result buffer
@@ -240,6 +256,20 @@ module mce_reduce
       if (load_beat == 2'd3) begin
         load_entry <= load_entry + 2'd1;
       end
+    end
+  end
+
+  // One-hot beat select
+  // Bit 4 * load_entry + load_beat is set. It is kept twice, once for each
+  // half of the beat, so that no bit meets more than 64 mux inputs, and keep
+  // stops synthesis from merging the two copies.
+  (* keep *) always_ff @(posedge clk) begin
+    if (rst) begin
+      load_select_low <= BEATS'(1);
+      load_select_high <= BEATS'(1);
+    end else if (out_push) begin
+      load_select_low <= {load_select_low[BEATS-2:0], load_select_low[BEATS-1]};
+      load_select_high <= {load_select_high[BEATS-2:0], load_select_high[BEATS-1]};
     end
   end
 
@@ -301,6 +331,13 @@ module mce_reduce
   // different slices are a slot apart, so the registered old value is never stale.
   old_value_fresh: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !(acc_valid && add_valid && acc_entry == add_entry && acc_field == add_field));
+
+  select_matches_entry: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    !acc_valid || acc_select == (FIELDS*ENTRIES)'(1) << (FIELDS*int'(acc_entry) + int'(acc_field)));
+
+  beat_select_matches: assert property (@(posedge clk) disable iff (rst || !reset_seen)
+    load_select_low == BEATS'(1) << (4*int'(load_entry) + int'(load_beat))
+    && load_select_high == load_select_low);
 
   post_to_open_entry: assert property (@(posedge clk) disable iff (rst || !reset_seen)
     !acc_valid || (entry_in_use && !entry_done[acc_entry]));

@@ -2,6 +2,8 @@
 // accesses are taken from the row's stage into each slice's port registers.
 // Table replies and sum words of the row's slices are merged with those coming
 // down from the rows above into one register each, which feeds the row below.
+// Row 0 also registers the sum word's entry and field as a one-hot select
+// for the reducer's read of the old value.
 // The row takes the spine's reset through a register of its own, row_rst,
 // which resets the row's registers and the crossbar's stages beside it and
 // feeds the slices' reset registers. Words and replies come from other rows,
@@ -47,6 +49,7 @@ module mce_spine_row
   (* keep *) output logic acc_valid,
   (* keep *) output logic [2:0] acc_field,
   (* keep *) output logic [1:0] acc_entry,
+  (* keep *) output logic [7*RESULT_ENTRIES-1:0] acc_select,
   (* keep *) output logic [63:0] acc_data,
 
   // the row's slices, 2 * ROW and 2 * ROW + 1
@@ -185,6 +188,30 @@ module mce_spine_row
       acc_entry <= merged_entry;
       acc_data <= merged_data;
     end
+  end
+
+  // Reducer select
+  // Bit 7 * entry + field is set, so each bit meets one word of the reducer's
+  // read instead of a few hundred mux inputs. Only row 0 feeds the reducer,
+  // and the other rows tie it to 0.
+  if (ROW == 0) begin : g_select
+    logic [7*RESULT_ENTRIES-1:0] merged_select;
+
+    always_comb begin
+      for (int e = 0; e < RESULT_ENTRIES; e++) begin
+        for (int f = 0; f < 7; f++) begin
+          merged_select[7*e + f] = merged_entry == 2'(e) && merged_field == 3'(f);
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (above_acc_valid | |slice_acc_valid) begin
+        acc_select <= merged_select;
+      end
+    end
+  end else begin : g_no_select
+    assign acc_select = '0;
   end
 
   // The frame stagger keeps the slices' sum bursts a slot apart. It is checked

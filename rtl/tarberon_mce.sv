@@ -115,6 +115,10 @@ module tarberon_mce
   logic [NUM_ROWS:0][2:0] acc_field;
   logic [NUM_ROWS:0][1:0] acc_entry;
   logic [NUM_ROWS:0][63:0] acc_data;
+  // only row 0's select is read
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [NUM_ROWS-1:0][7*RESULT_ENTRIES-1:0] acc_select;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // slice ports
   logic [NUM_SLICES-1:0] slice_rst;
@@ -213,6 +217,7 @@ module tarberon_mce
     .acc_valid(acc_valid[0]),
     .acc_field(acc_field[0]),
     .acc_entry(acc_entry[0]),
+    .acc_select(acc_select[0]),
     .acc_data(acc_data[0]),
     .res_valid(res_valid),
     .res_first(res_first),
@@ -381,6 +386,7 @@ module tarberon_mce
       .acc_valid(acc_valid[r]),
       .acc_field(acc_field[r]),
       .acc_entry(acc_entry[r]),
+      .acc_select(acc_select[r]),
       .acc_data(acc_data[r]),
       .slice_rst(slice_rst[2*r +: 2]),
       .slice_dsp_valid(slice_dsp_valid[2*r +: 2]),
