@@ -481,6 +481,45 @@ check finds 201 nets outside the released 1,032 whose wires the router
 changed (43,420 kept theirs), so it fails at the top as it does at the
 slice.
 
+The top's final database (run 6)
+--------------------------------
+
+The final stage (fill, parasitics at three corners, GDS) took 2.4 minutes.
+Three checks were then made on it, none of them a whole sign-off run.
+
+``signoff run signoff/tarberon_mce.toml --only lock,size,structure,placement,macros,grid,routing,parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions,levels -j 6``
+passed lock, placement, size, grid, macros, parasitics, corners,
+exceptions, sdc and routing. ``clocks`` and ``levels`` passed on their
+items and failed only on their pending rows, which were removed (``levels``
+finds the slice's whole run passed on this GDS and RTL). ``slack`` and
+``electrical`` are open on their rows. Two new failures share one cause::
+
+  fail undriven: 3 undriven nets and pins not listed under [[allow]] what = "undriven":
+    clone_1_u_access.u_gate.u_icg.CLK, clone_1_u_dispatch.u_gate.u_icg.CLK,
+    clone_1_u_reduce.u_gate.u_icg.CLK
+  fail clock/func: 3 register clock pins have no clock:
+    u_access.reply_rdata[24]$_SDFFE_PP0P__scan_lockup/CLK, ...
+
+The setup repair of the clock-tree stage cloned three clock gates (the
+clones are in ``5_cts.odb`` and not in ``4_place.odb``) and left each
+clone's clock pin undriven, so the registers and lockup latches behind the
+clones have no clock. The ECO's repair already runs with
+``-skip_gate_cloning``; the clock-tree and global-routing stages need it
+too.
+
+The project's clock check (``scripts/check_clock_tree.tcl``) passes every
+row branch at every corner in both modes: at SS the rows' spine means
+stand 9.1 to 11.2 ps before their slices' and spread 17.6 to 47.9 ps, and
+the eight slice pins spread 18.4 ps (440.2 to 458.6 ps). The south branch
+fails: its 3,579 registers spread 566 ps at SS (226.3 to 792.1 ps), the
+latches and gates above are unclocked, and at FF its mean stands 48.3 ps
+ahead of the slices' (limit 30 ps).
+
+Flat timing (``make flat-timing``, every slice copy with its own SPEF)
+in the functional mode at SS gives setup -53.4 ps (96 endpoints, all in
+the top, TNS -1,053 ps) and hold +23.4 ps, with every copy annotated. The
+other corners and modes were still running when this record was written.
+
 Not run in this pass
 --------------------
 

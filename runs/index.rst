@@ -160,6 +160,16 @@ an estimate. Area is standard-cell area without fill, decap and taps.
      - 0 at global routing
      - routing
      - 6,722 at global routing
+   * - :doc:`closure_pass`
+     - 842215e (RTL), b4b3d9f (flow), run 6
+     - ``tarberon_mce``
+     - routed (0 violations), ECO, final; ``signoff run --only`` on the final database
+     - -112.8 extracted, -53.4 after the ECO
+     - -9,206.8, then -1,062.9
+     - -12.5 (FF), then +7.5
+     - 0 at global routing
+     - 0 router violations; drc not run
+     - 6,768 (final)
 
 Pictures of the placed and routed levels are in ``runs/images``: placement
 pictures come from the placement stage, pictures of a streamed layout from

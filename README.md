@@ -22,13 +22,14 @@ been made. Every open item is in `signoff/pending` with its figure and
 cause. Figures come from [runs/closure_pass.rst](runs/closure_pass.rst):
 the slice's from its whole sign-off run on the database built by the flow
 of commit b4b3d9f (RTL of bb20954), the top's from its sixth run (RTL of
-842215e, flow of b4b3d9f); bench figures from `signoff run --only
+842215e, flow of b4b3d9f), whose layout the later reducer change of
+3d8cd97 has not yet been through; bench figures from `signoff run --only
 lock,design,bench,coverage,mutants` at both levels on commit 080f461.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 943 ps at SS, 0.63 V, 100 C, 5% OCV | slice, sign-off: +6.2 ps; top: -5.1 ps at global routing (estimate), -112.8 ps routed and extracted (276 endpoints, before the ECO); flat: not run at this outline | runs/closure_pass.rst |
-| hold | met at every corner | slice, sign-off: +10.3 ps at FF; top: -12.5 ps at FF routed and extracted (60 endpoints, before the ECO) | runs/closure_pass.rst |
+| core clock, setup | 943 ps at SS, 0.63 V, 100 C, 5% OCV | slice, sign-off: +6.2 ps; top: -5.1 ps at global routing (estimate), -112.8 ps routed and extracted, -53.4 ps after the ECO (92 endpoints, `signoff run --only`); flat: -53.4 ps (functional mode) | runs/closure_pass.rst |
+| hold | met at every corner | slice, sign-off: +10.3 ps at FF; top: -12.5 ps at FF routed and extracted, +7.5 ps after the ECO; flat: +23.4 ps at SS (functional mode) | runs/closure_pass.rst |
 | sustained rate | 1 path step a cycle (8 slices) | 1000 path steps per kilocycle | top bench `workload` |
 | direction-table read latency | at most 8 cycles, equal for every bank | 8 to 8 cycles, all 64 slice and bank pairs | top bench `latency` |
 | slice size | about 26,000 cells, 6 macros | 59,365 cells synthesized, 65,500 routed (without fill and taps), 6 macros | slice sign-off |
@@ -117,9 +118,16 @@ Open, each in `signoff/pending` with its figure and cause:
   crossbar's response buses, where a row's requester is clocked about
   107 ps ahead of the bank port that launches. The ECO stage (371 cells,
   1,032 nets routed again) closes hold (+7.5 ps at FF) and all but 11 slew
-  misses and leaves setup at -53.4 ps (92 endpoints). The whole sign-off
-  run, the top's IR drop with the bump sources, flat timing and scan shift
-  on its final netlist are open.
+  misses and leaves setup at -53.4 ps (92 endpoints). On its final
+  database sign-off's clocks, levels, routing, sdc and the layout checks
+  pass (`signoff run --only`, not a whole run); structure and constrained
+  fail on three clock gates that the clock-tree stage's repair cloned with
+  their clock pins undriven. Flat timing gives -53.4 ps of setup in the
+  functional mode at SS and meets hold there. The reducer's selects are
+  now one-hot registers in the RTL (commit 3d8cd97, bench, coverage and
+  mutants passed), which the next layout run of the top takes up. The
+  whole sign-off run, the top's drc and IR drop, and scan shift on its
+  final netlist are open.
 - The top's drc: the deck took about 15 minutes a window over 490 windows
   in the last measured run; a run of drc alone on an idle machine has not
   been made.
