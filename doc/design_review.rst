@@ -330,10 +330,12 @@ in the frozen-RTL pass. Both fixes are in "Floorplan and clocking".
        of their own at the port.
      - Top hold at FF and setup at SS in sign-off, flat timing, and the
        clock-tree check per branch, on the routed and extracted top at the
-       frozen outline. All of these runs are open. With placement
-       estimates every branch's spine mean stands within 11 ps of its
-       target at the slow corner, and hold at global routing is +15.0 ps
-       with the flow's margin.
+       frozen outline. On the routed top of run 6 (closure pass) the
+       clock check passes every row branch at every corner in both modes
+       (each row's spine registers 9 to 16 ps from its slices'), hold at
+       FF is met after the ECO (+7.5 ps in the stage's own extraction,
+       +23.4 ps in flat timing at SS), and the south branch still fails
+       the check (see the pending list). Sign-off's whole run is open.
    * - 29
      - The plan put each row's crossbar stages beside that row's slice
        pins, but nothing held them there, and the placer drew all eight
@@ -347,6 +349,10 @@ in the frozen-RTL pass. Both fixes are in "Floorplan and clocking".
        sits in the fence of the registers that it drives. The south end's
        logic takes the lower part of row 0's band.
      - Top setup at SS in sign-off on the routed top at the frozen outline,
-       with the placed top's picture. The run is open. The fenced top
-       places at +1.0 ps with ideal clocks, against -1,989 ps when the
-       placer's kept buffers landed outside the fences.
+       with the placed top's picture. The fenced top places at +1.0 ps
+       with ideal clocks, against -1,989 ps when the placer's kept
+       buffers landed outside the fences. Routed (run 6), no path into a
+       port's gate enable is among the misses; the crossbar's response
+       buses miss by up to 104.6 ps, where a row's requester is clocked
+       107 ps ahead of the bank port that launches, so the per-part trim
+       is open.
