@@ -516,9 +516,11 @@ latches and gates above are unclocked, and at FF its mean stands 48.3 ps
 ahead of the slices' (limit 30 ps).
 
 Flat timing (``make flat-timing``, every slice copy with its own SPEF)
-in the functional mode at SS gives setup -53.4 ps (96 endpoints, all in
-the top, TNS -1,053 ps) and hold +23.4 ps, with every copy annotated. The
-other corners and modes were still running when this record was written.
+in the functional mode gives setup -53.4 ps at SS (96 endpoints, all in
+the top, TNS -1,053 ps) with hold met there (+23.4 ps), and hold -2.0 ps
+at FF (22 endpoints, all in the top, TNS -18.2 ps) with setup met there,
+with every copy annotated. The shift mode was still running when this
+record was written.
 
 Not run in this pass
 --------------------

@@ -29,7 +29,7 @@ lock,design,bench,coverage,mutants` at both levels on commit 080f461.
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup | 943 ps at SS, 0.63 V, 100 C, 5% OCV | slice, sign-off: +6.2 ps; top: -5.1 ps at global routing (estimate), -112.8 ps routed and extracted, -53.4 ps after the ECO (92 endpoints, `signoff run --only`); flat: -53.4 ps (functional mode) | runs/closure_pass.rst |
-| hold | met at every corner | slice, sign-off: +10.3 ps at FF; top: -12.5 ps at FF routed and extracted, +7.5 ps after the ECO; flat: +23.4 ps at SS (functional mode) | runs/closure_pass.rst |
+| hold | met at every corner | slice, sign-off: +10.3 ps at FF; top: -12.5 ps at FF routed and extracted, +7.5 ps after the ECO; flat: -2.0 ps at FF (functional mode, 22 endpoints) | runs/closure_pass.rst |
 | sustained rate | 1 path step a cycle (8 slices) | 1000 path steps per kilocycle | top bench `workload` |
 | direction-table read latency | at most 8 cycles, equal for every bank | 8 to 8 cycles, all 64 slice and bank pairs | top bench `latency` |
 | slice size | about 26,000 cells, 6 macros | 59,365 cells synthesized, 65,500 routed (without fill and taps), 6 macros | slice sign-off |
@@ -122,8 +122,8 @@ Open, each in `signoff/pending` with its figure and cause:
   database sign-off's clocks, levels, routing, sdc and the layout checks
   pass (`signoff run --only`, not a whole run); structure and constrained
   fail on three clock gates that the clock-tree stage's repair cloned with
-  their clock pins undriven. Flat timing gives -53.4 ps of setup in the
-  functional mode at SS and meets hold there. The reducer's selects are
+  their clock pins undriven. Flat timing in the functional mode gives
+  -53.4 ps of setup at SS and -2.0 ps of hold at FF (22 endpoints). The reducer's selects are
   now one-hot registers in the RTL (commit 3d8cd97, bench, coverage and
   mutants passed), which the next layout run of the top takes up. The
   whole sign-off run, the top's drc and IR drop, and scan shift on its
