@@ -332,10 +332,11 @@ in the frozen-RTL pass. Both fixes are in "Floorplan and clocking".
        clock-tree check per branch, on the routed and extracted top at the
        frozen outline. On the routed top of run 6 (closure pass) the
        clock check passes every row branch at every corner in both modes
-       (each row's spine registers 9 to 16 ps from its slices'), hold at
-       FF is met after the ECO (+7.5 ps in the stage's own extraction,
-       +23.4 ps in flat timing at SS), and the south branch still fails
-       the check (see the pending list). Sign-off's whole run is open.
+       (each row's spine registers 9 to 16 ps from its slices'). Hold at
+       FF is met after the ECO in the stage's own extraction (+7.5 ps)
+       and misses by 2.0 ps at 22 endpoints of the top in flat timing,
+       and the south branch still fails the check (see the pending list).
+       Sign-off's whole run is open.
    * - 29
      - The plan put each row's crossbar stages beside that row's slice
        pins, but nothing held them there, and the placer drew all eight
