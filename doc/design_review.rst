@@ -294,9 +294,12 @@ levels were laid out again at that outline.
        mode as well as the functional one.
      - Shift-mode hold at FF in sign-off and in flat timing
        (``make flat-timing``), and scan shift through every chain
-       (``make scan-shift``), on the routed top at the frozen outline. All
-       three runs are open. On the placed top every chain runs south, row,
-       slice with two lockup latches, which the floorplan check verifies.
+       (``make scan-shift``), on the routed top at the frozen outline. On
+       the routed top of run 6 flat timing in the shift mode meets hold at
+       both corners (+34.2 ps at SS, +11.3 ps at FF; closure pass); the
+       sign-off run and the scan shift on the top's final netlist are
+       open. On the placed top every chain runs south, row, slice with two
+       lockup latches, which the floorplan check verifies.
 
 Plan faults found on the routed top
 -----------------------------------

@@ -519,8 +519,10 @@ Flat timing (``make flat-timing``, every slice copy with its own SPEF)
 in the functional mode gives setup -53.4 ps at SS (96 endpoints, all in
 the top, TNS -1,053 ps) with hold met there (+23.4 ps), and hold -2.0 ps
 at FF (22 endpoints, all in the top, TNS -18.2 ps) with setup met there,
-with every copy annotated. The shift mode was still running when this
-record was written.
+with every copy annotated. The shift mode meets both: setup +81.7 ps and
+hold +34.2 ps at SS, setup +401.8 ps and hold +11.3 ps at FF, so the
+chains ordered by branch with lockup latches close the shift mode's hold
+(-39.8 ps at FF in the frozen-RTL pass).
 
 Not run in this pass
 --------------------
