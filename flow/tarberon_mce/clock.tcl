@@ -248,8 +248,34 @@ proc part_arrivals {} {
   return $means
 }
 
-# Root of a part: the gate's clock pin, or the loads of the tap net that lead
-# (through the delay chains of earlier rounds) to its _regs net
+# Whether a load of a tap net clocks the tap's own registers: a latch or
+# register (not a gate) on the net, the _regs tree's root, or a delay chain
+# of an earlier round that leads to either
+proc clocks_free_part {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isSequential] && ![string match ICG* $master]} {
+    return 1
+  }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [set net [$output getNet]] eq "NULL"} {
+    return 0
+  }
+  if {[string match *_regs [$net getName]]} {
+    return 1
+  }
+  if {[string match clock_part_* [$inst getName]]} {
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [clocks_free_part $load]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Root of a part: the gate's clock pin, or the loads of the tap net that
+# clock the tap's own registers
 proc part_loads {branch part} {
   set block [ord::get_db_block]
   if {$part ne "free"} {
@@ -258,15 +284,7 @@ proc part_loads {branch part} {
   set tap [expr {$branch eq "south" ? "clock_tap_south" : "clock_tap_row_[string range $branch 3 end]"}]
   set loads {}
   foreach iterm [[[[$block findInst $tap] findITerm Y] getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      continue
-    }
-    set output [[$iterm getInst] findITerm Y]
-    while {$output ne "NULL" && [string match clock_part_* [[$output getInst] getName]]} {
-      set next [lindex [lsearch -all -inline -not [[$output getNet] getITerms] $output] 0]
-      set output [[$next getInst] findITerm Y]
-    }
-    if {$output ne "NULL" && [string match *_regs [[$output getNet] getName]]} {
+    if {[$iterm isInputSignal] && [clocks_free_part $iterm]} {
       lappend loads $iterm
     }
   }
@@ -347,3 +365,4 @@ dict for {branch mean} $means {
   puts [format "clock: %s mean arrival %.1f ps" $branch $mean]
 }
 detailed_placement
+

@@ -1,5 +1,42 @@
 # tarberon_mce ECO edits on extracted parasitics
 
+# The setup repair of the clock-tree and routing stages clones clock gates
+# and tree buffers (clone_N_NAME) but leaves a clone's clock pin unconnected,
+# or on a net of the tree ahead of the branch's delay chain. The clock input
+# of a clone that drives the clock goes on the net of the same pin of the
+# cell that was cloned, as does any unconnected input of a clone.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![regexp {^clone_\d+_(.+)$} [$inst getName] -> original_name]
+      || [set original [$block findInst $original_name]] eq "NULL"} {
+    continue
+  }
+  set clock_cell 0
+  foreach iterm [$original getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      set clock_cell 1
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set net [[$original findITerm $pin] getNet]
+    if {$net eq "NULL"} {
+      error "eco: $original_name/$pin has no net for its clone"
+    }
+    if {[$iterm getNet] eq $net || ([$iterm getNet] ne "NULL" && !($clock_cell && [$net getSigType] eq "CLOCK"))} {
+      continue
+    }
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $net
+    puts "eco: [$inst getName]/$pin joined [$net getName], as on $original_name"
+  }
+}
+
 # A database from before global placement inserted test_mode's port buffer
 # has none, so it is put back here.
 set port_loads [[[[ord::get_db_block] findBTerm test_mode] getNet] getITerms]

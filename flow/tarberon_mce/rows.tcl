@@ -26,7 +26,8 @@ proc spine_branch {name} {
 # from their names, or else from the slice pin or port that they touch by a
 # net of a few loads;
 # logic and the remaining registers take it from the registers that they
-# feed, and logic that feeds only pins from the register that drives it.
+# feed if those are all in one branch, and otherwise (or where they feed
+# only pins) from the cell that drives them.
 # Returns the cell area of each branch.
 proc group_spine_cells {} {
   set block [ord::get_db_block]
@@ -58,30 +59,48 @@ proc group_spine_cells {} {
     }
   }
 
-  # back from each register through the logic that feeds it
-  set queue $anchors
-  while {[llength $queue] > 0} {
-    set next {}
-    foreach inst $queue {
-      set branch [dict get $branch_of $inst]
-      foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL" || [$net isSpecial]} {
-          continue
-        }
-        foreach driver [$net getITerms] {
-          set source [$driver getInst]
-          if {![$driver isOutputSignal] || [dict exists $branch_of $source] || ![string match CORE* [[$source getMaster] getType]]} {
+  # Back from each branch's registers through the logic that feeds them. A
+  # cell that feeds one branch joins it; one that feeds several (a word that a
+  # bank port sends to every row) is left for the forward pass, so that it
+  # stands beside its driver and the word runs once from there.
+  set feeds {}
+  dict for {inst branch} $branch_of {
+    dict lappend anchors_of $branch $inst
+  }
+  dict for {branch queue} $anchors_of {
+    set seen {}
+    while {[llength $queue] > 0} {
+      set next {}
+      foreach inst $queue {
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL" || [$net isSpecial]} {
             continue
           }
-          dict set branch_of $source $branch
-          lappend next $source
+          foreach driver [$net getITerms] {
+            set source [$driver getInst]
+            if {![$driver isOutputSignal] || [dict exists $branch_of $source] || [dict exists $seen $source] || ![string match CORE* [[$source getMaster] getType]]} {
+              continue
+            }
+            dict set seen $source 1
+            dict lappend feeds $source $branch
+            lappend next $source
+          }
         }
       }
+      set queue $next
     }
-    set queue $next
   }
+  set shared 0
+  dict for {inst branches} $feeds {
+    if {[llength $branches] == 1} {
+      dict set branch_of $inst $branches
+    } else {
+      incr shared
+    }
+  }
+  puts "rows: $shared cells feed several branches and join their driver's"
 
-  # forward from registers to logic that feeds only pins
+  # forward from the placed cells to logic that feeds several branches or only pins
   set queue [dict keys $branch_of]
   while {[llength $queue] > 0} {
     set next {}
