@@ -546,6 +546,48 @@ measured beside the top's detailed routing, which held the machine's
 memory and cores, so the time went to the load and not to the cut or the
 deck.
 
+The top's IR drop and the mesh
+------------------------------
+
+``signoff run signoff/tarberon_mce.toml --only power,ir -j 4 --out
+build/signoff/top_ir_probe`` on run 6's final database counted the
+slices at their own run's 42.82 mW each (349.7 mW for the block) and failed
+both rails::
+
+  fail drop/VDD: 4.1003 % (at most 1.7), 28.7 mV at u_slice[0] (71.16, 77.997)
+  fail drop/VSS: 4.071 % (at most 1.7), 28.5 mV at u_slice[0] (71.16, 77.613)
+
+Every slice read 23 to 29 mV, and the spine 2 to 13 mV (the most at the
+south end). The slices carry 98% of the current, and it climbs from their
+M6 pins through M7 straps every 10.8 um to an M8 and M9 mesh of 1.6 um
+stripes every 21.6 um. At 0.4 ohm a square a 1.6 um stripe has 0.25 ohm
+a micron, and each VDD bump serves about 10 mA, so most of the drop sits
+in the mesh next to the bumps.
+
+The mesh was sized again with PDNSim on the floorplan database, the slices
+at 42.82 mW each, the sign-off resistances per layer and the bump points
+as the only sources (an estimate in a scratch copy, not a project check).
+That estimate gave 4.08% for the grid as it was, in line with sign-off's
+4.10%:
+
+=======================================  ==========
+M8 and M9 stripes, M7 straps             VDD drop
+=======================================  ==========
+1.6 um every 21.6 um, M7 every 10.8 um   4.08%
+1.6 um every 7.2 um, M7 every 10.8 um    2.10%
+1.6 um every 7.2 um, M7 every 5.4 um     1.77%
+2.0 um every 7.2 um, M7 every 5.4 um     1.57%
+2.0 um every 7.2 um, M7 every 3.6 um     1.32%
+=======================================  ==========
+
+pdngen allows 2.0 um at most on M8. The grid now has 2.0 um stripes
+1.6 um apart every 7.2 um on M8 and M9 and M7 straps every 5.4 um; the
+pitch divides the 43.2 um bump array, so every bump stands over its own
+rail's stripe as before. M7 every 3.6 um would block a third of M7 and add
+via stacks through the spine's M3 to M6, so it was not taken. The bump
+points in the sign-off configuration were generated again from the new
+grid.
+
 Not run in this pass
 --------------------
 

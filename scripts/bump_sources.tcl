@@ -30,10 +30,9 @@ foreach net_name {VDD VSS} {
   }
 }
 
-# Bumps stand on a square array of two mesh pitches, each column over a pair
-# of VSS and VDD straps, with the rails alternating along both axes. A bump's
-# 16 um pad feeds its rail's M9 strap at three points.
-set bump_pitch [expr {2 * $mesh_pitch}]
+# Bumps stand on a square array at the specification's pitch, each column
+# over a pair of VSS and VDD straps, with the rails alternating along both
+# axes. A bump's 16 um pad feeds its rail's nearest M9 strap at three points.
 set pad_half 8.0
 set die [$block getDieArea]
 set die_top [expr {[$die yMax] / double($dbu)}]

@@ -53,8 +53,11 @@ set pin_length 0.3
 
 # power grid
 set rail_width 0.018
-set m7_pitch 10.8
-set mesh_pitch 21.6
+set m7_pitch 5.4
+set mesh_width 2.0
+set mesh_spacing 1.6
+set mesh_pitch 7.2
+set bump_pitch 43.2
 
 # placement
 set place_density 0.72
