@@ -75,7 +75,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=tables,latency,backpressure,reset_core,reset_apb,workload,special,extremes,refused,round_limit",
-      "+test=reset_both",
+      "+test=reset_both,reset_crossing",
       "+test=streams"
     ]
   },

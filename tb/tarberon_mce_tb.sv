@@ -648,6 +648,23 @@ module tarberon_mce_tb;
     end
   end
 
+  // Rising edges of pclk for which presetn has been low. From the third, the APB domain is in
+  // reset and apb_pready must stay low.
+  int apb_reset_edges;
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      apb_reset_edges <= apb_reset_edges + 1;
+    end else begin
+      apb_reset_edges <= 0;
+    end
+  end
+
+  always @(negedge pclk) begin
+    if (outputs_checked && apb_reset_edges >= 3 && apb_pready !== 1'b0) begin
+      fail($sformatf("apb_pready high at pclk edge %0d after presetn fell", apb_reset_edges));
+    end
+  end
+
   task automatic wait_results(input int timeout_cycles, input string what);
     longint limit;
     limit = clk_cycle + longint'(timeout_cycles);
@@ -1919,6 +1936,229 @@ module tarberon_mce_tb;
     wait_results(FRAME, "zero-round job after the sweep");
   endtask
 
+  // reset_crossing: a reset at each clk cycle of a table access through the APB crossing,
+  // from the setup phase until the acknowledge has fallen again. Every reset is at its
+  // minimum length, and the accesses after it start in the first pclk cycle after it ends.
+  localparam int RESET_CORE = 0;
+  localparam int RESET_APB = 1;
+  localparam int RESET_BOTH = 2;
+  localparam int RECOVERY_TRIES = 8;
+
+  function automatic string reset_label(input int kind);
+    case (kind)
+      RESET_CORE: return "rst_n";
+      RESET_APB: return "presetn";
+      default: return "both resets";
+    endcase
+  endfunction
+
+  task automatic pulse_resets(input int kind);
+    fork
+      begin
+        if (kind != RESET_APB) begin
+          core_reset_pulse(CORE_RESET_PS);
+        end
+      end
+      begin
+        if (kind != RESET_CORE) begin
+          apb_reset_pulse(APB_RESET_PS);
+        end
+      end
+    join
+  endtask
+
+  // While the core's reset state is still in the APB domain a table read ends at once with
+  // pslverr and zero data, so we retry it a few times. After presetn alone the first read
+  // must already get its word.
+  task automatic read_after_reset(input int kind, input logic [17:0] address, output logic [31:0] rdata,
+                                  output bit answered, input string what);
+    bit error;
+    answered = 1'b0;
+    for (int attempt = 0; attempt < RECOVERY_TRIES && !answered; attempt++) begin
+      apb_read(address, rdata, error);
+      if (error && rdata !== 32'd0) begin
+        fail($sformatf("%s: pslverr with data 0x%08h", what, rdata));
+      end
+      if (error && kind == RESET_APB) begin
+        fail($sformatf("%s: pslverr after presetn alone", what));
+      end
+      answered = !error;
+    end
+    if (!answered) begin
+      fail($sformatf("%s: still pslverr after %0d reads", what, RECOVERY_TRIES));
+    end
+  endtask
+
+  // sweep words in the last bank, which sits in the top row, farthest from the crossing
+  int crossing_word;
+  int crossing_other;
+  logic [31:0] crossing_other_value;
+  int crossing_answered;
+  int crossing_refused;
+  int crossing_aborted;
+  int crossing_landed;
+
+  // One access with the reset at the given clk edge after psel rose. Afterwards another word
+  // of the same bank must read back its own value, so that no response of the cut access
+  // reaches a later one. After a write the cut word must hold the old or the new value, and
+  // the new one when the write was answered without pslverr, since a core reset keeps the
+  // tables. Last a third value is written and read back, which a replay of the cut write
+  // would overwrite.
+  task automatic crossing_trial(input int kind, input bit write, input int offset, input logic [31:0] wdata,
+                                input logic [31:0] later, output bit answered_clean);
+    logic [17:0] address;
+    logic [17:0] other_address;
+    logic [31:0] previous;
+    logic [31:0] rdata;
+    bit error;
+    bit aborted;
+    bit answered;
+    string what;
+
+    address = table_address(BANKS - 1, TABLE_BANK, crossing_word);
+    other_address = table_address(BANKS - 1, TABLE_BANK, crossing_other);
+    previous = shadow[BANKS - 1][TABLE_BANK][crossing_word];
+    if (write) begin
+      what = $sformatf("%s at cycle %0d of a table write", reset_label(kind), offset);
+    end else begin
+      what = $sformatf("%s at cycle %0d of a table read", reset_label(kind), offset);
+    end
+
+    // A few idle clk cycles first, so that the trials meet pclk at different phases of clk.
+    wait_cycles(random_below(11));
+    fork
+      apb_access(write, address, wdata, rdata, error, aborted);
+      begin
+        wait (apb_psel);
+        repeat (offset) @(posedge clk);
+        #0.1;
+        pulse_resets(kind);
+      end
+    join
+    answered_clean = !aborted && !error;
+    crossing_answered = crossing_answered + int'(answered_clean);
+    crossing_refused = crossing_refused + int'(!aborted && error);
+    crossing_aborted = crossing_aborted + int'(aborted);
+    if (!aborted && error && rdata !== 32'd0) begin
+      fail($sformatf("%s: pslverr with data 0x%08h", what, rdata));
+    end
+    if (!write && answered_clean && rdata !== previous) begin
+      fail($sformatf("%s: read 0x%08h, expected 0x%08h", what, rdata, previous));
+    end
+    if (kind != RESET_CORE && !aborted && !answered_clean) begin
+      fail($sformatf("%s: pslverr though the core was not reset", what));
+    end
+
+    read_after_reset(kind, other_address, rdata, answered, {what, ": other word"});
+    if (answered && rdata !== crossing_other_value) begin
+      fail($sformatf("%s: other word reads 0x%08h, expected 0x%08h", what, rdata, crossing_other_value));
+    end
+    if (!write) begin
+      return;
+    end
+    read_after_reset(kind, address, rdata, answered, {what, ": cut word"});
+    if (!answered) begin
+      return;
+    end
+    if (answered_clean && rdata !== wdata) begin
+      fail($sformatf("%s: the write was answered but the word reads 0x%08h, expected 0x%08h", what, rdata, wdata));
+    end else if (rdata !== previous && rdata !== wdata) begin
+      fail($sformatf("%s: word reads 0x%08h, expected 0x%08h or 0x%08h", what, rdata, previous, wdata));
+    end
+    crossing_landed = crossing_landed + int'(!answered_clean && rdata === wdata);
+    shadow[BANKS - 1][TABLE_BANK][crossing_word] = rdata;
+
+    write_table_entry(address, later, error);
+    if (error) begin
+      fail($sformatf("%s: the next write was refused", what));
+    end
+    read_expect(address, later, 1'b0, {what, ": word after the next write"});
+  endtask
+
+  task automatic part_reset_crossing();
+    longint start;
+    int read_cycles;
+    int write_cycles;
+    int drain_cycles;
+    int span;
+    int step;
+    int trials;
+    bit answered;
+    bit error;
+    logic [31:0] rdata;
+    logic [31:0] wdata;
+    logic [31:0] later;
+    string access_name;
+
+    crossing_word = 4 * (8 * (BANKS - 1) + 7) + random_below(4);
+    crossing_other = crossing_word ^ 1;
+    crossing_other_value = 32'h5A000000 | 32'(random_below(1 << 16));
+    write_table_entry(table_address(BANKS - 1, TABLE_BANK, crossing_other), crossing_other_value, error);
+    write_table_entry(table_address(BANKS - 1, TABLE_BANK, crossing_word), 32'hC0000000, error);
+    if (error) begin
+      fail("reset_crossing: table write refused with the engine idle");
+    end
+
+    // Length of the transfer: a lone read and a lone write, then a read right behind the
+    // write, which waits for the write's acknowledge to fall before its request rises.
+    start = clk_cycle;
+    read_expect(table_address(BANKS - 1, TABLE_BANK, crossing_other), crossing_other_value, 1'b0,
+                "reset_crossing: lone read");
+    read_cycles = int'(apb_done_cycle - start);
+    start = clk_cycle;
+    write_table_entry(table_address(BANKS - 1, TABLE_BANK, crossing_word), 32'hC0000001, error);
+    write_cycles = int'(apb_done_cycle - start);
+    start = clk_cycle;
+    read_expect(table_address(BANKS - 1, TABLE_BANK, crossing_other), crossing_other_value, 1'b0,
+                "reset_crossing: read behind a write");
+    drain_cycles = int'(apb_done_cycle - start) - read_cycles;
+    drain_cycles = (drain_cycles < 0) ? 0 : drain_cycles;
+    span = write_cycles + drain_cycles + 12;
+    $display("reset_crossing: table read %0d, write %0d clk cycles, %0d more for a read behind the write; sweeping %0d cycles",
+             read_cycles, write_cycles, drain_cycles, span);
+
+    // Writes at every cycle for each reset alone, and at every fourth for both together.
+    // Reads at every other cycle for each reset alone, starting at a cycle that the seed picks.
+    for (int kind = RESET_CORE; kind <= RESET_BOTH; kind++) begin
+      for (int write = 1; write >= (kind == RESET_BOTH ? 1 : 0); write--) begin
+        access_name = write ? "write" : "read";
+        crossing_answered = 0;
+        crossing_refused = 0;
+        crossing_aborted = 0;
+        crossing_landed = 0;
+        trials = 0;
+        step = (kind == RESET_BOTH) ? 4 : (write ? 1 : 2);
+        for (int offset = write ? 0 : seed % 2; offset <= span; offset += step) begin
+          wdata = {4'h9, 4'(kind), 8'(offset), 16'(random_word())};
+          later = {4'h6, 4'(kind), 8'(offset), 16'(random_word())};
+          crossing_trial(kind, 1'(write), offset, wdata, later, answered);
+          trials = trials + 1;
+          if (offset < 2 && answered) begin
+            fail($sformatf("%s at cycle %0d of a table %s did not cut it", reset_label(kind), offset,
+                           access_name));
+          end
+          if (offset + step > span && !answered) begin
+            fail($sformatf("%s at cycle %0d still cut the table %s, so the sweep ends inside the transfer",
+                           reset_label(kind), offset, access_name));
+          end
+        end
+        $display("reset_crossing: %s at %0d cycles of a table %s, step %0d: %0d answered, %0d pslverr, %0d cut by presetn, %0d cut writes landed",
+                 reset_label(kind), trials, access_name, step, crossing_answered, crossing_refused,
+                 crossing_aborted, crossing_landed);
+      end
+    end
+
+    // ordinary accesses afterwards
+    wait_core_running();
+    check_status(1'b0, 1'b0, "STATUS after the crossing sweep");
+    read_expect(ADDR_ROUND, 32'd0, 1'b0, "ROUND after the crossing sweep");
+    read_after_reset(RESET_APB, table_address(BANKS - 1, TABLE_BANK, crossing_other), rdata, answered,
+                     "reset_crossing: other word at the end");
+    if (answered && rdata !== crossing_other_value) begin
+      fail($sformatf("reset_crossing: other word reads 0x%08h at the end", rdata));
+    end
+  endtask
+
   // streams: refused descriptors only, so that no table load is needed
   // Every result entry is filled while res_ready is low, and a descriptor then waits. It may
   // be refused only after the oldest result's last beat has left, which a sparse res_ready
@@ -2152,6 +2392,11 @@ module tarberon_mce_tb;
         run_reset_both();
         set_pclk_period(pclk_period_ps);
       end
+      "reset_crossing": begin
+        set_pclk_period(10000);
+        part_reset_crossing();
+        set_pclk_period(pclk_period_ps);
+      end
       default: fail({"no test part named ", name});
     endcase
   endtask
@@ -2163,6 +2408,7 @@ module tarberon_mce_tb;
     core_reset_cycles = 0;
     reset_fall_ns = 0.0;
     reset_edges = 0;
+    apb_reset_edges = 0;
     clocks_running = 1'b0;
     apb_abort = 1'b0;
     apb_setup_cycle = 0;
@@ -2204,7 +2450,7 @@ module tarberon_mce_tb;
       part_time_ns = PART_TIME_NS * real'(pclk_period_ps) / (clk_period_ns * 1000.0);
     end
     apb_resets_wanted = list_has(test_name, "reset_apb");
-    set_pclk_period(list_has(test_name, "reset_both") ? 10000 : pclk_period_ps);
+    set_pclk_period((list_has(test_name, "reset_both") || list_has(test_name, "reset_crossing")) ? 10000 : pclk_period_ps);
     clocks_running = 1'b1;
     $display("test %s, seed %0d, clk %0d ps, pclk %0d ps (0: with clk)", test_name, seed, clk_high_ps + clk_low_ps,
              pclk_high_ps + pclk_low_ps);
