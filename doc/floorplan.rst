@@ -143,13 +143,16 @@ are 0.288 um wide every 5.4 um. The M5 straps are 0.12 um wide every
 dropped 0.39% on VDD at its workload, mostly in the rails between vias to
 M5 and worst where a row starts beside a macro's halo, 3 to 4.2 um from the
 next strap. The offset puts a strap pair within 1.45 um of every such row
-end. The top has M7 straps 0.544 um wide every 10.8 um over the slices and
-spine, no M5 straps, and an M8 and M9 mesh of 1.6 um stripes every 21.6 um
-that carries power only. The 2% static-drop limit per rail is shared as
+end. The top has M7 straps 0.544 um wide every 5.4 um over the slices and
+spine, no M5 straps, and an M8 and M9 mesh of 2.0 um stripes (the layers'
+maximum width) every 7.2 um that carries power only. The slices draw 98% of
+the block's current through their M6 pins, so the mesh is sized for them:
+with 1.6 um stripes every 21.6 um and M7 every 10.8 um the slices dropped
+4.1% from the bumps. The 2% static-drop limit per rail is shared as
 0.3% in the slice and 1.7% at the top, since the drops of the two levels
 add.
 
-The block is fed from bumps on a 43.2 um square array, two mesh pitches,
+The block is fed from bumps on a 43.2 um square array, six mesh pitches,
 with VDD and VSS alternating along both axes, so each rail has a bump every
 61 um on the diagonals. Each bump column stands over a pair of VSS and VDD
 M9 straps, and a bump's 16 um pad reaches its own rail's strap. Sign-off

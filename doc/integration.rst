@@ -100,7 +100,7 @@ on the placed top of run 4 (the section "The top: clock tree"), with the
 same pin settings. No routed top exists yet at this outline, so the router
 has not yet been seen to reach every pin.
 
-The supply pins are the 15 VDD and 15 VSS stripes of the M9 mesh (see
+The supply pins are the 44 VDD and 45 VSS stripes of the M9 mesh (see
 "Supply and IR drop").
 
 The slice's abstract (``mce_slice.lef``) has its 292 signal pins on its east
@@ -358,13 +358,13 @@ libraries give 0.7 V at the typical corner, 0.63 V at the slow one and
 =========  ==============================================================
 layer      use
 =========  ==============================================================
-M9         vertical VDD and VSS stripes, 1.6 um wide and 1.6 um apart,
-           one pair every 21.6 um across the width, which are the block's
-           supply pins (VSS first, centred at x = 4.54, VDD at 7.74)
-M8         horizontal stripes of the same size, one pair every 21.6 um
+M9         vertical VDD and VSS stripes, 2.0 um wide and 1.6 um apart,
+           one pair every 7.2 um across the width, which are the block's
+           supply pins (VSS first, centred at x = 4.54, VDD at 8.14)
+M8         horizontal stripes of the same size, one pair every 7.2 um
            up the height
 M7         straps 0.544 um wide over the slices and the spine, every
-           10.8 um, joined to the slices' M6 supply pins
+           5.4 um, joined to the slices' M6 supply pins
 M1, M2     rails of the spine's standard-cell rows
 =========  ==============================================================
 
@@ -372,10 +372,10 @@ Inside each slice the grid has M1 and M2 rails, M5 straps 0.12 um wide
 every 2.7 um and M6 straps 0.288 um wide every 5.4 um, and its supply pins
 are the M6 straps.
 
-The top is to be fed from bumps on a 43.2 um square array, two mesh
+The top is to be fed from bumps on a 43.2 um square array, six mesh
 pitches, with VDD and VSS alternating along both axes. Each bump column
 stands over a pair of VSS and VDD M9 straps, the first pair centred 4.54
-and 7.74 um from the block's west edge, and the first bump row 21.6 um
+and 8.14 um from the block's west edge, and the first bump row 21.6 um
 above its south edge (``scripts/bump_sources.tcl`` writes the positions
 into the sign-off configuration). The die's bump array must land on these
 positions. The M8 and M9 mesh was sized for this array, but the top's IR
