@@ -524,6 +524,53 @@ hold +34.2 ps at SS, setup +401.8 ps and hold +11.3 ps at FF, so the
 chains ordered by branch with lockup latches close the shift mode's hold
 (-39.8 ps at FF in the frozen-RTL pass).
 
+The top, runs 7 and 8
+---------------------
+
+Both runs take the reducer's one-hot selects (RTL of 3d8cd97) and the same
+slice views as run 6.
+
+In run 6 a bank port's response word reached the requesters of other rows
+through a detour: from ``g_row[3].g_bank[1].u_port.resp_data[5]`` at
+y = 495 um down to an inverter at y = 163 um and back up to row 3's own
+requester at y = 497 um, six wide buffers of about 100 ps each. The
+fences gave each logic cell the branch of the first register that reached
+it backwards, so the inverter that feeds all eight requesters joined row 0.
+A cell that feeds registers of several branches now joins its driver's
+branch instead (582 cells), and the word runs once from its bank port to
+every row.
+
+The setup repair of the clock-tree stage also cloned the south tap's
+buffer (``clone_1_clock_tap_south``, placed in row 2 and driving a lockup
+latch clocked 240 ps early) besides the three clock gates. Marking the
+tree's cells don't-touch before repair did not stop it: the clones were
+made all the same, global routing's ``repair_design`` could no longer
+buffer a gate's enable (RSZ-3006), and ``global_connect`` skipped every
+don't-touch cell. That was dropped. The ECO stage now puts each clone's
+clock input on the net of its original's (the run 6 database shows four
+such pins), and the rest of each clone stays as the repair made it. Run 7
+was stopped in detailed routing when the IR probe below showed the grid
+had to change, and run 8 is the same with the new grid.
+
+=================  ==========  ==========  =================================
+stage              run 6       run 8       notes
+=================  ==========  ==========  =================================
+placement          -1.2        +1.3        new RTL and fences
+clock tree         -4.9        +10.7       hold +14.7 ps
+global routing     -5.1        -2.6        1 endpoint, hold +14.2, 0 overflow
+=================  ==========  ==========  =================================
+
+Wire demand at global routing fell on every vertical layer with the new
+fences (M3 from 489k to 443k, M5 from 333k to 284k tracks); M7 rose from
+61k to 69k with its straps at twice the density. The placement picture is
+``runs/images/tarberon_mce_place_eighth.png``.
+
+Detailed routing of run 8 at 8 threads came down to 74 violations, all on
+M3, in 95 minutes, and the kernel's out-of-memory killer stopped it in the
+stubborn-tiles iteration at 49.0 GB resident with nothing else on the
+machine (run 6 had peaked at 47.5 GB in the same iteration and survived).
+It was started again at 6 threads.
+
 The top's drc (run 6's GDS)
 ---------------------------
 

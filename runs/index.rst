@@ -168,8 +168,28 @@ an estimate. Area is standard-cell area without fill, decap and taps.
      - -9,206.8, then -1,062.9
      - -12.5 (FF), then +7.5
      - 0 at global routing
-     - 0 router violations; drc not run
+     - 0 router violations; drc passed on its GDS
      - 6,768 (final)
+   * - :doc:`closure_pass`
+     - 3d8cd97 (RTL), fef4e30 (flow), run 7
+     - ``tarberon_mce``
+     - global routing with fences by driver for shared logic; routing stopped for the grid change
+     - -13.3 (estimate)
+     - -13.3
+     - +14.3 (estimate)
+     - 0 at global routing
+     - routing stopped
+     - 6,383 at global routing
+   * - :doc:`closure_pass`
+     - 3d8cd97 (RTL), 802ab19 (flow), run 8
+     - ``tarberon_mce``
+     - global routing with the M8 and M9 mesh at 2.0 um every 7.2 um; routing at 8 threads killed for memory at 74 violations, started again at 6
+     - -2.6 (estimate)
+     - -2.6
+     - +14.2 (estimate)
+     - 0 at global routing
+     - routing
+     - 6,383 at global routing
 
 Pictures of the placed and routed levels are in ``runs/images``: placement
 pictures come from the placement stage, pictures of a streamed layout from

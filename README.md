@@ -14,22 +14,26 @@ crossbar to the shared Sobol direction table. It is built in ASAP7 at
 **Status: not signed off.** Both levels are laid out at the frozen outline
 (slice 140.4 x 155.52 um, block 323.04 x 641.28 um, the specification's
 "RTL freeze and the outline"). The slice is signed off: its whole `signoff
-run` on the third build ended in `SIGNOFF PASS` (29 checks). The top is
-routed with that slice's views (0 router violations) but misses setup by
-112.8 ps and hold by 12.5 ps on extracted parasitics, at the reducer's wide
-selects and the crossbar's response buses; its whole sign-off run has not
-been made. Every open item is in `signoff/pending` with its figure and
-cause. Figures come from [runs/closure_pass.rst](runs/closure_pass.rst):
-the slice's from its whole sign-off run on the database built by the flow
-of commit b4b3d9f (RTL of bb20954), the top's from its sixth run (RTL of
-842215e, flow of b4b3d9f), whose layout the later reducer change of
-3d8cd97 has not yet been through; bench figures from `signoff run --only
+run` on the third build ended in `SIGNOFF PASS` (29 checks). The top's
+sixth run was routed and streamed: sign-off's drc passed on its GDS, but
+it missed setup by 53.4 ps after the ECO stage and IR drop by 4.1% against
+1.7%. Its eighth run takes the reducer's one-hot selects, fences that keep
+the crossbar's response words off detours, and a denser M8 and M9 mesh; it
+reached global routing at -2.6 ps, and its detailed routing is running
+again after the kernel's out-of-memory killer stopped the first try at
+8 threads. The top's whole sign-off run has not been made. Every open item
+is in `signoff/pending` with its figure and cause. Figures come from
+[runs/closure_pass.rst](runs/closure_pass.rst): the slice's from its whole
+sign-off run on the database built by the flow of commit b4b3d9f (RTL of
+bb20954), the top's routed figures from its sixth run (RTL of 842215e,
+flow of b4b3d9f) and its global-routing figure from the eighth (RTL of
+3d8cd97, flow of 802ab19); bench figures from `signoff run --only
 lock,design,bench,coverage,mutants` at both levels on commit 080f461.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 943 ps at SS, 0.63 V, 100 C, 5% OCV | slice, sign-off: +6.2 ps; top: -5.1 ps at global routing (estimate), -112.8 ps routed and extracted, -53.4 ps after the ECO (92 endpoints, `signoff run --only`); flat: -53.4 ps (functional mode) | runs/closure_pass.rst |
-| hold | met at every corner | slice, sign-off: +10.3 ps at FF; top: -12.5 ps at FF routed and extracted, +7.5 ps after the ECO; flat: -2.0 ps at FF (functional mode, 22 endpoints) | runs/closure_pass.rst |
+| core clock, setup | 943 ps at SS, 0.63 V, 100 C, 5% OCV | slice, sign-off: +6.2 ps; top run 6: -112.8 ps routed and extracted, -53.4 ps after the ECO (92 endpoints, `signoff run --only`); top run 8: -2.6 ps at global routing (estimate, not yet routed); flat, run 6: -53.4 ps (functional mode) | runs/closure_pass.rst |
+| hold | met at every corner | slice, sign-off: +10.3 ps at FF; top run 6: -12.5 ps at FF routed and extracted, +7.5 ps after the ECO; top run 8: +14.2 ps at global routing (estimate); flat, run 6: -2.0 ps at FF (functional mode, 22 endpoints) | runs/closure_pass.rst |
 | sustained rate | 1 path step a cycle (8 slices) | 1000 path steps per kilocycle | top bench `workload` |
 | direction-table read latency | at most 8 cycles, equal for every bank | 8 to 8 cycles, all 64 slice and bank pairs | top bench `latency` |
 | slice size | about 26,000 cells, 6 macros | 59,365 cells synthesized, 65,500 routed (without fill and taps), 6 macros | slice sign-off |
@@ -37,7 +41,7 @@ lock,design,bench,coverage,mutants` at both levels on commit 080f461.
 | slice utilization | 56% routed | 55.91% routed (bounds 54% to 58%) | `check_targets.tcl` |
 | block outline | height 1.9 to 2.1 times the width, under 210,000 um2 | 323.04 x 641.28 um, 1.99, 207,159 um2 | floorplan check |
 | SLVT share | at most 32% | 1.63% (slice, routed), 1.2% (top, global routing) | `check_targets.tcl`, stage record |
-| static IR drop | 0.3% slice, 1.7% top | slice: 0.15% (VDD) and 0.14% (VSS) at 42.8 mW; top: not run at this outline | slice sign-off |
+| static IR drop | 0.3% slice, 1.7% top | slice: 0.15% (VDD) and 0.14% (VSS) at 42.8 mW; top run 6: 4.10% (VDD) and 4.07% (VSS) at 349.7 mW, with the former mesh; the present mesh is estimated at 1.57% and not yet signed off | slice sign-off; `signoff run --only power,ir` on run 6 |
 | coverage | 90% of lines and branches | top 99.17% and 98.78%, slice 99.53% and 99.53% | CI |
 | mutants | 26 of 30 and 14 of 20 | top 27 and 18, slice 27 and 19 | CI, slice sign-off |
 
@@ -103,34 +107,29 @@ one attempt), and its whole sign-off run, `SIGNOFF PASS` (timing in both
 modes at every corner, IR drop 0.15%, drc, lvs, the register comparison
 with the RTL, gatesim, power, clocks, mutants). The top places in fences by
 row with the row-node clock tree and scan chains ordered by branch, and
-reaches global routing with no overflow at -5.1 ps.
+reaches global routing with no overflow at -2.6 ps. The top bench resets
+each domain alone and both together at every cycle of a table access
+through the APB crossing (part `reset_crossing`).
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- The top at the frozen outline is routed (101.7 minutes at 8 threads,
-  0 violations; a first try at 12 threads was stopped by the kernel's
-  out-of-memory killer at 46.8 GB) but misses timing on extracted
-  parasitics: setup -112.8 ps at SS (276 endpoints) and hold -12.5 ps at
-  FF (60 endpoints), with 393 slew violations. The worst paths take row
-  0's entry and field selects into the reducer's 64-bit read of its 1,280
-  bits of sums, each select bit driving about 240 mux inputs, and the
-  result buffer's load select (1,743 loads); 116 endpoints sit on the
-  crossbar's response buses, where a row's requester is clocked about
-  107 ps ahead of the bank port that launches. The ECO stage (371 cells,
-  1,032 nets routed again) closes hold (+7.5 ps at FF) and all but 11 slew
-  misses and leaves setup at -53.4 ps (92 endpoints). On its final
-  database sign-off's clocks, levels, routing, sdc and the layout checks
-  pass (`signoff run --only`, not a whole run); structure and constrained
-  fail on three clock gates that the clock-tree stage's repair cloned with
-  their clock pins undriven. Flat timing in the functional mode gives
-  -53.4 ps of setup at SS and -2.0 ps of hold at FF (22 endpoints). The reducer's selects are
-  now one-hot registers in the RTL (commit 3d8cd97, bench, coverage and
-  mutants passed), which the next layout run of the top takes up. The
-  whole sign-off run, the top's drc and IR drop, and scan shift on its
-  final netlist are open.
-- The top's drc: the deck took about 15 minutes a window over 490 windows
-  in the last measured run; a run of drc alone on an idle machine has not
-  been made.
+- The top of run 6 (RTL of 842215e) is routed, streamed and through the
+  ECO stage, and sign-off's drc passed on its GDS (429 windows, 47
+  minutes at 8 windows at a time), but it misses setup by 53.4 ps after the
+  ECO (92 endpoints; -112.8 ps extracted before it), IR drop by 4.10%
+  against 1.7%, and structure and constrained on clock gates that the
+  repairs cloned with their clock pins undriven. Flat timing in the
+  functional mode gives -53.4 ps of setup at SS and -2.0 ps of hold at FF.
+- Run 8 carries the fix of each cause: the reducer's one-hot selects (RTL
+  of 3d8cd97), fences that put logic feeding several rows with its driver
+  (run 6's crossbar response words went through row 0's band and back),
+  the ECO's reconnection of cloned clock gates, and M8 and M9 stripes of
+  2.0 um every 7.2 um with M7 every 5.4 um (estimated at 1.57% of drop).
+  It reached global routing at -2.6 ps with hold +14.2 ps and no overflow.
+  Its detailed routing at 8 threads came down to 74 violations and was then
+  stopped by the out-of-memory killer at 49 GB, and runs again at 6
+  threads; its ECO, final stage, whole sign-off run, flat timing, clock
+  check and scan shift on the final netlist are open.
 - The project's clock check fails on the slice: its registers' clock
   arrivals span 118.5 ps at SS against the check's 60 ps, since the six
   SRAMs are clocked 50 to 65 ps ahead of the flops by their own gates.
@@ -140,4 +139,10 @@ Open, each in `signoff/pending` with its figure and cause:
 - Surviving mutants (four at the slice, five at the top) have no test: each
   was argued invisible at its level's ports, with simulation evidence, and
   two of the top's were proved equivalent.
+- Two faulty copies of the spine pass the top bench: an APB acknowledge
+  given after its request was withdrawn (the one-cycle acknowledge is
+  masked by the minimum reset lengths) and a table write acknowledged
+  before the slices answer (the reset follows the write up the spine one
+  register behind it, so the write still lands). The reset sweep checks
+  for a landed write and for no replay have not been seen to fail.
 - `make signoff` from a clean checkout has not been run end to end.
