@@ -356,7 +356,9 @@ in the frozen-RTL pass. Both fixes are in "Floorplan and clocking".
        with the placed top's picture. The fenced top places at +1.0 ps
        with ideal clocks, against -1,989 ps when the placer's kept
        buffers landed outside the fences. Routed (run 6), no path into a
-       port's gate enable is among the misses; the crossbar's response
-       buses miss by up to 104.6 ps, where a row's requester is clocked
-       107 ps ahead of the bank port that launches, so the per-part trim
-       is open.
+       port's gate enable is among the misses, but the crossbar's
+       response words miss by up to 53.4 ps after the ECO: logic that
+       feeds the requesters of every row had joined the fence of the first
+       row that reached it, so a bank port's word ran down to row 0's band
+       and back. Run 8 puts such logic (582 cells) with its driver and
+       reaches global routing at -2.6 ps; its routed figures are open.

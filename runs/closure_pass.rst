@@ -538,7 +538,10 @@ fences gave each logic cell the branch of the first register that reached
 it backwards, so the inverter that feeds all eight requesters joined row 0.
 A cell that feeds registers of several branches now joins its driver's
 branch instead (582 cells), and the word runs once from its bank port to
-every row.
+every row. The 107 ps by which run 6's record put the requester's clock
+ahead of the bank port's compares the derated arrivals; with the 72.4 ps of
+common-path pessimism given back it is 34 ps, and the 918 ps of data path
+was the cause.
 
 The setup repair of the clock-tree stage also cloned the south tap's
 buffer (``clone_1_clock_tap_south``, placed in row 2 and driving a lockup
