@@ -41,9 +41,10 @@ slice               140.4 x 155.52, row pitch 161.28
 The core's east edge stops at 322.488 rather than 322.50 because it ends on
 a whole 0.054 um site. The block is built as drawn (R0), and no other
 orientation has been built or checked. The kit's tracks and rows all repeat
-every 8.64 um in both directions, so an engine whose origin sits on a
-multiple of 8.64 um keeps its pins, mesh and rows on the die's tracks and
-rows, provided the die uses the kit's track offsets.
+every 8.64 um in both directions and the mesh every 7.2 um, so an engine
+whose origin sits on a multiple of 43.2 um (the bump pitch) keeps its pins,
+rows, mesh and bumps on the die's tracks, rows and bump array, provided the
+die uses the kit's track offsets.
 
 Pins
 ----
