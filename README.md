@@ -85,11 +85,11 @@ unit benches and the four-state run; `signoff run --only
 lock,design,bench,mutants,coverage` at each level; and the slice flow through
 placement with the floorplan check, the slice's abstract, the top's
 synthesis and `signoff run --early` at both levels. A whole run from a
-clean clone of commit 17495c2 with an empty HOME passed all 17 steps; it
-was made on 4 threads beside the top's detailed routing and took 79
-minutes, most of it the top's function run with mutants on one thread
-(4,711 s). The last run on all 15 threads, from a clean clone of commit
-b07c5cb, took about 19 minutes. The top's floorplan check needs
+clean clone of commit 111b157 with an empty HOME passed all 17 steps in
+30 minutes on 6 threads, beside the top's detailed routing at 6 threads;
+the longest step was the top's function run with mutants (1,784 s). The
+last run on all 15 threads, from a clean clone of commit b07c5cb, took
+about 19 minutes. The top's floorplan check needs
 the top placed, which would bring CI to about 30 minutes, so it runs only
 with `CI_TOP_PLACE=1`.
 
