@@ -27,8 +27,8 @@ is in `signoff/pending` with its figure and cause. Figures come from
 sign-off run on the database built by the flow of commit b4b3d9f (RTL of
 bb20954), the top's routed figures from its sixth run (RTL of 842215e,
 flow of b4b3d9f) and its global-routing figure from the eighth (RTL of
-3d8cd97, flow of 802ab19); bench figures from `signoff run --only
-lock,design,bench,coverage,mutants` at both levels on commit 080f461.
+3d8cd97, flow of 802ab19); bench, coverage and mutant figures from the
+function runs of CI on commit 111b157.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -42,8 +42,8 @@ lock,design,bench,coverage,mutants` at both levels on commit 080f461.
 | block outline | height 1.9 to 2.1 times the width, under 210,000 um2 | 323.04 x 641.28 um, 1.99, 207,159 um2 | floorplan check |
 | SLVT share | at most 32% | 1.63% (slice, routed), 1.2% (top, global routing) | `check_targets.tcl`, stage record |
 | static IR drop | 0.3% slice, 1.7% top | slice: 0.15% (VDD) and 0.14% (VSS) at 42.8 mW; top run 6: 4.10% (VDD) and 4.07% (VSS) at 349.7 mW, with the former mesh; the present mesh is estimated at 1.57% and not yet signed off | slice sign-off; `signoff run --only power,ir` on run 6 |
-| coverage | 90% of lines and branches | top 99.17% and 98.78%, slice 99.53% and 99.53% | CI |
-| mutants | 26 of 30 and 14 of 20 | top 27 and 18, slice 27 and 19 | CI, slice sign-off |
+| coverage | 90% of lines and branches | top 99.18% and 98.77%, slice 99.53% and 99.53% | CI on 111b157 |
+| mutants | 26 of 30 and 14 of 20 | top 27 and 18, slice 27 and 19 | CI on 111b157 |
 
 ## Layout of the repository
 
