@@ -574,6 +574,14 @@ stubborn-tiles iteration at 49.0 GB resident with nothing else on the
 machine (run 6 had peaked at 47.5 GB in the same iteration and survived).
 It was started again at 6 threads.
 
+Detailed routing of run 8 at 6 threads came to the same point (74
+violations on M3) in 125 minutes and was killed in the same iteration at
+49.0 GB resident, so the stubborn-tiles iteration's memory does not follow
+the thread count, and neither run left a routed database. A routing run in
+a scratch copy that stops before that iteration
+(``-droute_end_iter 12``, 12 threads) is meant to show where the 74
+violations lie.
+
 The top's drc (run 6's GDS)
 ---------------------------
 
@@ -637,6 +645,41 @@ rail's stripe as before. M7 every 3.6 um would block a third of M7 and add
 via stacks through the spine's M3 to M6, so it was not taken. The bump
 points in the sign-off configuration were generated again from the new
 grid.
+
+Sign-off's other checks on run 6's final database
+-------------------------------------------------
+
+``signoff run signoff/tarberon_mce.toml --only
+lvs,antenna,equiv,rtl,crossings,frozen,rebuilt,goals,faults,gatesim -j 4
+--out build/signoff/top_rest6`` gave:
+
+=========  ======  ==========================================================
+check      result  cause
+=========  ======  ==========================================================
+lvs        pass    7 of 7 items, 592 s (metal and vias traced to every pin)
+crossings  fail    the three lockup latches behind the cloned clock gates
+equiv      fail    run 6's netlist comes from the RTL of 842215e, and
+                   ``1_synth.v`` and the RTL are now those of 3d8cd97
+rtl        fail    as for equiv (320 registers of the reducer differ)
+gatesim    fail    the slices' assertion ``table_one_at_a_time`` at 3.0 ns,
+                   seed 1 only
+goals      error   its figures come only with the bench in a whole run
+=========  ======  ==========================================================
+
+antenna, frozen, rebuilt and faults have nothing to judge. With the ECO's
+clone reconnection applied to a copy of the same database (no new wires),
+``crossings`` passes (5 of 5) and ``gatesim`` fails as before, so the
+gatesim miss has another cause. The spine's reset synchronizer has no
+asynchronous assertion and the reset reaches each slice through three more
+registers (row, slice and the slice's own), so for the first few cycles
+after power-up the slices' reset takes random values. Each unit's
+assertions arm on the first cycle that their reset is seen high
+(``reset_seen``) and are disabled only while it is high, so a random 1
+followed by a random 0 arms them while the unit's state is still random.
+Seeds 2 and 3 and the all-ones start pass. The fix is in the checkers, not
+in the logic: arm them only after the reset has been high for more cycles
+than that pipeline is deep. That changes the slice's RTL files, and so
+rebuilds the signed-off slice.
 
 Not run in this pass
 --------------------

@@ -19,9 +19,9 @@ sixth run was routed and streamed: sign-off's drc passed on its GDS, but
 it missed setup by 53.4 ps after the ECO stage and IR drop by 4.1% against
 1.7%. Its eighth run takes the reducer's one-hot selects, fences that keep
 the crossbar's response words off detours, and a denser M8 and M9 mesh; it
-reached global routing at -2.6 ps, and its detailed routing is running
-again after the kernel's out-of-memory killer stopped the first try at
-8 threads. The top's whole sign-off run has not been made. Every open item
+reached global routing at -2.6 ps, but the kernel's out-of-memory killer
+stopped its detailed routing at 49 GB twice, at 8 and at 6 threads, with
+74 violations left. The top's whole sign-off run has not been made. Every open item
 is in `signoff/pending` with its figure and cause. Figures come from
 [runs/closure_pass.rst](runs/closure_pass.rst): the slice's from its whole
 sign-off run on the database built by the flow of commit b4b3d9f (RTL of
@@ -126,10 +126,17 @@ Open, each in `signoff/pending` with its figure and cause:
   the ECO's reconnection of cloned clock gates, and M8 and M9 stripes of
   2.0 um every 7.2 um with M7 every 5.4 um (estimated at 1.57% of drop).
   It reached global routing at -2.6 ps with hold +14.2 ps and no overflow.
-  Its detailed routing at 8 threads came down to 74 violations and was then
-  stopped by the out-of-memory killer at 49 GB, and runs again at 6
-  threads; its ECO, final stage, whole sign-off run, flat timing, clock
-  check and scan shift on the final netlist are open.
+  Its detailed routing came down to 74 violations on M3 and was then
+  killed by the out-of-memory killer at 49 GB in the router's
+  stubborn-tiles iteration, at 8 threads and again at 6, so the top of this
+  RTL is not routed; its ECO, final stage, whole sign-off run, flat timing,
+  clock check and scan shift on the final netlist are open.
+- The top's gate-level bench (sign-off's gatesim, on run 6) fails from one
+  random start: the slices' reset comes through a synchronizer and three
+  registers that start random, and the units' assertions arm on the first
+  cycle they see their reset high. Arming them later changes the slice's
+  RTL files and rebuilds the signed-off slice. On the same database lvs
+  passed, and crossings passed once the cloned gates were reconnected.
 - The project's clock check fails on the slice: its registers' clock
   arrivals span 118.5 ps at SS against the check's 60 ps, since the six
   SRAMs are clocked 50 to 65 ps ahead of the flops by their own gates.
