@@ -12,11 +12,12 @@ from the closure pass at that outline (the run record "Closure pass at the
 frozen outline"). The slice is signed off. Its whole sign-off run on the
 build of the section "The slice, third build" ended in ``SIGNOFF PASS``
 (29 checks), and every slice figure here comes from that database, its
-views and its clock check, named "slice third build" in the tables. The top
-has reached global routing in the section "The top with registered job
-ports (run 6)", named "top run 6", and is being routed. Every top figure
-that needs the routed and extracted top is marked as not yet measured at
-the frozen outline.
+views and its clock check, named "slice third build" in the tables. The
+top's sixth run, named "top run 6", was routed and streamed with an earlier
+spine RTL and an earlier mesh; its eighth run, with the present RTL and
+mesh, has reached global routing but not yet a routed database. Every top
+figure that needs the routed and extracted top of the present RTL is marked
+as not yet measured.
 
 Outline and origin
 ------------------
