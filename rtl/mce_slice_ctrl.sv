@@ -306,10 +306,14 @@ module mce_slice_ctrl
   // Checks, once a reset has been seen, since before it the flops hold
   // whatever power-up left in them
 `ifndef SYNTHESIS
+  // The reset comes through registers that start random as well, so it
+  // counts as seen only after eight cycles high.
   logic reset_seen = 1'b0;
+  int reset_cycles = 0;
 
   always_ff @(posedge clk) begin
-    if (core_rst) begin
+    reset_cycles <= core_rst ? reset_cycles + 1 : 0;
+    if (core_rst && reset_cycles >= 7) begin
       reset_seen <= 1'b1;
     end
   end
