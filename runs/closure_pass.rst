@@ -677,9 +677,12 @@ assertions arm on the first cycle that their reset is seen high
 (``reset_seen``) and are disabled only while it is high, so a random 1
 followed by a random 0 arms them while the unit's state is still random.
 Seeds 2 and 3 and the all-ones start pass. The fix is in the checkers, not
-in the logic: arm them only after the reset has been high for more cycles
-than that pipeline is deep. That changes the slice's RTL files, and so
-rebuilds the signed-off slice.
+in the logic: each unit's assertions now arm only after eight cycles of
+reset, more than that pipeline is deep. With it, ``gatesim`` on the same
+copy of the database passed all 6 items (586 s). Synthesis reads none of
+the checkers (``-D SYNTHESIS``), but the change is in the slice's RTL files,
+so the slice's stage keys change and the signed-off slice has to be built
+and signed off again from this RTL.
 
 Not run in this pass
 --------------------
