@@ -13,8 +13,11 @@ crossbar to the shared Sobol direction table. It is built in ASAP7 at
 
 **Status: not signed off.** Both levels are laid out at the frozen outline
 (slice 140.4 x 155.52 um, block 323.04 x 641.28 um, the specification's
-"RTL freeze and the outline"). The slice is signed off: its whole `signoff
-run` on the third build ended in `SIGNOFF PASS` (29 checks). The top's
+"RTL freeze and the outline"). The slice's third build (RTL of bb20954)
+is signed off: its whole `signoff run` ended in `SIGNOFF PASS` (29 checks).
+Commit bbeef1c since changed the assertions in the slice's RTL files (no
+synthesized logic), so the slice has to be built and signed off again from
+the present RTL. The top's
 sixth run was routed and streamed: sign-off's drc passed on its GDS, but
 it missed setup by 53.4 ps after the ECO stage and IR drop by 4.1% against
 1.7%. Its eighth run takes the reducer's one-hot selects, fences that keep
@@ -131,12 +134,14 @@ Open, each in `signoff/pending` with its figure and cause:
   stubborn-tiles iteration, at 8 threads and again at 6, so the top of this
   RTL is not routed; its ECO, final stage, whole sign-off run, flat timing,
   clock check and scan shift on the final netlist are open.
-- The top's gate-level bench (sign-off's gatesim, on run 6) fails from one
+- The top's gate-level bench (sign-off's gatesim, on run 6) failed from one
   random start: the slices' reset comes through a synchronizer and three
-  registers that start random, and the units' assertions arm on the first
-  cycle they see their reset high. Arming them later changes the slice's
-  RTL files and rebuilds the signed-off slice. On the same database lvs
-  passed, and crossings passed once the cloned gates were reconnected.
+  registers that start random, and the units' assertions armed on the first
+  cycle they saw their reset high. They now arm after eight cycles of reset
+  (commit bbeef1c), and gatesim passed on a copy of run 6's database; the
+  change is in the slice's RTL files, so the slice needs its build and
+  sign-off again. On the same database lvs passed, and crossings passed
+  once the cloned gates were reconnected.
 - The project's clock check fails on the slice: its registers' clock
   arrivals span 118.5 ps at SS against the check's 60 ps, since the six
   SRAMs are clocked 50 to 65 ps ahead of the flops by their own gates.
