@@ -183,12 +183,12 @@ an estimate. Area is standard-cell area without fill, decap and taps.
    * - :doc:`closure_pass`
      - 3d8cd97 (RTL), 802ab19 (flow), run 8
      - ``tarberon_mce``
-     - global routing with the M8 and M9 mesh at 2.0 um every 7.2 um; routing at 8 threads killed for memory at 74 violations, started again at 6
+     - global routing with the M8 and M9 mesh at 2.0 um every 7.2 um; detailed routing killed for memory (49 GB) at 74 violations, at 8 and at 6 threads
      - -2.6 (estimate)
      - -2.6
      - +14.2 (estimate)
      - 0 at global routing
-     - routing
+     - not routed
      - 6,383 at global routing
 
 Pictures of the placed and routed levels are in ``runs/images``: placement
