@@ -578,9 +578,13 @@ Detailed routing of run 8 at 6 threads came to the same point (74
 violations on M3) in 125 minutes and was killed in the same iteration at
 49.0 GB resident, so the stubborn-tiles iteration's memory does not follow
 the thread count, and neither run left a routed database. A routing run in
-a scratch copy that stops before that iteration
-(``-droute_end_iter 12``, 12 threads) is meant to show where the 74
-violations lie.
+a scratch copy meant to stop before that iteration (``-droute_end_iter
+12``, 12 threads) came to 74 violations after its eleventh iteration and
+was killed in its twelfth at 46.7 GB, before it wrote its violation
+report, so where the 74 violations lie is still unknown. At 8 threads the
+router held 23 to 26 GB up to the stubborn-tiles iteration, so a run at
+8 threads that ends after about eight iterations and writes its report
+(``-drc_report_iter_step``) should show them.
 
 The top's drc (run 6's GDS)
 ---------------------------
