@@ -99,10 +99,14 @@ First review
        on VDD and 0.14% on VSS at 42.8 mW on the slice bench's workload,
        fed over its M6 pins, inside its 0.3% (closure pass), with the M5
        straps at 2.7 um and a strap of each net within 1.45 um of every
-       row end beside a macro. The top's run with the
-       slices' power and bump-position sources is open. Its run in the
-       frozen-RTL pass (0.93% and 1.08%) had the slices at no power and was
-       fed over the M9 pin shapes.
+       row end beside a macro. With the slices at their own run's power
+       and the bump points as sources, the top of run 6 dropped 4.10% on
+       VDD and 4.07% on VSS through its 1.6 um M8 and M9 stripes every
+       21.6 um (closure pass). The mesh is now 2.0 um every 7.2 um with M7
+       every 5.4 um, estimated at 1.57% on the floorplan; sign-off on a
+       routed top with it is open. The run in the frozen-RTL pass (0.93%
+       and 1.08%) had the slices at no power and was fed over the M9 pin
+       shapes.
    * - 10
      - The first result leaves about 11,776 cycles after the first frame
        boundary, not two frames later.
