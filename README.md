@@ -9,7 +9,7 @@ crossbar to the shared Sobol direction table. It is built in ASAP7 at
 1.06 GHz (943 ps) and is signed off at two levels, `mce_slice` and the top
 `tarberon_mce`.
 
-![block placed in run 6, slices and fenced spine](runs/images/tarberon_mce_place_sixth.png)
+![block placed in run 8, slices and fenced spine](runs/images/tarberon_mce_place_eighth.png)
 
 **Status: not signed off.** Both levels are laid out at the frozen outline
 (slice 140.4 x 155.52 um, block 323.04 x 641.28 um, the specification's
@@ -17,15 +17,15 @@ crossbar to the shared Sobol direction table. It is built in ASAP7 at
 is signed off: its whole `signoff run` ended in `SIGNOFF PASS` (29 checks).
 Commit bbeef1c since changed the assertions in the slice's RTL files (no
 synthesized logic), so the slice has to be built and signed off again from
-the present RTL. The top's
-sixth run was routed and streamed: sign-off's drc passed on its GDS, but
+the present RTL. The top's sixth run was routed and streamed: sign-off's
+drc and lvs passed on its GDS, but
 it missed setup by 53.4 ps after the ECO stage and IR drop by 4.1% against
 1.7%. Its eighth run takes the reducer's one-hot selects, fences that keep
 the crossbar's response words off detours, and a denser M8 and M9 mesh; it
 reached global routing at -2.6 ps, but the kernel's out-of-memory killer
 stopped its detailed routing at 49 GB twice, at 8 and at 6 threads, with
-74 violations left. The top's whole sign-off run has not been made. Every open item
-is in `signoff/pending` with its figure and cause. Figures come from
+74 violations left. The top's whole sign-off run has not been made. Every
+open item is in `signoff/pending` with its figure and cause. Figures come from
 [runs/closure_pass.rst](runs/closure_pass.rst): the slice's from its whole
 sign-off run on the database built by the flow of commit b4b3d9f (RTL of
 bb20954), the top's routed figures from its sixth run (RTL of 842215e,
