@@ -88,9 +88,10 @@ unit benches and the four-state run; `signoff run --only
 lock,design,bench,mutants,coverage` at each level; and the slice flow through
 placement with the floorplan check, the slice's abstract, the top's
 synthesis and `signoff run --early` at both levels. A whole run from a
-clean clone of commit 111b157 with an empty HOME passed all 17 steps in
-30 minutes on 6 threads, beside the top's detailed routing at 6 threads;
-the longest step was the top's function run with mutants (1,784 s). The
+clean clone of commit a28863b (the checkers' new arming) with an empty HOME
+passed all 17 steps in 72 minutes on 3 threads, beside a routing run at 12
+threads; one from commit 111b157 passed in 30 minutes on 6 threads. The
+longest step is the top's function run with mutants. The
 last run on all 15 threads, from a clean clone of commit b07c5cb, took
 about 19 minutes. The top's floorplan check needs
 the top placed, which would bring CI to about 30 minutes, so it runs only
