@@ -54,8 +54,9 @@ $(KIT_LIBS)/.unpacked:
 
 # A stage's key holds the hash of its inputs: the general part of the level's
 # setup.tcl and the stage's own section, its scripts and the key of the stage
-# before. Keys are rewritten only when that hash changes, so a stage reruns
-# when the content of its inputs changes, whatever the file dates.
+# before (for the floorplan, the netlist itself). Keys are rewritten only when
+# that hash changes, so a stage reruns when the content of its inputs changes,
+# whatever the file dates: other files a recipe reads are order-only.
 setup_section = awk -v want="$(2)" '/^\# (synthesis|floorplan|power grid|placement|clock tree|routing|eco|final)/ {section = $$0} section == "" || index(section, "\# " want) == 1' flow/$(1)/setup.tcl
 
 define stage_key
@@ -73,7 +74,7 @@ SLICE_VIEW_FILES := $(SLICE_VIEWS)/mce_slice.lef $(foreach corner,slow fast typi
 # synthesis, $(4) GDS and $(5) LEF of its blocks, $(6) its RTL
 define level_flow
 $(eval $(call stage_key,$(1),synth,synthesis,,$(6) flow/scripts/synth.tcl flow/asap7.tcl $(3)))
-$(eval $(call stage_key,$(1),floorplan,floorplan,$(BUILD)/$(1)/synth.key,flow/scripts/floorplan.tcl flow/$(1)/floorplan.tcl constraints/$(1)_func.sdc $(FLOW_COMMON) $(2)))
+$(eval $(call stage_key,$(1),floorplan,floorplan,$(BUILD)/$(1)/1_synth.v,flow/scripts/floorplan.tcl flow/$(1)/floorplan.tcl constraints/$(1)_func.sdc $(FLOW_COMMON) $(2)))
 $(eval $(call stage_key,$(1),pdn,power grid,$(BUILD)/$(1)/floorplan.key,flow/scripts/pdn.tcl flow/$(1)/grid.tcl))
 $(eval $(call stage_key,$(1),global,placement,$(BUILD)/$(1)/pdn.key,flow/scripts/global.tcl $(wildcard flow/$(1)/fences.tcl flow/$(1)/scan.tcl)))
 $(eval $(call stage_key,$(1),place,placement,$(BUILD)/$(1)/global.key,flow/scripts/place.tcl))
@@ -83,7 +84,7 @@ $(eval $(call stage_key,$(1),route,routing,$(BUILD)/$(1)/grt.key,flow/scripts/de
 $(eval $(call stage_key,$(1),eco,eco,$(BUILD)/$(1)/route.key,flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/extract.tcl flow/$(1)/eco.tcl))
 $(eval $(call stage_key,$(1),final,final,$(BUILD)/$(1)/eco.key,flow/scripts/final.tcl flow/scripts/stream.py $(4)))
 
-$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/synth.key $(KIT_LIBS)/.unpacked $(3)
+$(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/synth.key | $(KIT_LIBS)/.unpacked $(3)
 	LEVEL=$(1) OUT=$(BUILD)/$(1) KIT_LIBS=$(KIT_LIBS) RTL="$(6)" \
 	  $(YOSYS) -q -l $(BUILD)/$(1)/synth.log -c flow/scripts/synth.tcl
 	@cells=$$$$(awk '/ cells$$$$/ {print $$$$1; exit}' $(BUILD)/$(1)/synth_stat.txt); \
@@ -91,7 +92,7 @@ $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/synth.key $(KIT_LIBS)/.unpacked $(3)
 	  test -f $(BUILD)/$(1)/first_synth_cells.txt || echo "$$$$cells" > $(BUILD)/$(1)/first_synth_cells.txt; \
 	  echo "$(1): $$$$cells cells after synthesis"
 
-$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.key $(BUILD)/$(1)/1_synth.v $(2)
+$(BUILD)/$(1)/2_floorplan.odb: $(BUILD)/$(1)/floorplan.key | $(2)
 	LEVEL=$(1) $(OPENROAD) -log $(BUILD)/$(1)/2_floorplan.log flow/scripts/floorplan.tcl
 
 $(BUILD)/$(1)/3_pdn.odb: $(BUILD)/$(1)/pdn.key $(BUILD)/$(1)/2_floorplan.odb
@@ -119,7 +120,7 @@ $(BUILD)/$(1)/7_eco.odb: $(BUILD)/$(1)/eco.key $(BUILD)/$(1)/6_2_route.odb
 $(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.key $(BUILD)/$(1)/7_eco.odb
 	LEVEL=$(1) $(OPENROAD) -log $(BUILD)/$(1)/final.log flow/scripts/final.tcl
 
-$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb $(4)
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb | $(4)
 	klayout -zz -rd def_file=$(BUILD)/$(1)/final.def -rd top=$(1) \
 	  -rd tech=$(KIT_DIR)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS) $(abspath $(5))" \
 	  -rd gds="$(KIT_GDS) $(abspath $(4))" -rd empty='fakeram.*' -rd out=$$@ -r flow/scripts/stream.py

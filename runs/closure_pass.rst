@@ -688,6 +688,37 @@ the checkers (``-D SYNTHESIS``), but the change is in the slice's RTL files,
 so the slice's stage keys change and the signed-off slice has to be built
 and signed off again from this RTL.
 
+The top's last routing violations
+---------------------------------
+
+A scratch copy of run 8's global-routing database was routed at 8 threads
+with ``-droute_end_iter 11 -drc_report_iter_step 1``, so that the router
+wrote its violations after each iteration. It was stopped after its eighth
+iteration (86 violations, the same count as run 8 at that point), when the
+slice's detailed routing beside it brought the machine to 45 of 47 GB.
+Every one of the 86 violations is on M3 and every one names VDD or VSS as
+one of its two nets (55 shorts, 31 spacing); in the earlier iterations
+47% (6,591 after the first), 57% (271 after the fourth) and 58% (86 after
+the eighth) lie within the x range of an M7 strap, and the rest of the 86
+within 0.25 um east of one. The database shows why: the grid joined the M2
+rails to the M7 straps with via arrays as wide as the strap, one row of
+seven cuts on every layer from V2 to V6 (``VIA23_1_7_80_80`` and the same
+above), so each stack leaves a 0.508 x 0.028 um bar of M3, across 14 M3
+tracks, every 0.54 um under every strap. Cells under a strap get no M3
+access to their pins, and the router ends in shorts against the bars. Run
+6, with straps every 10.8 um, had the same kind of residue (71 violations
+after its twelfth iteration, all on M3), which its stubborn-tiles iteration
+cleared at a 47.5 GB peak; with straps every 5.4 um there are twice as
+many stacks and that iteration runs out of memory.
+
+The grid now joins M2 to M7 with one cut a layer (``add_pdn_connect
+-max_columns 1``): the PDNSim estimate on run 8's floorplan (the slices'
+current only) shows 14,232 single stacks and the same 1.57% drop as
+before, since the slices' current enters the grid from their own M6 pins.
+The spine's cells draw about 2% of the block's current, so the higher
+resistance of one cut in place of seven is not expected to show; sign-off's
+IR check on the routed top is what measures it.
+
 Not run in this pass
 --------------------
 

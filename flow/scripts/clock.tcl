@@ -19,7 +19,9 @@ report_clock_skew
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# Gate cloning copies clock gates and tree buffers and leaves the copies'
+# clock inputs undriven, so it is left out once the tree stands.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose

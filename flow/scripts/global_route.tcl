@@ -31,7 +31,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $build/6_1_grt_congestion_repair.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# Gate cloning copies clock gates and tree buffers and leaves the copies'
+# clock inputs undriven, so it is left out once the tree stands.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 global_route -start_incremental
 detailed_placement
