@@ -111,6 +111,43 @@ clock_tree_synthesis -clk_nets [join [concat $tap_nets $gated_nets pclk]] \
   -root_buf BUFx12f_ASAP7_75t_L -buf_list $tree_buffers \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
   -repair_clock_nets -dont_use_dummy_load
+
+# The tree builder copies some clock gates and the south tap (clone_N_NAME).
+# The tap's copy is fed from ahead of the branch's delay chain, which
+# clocked a copied gate of the reducer about 400 ps early, and it missed
+# setup at its enable by 121 ps. A copied tap takes its original's input,
+# the buffers that fed only the copy go, and the trims below treat the copy
+# as part of its tap.
+proc tap_copies {tap} {
+  set copies {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp "^clone_\\d+_$tap\$" [$inst getName]]} {
+      lappend copies $inst
+    }
+  }
+  return $copies
+}
+foreach tap [concat clock_tap_south [lmap row {0 1 2 3} {string cat clock_tap_row_ $row}]] {
+  set input [[[$block findInst $tap] findITerm A] getNet]
+  foreach copy [tap_copies $tap] {
+    set feed [[$copy findITerm A] getNet]
+    [$copy findITerm A] disconnect
+    [$copy findITerm A] connect $input
+    set removed 0
+    while {$feed ne "NULL" && [llength [$feed getITerms]] == 1 && [llength [$feed getBTerms]] == 0} {
+      set driver [[lindex [$feed getITerms] 0] getInst]
+      if {![string match BUF* [[$driver getMaster] getName]]} {
+        break
+      }
+      set next [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $feed
+      incr removed
+      set feed $next
+    }
+    puts "clock: [$copy getName] takes the input of $tap, $removed buffers removed"
+  }
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -178,15 +215,20 @@ proc delay_chain {name loads count first} {
 # buffer's delay is measured from the first one, then the rest go in.
 proc branch_sides {branch} {
   set block [ord::get_db_block]
+  set tap [expr {$branch eq "south" ? "clock_tap_south" : "clock_tap_row_[string range $branch 3 end]"}]
+  set tap_pins {}
+  foreach inst [concat [$block findInst $tap] [tap_copies $tap]] {
+    lappend tap_pins [$inst findITerm A]
+  }
   if {$branch eq "south"} {
-    return [list slices [list [[$block findInst clock_tap_south] findITerm A]] {}]
+    return [list slices $tap_pins {}]
   }
   set row [string range $branch 3 end]
   set slice_pins {}
   foreach slice [list [expr {2 * $row}] [expr {2 * $row + 1}]] {
     lappend slice_pins [[dict get $::slice_insts $slice] findITerm clk]
   }
-  return [list slices$row [list [[$block findInst clock_tap_row_$row] findITerm A]] $slice_pins]
+  return [list slices$row $tap_pins $slice_pins]
 }
 
 # The tree builder makes each gated net's tree apart from its tap's tree,
@@ -208,7 +250,7 @@ proc clock_gate_of {inst} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || [string match clock_tap_* [$driver getName]]} {
+    if {$driver eq "" || [regexp {^(clone_\d+_)?clock_tap_} [$driver getName]]} {
       return ""
     }
     if {[string match ICG* [[$driver getMaster] getName]]} {
@@ -283,9 +325,11 @@ proc part_loads {branch part} {
   }
   set tap [expr {$branch eq "south" ? "clock_tap_south" : "clock_tap_row_[string range $branch 3 end]"}]
   set loads {}
-  foreach iterm [[[[$block findInst $tap] findITerm Y] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [clocks_free_part $iterm]} {
-      lappend loads $iterm
+  foreach inst [concat [$block findInst $tap] [tap_copies $tap]] {
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [clocks_free_part $iterm]} {
+        lappend loads $iterm
+      }
     }
   }
   return $loads
