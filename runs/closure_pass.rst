@@ -719,6 +719,79 @@ The spine's cells draw about 2% of the block's current, so the higher
 resistance of one cut in place of seven is not expected to show; sign-off's
 IR check on the routed top is what measures it.
 
+The slice, fourth build
+-----------------------
+
+The fourth build takes the checkers' new arming (RTL of bbeef1c, no
+synthesized change: 59,365 cells as before) and the flow of 8b72172, whose
+setup repairs after the tree leave gate cloning out. The floorplan's stage
+key now hashes the synthesized netlist instead of the synthesis key, so a
+change in the checkers alone would leave the layout as it is from now on;
+this build still ran from the floorplan, since the keys' form changed. At
+6 threads, from the netlist to GDS and the views, it took 109 minutes
+(56 of them in detailed routing, 21.3 GB peak).
+
+=================  ==========  ===========  ====================================
+stage              WNS (ps)    utilization  notes
+=================  ==========  ===========  ====================================
+placement          +1.1        51.88%       ideal clocks
+clock tree         +2.8                     hold +14.8 ps, 5,152 hold buffers
+global routing     +8.8        55.90%       hold +15.0 ps, 0 overflow
+ECO                +12.2       55.91%       11 cells, 42 nets released, routed
+                                            in the first attempt in 1,181 s;
+                                            hold +10.2 ps at FF
+=================  ==========  ===========  ====================================
+
+The whole sign-off run on its final database (``signoff run
+signoff/mce_slice.toml -j 6``, 22 minutes beside the top's synthesis and
+placement) ended in ``SIGNOFF PASS mce_slice: 29 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults``, with setup +12.2 ps at SS, hold
++10.2 ps at FF over 32,190 endpoints, 42.81 mW, drc on 48 of 240 windows,
+and mutants 27 of 30 and 19 of 20 (the same four survivors as the third
+build). The project's clock check still fails (118.7 ps of clock arrival
+spread at SS in the functional mode, 121.4 ps in shift, limit 60 ps), and
+its wire check fails as before (5 nets changed beside the 42 released).
+
+The top, run 9
+--------------
+
+Run 9 takes the grid with one cut a layer from M2 to M7 and the repairs
+without gate cloning, from the floorplan (flow of 8b72172, RTL of 3d8cd97,
+the slice's fourth build). Its clock-tree stage first ended at -119.9 ps:
+``clock_tree_synthesis`` itself copies the south tap buffer and three clock
+gates (``clone_1_clock_tap_south``, ``clone_1_u_reduce.u_gate.u_icg``,
+``clone_2_u_reduce.u_gate.u_icg`` and ``clone_1_u_access.u_gate.u_icg``,
+also with ``-repair_clock_nets`` left out, as a scratch run on the
+placement database showed). The tap's copy hung on the trunk ahead of the
+south branch's delay chain, so the copied reducer gate below it was
+clocked about 400 ps before the registers that launch its enable
+(``reserve_status[1]`` to ``clone_2_u_reduce.u_gate.u_icg/ENA``, -55.6 ps
+on placement estimates, -121.4 ps after global routing's repair). Run 8's
+repairs had covered that by cloning more gates, whose clock pins they left
+undriven. Merging the copies back into their originals overloaded the
+reducer's gate and the trims stepped the south branch to 1,593 ps, so that
+was dropped. The top's tree stage now puts each copied tap on its
+original's input, removes the two buffers that fed only the copy, and
+counts the copy's loads in the branch and part trims (flow of 470eef9).
+
+=================  ==========  ==========  =================================
+stage              run 8       run 9       notes
+=================  ==========  ==========  =================================
+placement          +1.3        +1.7        ideal clocks
+clock tree         +10.7       +10.1       hold +11.7 ps, 3,223 hold buffers
+global routing     -2.6        +10.8       hold +14.8 ps, 0 overflow
+=================  ==========  ==========  =================================
+
+With one cut a layer the router sees 14.6% more M3 (1.20 million tracks
+against 1.05) and 14% more M5, and the demand on M7 halves (32k against
+69k tracks).
+
+Detailed routing of run 9 at 8 threads (``make top-route``) ended with no
+violation after its fifth iteration (14,094, 2,256, 1,683, 63, 0), in 51
+minutes with a 25.3 GB peak; run 8 had 21,220 after its first iteration
+and 74 after its eleventh. The router never reached its stubborn-tiles
+iteration, which had held up to 49 GB.
+
 Not run in this pass
 --------------------
 
