@@ -792,6 +792,25 @@ minutes with a 25.3 GB peak; run 8 had 21,220 after its first iteration
 and 74 after its eleventh. The router never reached its stubborn-tiles
 iteration, which had held up to 49 GB.
 
+Run 9's first ECO attempt stopped in its detailed routing on pins with no
+guide (DRT-0222 at ``clock_part_5_0/Y`` and two more): the top's ECO edits
+put the copied reducer and access gates' clock pins on their originals'
+nets before the global router's incremental mode had opened, so the nets
+that they left and joined had no new routes. The edits now come after
+``global_route -start_incremental``, and only a copy's input with no net or
+an undriven one is moved; the tree builder's copied gates keep their place
+in the tree (flow of this record's commit).
+
+On extracted parasitics the routed database missed setup by 46.6 ps at SS
+(220 endpoints, 128 slew misses) and hold by 2.3 ps at FF. The worst paths
+run from a row's requester queues to another row's bank port arbiter
+(``u_xbar.g_row[0].g_requester[1].u_queue.head_valid`` to
+``u_xbar.g_row[3].g_bank[0].u_port.priority_mask[3]``, about 480 um, with
+one buffered wire stage of 156.5 ps). The ECO stage repaired to +1.2 ps on
+its estimates, released its nets and routed them in 1,106 s; extracted
+again, it ends at -23.3 ps setup at SS (81 endpoints), +6.3 ps hold at FF
+and 27 slew misses.
+
 Not run in this pass
 --------------------
 

@@ -1,33 +1,45 @@
 # tarberon_mce ECO edits on extracted parasitics
 
-# The setup repair of the clock-tree and routing stages clones clock gates
-# and tree buffers (clone_N_NAME) but leaves a clone's clock pin unconnected,
-# or on a net of the tree ahead of the branch's delay chain. The clock input
-# of a clone that drives the clock goes on the net of the same pin of the
-# cell that was cloned, as does any unconnected input of a clone.
+# Repairs see estimates from the global routes for the nets that they change
+# and the extracted parasitics for every other net. The global router takes
+# its routes from the guides in the database. With placement estimates,
+# repair_timing stopped on buffering (RSZ-0074).
+estimate_parasitics -global_routing
+read_extracted_parasitics 6_2_route
+global_route -start_incremental
+
+# Copies of cells (clone_N_NAME) whose input has no net, or a net that
+# nothing drives, take the net of the same pin of the cell that was copied.
+# The tree builder's copies of clock gates have their own place in the tree
+# and stay as they are. These edits come after the global router's
+# incremental mode has opened, so that it routes the nets that they change.
 set block [ord::get_db_block]
+proc net_driven {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return 1
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return 1
+    }
+  }
+  return 0
+}
 foreach inst [$block getInsts] {
   if {![regexp {^clone_\d+_(.+)$} [$inst getName] -> original_name]
       || [set original [$block findInst $original_name]] eq "NULL"} {
     continue
   }
-  set clock_cell 0
-  foreach iterm [$original getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-      set clock_cell 1
-    }
-  }
   foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal]} {
+    if {![$iterm isInputSignal] || ([$iterm getNet] ne "NULL" && [net_driven [$iterm getNet]])} {
       continue
     }
     set pin [[$iterm getMTerm] getName]
     set net [[$original findITerm $pin] getNet]
     if {$net eq "NULL"} {
-      error "eco: $original_name/$pin has no net for its clone"
-    }
-    if {[$iterm getNet] eq $net || ([$iterm getNet] ne "NULL" && !($clock_cell && [$net getSigType] eq "CLOCK"))} {
-      continue
+      error "eco: $original_name/$pin has no net for its copy"
     }
     if {[$iterm getNet] ne "NULL"} {
       $iterm disconnect
@@ -44,13 +56,6 @@ if {[llength $port_loads] != 1 || ![string match BUF* [[[[lindex $port_loads 0] 
   insert_buffer -net test_mode -buffer_cell BUFx4_ASAP7_75t_L -buffer_name test_mode_port_buffer
 }
 
-# Repairs see estimates from the global routes for the nets that they change
-# and the extracted parasitics for every other net. The global router takes
-# its routes from the guides in the database. With placement estimates,
-# repair_timing stopped on buffering (RSZ-0074).
-estimate_parasitics -global_routing
-read_extracted_parasitics 6_2_route
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin $eco_hold_margin
