@@ -190,6 +190,36 @@ an estimate. Area is standard-cell area without fill, decap and taps.
      - 0 at global routing
      - not routed
      - 6,383 at global routing
+   * - :doc:`closure_pass`
+     - bbeef1c (RTL), 8b72172 (flow), fourth build
+     - ``mce_slice``
+     - routed, ECO, final; whole ``signoff run``: SIGNOFF PASS
+     - +12.2
+     - 0
+     - +10.2 (FF)
+     - 0 at global routing
+     - 0 router violations; drc passed
+     - 8,797 (final)
+   * - :doc:`closure_pass`
+     - 3d8cd97 (RTL), 8b72172 (flow), run 9 first tree stage
+     - ``tarberon_mce``
+     - clock tree and global routing; the tree builder's tap copy fed from ahead of the south delay chain
+     - -119.9, then -121.4 at global routing
+     - -245.2
+     - +12.3 (estimate)
+     - not read
+     - not routed
+     - not read
+   * - :doc:`closure_pass`
+     - 3d8cd97 (RTL), 68d97ea (flow), run 9
+     - ``tarberon_mce``
+     - routed (0 violations after 5 iterations, 51 min, 25.3 GB), ECO, final; whole ``signoff run``
+     - +10.8 at global routing, -46.6 extracted, -23.3 after the ECO
+     - -1,001 after the ECO
+     - -2.3 (FF) extracted, +6.3 after the ECO
+     - 0 at global routing
+     - 0 router violations
+     - 6,406 (final)
 
 Pictures of the placed and routed levels are in ``runs/images``: placement
 pictures come from the placement stage, pictures of a streamed layout from
