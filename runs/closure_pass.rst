@@ -811,6 +811,65 @@ its estimates, released its nets and routed them in 1,106 s; extracted
 again, it ends at -23.3 ps setup at SS (81 endpoints), +6.3 ps hold at FF
 and 27 slew misses.
 
+Run 9's final database and sign-off
+-----------------------------------
+
+The ECO and final stages together took 24 minutes at 8 threads (the
+final database has 127,351 instances with fill, 6,406 um2 of cells). The
+whole sign-off run (``signoff run signoff/tarberon_mce.toml -j 12``, on
+the fourth build's slice views) gave, before drc:
+
+=============  ======  =====================================================
+check          result  figure or cause
+=============  ======  =====================================================
+slack          open    setup -23.3 ps at SS (81 of 14,049 endpoints, TNS
+                       -1.001 ns); every other mode and corner passes
+electrical     open    27 pins over the slew limit at SS (0.41 ns against
+                       0.32), 2 at TT and FF, all on the south tap's input
+                       net after its delay chain
+clocks         fail    clock slew 371.8 ps at TT at the scan lockup latch
+                       ``u_reduce.add_old[28]$_DFFE_PP__scan_lockup`` (3
+                       pins over 60 ps), on the same net
+structure      fail    only its pending row: nothing fails under it
+constrained    fail    only its pending row: nothing fails under it
+gatesim        fail    only its pending row: nothing fails under it
+ir             pass    1.57% on VDD, 1.62% on VSS at 350 mW (limit 1.7%),
+                       fed at 180 bump points on M9, each slice at its own
+                       run's 42.81 mW
+lvs            pass    7 of 7 items, 821 s
+equiv, rtl     pass    the netlist against the RTL of 3d8cd97
+=============  ======  =====================================================
+
+placement, size, design, grid, crossings, parasitics, corners, bench,
+macros, coverage, exceptions, sdc, power and routing pass too. The
+structure, constrained and gatesim rows were removed from the pending
+list, and the IR row with them. The south tap's input net runs from the
+end of the south branch's delay chain to the tap, to the tree builder's
+copy of the tap and to a scan lockup latch, both placed away from the
+tap, and as a clock net it gets no repair buffer; that is the cause of
+the slew misses.
+
+The project's checks on the two final databases (``make check-targets
+bump-sources-check check-eco-wires flat-timing`` at 3 threads beside the
+sign-off run): the target check passes (slice 55.91% and 1.62% SLVT, top
+0.44% SLVT, channels 5.76 um), the bump points match the grid, the wire
+check fails at both levels (slice 5 nets changed beside 42 released, top
+19 beside 381), and flat timing (every slice copy with its own SPEF):
+
+=============  ==========  ==========  ==================================
+mode, corner   setup (ps)  hold (ps)   notes
+=============  ==========  ==========  ==================================
+func, SS       -23.3       +18.5       83 setup endpoints, all in the top
+func, FF       +167.4      -10.6       103 hold endpoints, all from the
+                                       reducer's result registers to the
+                                       ``res_data`` ports
+shift, SS      +138.2      +18.5
+shift, FF      +446.1      +5.6
+=============  ==========  ==========  ==================================
+
+Sign-off's hold at FF passes the same result ports; the difference between
+the two readings has not been traced.
+
 Not run in this pass
 --------------------
 

@@ -29,8 +29,8 @@ function runs of CI on commit 111b157.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 943 ps at SS, 0.63 V, 100 C, 5% OCV | slice, sign-off: +12.2 ps; top run 9: -46.6 ps routed and extracted, -23.3 ps after the ECO (81 endpoints); top run 6: -53.4 ps after the ECO; flat, run 6: -53.4 ps (functional mode) | runs/closure_pass.rst |
-| hold | met at every corner | slice, sign-off: +10.2 ps at FF; top run 9: -2.3 ps at FF routed and extracted, +6.3 ps after the ECO; flat, run 6: -2.0 ps at FF (functional mode, 22 endpoints) | runs/closure_pass.rst |
+| core clock, setup | 943 ps at SS, 0.63 V, 100 C, 5% OCV | slice, sign-off: +12.2 ps; top run 9: -46.6 ps routed and extracted, -23.3 ps after the ECO (81 endpoints); top run 6: -53.4 ps after the ECO; flat, run 9: -23.3 ps (functional mode) | runs/closure_pass.rst |
+| hold | met at every corner | slice, sign-off: +10.2 ps at FF; top run 9: -2.3 ps at FF routed and extracted, +6.3 ps after the ECO; flat, run 9: -10.6 ps at FF (functional mode, 103 result-port endpoints), +5.6 ps in shift | runs/closure_pass.rst |
 | sustained rate | 1 path step a cycle (8 slices) | 1000 path steps per kilocycle | top bench `workload` |
 | direction-table read latency | at most 8 cycles, equal for every bank | 8 to 8 cycles, all 64 slice and bank pairs | top bench `latency` |
 | slice size | about 26,000 cells, 6 macros | 59,365 cells synthesized, 65,500 routed (without fill and taps), 6 macros | slice sign-off |
@@ -38,7 +38,7 @@ function runs of CI on commit 111b157.
 | slice utilization | 56% routed | 55.91% routed (bounds 54% to 58%) | `check_targets.tcl` |
 | block outline | height 1.9 to 2.1 times the width, under 210,000 um2 | 323.04 x 641.28 um, 1.99, 207,159 um2 | floorplan check |
 | SLVT share | at most 32% | 1.62% (slice, routed), 0.44% (top, run 9 routed) | `check_targets.tcl` |
-| static IR drop | 0.3% slice, 1.7% top | slice: 0.15% (VDD) and 0.14% (VSS) at 42.8 mW; top run 9: 1.57% (VDD) at 350 mW, fed at the bump points on M9; top run 6 with the former mesh: 4.10% | slice sign-off; top run 9 sign-off `ir` |
+| static IR drop | 0.3% slice, 1.7% top | slice: 0.15% (VDD) and 0.14% (VSS) at 42.8 mW; top run 9: 1.57% (VDD) and 1.62% (VSS) at 350 mW, fed at the 180 bump points on M9; top run 6 with the former mesh: 4.10% | slice sign-off; top run 9 sign-off `ir` |
 | coverage | 90% of lines and branches | top 99.18% and 98.77%, slice 99.53% and 99.53% | CI on 111b157 |
 | mutants | 26 of 30 and 14 of 20 | top 27 and 18, slice 27 and 19 | CI on 111b157 |
 
@@ -109,7 +109,8 @@ scan chains ordered by branch; run 9 routes it with no violation in five
 router iterations (the grid's M2-to-M7 via stacks, whose seven-cut arrays
 had blocked 14 M3 tracks under every strap, now have one cut a layer), and
 on its final database sign-off's structure, crossings, constrained,
-gatesim, rtl, sdc, power (350 mW) and VDD drop (1.57%, limit 1.7%) pass.
+gatesim, rtl, sdc, lvs, routing, power (350 mW) and IR drop (1.57% on VDD and
+1.62% on VSS, limit 1.7%) pass.
 The top bench resets each domain alone and both together at every cycle of
 a table access through the APB crossing (part `reset_crossing`).
 
@@ -120,7 +121,9 @@ Open, each in `signoff/pending` with its figure and cause:
   routing). The worst paths are crossbar requests from one row's queues to
   another row's bank port arbiter, about 480 um long; routing cross-row
   buses on M7 with repeaters is not in the flow yet. Flat timing gives the
-  same -23.3 ps in the functional mode at SS, hold +18.5 ps there.
+  same -23.3 ps in the functional mode at SS, and misses hold at FF by
+  10.6 ps on the reducer's result ports (103 endpoints), which sign-off's
+  hold passes; the shift mode meets both at both corners.
 - The south tap's input net breaks the slew limits (0.41 ns against 0.32
   at SS, 27 pins; clock slew 371.8 ps at TT against 60): the tree
   builder's copy of the south tap and a scan lockup latch hang on it away
