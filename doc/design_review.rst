@@ -301,9 +301,10 @@ levels were laid out again at that outline.
        (``make flat-timing``), and scan shift through every chain
        (``make scan-shift``), on the routed top at the frozen outline. On
        the routed top of run 6 flat timing in the shift mode meets hold at
-       both corners (+34.2 ps at SS, +11.3 ps at FF; closure pass); the
-       sign-off run and the scan shift on the top's final netlist are
-       open. On the placed top every chain runs south, row, slice with two
+       both corners (+34.2 ps at SS, +11.3 ps at FF; closure pass); on
+       run 9's final databases it meets hold at +18.5 ps at SS and +5.6 ps
+       at FF, and sign-off's whole run passes shift-mode hold at every
+       corner (closure pass, run 9). On the placed top every chain runs south, row, slice with two
        lockup latches, which the floorplan check verifies.
 
 Plan faults found on the routed top
@@ -344,7 +345,12 @@ in the frozen-RTL pass. Both fixes are in "Floorplan and clocking".
        FF is met after the ECO in the stage's own extraction (+7.5 ps)
        and misses by 2.0 ps at 22 endpoints of the top in flat timing,
        and the south branch still fails the check (see the pending list).
-       Sign-off's whole run is open.
+       On run 9's final database sign-off's hold at FF passes, every row
+       branch passes the clock check at every corner (rows 12 to 22 ps from
+       their slices), flat timing misses hold at FF by 10.6 ps only on the
+       reducer's result ports, and the south branch still fails (63.6 ps
+       ahead of the slices at FF, 113.4 ps of spread at SS; closure pass,
+       run 9).
    * - 29
      - The plan put each row's crossbar stages beside that row's slice
        pins, but nothing held them there, and the placer drew all eight
@@ -366,4 +372,11 @@ in the frozen-RTL pass. Both fixes are in "Floorplan and clocking".
        feeds the requesters of every row had joined the fence of the first
        row that reached it, so a bank port's word ran down to row 0's band
        and back. Run 8 puts such logic (582 cells) with its driver and
-       reaches global routing at -2.6 ps; its routed figures are open.
+       reaches global routing at -2.6 ps. Routed and extracted (run 9),
+       the worst misses (-46.6 ps) are crossbar requests from one row's
+       queues to another row's bank port arbiter, about 480 um of wire,
+       which the cross-row bus rule (M7 with repeaters) is meant to cover
+       and the flow does not yet apply; after the ECO (-23.3 ps) six of the
+       81 misses are in the crossbar (bank-port queue registers), none at a
+       port's gate enable or a response word, and 65 are the dispatcher's
+       parameter registers on the south branch.

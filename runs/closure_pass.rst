@@ -809,7 +809,13 @@ run from a row's requester queues to another row's bank port arbiter
 one buffered wire stage of 156.5 ps). The ECO stage repaired to +1.2 ps on
 its estimates, released its nets and routed them in 1,106 s; extracted
 again, it ends at -23.3 ps setup at SS (81 endpoints), +6.3 ps hold at FF
-and 27 slew misses.
+and 27 slew misses. Of the 81 endpoints, 65 are the dispatcher's
+``block_params`` registers: their load enable comes from
+``command_status`` through ten BUFx16f stages (560 ps of the path) and
+their clock arrives 112 ps before ``command_status``'s (632.4 against
+744.5 ps), both on the south branch. The rest are 5 bank-port
+``bkq_row`` registers, 5 ``command_rdata``, 4 dispatcher ``word_data``,
+one ``bkq_word`` and the enable of one copied reducer gate.
 
 Run 9's final database and sign-off
 -----------------------------------

@@ -19,8 +19,8 @@ off: its whole `signoff run` ended in `SIGNOFF PASS` (29 checks, setup
 +12.2 ps, hold +10.2 ps). The top's ninth run (RTL of 3d8cd97, flow of
 68d97ea, the slice's fourth build) is routed with no violation, through the
 ECO stage and streamed; it misses setup by 23.3 ps at SS after the ECO (81
-endpoints, crossbar requests from one row's queues to another row's bank
-port). Its whole sign-off run is recorded in
+endpoints, mostly the dispatcher's parameter registers on the south
+branch). Its whole sign-off run is recorded in
 [runs/closure_pass.rst](runs/closure_pass.rst). Every open item is in
 `signoff/pending` with its figure and cause. The slice's figures come from
 its whole sign-off run on the fourth build; the top's from run 9's stage
@@ -118,16 +118,21 @@ Open, each in `signoff/pending` with its figure and cause:
 
 - The top of run 9 misses setup by 23.3 ps at SS after the ECO stage (81
   endpoints; -46.6 ps extracted before it, +10.8 ps estimated at global
-  routing). The worst paths are crossbar requests from one row's queues to
-  another row's bank port arbiter, about 480 um long; routing cross-row
-  buses on M7 with repeaters is not in the flow yet. Flat timing gives the
-  same -23.3 ps in the functional mode at SS, and misses hold at FF by
+  routing). 65 of the 81 are the dispatcher's parameter registers, whose
+  load enable fans out through ten buffer stages and whose clock arrives
+  112 ps before that of the register driving it, both on the south
+  branch; before the ECO the worst were crossbar requests from one row's
+  queues to another row's bank port, about 480 um long, for which routing
+  cross-row buses on M7 with repeaters is not in the flow yet. Flat timing
+  gives the same -23.3 ps in the functional mode at SS, and misses hold at FF by
   10.6 ps on the reducer's result ports (103 endpoints), which sign-off's
   hold passes; the shift mode meets both at both corners.
-- The south tap's input net breaks the slew limits (0.41 ns against 0.32
-  at SS, 27 pins; clock slew 371.8 ps at TT against 60): the tree
-  builder's copy of the south tap and a scan lockup latch hang on it away
-  from the tap.
+- The south branch's clock breaks the slew limits (0.41 ns against 0.32
+  at SS, 27 pins; clock slew 371.8 ps at TT against 60): the reducer's and
+  the access block's registers that the fences put in rows 1 to 3 hang on
+  the south branch, and the tree builder reaches them through copies of
+  their gates and of the south tap, over one 352 um clock wire with no
+  buffer.
 - The project's clock check fails on the slice: its registers' clock
   arrivals span 118.7 ps at SS against the check's 60 ps, since the six
   SRAMs are clocked by their own gates apart from the flops' tree.
