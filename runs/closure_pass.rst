@@ -847,7 +847,14 @@ equiv, rtl     pass    the netlist against the RTL of 3d8cd97
 =============  ======  =====================================================
 
 placement, size, design, grid, crossings, parasitics, corners, bench,
-macros, coverage, exceptions, sdc, power and routing pass too. The
+macros, coverage, exceptions, sdc, power and routing pass too, and so do
+drc (429 of 2,145 windows, 2,706 s at 12 windows at a time; 581,871
+markers in the 18 rules that stock blocks break too, not judged), mutants,
+levels (the slice's signed-off GDS and RTL) and goals. The run ended in
+``SIGNOFF FAIL tarberon_mce (not signed off): 23 passed; failed: gatesim,
+structure, clocks, constrained, record; open: slack, electrical``; the
+``record`` check failed because ``runs/signoff.csv`` still held the top's
+figures of the frozen-RTL pass (cell area 5,470.9 um2, power 3.05 mW). The
 structure, constrained and gatesim rows were removed from the pending
 list, and the IR row with them. The south tap's input net runs from the
 end of the south branch's delay chain to the tap, to the tree builder's
@@ -874,11 +881,19 @@ shift, FF      +446.1      +5.6
 =============  ==========  ==========  ==================================
 
 Sign-off's hold at FF passes the same result ports; the difference between
-the two readings has not been traced.
+the two readings has not been traced. The project's clock check passes
+every row branch at every corner in both modes (each row's spine registers
+12 to 22 ps from its slices, spreads of 13 to 34 ps; the slice pins
+spread 20.3 ps at FF) and fails the south branch (113.4 ps of spread at
+SS, its mean 63.6 ps ahead of the slices' at FF) and the slice (118.7 ps
+at SS). Scan shift through every chain of the final netlists passed
+(``make scan-shift``, 8 minutes), and ``make handoff`` collected the views
+of both final databases.
 
 Not run in this pass
 --------------------
 
-Detailed routing, the ECO stage, the final stage and sign-off at the top;
-flat timing, the clock-tree check and scan shift on final netlists of both
-levels; the top's drc; the second slice build's sign-off.
+``make signoff`` from a clean checkout in one go (its stages and checks
+were run one by one on the same committed inputs); the release run with
+``--release``; a second closure round on the top for its setup and the
+south branch's clock.

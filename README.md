@@ -20,8 +20,12 @@ off: its whole `signoff run` ended in `SIGNOFF PASS` (29 checks, setup
 68d97ea, the slice's fourth build) is routed with no violation, through the
 ECO stage and streamed; it misses setup by 23.3 ps at SS after the ECO (81
 endpoints, mostly the dispatcher's parameter registers on the south
-branch). Its whole sign-off run is recorded in
-[runs/closure_pass.rst](runs/closure_pass.rst). Every open item is in
+branch). Its whole sign-off run ended in `SIGNOFF FAIL`: drc, lvs, IR
+drop (1.57% and 1.62%), equiv, rtl, crossings, power and 16 more checks
+pass, gatesim, structure and constrained failed only on their pending
+rows (since removed), and setup, the south branch's clock slew and the
+stale record of `runs/signoff.csv` fail (run record:
+[runs/closure_pass.rst](runs/closure_pass.rst)). Every open item is in
 `signoff/pending` with its figure and cause. The slice's figures come from
 its whole sign-off run on the fourth build; the top's from run 9's stage
 logs and sign-off run; bench, coverage and mutant figures from the
