@@ -213,7 +213,7 @@ an estimate. Area is standard-cell area without fill, decap and taps.
    * - :doc:`closure_pass`
      - 3d8cd97 (RTL), 68d97ea (flow), run 9
      - ``tarberon_mce``
-     - routed (0 violations after 5 iterations, 51 min, 25.3 GB), ECO, final; whole ``signoff run``: SIGNOFF FAIL (slack, electrical, clocks, record; drc, lvs, ir pass)
+     - routed (0 violations after 5 iterations, 51 min, 25.3 GB), ECO, final; whole ``signoff run``: SIGNOFF FAIL (slack, electrical, clocks, record; drc, lvs, ir pass), then with ``--record``: SIGNOFF OPEN (slack, clocks, electrical open; 26 passed)
      - +10.8 at global routing, -46.6 extracted, -23.3 after the ECO
      - -1,001 after the ECO
      - -2.3 (FF) extracted, +6.3 after the ECO

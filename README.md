@@ -20,11 +20,12 @@ off: its whole `signoff run` ended in `SIGNOFF PASS` (29 checks, setup
 68d97ea, the slice's fourth build) is routed with no violation, through the
 ECO stage and streamed; it misses setup by 23.3 ps at SS after the ECO (81
 endpoints, mostly the dispatcher's parameter registers on the south
-branch). Its whole sign-off run ended in `SIGNOFF FAIL`: drc, lvs, IR
-drop (1.57% and 1.62%), equiv, rtl, crossings, power and 16 more checks
-pass, gatesim, structure and constrained failed only on their pending
-rows (since removed), and setup, the south branch's clock slew and the
-stale record of `runs/signoff.csv` fail (run record:
+branch). Its last whole sign-off run (`signoff run
+signoff/tarberon_mce.toml -j 14 --record`, 40 minutes) ended in
+`SIGNOFF OPEN tarberon_mce (not signed off): 26 passed; open: slack,
+clocks, electrical`: drc, lvs, IR drop (1.57% and 1.62%), equiv, rtl,
+gatesim, crossings, structure, constrained, power, mutants and levels
+pass, and setup and the south branch's clock slew stay open (run record:
 [runs/closure_pass.rst](runs/closure_pass.rst)). Every open item is in
 `signoff/pending` with its figure and cause. The slice's figures come from
 its whole sign-off run on the fourth build; the top's from run 9's stage
@@ -86,12 +87,12 @@ unit benches and the four-state run; `signoff run --only
 lock,design,bench,mutants,coverage` at each level; and the slice flow through
 placement with the floorplan check, the slice's abstract, the top's
 synthesis and `signoff run --early` at both levels. A whole run from a
-clean clone of commit a28863b (the checkers' new arming) with an empty HOME
-passed all 17 steps in 72 minutes on 3 threads, beside a routing run at 12
-threads; one from commit 111b157 passed in 30 minutes on 6 threads. The
-longest step is the top's function run with mutants. The
-last run on all 15 threads, from a clean clone of commit b07c5cb, took
-about 19 minutes. The top's floorplan check needs
+clean clone of commit 5874f41 (the floorplan stage keyed on the netlist)
+with an empty HOME passed all 17 steps in 32 minutes on 6 threads, beside
+the top's sign-off run at 14 threads; one from commit 111b157 passed in 30
+minutes on 6 threads on an otherwise idle machine. The longest step is the
+top's function run with mutants. The last run on all 15 threads, from a
+clean clone of commit b07c5cb, took about 19 minutes. The top's floorplan check needs
 the top placed, which would bring CI to about 30 minutes, so it runs only
 with `CI_TOP_PLACE=1`.
 
