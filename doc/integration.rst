@@ -10,14 +10,14 @@ comes in on an M9 mesh, and it runs on two clocks, ``clk`` at 943 ps and
 Both levels are laid out at the frozen outline, and the figures below come
 from the closure pass at that outline (the run record "Closure pass at the
 frozen outline"). The slice is signed off. Its whole sign-off run on the
-build of the section "The slice, third build" ended in ``SIGNOFF PASS``
-(29 checks), and every slice figure here comes from that database, its
-views and its clock check, named "slice third build" in the tables. The
-top's sixth run, named "top run 6", was routed and streamed with an earlier
-spine RTL and an earlier mesh; its eighth run, with the present RTL and
-mesh, has reached global routing but not yet a routed database. Every top
-figure that needs the routed and extracted top of the present RTL is marked
-as not yet measured.
+build of the section "The slice, fourth build" ended in ``SIGNOFF PASS``
+(29 checks); slice figures named "slice third build" come from the build
+before it, which had the same netlist, outline and ports and passed the
+same sign-off. The top's ninth run, named "top run 9", is routed, through
+the ECO stage and streamed with the present RTL and mesh, and its whole
+sign-off run ended with setup and the south branch's clock slew open (see
+the README). Figures named "top run 6" come from a routed top of an earlier
+spine RTL and mesh.
 
 Outline and origin
 ------------------
@@ -212,9 +212,27 @@ row 2       769.2                  764.2
 row 3       776.5                  766.1
 ==========  =====================  ==========================
 
-The routed top's tree, its fast and typical corners and its clock-pin slew
-are not yet measured at the frozen outline, and neither is ``pclk``'s
-tree.
+On the final database of top run 9, extracted, the project's clock check
+reads these mean arrivals (each row's slices as their pins' arrival plus
+the published insertion, 306.7 ps at the slow corner and 188.9 ps at the
+fast one):
+
+==========  ==================  ==================  ==================
+branch      spine, slow (ps)    slices, slow (ps)   spine, fast (ps)
+==========  ==================  ==================  ==================
+south       685.9               705.4 (all eight)   389.1 (slices 452.7)
+row 0       697.6               714.5               440.2 (459.5)
+row 1       701.1               713.6               442.2 (459.7)
+row 2       676.1               690.3               422.5 (439.9)
+row 3       683.5               703.2               430.3 (451.9)
+==========  ==================  ==================  ==================
+
+Every row branch is within the check's 30 ps at every corner; the south
+branch is 63.6 ps ahead of the slices at the fast corner, and its
+registers spread 113.4 ps at the slow one, which is open. The eight slice
+pins spread 20.3 ps at the fast corner. Three clock pins on the south
+branch exceed sign-off's clock slew limit at the typical corner (371.8 ps
+against 60), which is open too. ``pclk``'s tree is not reported here.
 
 The block expects this of the die's clock:
 
@@ -226,9 +244,8 @@ The block expects this of the die's clock:
   registers, not from the clock pin. The die's tree should therefore treat
   the ``clk`` pin like a macro clock pin whose insertion delay is that mean
   arrival, and clock the die's registers on the job and result paths at
-  that time. After the clock stage of top run 6 it is about 765 ps at the
-  slow corner on placement estimates, and it is not yet measured on the
-  routed top at any corner. The APB paths count from ``pclk``'s mean arrival
+  that time. On top run 9's final database the registers' mean arrivals
+  by branch lie between 676 and 715 ps at the slow corner (table above). The APB paths count from ``pclk``'s mean arrival
   in the same way, and no run at this outline has reported that figure.
 - ``pclk`` at 10 ns, asynchronous to ``clk``, and at 5 ns in the shift mode.
   No phase relation between the two clocks is assumed.
@@ -346,9 +363,13 @@ delay to every arc. In the slice third build every budget was met in both
 modes, the tightest output being ``bks_data[2]`` at +38.9 ps (setup, slow
 corner).
 
-The top's port paths have not been timed on a routed top at the frozen
-outline. At global routing in top run 6, setup missed by 5.1 ps at one
-endpoint inside the reducer, and no path from a port was among the misses.
+On the final database of top run 9 sign-off's setup misses by 23.3 ps at
+the slow corner, at 81 endpoints inside the spine (65 of them the
+dispatcher's parameter registers), all of them registers inside the
+spine; no output port is among them. Flat timing misses hold at the fast corner by 10.6 ps on the
+reducer's result ports (``res_data``), which sign-off's hold passes, so
+the result port budgets at the fast corner are to be read with that
+margin until it is traced.
 
 Supply and IR drop
 ------------------
@@ -380,8 +401,8 @@ stands over a pair of VSS and VDD M9 straps, the first pair centred 4.54
 and 8.14 um from the block's west edge, and the first bump row 21.6 um
 above its south edge (``scripts/bump_sources.tcl`` writes the positions
 into the sign-off configuration). The die's bump array must land on these
-positions. The M8 and M9 mesh was sized for this array, but the top's IR
-drop has not yet been computed at this pitch or at the frozen outline.
+positions. The M8 and M9 mesh was sized for this array, and sign-off
+computes the top's drop with these 180 points as its only sources.
 
 The 2% static drop per rail is shared between the levels, since their drops
 add: 0.3% in the slice and 1.7% at the top. Both shares count from the feed
@@ -394,7 +415,8 @@ level  share  figure                                        run
 slice  0.3%   0.15% (1.06 mV) on VDD, 0.14% (0.99 mV) on    slice third build
               VSS, at 42.8 mW, fed over its 29 M6 pins of
               each net
-top    1.7%   not yet measured at the frozen outline        none
+top    1.7%   1.57% (11.0 mV) on VDD, 1.62% (11.4 mV) on    top run 9
+              VSS, at 350 mW, fed at the 180 bump points
 =====  =====  ============================================  ======================
 
 The top's sign-off counts each slice at its own run's power, 42.8 mW,
@@ -414,9 +436,11 @@ part                            power      run
 ==============================  =========  ===================================
 one slice                       42.8 mW    slice third build, on the slice
                                            bench's workload
-the spine                       not yet    the top's power check has not run
-                                measured   at the frozen outline
+the spine                       7.2 mW     top run 9 (the block's 349.8 mW
+                                           less eight slices at 42.81 mW)
 eight slices, by addition       342.5 mW   the spine's share not included
+the block                       349.8 mW   top run 9, sign-off's power check,
+                                           each slice at its own run's power
 ==============================  =========  ===================================
 
 The slice's 42.8 mW is 18.5 mW internal, 9.7 mW switching and 0.86 mW
@@ -444,28 +468,29 @@ Chain s of 0 to 7 takes a share of the south end's registers, then a share
 of row s/2's spine registers, then slice s's four chains in order, with a
 lockup latch at each of the two changes of branch. The slice's chains hold
 1,914, 1,914, 1,914 and 1,915 flops (7,657 in all, slice third build). The
-top's lengths come from the scan stitching at global placement of top run 6
+top's lengths come from the scan stitching at global placement of top run 9
 (its ``scan:`` lines).
 
 =====  =====  ============  ============  ==========  ==========
 chain  clock  south end     row           slice       flops
 =====  =====  ============  ============  ==========  ==========
-0      clk    481           309 (row 0)   7,657       8,447
-1      clk    482           308 (row 0)   7,657       8,447
-2      clk    435           355 (row 1)   7,657       8,447
-3      clk    434           355 (row 1)   7,657       8,446
-4      clk    435           354 (row 2)   7,657       8,446
-5      clk    435           354 (row 2)   7,657       8,446
-6      clk    436           353 (row 3)   7,657       8,446
-7      clk    436           353 (row 3)   7,657       8,446
+0      clk    474           323 (row 0)   7,657       8,454
+1      clk    475           322 (row 0)   7,657       8,454
+2      clk    442           355 (row 1)   7,657       8,454
+3      clk    442           355 (row 1)   7,657       8,454
+4      clk    443           354 (row 2)   7,657       8,454
+5      clk    443           354 (row 2)   7,657       8,454
+6      clk    444           353 (row 3)   7,657       8,454
+7      clk    443           353 (row 3)   7,657       8,453
 8      pclk   97 (APB)      none          none        97
 =====  =====  ============  ============  ==========  ==========
 
 Chains 0 to 7 also hold two lockup latches each, and chain 8 none. The
 latches are DLLx1 cells named after their launching flop with
 ``_scan_lockup``, clocked from the launching flop's clock net and placed
-beside the receiving flop or slice pin. Scan shift through every chain has
-not yet run on the final netlists of this outline.
+beside the receiving flop or slice pin. Scan shift through every chain
+passed on the final netlists of the slice's fourth build and top run 9
+(``make scan-shift``).
 
 What was not checked
 --------------------
