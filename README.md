@@ -133,11 +133,13 @@ Open, each in `signoff/pending` with its figure and cause:
   10.6 ps on the reducer's result ports (103 endpoints), which sign-off's
   hold passes; the shift mode meets both at both corners.
 - The south branch's clock breaks the slew limits (0.41 ns against 0.32
-  at SS, 27 pins; clock slew 371.8 ps at TT against 60): the reducer's and
-  the access block's registers that the fences put in rows 1 to 3 hang on
-  the south branch, and the tree builder reaches them through copies of
-  their gates and of the south tap, over one 352 um clock wire with no
-  buffer.
+  at SS, 27 pins; clock slew 371.8 ps at TT against 60). Its only cells
+  outside the south end are the six scan lockup latches where chains pass
+  to a row: the stitching places each beside its receiving row flop but
+  clocks it from the launching flop's gated clock, so the tree builder
+  copies the reducer's and the access block's gates and the south tap to
+  reach them, over one 352 um clock wire with no buffer. The fix is to
+  place those latches at the south end, beside their launching flops.
 - The project's clock check fails on the slice: its registers' clock
   arrivals span 118.7 ps at SS against the check's 60 ps, since the six
   SRAMs are clocked by their own gates apart from the flops' tree.
