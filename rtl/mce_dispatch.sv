@@ -54,6 +54,7 @@ module mce_dispatch
   localparam logic [32:0] ROUND_END_LIMIT = {1'b0, LAST_ROUND} + 33'd1;
 
   logic gclk;
+  logic params_clk;
 
   logic port_valid;
   logic port_first;
@@ -113,6 +114,17 @@ module mce_dispatch
     .enable(rst | beat_keep | issue | emit),
     .test_enable(test_en),
     .gclk(gclk)
+  );
+
+  // The block's parameters load only when a job starts, behind a gate of
+  // their own: as a load enable of 354 registers, start_job went through a
+  // buffer tree of ten stages (560 ps at the slow corner) and missed setup.
+  // start_job implies issue, so this gate opens only where gclk's does.
+  mce_clock_gate u_params_gate (
+    .clk(clk),
+    .enable(start_job),
+    .test_enable(test_en),
+    .gclk(params_clk)
   );
 
   // Port registers
@@ -282,10 +294,11 @@ module mce_dispatch
       block_first <= start_job;
       block_last <= start_job ? desc_rounds == 32'd1 : rounds_left == 32'd1;
     end
-    if (start_job) begin
-      block_params <= desc_params;
-      block_entry <= entry_next;
-    end
+  end
+
+  always_ff @(posedge params_clk) begin
+    block_params <= desc_params;
+    block_entry <= entry_next;
   end
 
   // block words

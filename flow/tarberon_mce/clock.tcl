@@ -1,7 +1,7 @@
 # tarberon_mce clock trees: clk up the spine to a node at each row of slices,
 # which drives the row's two slices and, through a tap of its own, the row's
-# spine registers; the south-end registers on a tap at the port; pclk to the
-# APB block
+# spine registers; the south-end registers on a tap at the port, fed from
+# row 0's node; pclk to the APB block
 
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
@@ -86,7 +86,7 @@ proc clock_tap {name input x y sinks} {
 
 set root_net [odb::dbNet_create $block clock_root_net]
 clock_buffer clock_root BUFx12f_ASAP7_75t_L $clock_net $root_net $spine_x $port_y
-set tap_nets [list [clock_tap clock_tap_south $root_net $spine_x [expr {$port_y + 2 * $dbu}] [dict get $branch_sinks south]]]
+set tap_nets {}
 set centre_net [clock_line clock_trunk $root_net $port_y $centre_y]
 foreach arm {low high} rows {{0 1} {2 3}} {
   set arm_y [expr {([lindex $row_y [lindex $rows 0]] + [lindex $row_y [lindex $rows 1]]) / 2}]
@@ -97,8 +97,20 @@ foreach arm {low high} rows {{0 1} {2 3}} {
       [[dict get $slice_insts $slice] findITerm clk] connect $node_net
     }
     lappend tap_nets [clock_tap clock_tap_row_$row $node_net $spine_x [lindex $row_y $row] [dict get $branch_sinks row$row]]
+    if {$row == 0} {
+      set south_node $node_net
+    }
   }
 }
+
+# The south end's registers hang on row 0's node, through a line down to
+# their tap at the port, so that their clock takes the same trunk as every
+# row and only a slice's insertion delay is made up by a delay chain, as in
+# the rows. Fed from the root, the south tap's delay chain of small buffers
+# stood in for the trunk too, and scaled apart from it between corners: the
+# branch was 63.6 ps ahead of the slices at FF and behind them at SS.
+set south_net [clock_line clock_south $south_node [lindex $row_y 0] [expr {$port_y + 4 * $dbu}]]
+lappend tap_nets [clock_tap clock_tap_south $south_net $spine_x [expr {$port_y + 2 * $dbu}] [dict get $branch_sinks south]]
 
 # Each tap, each gated net below a gate and pclk get a tree of their own.
 set gated_nets {}
