@@ -107,7 +107,11 @@ Each node drives its row's two slice clock pins and, through a tap buffer of
 its own, that row's spine registers and clock gates. A path between a row's
 spine registers and its slices therefore shares every buffer above the node,
 and sees little OCV or drift between corners. The south end's registers hang
-on a tap of their own at the root. The trunk's buffers (BUFx12f) stand at
+on a tap of their own at the port, fed from row 0's node by one more
+trunk buffer, so that their clock takes the same trunk as the rows' and a
+chain of small buffers makes up only the slices' insertion delay (fed from
+the root in run 9, that chain stood in for the trunk too, and the branch
+was 63.6 ps ahead of the slices at FF). The trunk's buffers (BUFx12f) stand at
 most 45 um apart (``h_tree_hop``), so its delay is mostly in cells and
 scales with the corner as the slices' own trees do. Below each tap and each
 clock gate the tree builder makes an ordinary tree. The slice pins are kept
@@ -183,5 +187,7 @@ most about 100 um apart.
 
 Scan chains are ordered by branch: the south end's registers first, then
 each row's spine registers ahead of that row's slices. A lockup latch stands
-wherever a chain changes branch, and hold is repaired in the shift mode as
+wherever a chain changes branch, beside the launching flop or slice pin and
+on its clock net, so that the latch's clock stays inside the launching
+branch and the hop to the next branch is a data wire, and hold is repaired in the shift mode as
 well as the functional one.

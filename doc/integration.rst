@@ -488,7 +488,8 @@ chain  clock  south end     row           slice       flops
 Chains 0 to 7 also hold two lockup latches each, and chain 8 none. The
 latches are DLLx1 cells named after their launching flop with
 ``_scan_lockup``, clocked from the launching flop's clock net and placed
-beside the receiving flop or slice pin. Scan shift through every chain
+beside the launching flop or slice pin (from run 10; beside the receiving
+flop or slice pin until run 9). Scan shift through every chain
 passed on the final netlists of the slice's fourth build and top run 9
 (``make scan-shift``).
 

@@ -408,6 +408,15 @@ that reason. The changes since the freeze are these:
   copies for the low and high halves of the beat. No select bit drives more
   than 65 inputs after generic synthesis, and every cycle at the ports and
   in the add stage is unchanged.
+- The dispatcher's block parameters (``block_params`` and
+  ``block_entry``, 354 registers) load behind a clock gate of their own,
+  opened by ``start_job``. As a load enable on the dispatcher's gated clock,
+  ``start_job`` reached their input selects through ten buffer stages
+  (560 ps at the slow corner), and the top's run 9 missed setup after its
+  ECO by -23.3 ps, at 65 of these registers among 81 endpoints.
+  ``start_job`` implies ``issue``, which opens the dispatcher's own gate, so
+  the registers load in the same cycles as before. The top has 23 clock
+  gates.
 - The spine was changed for the top's closure, as described below.
 
 With each row's crossbar stages fenced beside its slices and clocked from

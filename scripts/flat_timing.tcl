@@ -118,8 +118,57 @@ read_parasitics
 
 # The top's SDC holds no SRAM of its own, so the slices' SRAMs get here the
 # doubled derate of the slice constraints: their views are typical-only.
+#
+# The port budgets count from the reference register that the top's own
+# timing chooses (at_mean_arrival), with the slices as blocks: read flat, the
+# SDC would take the mean over every slice register too, and its reference
+# moves. That register comes from a session on the top alone, and the SDC is
+# read here with it in place of at_mean_arrival.
 set ::clock_tree_built 1
-read_sdc [setting SDC_DIR constraints]/tarberon_mce_$mode.sdc
+set sdc_file [setting SDC_DIR constraints]/tarberon_mce_$mode.sdc
+set reference_file $run_dir/reference.txt
+file delete $reference_file
+set env(REFERENCE_FILE) $reference_file
+set env(TOP_DIR) $top_dir
+if {[catch {exec openroad -no_init -no_splash -exit -log $run_dir/reference.log scripts/flat_reference.tcl >& /dev/null}] || ![file exists $reference_file]} {
+  verdict 0 "reference: the top-only session stopped, see $run_dir/reference.log"
+  set references {}
+} else {
+  set channel [open $reference_file]
+  set references [string trim [read $channel]]
+  close $channel
+}
+set channel [open $sdc_file]
+set sdc_text [read $channel]
+close $channel
+set replaced 0
+set unmatched {}
+foreach {call clock} [regexp -all -inline {\[at_mean_arrival (\w+)\]} $sdc_text] {
+  set pin ""
+  foreach line [split $references "\n"] {
+    if {[lindex $line 0] eq $clock} {
+      set pin [lindex $line 1]
+    }
+  }
+  if {$pin eq ""} {
+    lappend unmatched $clock
+    continue
+  }
+  set pattern [string map {[ \\[ ] \\]} $pin]
+  if {[llength [get_pins -quiet $pattern]] != 1} {
+    lappend unmatched "$clock ($pin not found)"
+    continue
+  }
+  set sdc_text [string map [list $call "\[list -clock $clock -reference_pin \[get_pins {$pattern}\]\]"] $sdc_text]
+  incr replaced
+}
+verdict [expr {$replaced > 0 && ![llength $unmatched]}] \
+  "reference: $replaced port-budget references from the top alone ([join [split $references \n] {; }]), none for [list $unmatched]"
+set flat_sdc $run_dir/tarberon_mce_$mode.sdc
+set channel [open $flat_sdc w]
+puts $channel "# written by scripts/flat_timing.tcl from $sdc_file: each at_mean_arrival\n# replaced with the top-only session's reference register\n$sdc_text"
+close $channel
+read_sdc $flat_sdc
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 set_propagated_clock [all_clocks]

@@ -10,9 +10,9 @@ read_extracted_parasitics 6_2_route
 # The port budgets count from the spine registers' mean clock arrival, which
 # at_mean_arrival measures when the constraints are read. The stage read them
 # before any parasitics, so they are read again on the extracted ones, as
-# sign-off reads its constraints after its parasitics: on the first tree of
-# run 10 the reference register chosen without parasitics stood 15 ps later
-# at SS than the one chosen with them.
+# sign-off reads its constraints after its parasitics: on a trial tree of
+# run 10's inputs the reference chosen without parasitics moved a port path's
+# setup slack by 15.6 ps at SS against the one chosen with them.
 read_sdc $::flow_sdc
 global_route -start_incremental
 
