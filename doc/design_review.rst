@@ -305,7 +305,11 @@ levels were laid out again at that outline.
        run 9's final databases it meets hold at +18.5 ps at SS and +5.6 ps
        at FF, and sign-off's whole run passes shift-mode hold at every
        corner (closure pass, run 9). On the placed top every chain runs south, row, slice with two
-       lockup latches, which the floorplan check verifies.
+       lockup latches, which the floorplan check verifies. In run 10 the
+       latches stand beside their launching flops; sign-off passes the
+       shift mode at every corner, and the functional mode's setup check
+       on the scan inputs misses by 61.3 ps at one south-to-row-3 hop,
+       half a cycle over about 450 um (closure pass, run 10).
 
 Plan faults found on the routed top
 -----------------------------------
@@ -350,7 +354,14 @@ in the frozen-RTL pass. Both fixes are in "Floorplan and clocking".
        their slices), flat timing misses hold at FF by 10.6 ps only on the
        reducer's result ports, and the south branch still fails (63.6 ps
        ahead of the slices at FF, 113.4 ps of spread at SS; closure pass,
-       run 9).
+       run 9). On run 10's final database, with the south tap fed from
+       row 0's node, every branch passes the check's arrival and spread
+       limits at SS and FF in both modes (the south end 11.4 ps after the
+       slices at SS and 9.1 ps at FF, spread 35.7 ps; rows 10.6 to 20.0 ps
+       ahead of their slices), sign-off's clocks check passes, and hold
+       passes at every corner; the check still fails at TT on the clock
+       pin slew of ``u_slice[0]/clk`` (65.6 ps against 60), which row 0's
+       node now shares with the south branch (closure pass, run 10).
    * - 29
      - The plan put each row's crossbar stages beside that row's slice
        pins, but nothing held them there, and the placer drew all eight
@@ -379,4 +390,7 @@ in the frozen-RTL pass. Both fixes are in "Floorplan and clocking".
        and the flow does not yet apply; after the ECO (-23.3 ps) six of the
        81 misses are in the crossbar (bank-port queue registers), none at a
        port's gate enable or a response word, and 65 are the dispatcher's
-       parameter registers on the south branch.
+       parameter registers on the south branch. After run 10's ECO the
+       crossbar's misses are 11 registers of row 0's bank port 1, within
+       4.7 ps, and the dispatcher's parameters, now behind a gate of their
+       own, meet setup (closure pass, run 10).

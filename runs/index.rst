@@ -220,6 +220,26 @@ an estimate. Area is standard-cell area without fill, decap and taps.
      - 0 at global routing
      - 0 router violations
      - 6,406 (final)
+   * - :doc:`closure_pass`
+     - bbeef1c (RTL), 8b72172 (flow), slice rebuilt
+     - ``mce_slice``
+     - the fourth build made again from the same inputs (6 threads, 142 min); whole ``signoff run``: SIGNOFF PASS (29)
+     - +8.8 at global routing, +12.2 after the ECO
+     - 0
+     - +10.2 (FF)
+     - 0 at global routing
+     - 0 router violations; drc passed
+     - 8,797 (cells)
+   * - :doc:`closure_pass`
+     - 373a256 (RTL and flow), run 10
+     - ``tarberon_mce``
+     - lockup latches beside their launching flops, south tap on row 0's node, block parameters behind their own gate; routed (0 violations after 7 iterations, 34 min, 26.3 GB), ECO, final; whole ``signoff run --record``: slack and electrical open
+     - -17.6 at global routing, -49.6 extracted, -61.3 after the ECO (14 endpoints)
+     - -94.6 after the ECO
+     - +6.3 (FF) extracted, +9.6 after the ECO
+     - 0 at global routing
+     - 0 router violations
+     - 6,366 (final)
 
 Pictures of the placed and routed levels are in ``runs/images``: placement
 pictures come from the placement stage, pictures of a streamed layout from

@@ -169,6 +169,10 @@ set channel [open $flat_sdc w]
 puts $channel "# written by scripts/flat_timing.tcl from $sdc_file: each at_mean_arrival\n# replaced with the top-only session's reference register\n$sdc_text"
 close $channel
 read_sdc $flat_sdc
+# at_mean_arrival timed the design while the SDC was read, and the copies'
+# parasitics read again below are timed right only after such an update:
+# without it, the slices' own paths read up to 170 ps slower than alone.
+sta::worst_slack_cmd max
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 set_propagated_clock [all_clocks]

@@ -9,40 +9,41 @@ crossbar to the shared Sobol direction table. It is built in ASAP7 at
 1.06 GHz (943 ps) and is signed off at two levels, `mce_slice` and the top
 `tarberon_mce`.
 
-![block routed in run 9, slices and spine, M3 to M6](runs/images/tarberon_mce_routed_ninth.png)
+![block routed in run 10, slices and spine, M3 to M6](runs/images/tarberon_mce_routed_tenth.png)
 
 **Status: not signed off.** Both levels are laid out at the frozen outline
 (slice 140.4 x 155.52 um, block 323.04 x 641.28 um, the specification's
-"RTL freeze and the outline"). The slice's fourth build, from the present
-RTL (the checkers' arming of bbeef1c) and the flow of 8b72172, is signed
-off: its whole `signoff run` ended in `SIGNOFF PASS` (29 checks, setup
-+12.2 ps, hold +10.2 ps). The top's ninth run (RTL of 3d8cd97, flow of
-68d97ea, the slice's fourth build) is routed with no violation, through the
-ECO stage and streamed; it misses setup by 23.3 ps at SS after the ECO (81
-endpoints, mostly the dispatcher's parameter registers on the south
-branch). Its last whole sign-off run (`signoff run
-signoff/tarberon_mce.toml -j 14 --record`, 40 minutes) ended in
-`SIGNOFF OPEN tarberon_mce (not signed off): 26 passed; open: slack,
-clocks, electrical`: drc, lvs, IR drop (1.57% and 1.62%), equiv, rtl,
-gatesim, crossings, structure, constrained, power, mutants and levels
-pass, and setup and the south branch's clock slew stay open (run record:
-[runs/closure_pass.rst](runs/closure_pass.rst)). Every open item is in
-`signoff/pending` with its figure and cause. The slice's figures come from
-its whole sign-off run on the fourth build; the top's from run 9's stage
-logs and sign-off run; bench, coverage and mutant figures from the
-function runs of CI on commit 111b157.
+"RTL freeze and the outline"). The slice, rebuilt in this pass from the
+inputs of its fourth build (RTL of bbeef1c, flow of 8b72172) with the same
+figures, is signed off: its whole `signoff run` ended in `SIGNOFF PASS`
+(29 checks, setup +12.2 ps, hold +10.2 ps). The top's tenth run (RTL and
+flow of 373a256, on that slice) is routed with no violation, through the
+ECO stage and streamed; after the ECO it misses setup at SS by 61.3 ps at
+one endpoint, a scan hop from the south end to row 3 timed in the
+functional mode, and by at most 4.7 ps at 13 more (14 of 14,047
+endpoints); hold passes at every corner. Its whole sign-off run
+(`signoff run signoff/tarberon_mce.toml -j 12 --record`) passed drc, lvs,
+IR drop, equiv, rtl, gatesim, clocks (the south branch's clock slew of run
+9 is gone), crossings, structure, constrained, power and mutants, with
+slack and electrical (3 pins 0.006 to 0.02 ns over the slew limit) open
+(run record: [runs/closure_pass.rst](runs/closure_pass.rst), "The top,
+run 10"). Every open item is in `signoff/pending` with its figure and
+cause. The slice's figures come from its whole sign-off run on the
+rebuilt database; the top's from run 10's stage logs and sign-off run;
+bench, coverage and mutant figures from the function runs of CI on commit
+111b157 and, for the top, the sign-off runs on 373a256.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 943 ps at SS, 0.63 V, 100 C, 5% OCV | slice, sign-off: +12.2 ps; top run 9: -46.6 ps routed and extracted, -23.3 ps after the ECO (81 endpoints); top run 6: -53.4 ps after the ECO; flat, run 9: -23.3 ps (functional mode) | runs/closure_pass.rst |
-| hold | met at every corner | slice, sign-off: +10.2 ps at FF; top run 9: -2.3 ps at FF routed and extracted, +6.3 ps after the ECO; flat, run 9: -10.6 ps at FF (functional mode, 103 result-port endpoints), +5.6 ps in shift | runs/closure_pass.rst |
+| core clock, setup | 943 ps at SS, 0.63 V, 100 C, 5% OCV | slice, sign-off: +12.2 ps; top run 10: -49.6 ps routed and extracted, -61.3 ps after the ECO (14 endpoints, 13 of them within 4.7 ps); top run 9: -23.3 ps after the ECO (81 endpoints); flat, run 10: -63.5 ps (functional mode, 17 endpoints, all in the top) | runs/closure_pass.rst |
+| hold | met at every corner | slice, sign-off: +10.2 ps at FF; top run 10: +6.3 ps at FF routed and extracted, +9.6 ps after the ECO, sign-off passes hold at every corner in both modes; flat, run 10: see the pending list | runs/closure_pass.rst |
 | sustained rate | 1 path step a cycle (8 slices) | 1000 path steps per kilocycle | top bench `workload` |
 | direction-table read latency | at most 8 cycles, equal for every bank | 8 to 8 cycles, all 64 slice and bank pairs | top bench `latency` |
 | slice size | about 26,000 cells, 6 macros | 59,365 cells synthesized, 65,500 routed (without fill and taps), 6 macros | slice sign-off |
-| top size (spine) | about 17,000 cells | 34,733 synthesized, 39,084 routed (without fill and taps) | top run 9, `check_targets.tcl` |
+| top size (spine) | about 17,000 cells | 34,470 synthesized, 38,889 routed (without fill and taps) | top run 10, `check_targets.tcl` |
 | slice utilization | 56% routed | 55.91% routed (bounds 54% to 58%) | `check_targets.tcl` |
 | block outline | height 1.9 to 2.1 times the width, under 210,000 um2 | 323.04 x 641.28 um, 1.99, 207,159 um2 | floorplan check |
-| SLVT share | at most 32% | 1.62% (slice, routed), 0.44% (top, run 9 routed) | `check_targets.tcl` |
+| SLVT share | at most 32% | 1.62% (slice, routed), 0.39% (top, run 10 routed) | `check_targets.tcl` |
 | static IR drop | 0.3% slice, 1.7% top | slice: 0.15% (VDD) and 0.14% (VSS) at 42.8 mW; top run 9: 1.57% (VDD) and 1.62% (VSS) at 350 mW, fed at the 180 bump points on M9; top run 6 with the former mesh: 4.10% | slice sign-off; top run 9 sign-off `ir` |
 | coverage | 90% of lines and branches | top 99.18% and 98.77%, slice 99.53% and 99.53% | CI on 111b157 |
 | mutants | 26 of 30 and 14 of 20 | top 27 and 18, slice 27 and 19 | CI on 111b157 |
@@ -110,42 +111,41 @@ nets released and routed in one attempt), and its whole sign-off run,
 `SIGNOFF PASS` (timing in both modes at every corner, IR drop 0.15%, drc,
 lvs, the register comparison with the RTL, gatesim, power, clocks,
 mutants). The top places in fences by row with the row-node clock tree and
-scan chains ordered by branch; run 9 routes it with no violation in five
-router iterations (the grid's M2-to-M7 via stacks, whose seven-cut arrays
-had blocked 14 M3 tracks under every strap, now have one cut a layer), and
-on its final database sign-off's structure, crossings, constrained,
-gatesim, rtl, sdc, lvs, routing, power (350 mW) and IR drop (1.57% on VDD and
-1.62% on VSS, limit 1.7%) pass.
+scan chains ordered by branch, each lockup latch beside its launching
+flop; run 10 routes it with no violation in seven router iterations (the
+grid's M2-to-M7 via stacks have one cut a layer since run 9), and on its
+final database sign-off's clocks, structure, crossings, constrained,
+gatesim, rtl, equiv, sdc, drc, lvs, routing, power and IR drop (1.57% on
+VDD and 1.62% on VSS, limit 1.7%) pass, and so does the project's clock
+check of every branch's arrival and spread at every corner.
 The top bench resets each domain alone and both together at every cycle of
 a table access through the APB crossing (part `reset_crossing`).
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- The top of run 9 misses setup by 23.3 ps at SS after the ECO stage (81
-  endpoints; -46.6 ps extracted before it, +10.8 ps estimated at global
-  routing). 65 of the 81 are the dispatcher's parameter registers, whose
-  load enable fans out through ten buffer stages and whose clock arrives
-  112 ps before that of the register driving it, both on the south
-  branch; before the ECO the worst were crossbar requests from one row's
-  queues to another row's bank port, about 480 um long, for which routing
-  cross-row buses on M7 with repeaters is not in the flow yet. Flat timing
-  gives the same -23.3 ps in the functional mode at SS, and misses hold at FF by
-  10.6 ps on the reducer's result ports (103 endpoints), which sign-off's
-  hold passes; the shift mode meets both at both corners.
-- The south branch's clock breaks the slew limits (0.41 ns against 0.32
-  at SS, 27 pins; clock slew 371.8 ps at TT against 60). Its only cells
-  outside the south end are the six scan lockup latches where chains pass
-  to a row: the stitching places each beside its receiving row flop but
-  clocks it from the launching flop's gated clock, so the tree builder
-  copies the reducer's and the access block's gates and the south tap to
-  reach them, over one 352 um clock wire with no buffer. The fix is to
-  place those latches at the south end, beside their launching flops.
+- The top of run 10 misses setup by 61.3 ps at SS after the ECO stage at
+  one endpoint, and by at most 4.7 ps at 13 more (row 0's bank port 1 and
+  two dispatcher word bits). The worst is the scan hop from the lockup
+  latch `u_reduce.beat_word[912]$_DFFE_PP__scan_lockup`, which now stands
+  at the south end beside its launching flop, to a row 3 register's scan
+  input: about 450 um of wire in half a cycle, timed in the functional
+  mode since a scan flop's check on SI does not depend on scan enable, and
+  launched by the south branch, whose tap now hangs on row 0's node and
+  reaches its registers after the rows'. Flat timing gives -63.5 ps in the
+  functional mode at SS (17 endpoints, all in the top).
+- Three pins of run 10 exceed the slew limit at SS by 0.006 to 0.02 ns, on
+  two nets whose wires the ECO's routing made longer than its estimate.
+- The project's clock check fails the top at TT only: the clock-pin slew
+  at `u_slice[0]/clk` is 65.6 ps against 60, since row 0's node also feeds
+  the south branch now. Every branch's arrival and spread passes at every
+  corner (the south end 11.4 ps after the slices at SS, 113.4 ps of spread
+  in run 9 down to 35.7 ps).
 - The project's clock check fails on the slice: its registers' clock
   arrivals span 118.7 ps at SS against the check's 60 ps, since the six
   SRAMs are clocked by their own gates apart from the flops' tree.
 - The project's ECO wire check fails at both levels: the router changed
   the wires of 5 nets beside the 42 that the ECO released at the slice, and
-  of 19 beside 381 at the top.
+  of 62 beside 201 at the top (run 10).
 - Surviving mutants (four at the slice, five at the top) have no test: each
   was argued invisible at its level's ports, with simulation evidence, and
   two of the top's were proved equivalent.
