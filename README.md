@@ -22,11 +22,14 @@ ECO stage and streamed; after the ECO it misses setup at SS by 61.3 ps at
 one endpoint, a scan hop from the south end to row 3 timed in the
 functional mode, and by at most 4.7 ps at 13 more (14 of 14,047
 endpoints); hold passes at every corner. Its whole sign-off run
-(`signoff run signoff/tarberon_mce.toml -j 12 --record`) passed drc, lvs,
-IR drop, equiv, rtl, gatesim, clocks (the south branch's clock slew of run
-9 is gone), crossings, structure, constrained, power and mutants, with
-slack and electrical (3 pins 0.006 to 0.02 ns over the slew limit) open
-(run record: [runs/closure_pass.rst](runs/closure_pass.rst), "The top,
+(`signoff run signoff/tarberon_mce.toml -j 12 --record`, 60 minutes)
+ended in `SIGNOFF FAIL tarberon_mce (not signed off): 26 passed; failed:
+clocks; open: slack, electrical`. drc (429 windows, 3,419 s), lvs, IR drop,
+equiv, rtl, gatesim, crossings, structure, constrained, power and mutants
+passed; clocks failed only because its pending row from run 9 had nothing
+left under it (the south branch's clock slew is gone), and the row was
+removed; slack and electrical (3 pins 0.006 to 0.02 ns over the slew
+limit) stay open (run record: [runs/closure_pass.rst](runs/closure_pass.rst), "The top,
 run 10"). Every open item is in `signoff/pending` with its figure and
 cause. The slice's figures come from its whole sign-off run on the
 rebuilt database; the top's from run 10's stage logs and sign-off run;
@@ -44,7 +47,7 @@ bench, coverage and mutant figures from the function runs of CI on commit
 | slice utilization | 56% routed | 55.91% routed (bounds 54% to 58%) | `check_targets.tcl` |
 | block outline | height 1.9 to 2.1 times the width, under 210,000 um2 | 323.04 x 641.28 um, 1.99, 207,159 um2 | floorplan check |
 | SLVT share | at most 32% | 1.62% (slice, routed), 0.39% (top, run 10 routed) | `check_targets.tcl` |
-| static IR drop | 0.3% slice, 1.7% top | slice: 0.15% (VDD) and 0.14% (VSS) at 42.8 mW; top run 9: 1.57% (VDD) and 1.62% (VSS) at 350 mW, fed at the 180 bump points on M9; top run 6 with the former mesh: 4.10% | slice sign-off; top run 9 sign-off `ir` |
+| static IR drop | 0.3% slice, 1.7% top | slice: 0.15% (VDD) and 0.14% (VSS) at 42.8 mW; top run 10: 1.57% (VDD) and 1.62% (VSS) at 349.7 mW, fed at the 180 bump points on M9, each slice at its own run's 42.81 mW; top run 6 with the former mesh: 4.10% | slice sign-off; top run 10 sign-off `ir` |
 | coverage | 90% of lines and branches | top 99.18% and 98.77%, slice 99.53% and 99.53% | CI on 111b157 |
 | mutants | 26 of 30 and 14 of 20 | top 27 and 18, slice 27 and 19 | CI on 111b157 |
 
