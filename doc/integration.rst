@@ -17,7 +17,13 @@ same sign-off. The top's ninth run, named "top run 9", is routed, through
 the ECO stage and streamed with the present RTL and mesh, and its whole
 sign-off run ended with setup and the south branch's clock slew open (see
 the README). Figures named "top run 6" come from a routed top of an earlier
-spine RTL and mesh.
+spine RTL and mesh. The top's tenth run, named "top run 10" (the run record,
+section "The top, run 10"), is the newest: routed and through the ECO stage
+with the lockup latches beside their launching flops, the south tap on row
+0's node and the dispatcher's parameters behind their own gate; its
+sign-off run leaves setup (one scan hop, -61.3 ps) and three slew pins
+open. Where a figure below names run 9, run 10's is given beside it where
+it was measured.
 
 Outline and origin
 ------------------
@@ -234,6 +240,15 @@ pins spread 20.3 ps at the fast corner. Three clock pins on the south
 branch exceed sign-off's clock slew limit at the typical corner (371.8 ps
 against 60), which is open too. ``pclk``'s tree is not reported here.
 
+On the final database of top run 10 the south end's registers arrive
+729.4 ps at the slow corner against 718.1 ps for all eight slices, and
+470.9 against 461.8 ps at the fast one (within 30 ps at both, spread
+35.7 ps at the slow corner); each row's spine registers are 10.6 to
+20.0 ps ahead of its slices at both corners, and the slice pins spread
+22.2 ps at the slow corner and 19.6 ps at the fast one. Sign-off's clock
+checks pass at every corner; the project's check reads 65.6 ps of clock
+pin slew at ``u_slice[0]/clk`` at the typical corner (limit 60 ps).
+
 The block expects this of the die's clock:
 
 - ``clk`` at 943 ps in the functional mode and 5 ns in the shift mode,
@@ -415,8 +430,9 @@ level  share  figure                                        run
 slice  0.3%   0.15% (1.06 mV) on VDD, 0.14% (0.99 mV) on    slice third build
               VSS, at 42.8 mW, fed over its 29 M6 pins of
               each net
-top    1.7%   1.57% (11.0 mV) on VDD, 1.62% (11.4 mV) on    top run 9
-              VSS, at 350 mW, fed at the 180 bump points
+top    1.7%   1.57% (11.0 mV) on VDD, 1.62% (11.4 mV) on    top run 9; top run 10
+              VSS, at 350 mW, fed at the 180 bump points;   gives the same drops
+                                                            at 349.7 mW
 =====  =====  ============================================  ======================
 
 The top's sign-off counts each slice at its own run's power, 42.8 mW,
