@@ -506,7 +506,8 @@ latches are DLLx1 cells named after their launching flop with
 ``_scan_lockup``, clocked from the launching flop's clock net and placed
 beside the launching flop or slice pin (from run 10; beside the receiving
 flop or slice pin until run 9). Scan shift through every chain
-passed on the final netlists of the slice's fourth build and top run 9
+passed on the final netlists of the slice's fourth build and top run 9,
+and again on those of the rebuilt slice and top run 10
 (``make scan-shift``).
 
 What was not checked

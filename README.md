@@ -27,8 +27,9 @@ ended in `SIGNOFF FAIL tarberon_mce (not signed off): 26 passed; failed:
 clocks; open: slack, electrical`. drc (429 windows, 3,419 s), lvs, IR drop,
 equiv, rtl, gatesim, crossings, structure, constrained, power and mutants
 passed; clocks failed only because its pending row from run 9 had nothing
-left under it (the south branch's clock slew is gone), and the row was
-removed; slack and electrical (3 pins 0.006 to 0.02 ns over the slew
+left under it (the south branch's clock slew is gone); the row was
+removed, and `signoff run --only lock,clocks` then passed clocks (16 of
+16 items); slack and electrical (3 pins 0.006 to 0.02 ns over the slew
 limit) stay open (run record: [runs/closure_pass.rst](runs/closure_pass.rst), "The top,
 run 10"). Every open item is in `signoff/pending` with its figure and
 cause. The slice's figures come from its whole sign-off run on the
