@@ -40,7 +40,7 @@ bench, coverage and mutant figures from the function runs of CI on commit
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, setup | 943 ps at SS, 0.63 V, 100 C, 5% OCV | slice, sign-off: +12.2 ps; top run 10: -49.6 ps routed and extracted, -61.3 ps after the ECO (14 endpoints, 13 of them within 4.7 ps); top run 9: -23.3 ps after the ECO (81 endpoints); flat, run 10: -63.5 ps (functional mode, 17 endpoints, all in the top) | runs/closure_pass.rst |
-| hold | met at every corner | slice, sign-off: +10.2 ps at FF; top run 10: +6.3 ps at FF routed and extracted, +9.6 ps after the ECO, sign-off passes hold at every corner in both modes; flat, run 10: see the pending list | runs/closure_pass.rst |
+| hold | met at every corner | slice, sign-off: +10.2 ps at FF; top run 10: +6.3 ps at FF routed and extracted, +9.6 ps after the ECO, sign-off passes hold at every corner in both modes; flat, run 10: +8.9 ps at FF (functional mode), +4.5 ps in shift | runs/closure_pass.rst |
 | sustained rate | 1 path step a cycle (8 slices) | 1000 path steps per kilocycle | top bench `workload` |
 | direction-table read latency | at most 8 cycles, equal for every bank | 8 to 8 cycles, all 64 slice and bank pairs | top bench `latency` |
 | slice size | about 26,000 cells, 6 macros | 59,365 cells synthesized, 65,500 routed (without fill and taps), 6 macros | slice sign-off |
