@@ -1,7 +1,7 @@
 # tarberon_mce clock trees: clk up the spine to a node at each row of slices,
 # which drives the row's two slices and, through a tap of its own, the row's
-# spine registers; the south-end registers on a tap at the port, fed from
-# row 0's node; pclk to the APB block
+# spine registers; the south-end registers on a tap among them, fed from the
+# arm that feeds rows 0 and 1; pclk to the APB block
 
 set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
@@ -97,20 +97,26 @@ foreach arm {low high} rows {{0 1} {2 3}} {
       [[dict get $slice_insts $slice] findITerm clk] connect $node_net
     }
     lappend tap_nets [clock_tap clock_tap_row_$row $node_net $spine_x [lindex $row_y $row] [dict get $branch_sinks row$row]]
-    if {$row == 0} {
-      set south_node $node_net
-    }
+  }
+  if {$arm eq "low"} {
+    set south_feed $arm_net
+    set south_feed_y $arm_y
   }
 }
 
-# The south end's registers hang on row 0's node, through a line down to
-# their tap at the port, so that their clock takes the same trunk as every
-# row and only a slice's insertion delay is made up by a delay chain, as in
-# the rows. Fed from the root, the south tap's delay chain of small buffers
-# stood in for the trunk too, and scaled apart from it between corners: the
-# branch was 63.6 ps ahead of the slices at FF and behind them at SS.
-set south_net [clock_line clock_south $south_node [lindex $row_y 0] [expr {$port_y + 4 * $dbu}]]
-lappend tap_nets [clock_tap clock_tap_south $south_net $spine_x [expr {$port_y + 2 * $dbu}] [dict get $branch_sinks south]]
+# The south end's registers hang on the low arm, as rows 0 and 1 do,
+# through a line down to a tap at the middle of their sinks: the same trunk
+# and arm as the rows, and a little early against the slices, so that the
+# balancing below closes the gap with a short delay chain. The row nodes
+# then drive only their slices and their own tap.
+set south_y 0.0
+foreach iterm [dict get $branch_sinks south] {
+  set box [[$iterm getInst] getBBox]
+  set south_y [expr {$south_y + ([$box yMin] + [$box yMax]) / 2.0}]
+}
+set south_y [expr {int($south_y / [llength [dict get $branch_sinks south]])}]
+set south_net [clock_line clock_south $south_feed $south_feed_y [expr {$south_y + 2 * $dbu}]]
+lappend tap_nets [clock_tap clock_tap_south $south_net $spine_x $south_y [dict get $branch_sinks south]]
 
 # Each tap, each gated net below a gate and pclk get a tree of their own.
 set gated_nets {}
@@ -124,12 +130,10 @@ clock_tree_synthesis -clk_nets [join [concat $tap_nets $gated_nets pclk]] \
   -sink_clustering_enable -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
   -repair_clock_nets -dont_use_dummy_load
 
-# The tree builder copies some clock gates and the south tap (clone_N_NAME).
-# The tap's copy is fed from ahead of the branch's delay chain, which
-# clocked a copied gate of the reducer about 400 ps early, and it missed
-# setup at its enable by 121 ps. A copied tap takes its original's input,
-# the buffers that fed only the copy go, and the trims below treat the copy
-# as part of its tap.
+# The tree builder may copy a tap (clone_N_NAME) and feed the copy from
+# ahead of the branch's delay chain. A copied tap takes its original's
+# input, the buffers that fed only the copy go, and the trims below treat
+# the copy as part of its tap.
 proc tap_copies {tap} {
   set copies {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -245,12 +249,11 @@ proc branch_sides {branch} {
 
 # The tree builder makes each gated net's tree apart from its tap's tree,
 # and splits each tap's tree into a part for the gates and a part for the
-# registers (the net named after the tap with _regs). A shallow gated tree
-# then reaches its registers up to about 100 ps before a deep one at the
-# fast corner. Within each branch, every part (a gate's registers, or the
-# registers on the tap itself) that is early against the branch's latest
-# part gets a delay chain ahead of its root, measured with one buffer first,
-# as the branches are below.
+# registers (the net named after the tap with _regs), so a shallow gated
+# tree reaches its registers before a deep one. Within each branch, every
+# part (a gate's registers, or the registers on the tap itself) that is
+# early against the branch's latest part gets a delay chain ahead of its
+# root, measured with one buffer first, as the branches are below.
 
 # The gate that a register hangs below, or "" for one on its tap's tree
 proc clock_gate_of {inst} {
@@ -422,3 +425,7 @@ dict for {branch mean} $means {
 }
 detailed_placement
 
+# The stage reads its constraints next, and the port budgets count from the
+# register nearest the mean clock arrival, measured as they are read: the
+# parasitics are estimated again on the legal placement first.
+estimate_parasitics -placement

@@ -1,18 +1,14 @@
 # tarberon_mce ECO edits on extracted parasitics
 
 # Repairs see estimates from the global routes for the nets that they change
-# and the extracted parasitics for every other net. The global router takes
-# its routes from the guides in the database. With placement estimates,
-# repair_timing stopped on buffering (RSZ-0074).
+# and the extracted parasitics for every other net; the global router takes
+# its routes from the guides in the database.
 estimate_parasitics -global_routing
 read_extracted_parasitics 6_2_route
 
 # The port budgets count from the spine registers' mean clock arrival, which
-# at_mean_arrival measures when the constraints are read. The stage read them
-# before any parasitics, so they are read again on the extracted ones, as
-# sign-off reads its constraints after its parasitics: on a trial tree of
-# run 10's inputs the reference chosen without parasitics moved a port path's
-# setup slack by 15.6 ps at SS against the one chosen with them.
+# at_mean_arrival measures when the constraints are read, so they are read
+# again on the extracted parasitics, as sign-off reads them.
 read_sdc $::flow_sdc
 global_route -start_incremental
 
@@ -64,7 +60,9 @@ if {[llength $port_loads] != 1 || ![string match BUF* [[[[lindex $port_loads 0] 
   insert_buffer -net test_mode -buffer_cell BUFx4_ASAP7_75t_L -buffer_name test_mode_port_buffer
 }
 
-repair_design
+# New nets are judged on global-route estimates, which the detailed routes
+# can exceed: repair leaves a margin on slew and capacitance.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_gate_cloning
 repair_timing -hold -hold_margin $eco_hold_margin
 

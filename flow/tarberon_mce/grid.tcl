@@ -18,9 +18,9 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.512 -pitch $m7_pitch
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
-# One cut a layer from the M2 rails to M7: with the full width of the strap,
-# each stack left a 0.51 um bar across 14 M3 tracks every 0.54 um under
-# every strap, where the router could not clear its last shorts.
+# One cut a layer from the M2 rails to M7: a stack of the strap's full width
+# leaves a 0.51 um bar across 14 M3 tracks under every strap, where the
+# router cannot clear its last shorts.
 add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.08 0.08} -max_columns 1
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}

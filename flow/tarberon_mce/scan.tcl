@@ -62,13 +62,10 @@ proc serpentine {insts band_dbu} {
 # net, so that the next branch samples the bit half a cycle later. Its name
 # extends the launching flop's, so that spine_branch gives it the flop's
 # branch when the clock tree sorts the sinks of clk. It stands beside the
-# launching flop or slice pin, inside its branch, so that its clock net stays
-# with that branch's other sinks: placed beside the receiver in another row,
-# it made the tree builder copy the launcher's clock gates and branch tap
-# into the rows and left a 352 um clock net over the slew limit. The hop into
-# the latch has a whole cycle and the hop out of it, to the receiver as a
-# data wire that placement buffers, half of one; the functional mode times
-# both, since the scan flops' checks on SI do not depend on scan enable.
+# launching flop or slice pin, so that its clock net stays with that
+# branch's other sinks. The hop into the latch has a whole cycle and the hop
+# out of it to the receiver half of one; the functional mode times both,
+# since the scan flops' checks on SI do not depend on scan enable.
 proc lockup_latch {launcher branch data receiver} {
   set block [ord::get_db_block]
   set name "[$launcher getName]_scan_lockup"

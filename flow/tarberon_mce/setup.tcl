@@ -63,14 +63,17 @@ set bump_pitch 43.2
 set place_density 0.72
 set scan_enable_port scan_en
 
-# Chain s runs through a share of the south end's clk flops, a share of row
-# s/2's spine clk flops and then the four chains of slice s, so that it
-# changes clock branch twice, each time through a lockup latch. Chain 8 holds
-# the pclk flops.
+# Chain s runs through a share of row s/2's spine clk flops and then the
+# four chains of slice s; chains 0 to 3 first take a share of the south
+# end's clk flops, which lie below row 1. Each change of clock branch goes
+# through a lockup latch, whose hop to the next branch has half a cycle, so
+# no chain hops from the south end to rows 2 and 3, 330 um away and more:
+# their chains start in their row. Chain 8 holds the pclk flops.
 set scan_plan {}
 for {set chain 0} {$chain < 8} {incr chain} {
+  set row [expr {$chain / 2}]
   lappend scan_plan [list "scan_in\[$chain\]" "scan_out\[$chain\]" clk [list "u_slice\[$chain\]"] \
-    [list south row[expr {$chain / 2}]]]
+    [expr {$row < 2 ? [list south row$row] : [list row$row]}]]
 }
 lappend scan_plan {scan_in[8] scan_out[8] pclk {} {}}
 set scan_band 10.8
@@ -94,8 +97,8 @@ set eco_edits 1
 set eco_hold_margin 10
 
 # final
-# Fill in every threshold flavour: with LVT fill alone, filler placement
-# stopped on a test copy (DPL-0050).
+# Fill in every threshold flavour, since filler placement with LVT fill
+# alone stops (DPL-0050).
 set fill_masters {}
 foreach flavour $kit_flavours {
   foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
