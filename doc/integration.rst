@@ -480,35 +480,35 @@ no chain mixes clocks. Shifting takes ``scan_en`` high and both clocks at
 ``test_mode`` holds every clock gate open. Every flop of the block is on a
 chain, the reset synchronizers included.
 
-Chain s of 0 to 7 takes a share of the south end's registers, then a share
-of row s/2's spine registers, then slice s's four chains in order, with a
-lockup latch at each of the two changes of branch. The slice's chains hold
-1,914, 1,914, 1,914 and 1,915 flops (7,657 in all, slice third build). The
-top's lengths come from the scan stitching at global placement of top run 9
-(its ``scan:`` lines).
+Chain s of 0 to 7 takes a share of row s/2's spine registers and then
+slice s's four chains in order. Chains 0 to 3 first take a share of the
+south end's registers, which lie below row 1, so that every change of
+branch is a short hop. A lockup latch sits at each change of branch. The
+slice's chains hold 1,914, 1,914, 1,914 and 1,915 flops (7,657 in all).
+The top's lengths come from the scan stitching at global placement of top
+run 11 (its ``scan:`` lines).
 
-=====  =====  ============  ============  ==========  ==========
-chain  clock  south end     row           slice       flops
-=====  =====  ============  ============  ==========  ==========
-0      clk    474           323 (row 0)   7,657       8,454
-1      clk    475           322 (row 0)   7,657       8,454
-2      clk    442           355 (row 1)   7,657       8,454
-3      clk    442           355 (row 1)   7,657       8,454
-4      clk    443           354 (row 2)   7,657       8,454
-5      clk    443           354 (row 2)   7,657       8,454
-6      clk    444           353 (row 3)   7,657       8,454
-7      clk    443           353 (row 3)   7,657       8,453
-8      pclk   97 (APB)      none          none        97
-=====  =====  ============  ============  ==========  ==========
+=====  =====  ============  ============  ==========  ==========  =======
+chain  clock  south end     row           slice       flops       latches
+=====  =====  ============  ============  ==========  ==========  =======
+0      clk    918           323 (row 0)   7,657       8,898       2
+1      clk    918           322 (row 0)   7,657       8,897       2
+2      clk    885           355 (row 1)   7,657       8,897       2
+3      clk    885           355 (row 1)   7,657       8,897       2
+4      clk    none          354 (row 2)   7,657       8,011       1
+5      clk    none          354 (row 2)   7,657       8,011       1
+6      clk    none          353 (row 3)   7,657       8,010       1
+7      clk    none          353 (row 3)   7,657       8,010       1
+8      pclk   97 (APB)      none          none        97          0
+=====  =====  ============  ============  ==========  ==========  =======
 
-Chains 0 to 7 also hold two lockup latches each, and chain 8 none. The
-latches are DLLx1 cells named after their launching flop with
+The latches are DLLx1 cells named after their launching flop with
 ``_scan_lockup``, clocked from the launching flop's clock net and placed
-beside the launching flop or slice pin (from run 10; beside the receiving
-flop or slice pin until run 9). Scan shift through every chain
-passed on the final netlists of the slice's fourth build and top run 9,
-and again on those of the rebuilt slice and top run 10
-(``make scan-shift``).
+beside the launching flop or slice pin. The hop out of a latch has half a
+cycle, which is why no chain runs from the south end to rows 2 and 3
+(330 um and more). Up to top run 10 every chain began at the south end,
+and that hop to row 3 missed setup by 61.3 ps at SS. Shifting the longest
+chain takes 8,898 cycles, 44.5 us at 200 MHz.
 
 What was not checked
 --------------------

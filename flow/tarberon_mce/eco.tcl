@@ -61,9 +61,13 @@ if {[llength $port_loads] != 1 || ![string match BUF* [[[[lindex $port_loads 0] 
 }
 
 # New nets are judged on global-route estimates, which the detailed routes
-# can exceed: repair leaves a margin on slew and capacitance.
+# can exceed: repair leaves a margin on slew, capacitance and setup, and
+# electrical repair runs again after the setup repair's changes. Setup
+# repair keeps the buffers that hold repair put on the input ports, whose
+# hold needs them at the fast corner.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_gate_cloning
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Nets named in the routing stage's last violations get new wires as well.
