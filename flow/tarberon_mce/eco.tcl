@@ -70,6 +70,72 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_gate_cloning -skip_b
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin $eco_hold_margin
 
+# Pins over the slew limit
+# A few nets keep far pins over the limit after repair_design, which judges
+# them by their driver. Their drivers take the next larger drive of their
+# family, twice at most.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc larger_master {master} {
+  if {![regexp {^(.+?)x(\d+)(p\d+)?(f?)_ASAP7_75t_(\w+)$} [$master getName] -> family drive fraction fast flavour]} {
+    return ""
+  }
+  set best ""
+  foreach lib [[ord::get_db] getLibs] {
+    foreach candidate [$lib getMasters] {
+      if {[regexp {^(.+?)x(\d+)(p\d+)?(f?)_ASAP7_75t_(\w+)$} [$candidate getName] -> other size part quick kind]
+          && $other eq $family && $kind eq $flavour && $part eq "" && $size > $drive
+          && ($best eq "" || $size < [lindex $best 0])} {
+        set best [list $size $candidate]
+      }
+    }
+  }
+  return [lindex $best 1]
+}
+
+for {set round 0} {$round < 2} {incr round} {
+  set drivers {}
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      puts "eco: $name over the slew limit is not found"
+      continue
+    }
+    if {[get_property $pin direction] eq "output"} {
+      set driver $pin
+    } else {
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    }
+    if {[llength $driver] == 1} {
+      dict set drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]] 1
+    }
+  }
+  if {![dict size $drivers]} {
+    break
+  }
+  foreach inst [dict keys $drivers] {
+    set name [$inst getName]
+    set larger [larger_master [$inst getMaster]]
+    if {$larger eq ""} {
+      puts "eco: $name ([[$inst getMaster] getName]) drives a pin over the slew limit and has no larger drive"
+      continue
+    }
+    puts "eco: $name [[$inst getMaster] getName] to [$larger getName] for slew"
+    $inst swapMaster $larger
+  }
+}
+
 # Nets named in the routing stage's last violations get new wires as well.
 if {[file exists $build/6_2_route_drc.rpt]} {
   set report [open $build/6_2_route_drc.rpt]
