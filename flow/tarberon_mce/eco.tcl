@@ -68,12 +68,12 @@ if {[llength $port_loads] != 1 || ![string match BUF* [[[[lindex $port_loads 0] 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_gate_cloning -skip_buffer_removal
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -hold -hold_margin $eco_hold_margin
 
-# Pins over the slew limit
-# A few nets keep far pins over the limit after repair_design, which judges
-# them by their driver. Their drivers take the next larger drive of their
-# family, twice at most.
+# Pins near the slew limit
+# A few long nets from small drivers end over the limit once routed, though
+# repair_design passed them on their estimates. Drivers of pins above 80%
+# of the limit take the next larger drive of their family, twice at most,
+# and the limit goes back to the Liberty's.
 proc slew_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -104,6 +104,7 @@ proc larger_master {master} {
   return [lindex $best 1]
 }
 
+set_max_transition 256 [current_design]
 for {set round 0} {$round < 2} {incr round} {
   set drivers {}
   foreach name [slew_violators] {
@@ -135,6 +136,8 @@ for {set round 0} {$round < 2} {incr round} {
     $inst swapMaster $larger
   }
 }
+set_max_transition 320 [current_design]
+repair_timing -hold -hold_margin $eco_hold_margin
 
 # Nets named in the routing stage's last violations get new wires as well.
 if {[file exists $build/6_2_route_drc.rpt]} {
