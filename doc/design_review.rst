@@ -309,7 +309,12 @@ levels were laid out again at that outline.
        latches stand beside their launching flops; sign-off passes the
        shift mode at every corner, and the functional mode's setup check
        on the scan inputs misses by 61.3 ps at one south-to-row-3 hop,
-       half a cycle over about 450 um (closure pass, run 10).
+       half a cycle over about 450 um (closure pass, run 10). From run 11
+       the chains of rows 2 and 3 start in their row and only chains 0 to
+       3 take the south end's registers, so every hop out of a latch is
+       short; sign-off then passes both modes at every corner, flat timing
+       passes the shift mode at both corners (hold +33.1 ps at SS,
+       +4.7 ps at FF) and the functional mode too (closure pass, run 11).
 
 Plan faults found on the routed top
 -----------------------------------
@@ -361,7 +366,14 @@ in the frozen-RTL pass. Both fixes are in "Floorplan and clocking".
        ahead of their slices), sign-off's clocks check passes, and hold
        passes at every corner; the check still fails at TT on the clock
        pin slew of ``u_slice[0]/clk`` (65.6 ps against 60), which row 0's
-       node now shares with the south branch (closure pass, run 10).
+       node now shares with the south branch (closure pass, run 10). In
+       run 11 the south tap hangs on the low arm beside rows 0 and 1 and
+       stands among its sinks; on its final database the south end is
+       9.0 ps ahead of the slices at SS and 4.2 ps at FF with a spread
+       of 39.8 ps, every row is 10.4 to 20.8 ps ahead of its slices, hold
+       passes at every corner in sign-off (+9.8 ps at FF) and in flat
+       timing (+8.4 ps at FF), and setup passes at SS (+11.4 ps; flat
+       +10.7 ps) (closure pass, run 11).
    * - 29
      - The plan put each row's crossbar stages beside that row's slice
        pins, but nothing held them there, and the placer drew all eight
@@ -393,4 +405,10 @@ in the frozen-RTL pass. Both fixes are in "Floorplan and clocking".
        parameter registers on the south branch. After run 10's ECO the
        crossbar's misses are 11 registers of row 0's bank port 1, within
        4.7 ps, and the dispatcher's parameters, now behind a gate of their
-       own, meet setup (closure pass, run 10).
+       own, meet setup (closure pass, run 10). In run 11 the cross-row
+       requests into row 3's bank ports are again the worst paths before
+       the ECO (-46.1 ps extracted); the ECO's setup repair with a 10 ps
+       margin closes them, and sign-off passes setup at every corner
+       (+11.4 ps at SS). The cross-row bus rule itself (M7 with repeaters
+       at most 100 um apart) is still not applied by the flow (closure
+       pass, run 11).

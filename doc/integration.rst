@@ -166,9 +166,9 @@ Clock
 ``clk`` enters at its south-edge pin (x = 155.984, M7), and a BUFx12f root
 buffer just inside it drives a trunk up the middle of the spine to a node
 at each row of slices. Each node drives its row's two slice clock pins and,
-through a tap of its own, that row's spine registers, and the south end's
-registers hang on a tap of their own at the root (see "Floorplan and
-clocking"). ``pclk`` (x = 171.468, M5) has a small tree of its own to the
+through a tap of its own, that row's spine registers. The south end's
+registers hang on the arm that feeds rows 0 and 1, through a line of
+three buffers down to a tap among them (see "Floorplan and clocking"). ``pclk`` (x = 171.468, M5) has a small tree of its own to the
 APB block.
 
 The slice's ``clk`` pin is on M6 at y = 94.288 on its east edge. Its
@@ -204,50 +204,30 @@ port's BUFx4 driver ahead of the pin and finds the mean clock arrival at
 47.15 ps is allowed, and the worst clock-pin slew is 45.5 ps at the
 typical corner against its 60 ps limit.
 
-At the top, the clock stage of top run 6 ends with these mean arrivals at
-the slow corner, on placement estimates. Each row's slices count as their
-clock pins' arrival plus the published insertion.
+On the final database of top run 11, extracted, the project's clock
+check reads these mean arrivals in the functional mode. Each row's slices
+count as their pins' arrival plus the published insertion (306.7 ps at
+the slow corner, 188.9 ps at the fast one and 231.7 ps at the typical one).
 
-==========  =====================  ==========================
-branch      spine registers (ps)   slices (ps)
-==========  =====================  ==========================
-south       762.3                  765.0 (all eight)
-row 0       765.7                  765.2
-row 1       772.6                  764.3
-row 2       769.2                  764.2
-row 3       776.5                  766.1
-==========  =====================  ==========================
+==========  ====================  ====================  ====================
+branch      slow: spine, slices   fast: spine, slices   typical: spine,
+            (ps)                  (ps)                  slices (ps)
+==========  ====================  ====================  ====================
+south       689.8, 698.8 (all)    444.1, 448.3 (all)    533.7, 539.1 (all)
+row 0       690.0, 705.2          436.1, 453.6          528.8, 544.8
+row 1       675.1, 692.4          422.2, 443.0          514.8, 533.4
+row 2       689.2, 701.7          434.2, 451.0          527.6, 542.1
+row 3       685.4, 695.8          431.1, 445.7          524.1, 536.3
+==========  ====================  ====================  ====================
 
-On the final database of top run 9, extracted, the project's clock check
-reads these mean arrivals (each row's slices as their pins' arrival plus
-the published insertion, 306.7 ps at the slow corner and 188.9 ps at the
-fast one):
+Every branch is within the check's 30 ps of its slices at every corner
+in both modes (4.2 to 20.8 ps ahead), each branch's registers spread at
+most 39.8 ps (the south end at the slow corner; limit 60 ps), and the
+eight slice pins spread 13.7 ps at the slow corner. The worst clock-pin
+slew at the typical corner is 52.9 ps, at ``u_slice[0]/clk`` (limit
+60 ps).
 
-==========  ==================  ==================  ==================
-branch      spine, slow (ps)    slices, slow (ps)   spine, fast (ps)
-==========  ==================  ==================  ==================
-south       685.9               705.4 (all eight)   389.1 (slices 452.7)
-row 0       697.6               714.5               440.2 (459.5)
-row 1       701.1               713.6               442.2 (459.7)
-row 2       676.1               690.3               422.5 (439.9)
-row 3       683.5               703.2               430.3 (451.9)
-==========  ==================  ==================  ==================
-
-Every row branch is within the check's 30 ps at every corner; the south
-branch is 63.6 ps ahead of the slices at the fast corner, and its
-registers spread 113.4 ps at the slow one, which is open. The eight slice
-pins spread 20.3 ps at the fast corner. Three clock pins on the south
-branch exceed sign-off's clock slew limit at the typical corner (371.8 ps
-against 60), which is open too. ``pclk``'s tree is not reported here.
-
-On the final database of top run 10 the south end's registers arrive
-729.4 ps at the slow corner against 718.1 ps for all eight slices, and
-470.9 against 461.8 ps at the fast one (within 30 ps at both, spread
-35.7 ps at the slow corner); each row's spine registers are 10.6 to
-20.0 ps ahead of its slices at both corners, and the slice pins spread
-22.2 ps at the slow corner and 19.6 ps at the fast one. Sign-off's clock
-checks pass at every corner; the project's check reads 65.6 ps of clock
-pin slew at ``u_slice[0]/clk`` at the typical corner (limit 60 ps).
+Sign-off's clock checks pass on the same database at every corner.
 
 The block expects this of the die's clock:
 
@@ -259,9 +239,12 @@ The block expects this of the die's clock:
   registers, not from the clock pin. The die's tree should therefore treat
   the ``clk`` pin like a macro clock pin whose insertion delay is that mean
   arrival, and clock the die's registers on the job and result paths at
-  that time. On top run 9's final database the registers' mean arrivals
-  by branch lie between 676 and 715 ps at the slow corner (table above). The APB paths count from ``pclk``'s mean arrival
-  in the same way, and no run at this outline has reported that figure.
+  that time. On top run 11's final database the registers' mean arrival
+  is 687.6 ps at the slow corner, 438.3 ps at the fast one and 529.4 ps
+  at the typical one, and by branch between 675 and 690 ps at the slow
+  corner (table above). The APB paths count from ``pclk``'s mean arrival in
+  the same way: 117.4 ps at the slow corner, 68.8 ps at the fast one and
+  86.4 ps at the typical one (run 11).
 - ``pclk`` at 10 ns, asynchronous to ``clk``, and at 5 ns in the shift mode.
   No phase relation between the two clocks is assumed.
 
@@ -508,22 +491,21 @@ beside the launching flop or slice pin. The hop out of a latch has half a
 cycle, which is why no chain runs from the south end to rows 2 and 3
 (330 um and more). Up to top run 10 every chain began at the south end,
 and that hop to row 3 missed setup by 61.3 ps at SS. Shifting the longest
-chain takes 8,898 cycles, 44.5 us at 200 MHz.
+chain takes 8,898 cycles, 44.5 us at 200 MHz. Scan shift through every
+chain passed on the final netlists of the slice and of top run 11
+(``make scan-shift-top``: 0 wrong or unknown bits after the flush on every
+chain).
 
 What was not checked
 --------------------
 
-- At the top, at the frozen outline: detailed routing, the ECO and final
-  stages, extracted timing in both modes, the clock tree as routed, IR drop,
-  power, slew and capacitance, DRC and the whole sign-off run.
-- Flat timing across both levels, the project's clock check on the routed
-  top, and scan shift through every chain on the final netlists.
 - ``make signoff`` from a clean checkout, end to end. Its stages and checks
   have been run one by one.
-- Two of the project's own checks fail on the slice: the clock check, on
-  the spread described under "Clock", and the wire check of its ECO,
-  because the detailed router changed the wires of 5 nets beside the 42
-  that the ECO released.
+- Two of the project's own checks fail: the clock check on the slice, on
+  the spread described under "Clock", and the wire check of the ECO at
+  both levels, because the detailed router changed the wires of 5 nets
+  beside the 42 that the ECO released at the slice, and of 188 beside 814
+  at the top (run 11).
 - The slice's DRC ran on 48 of its 240 windows. Its equivalence proofs hold
   with ``scan_en`` low only, and 122 of the 23,804 compare points of its
   register comparison with the RTL rest on random simulation, not proof.

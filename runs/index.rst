@@ -240,6 +240,16 @@ an estimate. Area is standard-cell area without fill, decap and taps.
      - 0 at global routing
      - 0 router violations
      - 6,366 (final)
+   * - :doc:`closure_pass`
+     - 69d2aab to b75a29d (flow), 373a256 (RTL), run 11
+     - ``tarberon_mce``
+     - south tap on the low arm among its sinks, chains of rows 2 and 3 without the south end; routed (0 violations, 36 min, 26.1 GB); ECO three times (11a: hold miss at a job port after setup repair took its buffers; 11b: setup margin, buffers kept; 11c: drivers near the slew limit upsized); whole ``signoff run --record``: SIGNOFF PASS (29); flat timing passes both modes at both corners
+     - -44.7 at global routing, -46.1 extracted, +11.4 after the ECO (sign-off)
+     - 0 after the ECO
+     - +9.8 (FF) after the ECO; flat +8.4
+     - 0 at global routing
+     - 0 router violations
+     - 6,378 (final)
 
 Pictures of the placed and routed levels are in ``runs/images``: placement
 pictures come from the placement stage, pictures of a streamed layout from

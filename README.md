@@ -9,48 +9,46 @@ crossbar to the shared Sobol direction table. It is built in ASAP7 at
 1.06 GHz (943 ps) and is signed off at two levels, `mce_slice` and the top
 `tarberon_mce`.
 
-![block routed in run 10, slices and spine, M3 to M6](runs/images/tarberon_mce_routed_tenth.png)
+![block routed in run 11, slices and spine, M3 to M6](runs/images/tarberon_mce_routed_eleventh.png)
 
-**Status: not signed off.** Both levels are laid out at the frozen outline
-(slice 140.4 x 155.52 um, block 323.04 x 641.28 um, the specification's
-"RTL freeze and the outline"). The slice, rebuilt in this pass from the
-inputs of its fourth build (RTL of bbeef1c, flow of 8b72172) with the same
-figures, is signed off: its whole `signoff run` ended in `SIGNOFF PASS`
-(29 checks, setup +12.2 ps, hold +10.2 ps). The top's tenth run (RTL and
-flow of 373a256, on that slice) is routed with no violation, through the
-ECO stage and streamed; after the ECO it misses setup at SS by 61.3 ps at
-one endpoint, a scan hop from the south end to row 3 timed in the
-functional mode, and by at most 4.7 ps at 13 more (14 of 14,047
-endpoints); hold passes at every corner. Its whole sign-off run
-(`signoff run signoff/tarberon_mce.toml -j 12 --record`, 60 minutes)
-ended in `SIGNOFF FAIL tarberon_mce (not signed off): 26 passed; failed:
-clocks; open: slack, electrical`. drc (429 windows, 3,419 s), lvs, IR drop,
-equiv, rtl, gatesim, crossings, structure, constrained, power and mutants
-passed; clocks failed only because its pending row from run 9 had nothing
-left under it (the south branch's clock slew is gone); the row was
-removed, and `signoff run --only lock,clocks` then passed clocks (16 of
-16 items); slack and electrical (3 pins 0.006 to 0.02 ns over the slew
-limit) stay open (run record: [runs/closure_pass.rst](runs/closure_pass.rst), "The top,
-run 10"). Every open item is in `signoff/pending` with its figure and
-cause. The slice's figures come from its whole sign-off run on the
-rebuilt database; the top's from run 10's stage logs and sign-off run;
-bench, coverage and mutant figures from the function runs of CI on commit
-111b157 and, for the top, the sign-off runs on 373a256.
+**Status: both levels pass sign-off; two of the project's checks fail and
+the release is not made.** Both levels are laid out at the
+frozen outline (slice 140.4 x 155.52 um, block 323.04 x 641.28 um, the
+specification's "RTL freeze and the outline"). The slice, rebuilt from the
+inputs of its fourth build (RTL of bbeef1c, flow of 8b72172), is signed
+off: its whole `signoff run` ended in `SIGNOFF PASS` (29 checks, setup
++12.2 ps, hold +10.2 ps). The top's eleventh run (RTL of 373a256, flow of
+b75a29d, on that slice) is routed with no violation, through the ECO
+stage and streamed, and meets setup and hold in both modes at every
+corner in sign-off: +11.4 ps setup at SS and +9.8 ps hold at FF in the
+functional mode. Its whole sign-off run (`signoff run
+signoff/tarberon_mce.toml -j 9 --record`, 76 minutes) ended in `SIGNOFF
+PASS tarberon_mce: 29 passed`, and flat timing across both levels passes
+in both modes at both corners. The project's own checks still fail in two
+places (the slice's clock spread and the ECO wire check at both levels),
+`make signoff` has not been run end to end from a clean checkout, and
+release 1.0 is not made (run records:
+[runs/closure_pass.rst](runs/closure_pass.rst), "The top, run 11"). Every
+open item is in `signoff/pending` with its figure and cause. The slice's
+figures come from its whole sign-off run on the rebuilt database; the
+top's from run 11's stage logs and its whole sign-off run on commit
+8b313d1; bench, coverage and mutant figures from the function runs of CI
+on commit 111b157 and, for the top, that sign-off run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 943 ps at SS, 0.63 V, 100 C, 5% OCV | slice, sign-off: +12.2 ps; top run 10: -49.6 ps routed and extracted, -61.3 ps after the ECO (14 endpoints, 13 of them within 4.7 ps); top run 9: -23.3 ps after the ECO (81 endpoints); flat, run 10: -63.5 ps (functional mode, 17 endpoints, all in the top) | runs/closure_pass.rst |
-| hold | met at every corner | slice, sign-off: +10.2 ps at FF; top run 10: +6.3 ps at FF routed and extracted, +9.6 ps after the ECO, sign-off passes hold at every corner in both modes; flat, run 10: +8.9 ps at FF (functional mode), +4.5 ps in shift | runs/closure_pass.rst |
+| core clock, setup | 943 ps at SS, 0.63 V, 100 C, 5% OCV | slice, sign-off: +12.2 ps; top run 11, sign-off: +11.4 ps (functional mode at SS; -46.1 ps routed and extracted before the ECO); flat, run 11: +10.7 ps (functional mode at SS) | runs/closure_pass.rst |
+| hold | met at every corner | slice, sign-off: +10.2 ps at FF; top run 11, sign-off: +9.8 ps at FF, met at every corner in both modes; flat, run 11: +8.4 ps at FF (functional mode), +4.7 ps in shift | runs/closure_pass.rst |
 | sustained rate | 1 path step a cycle (8 slices) | 1000 path steps per kilocycle | top bench `workload` |
 | direction-table read latency | at most 8 cycles, equal for every bank | 8 to 8 cycles, all 64 slice and bank pairs | top bench `latency` |
 | slice size | about 26,000 cells, 6 macros | 59,365 cells synthesized, 65,500 routed (without fill and taps), 6 macros | slice sign-off |
-| top size (spine) | about 17,000 cells | 34,470 synthesized, 38,889 routed (without fill and taps) | top run 10, `check_targets.tcl` |
+| top size (spine) | about 17,000 cells | 34,470 synthesized, 38,851 routed (without fill and taps) | top run 11, `check_targets.tcl` |
 | slice utilization | 56% routed | 55.91% routed (bounds 54% to 58%) | `check_targets.tcl` |
 | block outline | height 1.9 to 2.1 times the width, under 210,000 um2 | 323.04 x 641.28 um, 1.99, 207,159 um2 | floorplan check |
-| SLVT share | at most 32% | 1.62% (slice, routed), 0.39% (top, run 10 routed) | `check_targets.tcl` |
-| static IR drop | 0.3% slice, 1.7% top | slice: 0.15% (VDD) and 0.14% (VSS) at 42.8 mW; top run 10: 1.57% (VDD) and 1.62% (VSS) at 349.7 mW, fed at the 180 bump points on M9, each slice at its own run's 42.81 mW; top run 6 with the former mesh: 4.10% | slice sign-off; top run 10 sign-off `ir` |
-| coverage | 90% of lines and branches | top 99.18% and 98.77%, slice 99.53% and 99.53% | CI on 111b157 |
-| mutants | 26 of 30 and 14 of 20 | top 27 and 18, slice 27 and 19 | CI on 111b157 |
+| SLVT share | at most 32% | 1.62% (slice, routed), 0.52% (top, run 11 routed) | `check_targets.tcl` |
+| static IR drop | 0.3% slice, 1.7% top | slice: 0.15% (VDD) and 0.14% (VSS) at 42.8 mW; top run 11: 1.57% (VDD) and 1.62% (VSS) at 349.7 mW, fed at the 180 bump points on M9, each slice at its own run's 42.81 mW | slice sign-off; top run 11 sign-off `ir` |
+| coverage | 90% of lines and branches | top 99.19% and 98.78% (run 11 sign-off), slice 99.53% and 99.53% (CI on 111b157) | sign-off, CI |
+| mutants | 26 of 30 and 14 of 20 | top 27 and 18 (run 11 sign-off), slice 27 and 19 (CI on 111b157) | sign-off, CI |
 
 ## Layout of the repository
 
@@ -116,40 +114,33 @@ nets released and routed in one attempt), and its whole sign-off run,
 lvs, the register comparison with the RTL, gatesim, power, clocks,
 mutants). The top places in fences by row with the row-node clock tree and
 scan chains ordered by branch, each lockup latch beside its launching
-flop; run 10 routes it with no violation in seven router iterations (the
-grid's M2-to-M7 via stacks have one cut a layer since run 9), and on its
-final database sign-off's clocks, structure, crossings, constrained,
-gatesim, rtl, equiv, sdc, drc, lvs, routing, power and IR drop (1.57% on
-VDD and 1.62% on VSS, limit 1.7%) pass, and so does the project's clock
-check of every branch's arrival and spread at every corner.
+flop; run 11 routes it with no violation and, after the ECO stage, meets
+setup and hold in both modes at every corner in sign-off (+11.4 ps setup
+at SS, +9.8 ps hold at FF) and in flat timing across both levels (every
+slice copy with its own SPEF: +10.7 ps setup at SS, +8.4 ps hold at FF).
+Its whole sign-off run on the final database ends in `SIGNOFF PASS`
+(drc on 429 windows in 4,412 s, lvs, IR drop 1.57% on VDD and 1.62% on
+VSS against 1.7%, equiv, rtl, gatesim, crossings, power, mutants), and
+the project's clock check passes
+every branch of the top at every corner in both modes (the south end 9.0
+ps ahead of the slices at SS, clock-pin slew 52.9 ps at TT). Scan shift
+passes through every chain of both final netlists.
 The top bench resets each domain alone and both together at every cycle of
 a table access through the APB crossing (part `reset_crossing`).
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- The top of run 10 misses setup by 61.3 ps at SS after the ECO stage at
-  one endpoint, and by at most 4.7 ps at 13 more (row 0's bank port 1 and
-  two dispatcher word bits). The worst is the scan hop from the lockup
-  latch `u_reduce.beat_word[912]$_DFFE_PP__scan_lockup`, which now stands
-  at the south end beside its launching flop, to a row 3 register's scan
-  input: about 450 um of wire in half a cycle, timed in the functional
-  mode since a scan flop's check on SI does not depend on scan enable, and
-  launched by the south branch, whose tap now hangs on row 0's node and
-  reaches its registers after the rows'. Flat timing gives -63.5 ps in the
-  functional mode at SS (17 endpoints, all in the top).
-- Three pins of run 10 exceed the slew limit at SS by 0.006 to 0.02 ns, on
-  two nets whose wires the ECO's routing made longer than its estimate.
-- The project's clock check fails the top at TT only: the clock-pin slew
-  at `u_slice[0]/clk` is 65.6 ps against 60, since row 0's node also feeds
-  the south branch now. Every branch's arrival and spread passes at every
-  corner (the south end 11.4 ps after the slices at SS, 113.4 ps of spread
-  in run 9 down to 35.7 ps).
 - The project's clock check fails on the slice: its registers' clock
-  arrivals span 118.7 ps at SS against the check's 60 ps, since the six
-  SRAMs are clocked by their own gates apart from the flops' tree.
+  arrivals span 118.7 ps at SS against the check's 60 ps. The six SRAMs
+  are clocked about 90 ps ahead of the flops, since their gates were
+  ICGx1 while the tree was built and balanced and repair made them ICGx4
+  afterwards, and the flops alone span about 64 ps between the tree's
+  gated parts. A slice tree that sizes those gates first and balances the
+  gated parts reads 47.3 ps at SS on placement estimates in a separate
+  build; it is not yet committed, routed or signed off.
 - The project's ECO wire check fails at both levels: the router changed
   the wires of 5 nets beside the 42 that the ECO released at the slice, and
-  of 62 beside 201 at the top (run 10).
+  of 188 beside 814 at the top (run 11).
 - Surviving mutants (four at the slice, five at the top) have no test: each
   was argued invisible at its level's ports, with simulation evidence, and
   two of the top's were proved equivalent.
@@ -159,4 +150,5 @@ Open, each in `signoff/pending` with its figure and cause:
   before the slices answer (the reset follows the write up the spine one
   register behind it, so the write still lands). The reset sweep checks
   for a landed write and for no replay have not been seen to fail.
-- `make signoff` from a clean checkout has not been run end to end.
+- `make signoff` from a clean checkout has not been run end to end, and
+  release 1.0 has not been made.
