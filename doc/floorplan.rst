@@ -107,11 +107,12 @@ Each node drives its row's two slice clock pins and, through a tap buffer of
 its own, that row's spine registers and clock gates. A path between a row's
 spine registers and its slices therefore shares every buffer above the node,
 and sees little OCV or drift between corners. The south end's registers hang
-on a tap of their own at the port, fed from row 0's node by one more
-trunk buffer, so that their clock takes the same trunk as the rows' and a
-chain of small buffers makes up only the slices' insertion delay (fed from
-the root in run 9, that chain stood in for the trunk too, and the branch
-was 63.6 ps ahead of the slices at FF). The trunk's buffers (BUFx12f) stand at
+on the low arm, beside the nodes of rows 0 and 1, through a line of three
+trunk buffers down to a tap among them, so that their clock takes the same
+trunk and arm as the rows' and a short chain of small buffers closes the
+last gap to the slices' insertion delay (fed from the root, that chain
+stood in for the trunk too and scaled apart from it between corners; fed
+from row 0's node, the branch came out after the slices). The trunk's buffers (BUFx12f) stand at
 most 45 um apart (``h_tree_hop``), so its delay is mostly in cells and
 scales with the corner as the slices' own trees do. Below each tap and each
 clock gate the tree builder makes an ordinary tree. The slice pins are kept
@@ -185,9 +186,11 @@ load enable on the registers takes the gate's place. Each row's spine registers 
 row's registered reset, and buses between rows run on M7 with repeaters at
 most about 100 um apart.
 
-Scan chains are ordered by branch: the south end's registers first, then
-each row's spine registers ahead of that row's slices. A lockup latch stands
-wherever a chain changes branch, beside the launching flop or slice pin and
-on its clock net, so that the latch's clock stays inside the launching
-branch and the hop to the next branch is a data wire, and hold is repaired in the shift mode as
-well as the functional one.
+Scan chains are ordered by branch: each row's spine registers ahead of
+that row's slices, and for the chains of rows 0 and 1 the south end's
+registers first. A lockup latch stands wherever a chain changes branch,
+beside the launching flop or slice pin and on its clock net, so that the
+latch's clock stays inside the launching branch and the hop to the next
+branch is a data wire with half a cycle. The chains of rows 2 and 3 take
+no south-end registers, since that hop would run 330 um and more. Hold is
+repaired in the shift mode as well as the functional one.
