@@ -13,17 +13,13 @@ frozen outline"). The slice is signed off. Its whole sign-off run on the
 build of the section "The slice, fourth build" ended in ``SIGNOFF PASS``
 (29 checks); slice figures named "slice third build" come from the build
 before it, which had the same netlist, outline and ports and passed the
-same sign-off. The top's ninth run, named "top run 9", is routed, through
-the ECO stage and streamed with the present RTL and mesh, and its whole
-sign-off run ended with setup and the south branch's clock slew open (see
-the README). Figures named "top run 6" come from a routed top of an earlier
-spine RTL and mesh. The top's tenth run, named "top run 10" (the run record,
-section "The top, run 10"), is the newest: routed and through the ECO stage
-with the lockup latches beside their launching flops, the south tap on row
-0's node and the dispatcher's parameters behind their own gate; its
-sign-off run leaves setup (one scan hop, -61.3 ps) and three slew pins
-open. Where a figure below names run 9, run 10's is given beside it where
-it was measured.
+same sign-off. The top's eleventh run, named "top run 11" (the run
+record, section "The top, run 11"), is the newest and is signed off: it is
+routed, through the ECO stage and streamed with the present RTL and mesh
+on that slice, and its whole sign-off run ended in ``SIGNOFF PASS`` (29
+checks). Figures named "top run 9" or "top run 10" come from the earlier
+routed tops of the same RTL and outline, and "top run 6" from a routed top
+of an earlier spine RTL and mesh.
 
 Outline and origin
 ------------------
@@ -361,13 +357,12 @@ delay to every arc. In the slice third build every budget was met in both
 modes, the tightest output being ``bks_data[2]`` at +38.9 ps (setup, slow
 corner).
 
-On the final database of top run 9 sign-off's setup misses by 23.3 ps at
-the slow corner, at 81 endpoints inside the spine (65 of them the
-dispatcher's parameter registers), all of them registers inside the
-spine; no output port is among them. Flat timing misses hold at the fast corner by 10.6 ps on the
-reducer's result ports (``res_data``), which sign-off's hold passes, so
-the result port budgets at the fast corner are to be read with that
-margin until it is traced.
+On the final database of top run 11 sign-off meets every port budget in
+both modes at every corner (setup +11.4 ps and hold +9.8 ps over the whole
+block, the ports included), and flat timing across both levels, with the
+budgets counted from the reference register that the top alone chooses,
+meets setup and hold in both modes at both corners (hold +8.4 ps at the
+fast corner in the functional mode).
 
 Supply and IR drop
 ------------------
@@ -413,9 +408,8 @@ level  share  figure                                        run
 slice  0.3%   0.15% (1.06 mV) on VDD, 0.14% (0.99 mV) on    slice third build
               VSS, at 42.8 mW, fed over its 29 M6 pins of
               each net
-top    1.7%   1.57% (11.0 mV) on VDD, 1.62% (11.4 mV) on    top run 9; top run 10
-              VSS, at 350 mW, fed at the 180 bump points;   gives the same drops
-                                                            at 349.7 mW
+top    1.7%   1.57% (11.0 mV) on VDD, 1.62% (11.4 mV) on    top run 11 (runs 9
+              VSS, at 349.7 mW, fed at the 180 bump points  and 10 gave the same)
 =====  =====  ============================================  ======================
 
 The top's sign-off counts each slice at its own run's power, 42.8 mW,
@@ -435,10 +429,10 @@ part                            power      run
 ==============================  =========  ===================================
 one slice                       42.8 mW    slice third build, on the slice
                                            bench's workload
-the spine                       7.2 mW     top run 9 (the block's 349.8 mW
+the spine                       7.2 mW     top run 11 (the block's 349.7 mW
                                            less eight slices at 42.81 mW)
 eight slices, by addition       342.5 mW   the spine's share not included
-the block                       349.8 mW   top run 9, sign-off's power check,
+the block                       349.7 mW   top run 11, sign-off's power check,
                                            each slice at its own run's power
 ==============================  =========  ===================================
 
