@@ -95,7 +95,9 @@ with an empty HOME passed all 17 steps in 32 minutes on 6 threads, beside
 the top's sign-off run at 14 threads; one from commit 111b157 passed in 30
 minutes on 6 threads on an otherwise idle machine. The longest step is the
 top's function run with mutants. The last run on all 15 threads, from a
-clean clone of commit b07c5cb, took about 19 minutes. The top's floorplan check needs
+clean clone of commit ad18d67 with an empty HOME, passed all 17 steps in
+22 minutes beside a slice build at 3 threads (about 19 minutes alone on
+commit b07c5cb). The top's floorplan check needs
 the top placed, which would bring CI to about 30 minutes, so it runs only
 with `CI_TOP_PLACE=1`.
 
