@@ -11,10 +11,10 @@ set_propagated_clock [all_clocks]
 detailed_placement
 
 # Port budgets count from the mean clock arrival, which the tree has just
-# set, so the constraints are read again.
+# set, so the constraints are read again, on the placement's parasitics.
 set ::clock_tree_built 1
-read_sdc $flow_sdc
 estimate_parasitics -placement
+read_sdc $flow_sdc
 report_clock_skew
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -69,7 +69,10 @@ foreach {layers adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layers $adjustment
 }
 
+# Port budgets count from the mean clock arrival, measured as the
+# constraints are read, so they are read again on the extracted parasitics.
 read_extracted_parasitics 6_2_route
+read_sdc $::flow_sdc
 report_eco_figures before
 
 if {!$eco_edits} {

@@ -43,7 +43,6 @@ save_stage 7_eco
 # Timing views are read only now, to keep them out of the router's memory.
 set ::clock_tree_built 1
 read_corner_libs {slow fast}
-read_sdc $::flow_sdc
 source $kit_rc_file
 
 # Extraction after the database is saved, and its SPEF read back, since
@@ -53,6 +52,7 @@ write_spef $build/7_eco.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build/7_eco.spef
 }
+read_sdc $::flow_sdc
 
 # after figures
 foreach corner {slow fast} {

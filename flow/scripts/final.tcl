@@ -37,6 +37,7 @@ foreach corner {fast typical} {
 foreach corner {slow fast typical} {
   read_spef -corner $corner $build/final_$corner.spef
 }
+read_sdc $::flow_sdc
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 record_stage final

@@ -23,8 +23,10 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $build/6_1_grt_congestion.rpt -verbose
 
-# electrical and timing repair on the global routes
+# electrical and timing repair on the global routes, with the port budgets'
+# reference chosen on them
 estimate_parasitics -global_routing
+read_sdc $::flow_sdc
 repair_design
 global_route -start_incremental
 detailed_placement

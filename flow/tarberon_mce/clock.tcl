@@ -424,8 +424,3 @@ dict for {branch mean} $means {
   puts [format "clock: %s mean arrival %.1f ps" $branch $mean]
 }
 detailed_placement
-
-# The stage reads its constraints next, and the port budgets count from the
-# register nearest the mean clock arrival, measured as they are read: the
-# parasitics are estimated again on the legal placement first.
-estimate_parasitics -placement

@@ -5,11 +5,6 @@
 # its routes from the guides in the database.
 estimate_parasitics -global_routing
 read_extracted_parasitics 6_2_route
-
-# The port budgets count from the spine registers' mean clock arrival, which
-# at_mean_arrival measures when the constraints are read, so they are read
-# again on the extracted parasitics, as sign-off reads them.
-read_sdc $::flow_sdc
 global_route -start_incremental
 
 # Copies of cells (clone_N_NAME) whose input has no net, or a net that
