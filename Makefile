@@ -56,11 +56,13 @@ $(KIT_LIBS)/.unpacked:
 # setup.tcl and the stage's own section, its scripts and the key of the stage
 # before (for the floorplan, the netlist itself). Keys are rewritten only when
 # that hash changes, so a stage reruns when the content of its inputs changes,
-# whatever the file dates: other files a recipe reads are order-only.
+# whatever the file dates: other files a recipe reads are order-only. Built
+# files among the inputs (the slice's views and GDS at the top) are made
+# before the key is taken, so that a clean build keys on their content.
 setup_section = awk -v want="$(2)" '/^\# (synthesis|floorplan|power grid|placement|clock tree|routing|eco|final)/ {section = $$0} section == "" || index(section, "\# " want) == 1' flow/$(1)/setup.tcl
 
 define stage_key
-$(BUILD)/$(1)/$(2).key: $(4) FORCE
+$(BUILD)/$(1)/$(2).key: $(4) $(filter $(BUILD)/%,$(5)) FORCE
 	@mkdir -p $$(@D)
 	@{ $$(call setup_section,$(1),$(3)); cat $(5) $(4); } | sha256sum > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
