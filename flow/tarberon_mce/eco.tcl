@@ -100,6 +100,7 @@ proc larger_master {master} {
 }
 
 set_max_transition 256 [current_design]
+set block_nets {}
 for {set round 0} {$round < 2} {incr round} {
   set drivers {}
   foreach name [slew_violators] {
@@ -113,8 +114,14 @@ for {set round 0} {$round < 2} {incr round} {
     } else {
       set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     }
-    if {[llength $driver] == 1} {
-      dict set drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]] 1
+    if {[llength $driver] != 1} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+    if {[[$inst getMaster] isBlock]} {
+      dict set block_nets [get_nets -of_objects $driver] $driver
+    } else {
+      dict set drivers $inst 1
     }
   }
   if {![dict size $drivers]} {
@@ -130,6 +137,51 @@ for {set round 0} {$round < 2} {incr round} {
     puts "eco: $name [[$inst getMaster] getName] to [$larger getName] for slew"
     $inst swapMaster $larger
   }
+}
+
+# A slice output cannot be resized, so a buffer beside the slice pin drives
+# the wire instead. The buffer is made by hand, since insert_buffer
+# legalizes the whole design on every call and moves cells that keep their
+# wires otherwise.
+set count 0
+dict for {net pin} $block_nets {
+  set iterm [sta::sta_to_db_pin $pin]
+  set input [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  set output [odb::dbNet_create $block slice_output_net_$count]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] slice_output_buffer_$count]
+  foreach load [$input getITerms] {
+    if {[$load getInst] ne [$iterm getInst]} {
+      $load disconnect
+      $load connect $output
+    }
+  }
+  foreach port [$input getBTerms] {
+    $port disconnect
+    $port connect $output
+  }
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "eco: [get_full_name $pin] drives a pin over the slew limit, buffered beside it"
+  incr count
+}
+
+# The new buffers take legal sites before hold repair, with every cell that
+# the repairs left alone held where it is.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
 }
 set_max_transition 320 [current_design]
 repair_timing -hold -hold_margin $eco_hold_margin
