@@ -278,8 +278,10 @@ levels were laid out again at that outline.
        at most about 100 um apart.
      - Top setup at SS and hold at FF in sign-off on the routed, extracted
        top, and the clock-tree check per row branch
-       (``make check-clock-tree``). Both runs on the routed top at the
-       frozen outline are open. On the changed spine RTL the bench passes
+       (``make check-clock-tree``). On the routed tops of runs 11 and 12
+       at the frozen outline sign-off passes setup at SS and hold at FF
+       (run 12: +2.5 ps and +7.7 ps) and the clock check passes every row
+       branch (closure pass, run 11; record of run 12). On the changed spine RTL the bench passes
        with every bank at 8 cycles and 1000 path steps per kilocycle, and
        ``make xprop`` passes. At global routing of the fenced top no path
        into a gate enable from another row is among the misses; one from
@@ -315,6 +317,10 @@ levels were laid out again at that outline.
        short; sign-off then passes both modes at every corner, flat timing
        passes the shift mode at both corners (hold +33.1 ps at SS,
        +4.7 ps at FF) and the functional mode too (closure pass, run 11).
+       Run 12 rebuilds both levels from a clean checkout: sign-off passes
+       both modes at every corner, flat timing passes the shift mode (hold
+       +37.0 ps at SS, +5.6 ps at FF), and scan shift passes every chain
+       of both final netlists (record of run 12).
 
 Plan faults found on the routed top
 -----------------------------------
@@ -373,7 +379,11 @@ in the frozen-RTL pass. Both fixes are in "Floorplan and clocking".
        of 39.8 ps, every row is 10.4 to 20.8 ps ahead of its slices, hold
        passes at every corner in sign-off (+9.8 ps at FF) and in flat
        timing (+8.4 ps at FF), and setup passes at SS (+11.4 ps; flat
-       +10.7 ps) (closure pass, run 11).
+       +10.7 ps) (closure pass, run 11). In run 12 the slice's own tree is
+       balanced (published insertion 360.8 ps at SS, 306.4 ps before);
+       every row is 15.9 to 22.9 ps ahead of its slices and the south end
+       14.4 ps at SS, hold passes at FF in sign-off (+7.7 ps) and in flat
+       timing (+5.6 ps), and setup passes at SS (+2.5 ps) (record of run 12).
    * - 29
      - The plan put each row's crossbar stages beside that row's slice
        pins, but nothing held them there, and the placer drew all eight
@@ -411,4 +421,5 @@ in the frozen-RTL pass. Both fixes are in "Floorplan and clocking".
        margin closes them, and sign-off passes setup at every corner
        (+11.4 ps at SS). The cross-row bus rule itself (M7 with repeaters
        at most 100 um apart) is still not applied by the flow (closure
-       pass, run 11).
+       pass, run 11). In run 12 the ECO stage takes setup from -45.6 ps
+       extracted to +2.5 ps (record of run 12).

@@ -94,10 +94,21 @@ estimated on M5, where they are routed, because the platform's average
 clock wire is almost three times as resistive and would make the builder
 choose long chains. The tree uses LVT buffers from x4 to x12.
 
-The ECO stage swaps the six SRAM gates for ICGx4 to meet the clock slew
-limit, and the SRAMs are then clocked well ahead of the flops. On the
-signed-off slice the clock pins span 118.5 ps at the slow corner, against
-about 64 ps for the flops alone ("Integration notes", under "Clock",
+Each SRAM's gate drives the macro's clock pin alone, a load that an ICGx1
+takes about 140 ps to drive. The six gates are therefore made ICGx4 before
+the tree is built, so the tree is balanced with the gate that the clock
+slew limit needs. The tree builder makes each gated net's tree apart from
+the rest, and a shallow gated tree reaches its registers ahead of the deep
+ones. After the tree we give every gate whose registers are early at the
+slow corner against the latest gated part a chain of BUFx4 ahead of its
+clock pin, one buffer first to measure its delay in place and then the
+rest, in up to four rounds. A register that the builder hangs 25 ps or
+more ahead of the mean gets one buffer of its own. On the final slice of
+run 12 (``make signoff`` from a clean checkout) the 7,663 register clock
+pins span 44.7 ps at the slow corner, 29.3 ps at the fast and 31.9 ps at
+the typical, in both modes, against the clock check's 60 ps. Before these two
+steps the SRAMs were clocked about 90 ps ahead of the flops and the span
+was 118.7 ps at the slow corner ("Integration notes", under "Clock",
 gives each corner).
 
 At the top (``flow/tarberon_mce/clock.tcl``) ``clk`` runs from the port up

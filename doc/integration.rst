@@ -7,19 +7,15 @@ it. All of its signal ports leave at the south end of the spine, its supply
 comes in on an M9 mesh, and it runs on two clocks, ``clk`` at 943 ps and
 ``pclk`` at 10 ns. What the ports do is given in "Tarberon-MCE interface".
 
-Both levels are laid out at the frozen outline, and the figures below come
-from the closure pass at that outline (the run record "Closure pass at the
-frozen outline"). The slice is signed off. Its whole sign-off run on the
-build of the section "The slice, fourth build" ended in ``SIGNOFF PASS``
-(29 checks); slice figures named "slice third build" come from the build
-before it, which had the same netlist, outline and ports and passed the
-same sign-off. The top's eleventh run, named "top run 11" (the run
-record, section "The top, run 11"), is the newest and is signed off: it is
-routed, through the ECO stage and streamed with the present RTL and mesh
-on that slice, and its whole sign-off run ended in ``SIGNOFF PASS`` (29
-checks). Figures named "top run 9" or "top run 10" come from the earlier
-routed tops of the same RTL and outline, and "top run 6" from a routed top
-of an earlier spine RTL and mesh.
+Both levels are laid out at the frozen outline. The figures below come
+from run 12, one ``make signoff`` from a clean checkout (the run record
+"Run 12: make signoff from a clean checkout"), unless a figure names
+another run. In run 12 the slice is signed off (``SIGNOFF PASS``, 29
+checks). The top passes every sign-off check except electrical, where one
+pin driven by a slice output is 9 ps over the slew limit, so the block is
+not yet signed off. Figures named "top run 11" come from the routed top
+before it (the run record "Closure pass at the frozen outline"), which
+had the same RTL, outline and mesh on the slice's earlier tree.
 
 Outline and origin
 ------------------
@@ -170,57 +166,55 @@ APB block.
 The slice's ``clk`` pin is on M6 at y = 94.288 on its east edge. Its
 Liberty views publish the shortest and longest clock path inside the slice
 (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``, from the
-pin with no driver on it), and the project's clock check
-(``build/mce_slice/clock_tree.txt``) measured every clock pin of the slice's
-final database, 7,657 flops and 6 SRAMs, in the functional mode. All
-figures are from the slice third build, in ps.
+pin with no driver on it), and the project's clock check measured every
+clock pin of the slice's final database, 7,657 flops and 6 SRAMs, in the
+functional mode. All figures are from the slice of run 12 (``make
+signoff`` from a clean checkout), in ps.
 
-=========  ============  ============  ================  =======  ========  ===========  ==========
-corner     shortest      longest       registers,        mean     spread    clock-pin    ``clk``
-           path, rise /  path, rise /  earliest to                          slew, worst  pin load
-           fall          fall          latest                                            (fF)
-=========  ============  ============  ================  =======  ========  ===========  ==========
-slow       240.5 /       372.3 /       244.5 to 363.0    333.0    118.5     66.2         16.36
-           252.2         401.9
-fast       146.9 /       230.4 /       149.1 to 225.8    204.5    76.7      42.1         17.27
-           148.8         237.4
-typical    181.0 /       281.8 /       183.9 to 275.5    251.0    91.7      45.5         16.72
-           185.2         292.5
-=========  ============  ============  ================  =======  ========  ===========  ==========
+=========  ============  ============  ================  ========  ===========  ==========
+corner     shortest      longest       registers,        spread    clock-pin    ``clk``
+           path, rise /  path, rise /  earliest to                 slew, worst  pin load
+           fall          fall          latest                                   (fF)
+=========  ============  ============  ================  ========  ===========  ==========
+slow       326.6 /       395.1 /       337.5 to 382.2    44.7      62.8         16.28
+           340.6         409.1
+fast       199.8 /       239.5 /       205.6 to 234.9    29.3      44.3         17.20
+           203.2         246.5
+typical    247.5 /       294.6 /       254.6 to 286.4    31.9      47.8         16.64
+           252.8         302.7
+=========  ============  ============  ================  ========  ===========  ==========
 
 The top balances each branch to the slices' pin arrival plus the mean of
-the shortest and longest rising path at the slow corner, 306.4 ps. The
-spread fails the project's clock check at every corner (limit 60 ps),
-because the six SRAM clock pins, whose gates the ECO stage swapped for
-ICGx4, are clocked well ahead of the flops. The flops alone span about
-64 ps. Sign-off's own clock check of the slice passes. It puts the clock
-port's BUFx4 driver ahead of the pin and finds the mean clock arrival at
-360.6 ps (slow), 215.6 ps (fast) and 267.6 ps (typical). Every one of the
-289 port registers is within 33.1, 20.6 and 25.5 ps of that mean, where
-47.15 ps is allowed, and the worst clock-pin slew is 45.5 ps at the
-typical corner against its 60 ps limit.
+the shortest and longest rising path at the slow corner, 360.8 ps. The
+spread passes the project's clock check at every corner in both modes
+(limit 60 ps). Sign-off's own clock check of the slice passes too. It
+puts the clock port's BUFx4 driver ahead of the pin and finds the mean
+clock arrival of the 289 port registers at 388.0 ps (slow), 231.6 ps
+(fast) and 287.9 ps (typical), every one within 13.7, 9.4 and 10.3 ps of
+that mean, where 47.15 ps is allowed. The worst clock-pin slew is 47.8 ps
+at the typical corner against its 60 ps limit.
 
-On the final database of top run 11, extracted, the project's clock
-check reads these mean arrivals in the functional mode. Each row's slices
-count as their pins' arrival plus the published insertion (306.7 ps at
-the slow corner, 188.9 ps at the fast one and 231.7 ps at the typical one).
+On the final database of run 12, extracted, the project's clock check
+reads these mean arrivals in the functional mode. Each row's slices count
+as their pins' arrival plus the published insertion (360.8 ps at the slow
+corner, 219.6 ps at the fast one and 271.1 ps at the typical one).
 
 ==========  ====================  ====================  ====================
 branch      slow: spine, slices   fast: spine, slices   typical: spine,
             (ps)                  (ps)                  slices (ps)
 ==========  ====================  ====================  ====================
-south       689.8, 698.8 (all)    444.1, 448.3 (all)    533.7, 539.1 (all)
-row 0       690.0, 705.2          436.1, 453.6          528.8, 544.8
-row 1       675.1, 692.4          422.2, 443.0          514.8, 533.4
-row 2       689.2, 701.7          434.2, 451.0          527.6, 542.1
-row 3       685.4, 695.8          431.1, 445.7          524.1, 536.3
+south       754.5, 768.9 (all)    479.3, 490.6 (all)    580.0, 591.9 (all)
+row 0       742.6, 764.5          465.7, 486.7          567.0, 587.6
+row 1       727.8, 750.7          452.4, 475.2          553.5, 575.4
+row 2       759.1, 775.8          477.9, 496.6          581.5, 598.5
+row 3       768.7, 784.6          487.0, 503.9          590.5, 606.3
 ==========  ====================  ====================  ====================
 
 Every branch is within the check's 30 ps of its slices at every corner
-in both modes (4.2 to 20.8 ps ahead), each branch's registers spread at
-most 39.8 ps (the south end at the slow corner; limit 60 ps), and the
-eight slice pins spread 13.7 ps at the slow corner. The worst clock-pin
-slew at the typical corner is 52.9 ps, at ``u_slice[0]/clk`` (limit
+in both modes (11.3 to 22.9 ps ahead), each branch's registers spread at
+most 40.9 ps (the south end at the slow corner; limit 60 ps), and the
+eight slice pins spread 34.1 ps at the slow corner. The worst clock-pin
+slew at the typical corner is 54.7 ps, in row 1's crossbar stage (limit
 60 ps).
 
 Sign-off's clock checks pass on the same database at every corner.
@@ -235,12 +229,12 @@ The block expects this of the die's clock:
   registers, not from the clock pin. The die's tree should therefore treat
   the ``clk`` pin like a macro clock pin whose insertion delay is that mean
   arrival, and clock the die's registers on the job and result paths at
-  that time. On top run 11's final database the registers' mean arrival
-  is 687.6 ps at the slow corner, 438.3 ps at the fast one and 529.4 ps
-  at the typical one, and by branch between 675 and 690 ps at the slow
-  corner (table above). The APB paths count from ``pclk``'s mean arrival in
-  the same way: 117.4 ps at the slow corner, 68.8 ps at the fast one and
-  86.4 ps at the typical one (run 11).
+  that time. On run 12's final database the registers' mean arrival is
+  752.5 ps at the slow corner, 475.7 ps at the fast one and 577.1 ps at
+  the typical one, and by branch between 728 and 769 ps at the slow
+  corner (table above). The APB paths count from ``pclk``'s mean arrival
+  in the same way: 118.6 ps at the slow corner, 69.5 ps at the fast one
+  and 87.3 ps at the typical one (run 12).
 - ``pclk`` at 10 ns, asynchronous to ``clk``, and at 5 ns in the shift mode.
   No phase relation between the two clocks is assumed.
 
@@ -353,16 +347,16 @@ period, on every input and output in the functional mode, and 3.0 ns in the
 shift mode, from the slice's mean clock arrival, with every minimum delay
 0. A BUFx4 drives every input, and every output carries 4 fF. The slice's
 views leave the driver off ``clk``, because the timing model would add its
-delay to every arc. In the slice third build every budget was met in both
-modes, the tightest output being ``bks_data[2]`` at +38.9 ps (setup, slow
-corner).
+delay to every arc. In run 12 the slice's sign-off meets every budget in
+both modes at every corner (setup +7.0 ps and hold +11.1 ps over the whole
+slice, the ports included).
 
-On the final database of top run 11 sign-off meets every port budget in
-both modes at every corner (setup +11.4 ps and hold +9.8 ps over the whole
-block, the ports included), and flat timing across both levels, with the
-budgets counted from the reference register that the top alone chooses,
-meets setup and hold in both modes at both corners (hold +8.4 ps at the
-fast corner in the functional mode).
+On the final database of run 12 sign-off meets every port budget in both
+modes at every corner (setup +2.5 ps and hold +7.7 ps over the whole
+block, the ports included; the outputs at +19.0 ps), and flat timing
+across both levels, with the budgets counted from the reference register
+that the top alone chooses, meets setup and hold in both modes at both
+corners (hold +5.6 ps at the fast corner).
 
 Supply and IR drop
 ------------------
@@ -405,14 +399,14 @@ grid ahead of the bumps is outside them.
 =====  =====  ============================================  ======================
 level  share  figure                                        run
 =====  =====  ============================================  ======================
-slice  0.3%   0.15% (1.06 mV) on VDD, 0.14% (0.99 mV) on    slice third build
-              VSS, at 42.8 mW, fed over its 29 M6 pins of
+slice  0.3%   0.15% (1.06 mV) on VDD, 0.14% (0.99 mV) on    run 12 (the builds
+              VSS, at 43.0 mW, fed over its 29 M6 pins of   before gave the same)
               each net
-top    1.7%   1.57% (11.0 mV) on VDD, 1.62% (11.4 mV) on    top run 11 (runs 9
-              VSS, at 349.7 mW, fed at the 180 bump points  and 10 gave the same)
+top    1.7%   1.58% (11.1 mV) on VDD, 1.63% (11.4 mV) on    run 12 (runs 9 to 11
+              VSS, at 351.0 mW, fed at the 180 bump points  gave 1.57% to 1.62%)
 =====  =====  ============================================  ======================
 
-The top's sign-off counts each slice at its own run's power, 42.8 mW,
+The top's sign-off counts each slice at its own run's power, 43.0 mW,
 which already holds the specification's SRAM figures (see "Power").
 
 Power
@@ -427,17 +421,17 @@ which leaves out glitch power.
 ==============================  =========  ===================================
 part                            power      run
 ==============================  =========  ===================================
-one slice                       42.8 mW    slice third build, on the slice
-                                           bench's workload
-the spine                       7.2 mW     top run 11 (the block's 349.7 mW
-                                           less eight slices at 42.81 mW)
-eight slices, by addition       342.5 mW   the spine's share not included
-the block                       349.7 mW   top run 11, sign-off's power check,
+one slice                       43.0 mW    run 12, on the slice bench's
+                                           workload
+the spine                       7.2 mW     run 12 (the block's 351.0 mW less
+                                           eight slices at 42.98 mW)
+eight slices, by addition       343.8 mW   the spine's share not included
+the block                       351.0 mW   run 12, sign-off's power check,
                                            each slice at its own run's power
 ==============================  =========  ===================================
 
-The slice's 42.8 mW is 18.5 mW internal, 9.7 mW switching and 0.86 mW
-leakage in the cells and SRAM views (29.1 mW in the instance table), plus
+The slice's 43.0 mW is 18.7 mW internal, 9.7 mW switching and 0.86 mW
+leakage in the cells and SRAM views (29.3 mW in the instance table), plus
 the specification's SRAM figures (3.0 mW for each 256x128, 2.0 for the
 256x64, 1.5 for the 128x64 and 1.2 for the 256x32, 13.7 mW in all), which
 sign-off adds to each SRAM's own view. The views alone give 0.28 to 0.90 mW
@@ -462,8 +456,8 @@ slice s's four chains in order. Chains 0 to 3 first take a share of the
 south end's registers, which lie below row 1, so that every change of
 branch is a short hop. A lockup latch sits at each change of branch. The
 slice's chains hold 1,914, 1,914, 1,914 and 1,915 flops (7,657 in all).
-The top's lengths come from the scan stitching at global placement of top
-run 11 (its ``scan:`` lines).
+The top's lengths come from the scan stitching at global placement of
+run 12 (its ``scan:`` lines), the same as in top run 11.
 
 =====  =====  ============  ============  ==========  ==========  =======
 chain  clock  south end     row           slice       flops       latches
@@ -486,23 +480,24 @@ cycle, which is why no chain runs from the south end to rows 2 and 3
 (330 um and more). Up to top run 10 every chain began at the south end,
 and that hop to row 3 missed setup by 61.3 ps at SS. Shifting the longest
 chain takes 8,898 cycles, 44.5 us at 200 MHz. Scan shift through every
-chain passed on the final netlists of the slice and of top run 11
-(``make scan-shift-top``: 0 wrong or unknown bits after the flush on every
-chain).
+chain passed on the final netlists of both levels of run 12 (``make
+scan-shift``: 0 wrong or unknown bits after the flush on every chain).
 
 What was not checked
 --------------------
 
-- ``make signoff`` from a clean checkout, end to end. Its stages and checks
-  have been run one by one.
-- Two of the project's own checks fail: the clock check on the slice, on
-  the spread described under "Clock", and the wire check of the ECO at
-  both levels, because the detailed router changed the wires of 5 nets
-  beside the 42 that the ECO released at the slice, and of 188 beside 814
-  at the top (run 11).
-- The slice's DRC ran on 48 of its 240 windows. Its equivalence proofs hold
-  with ``scan_en`` low only, and 122 of the 23,804 compare points of its
-  register comparison with the RTL rest on random simulation, not proof.
+- One pin of the top is over the slew limit (329 ps against 320 ps at the
+  slow corner), so the top's sign-off fails on electrical. The pin is the
+  load of a slice output at the end of 86 um of wire.
+- The project's wire check of the ECO fails at the top, because the
+  detailed router changed the wires of 249 nets beside the 973 that the
+  ECO released (run 12). At the slice it passes.
+- The release run with the sign-off command's release bars.
+- The slice's DRC ran on 48 of its 240 windows and the top's on 429 of
+  its 2,145, the windows that the command draws. Equivalence holds with
+  ``scan_en`` low only, and 120 of the 23,804 compare points of the
+  slice's register comparison with the RTL rest on random simulation,
+  not proof.
 - Any orientation of the block other than R0, and its placement among other
   engines on the die.
 - Current density in the mesh, which the sign-off does not judge.

@@ -250,6 +250,26 @@ an estimate. Area is standard-cell area without fill, decap and taps.
      - 0 at global routing
      - 0 router violations
      - 6,378 (final)
+   * - :doc:`clean_run`
+     - 69cd63b (RTL and flow), run 12
+     - ``mce_slice``
+     - ``make signoff`` from a clean checkout: SRAM gates sized before the tree, gated parts balanced; routed (0 violations, 45 min at 12 threads), ECO (21 nets), final; ``SIGNOFF PASS`` (29); clock check passes (44.7 ps at SS)
+     - +9.8 after the tree, +8.9 at global routing, +7.3 extracted, +7.0 after the ECO
+     - 0
+     - +11.1 (FF) after the ECO
+     - 0 at global routing
+     - 0 router violations
+     - 8,913 (final)
+   * - :doc:`clean_run`
+     - 69cd63b (RTL and flow), run 12
+     - ``tarberon_mce``
+     - ``make signoff`` from a clean checkout, on the slice above; routed (0 violations, 36 min at 12 threads, 26.5 GB), ECO (973 nets), final; ``SIGNOFF FAIL``: electrical, one pin at 329 ps from a slice output; flat timing passes both modes at both corners
+     - -41.7 at global routing, -45.6 extracted, +2.5 after the ECO (sign-off)
+     - 0 after the ECO
+     - +7.7 (FF) after the ECO; flat +5.6
+     - 0 at global routing
+     - 0 router violations
+     - 6,384 (final)
 
 Pictures of the placed and routed levels are in ``runs/images``: placement
 pictures come from the placement stage, pictures of a streamed layout from

@@ -9,46 +9,38 @@ crossbar to the shared Sobol direction table. It is built in ASAP7 at
 1.06 GHz (943 ps) and is signed off at two levels, `mce_slice` and the top
 `tarberon_mce`.
 
-![block routed in run 11, slices and spine, M3 to M6](runs/images/tarberon_mce_routed_eleventh.png)
+![block routed in run 12, slices and spine, M3 to M6](runs/images/tarberon_mce_routed_twelfth.png)
 
-**Status: both levels pass sign-off; two of the project's checks fail and
-the release is not made.** Both levels are laid out at the
-frozen outline (slice 140.4 x 155.52 um, block 323.04 x 641.28 um, the
-specification's "RTL freeze and the outline"). The slice, rebuilt from the
-inputs of its fourth build (RTL of bbeef1c, flow of 8b72172), is signed
-off: its whole `signoff run` ended in `SIGNOFF PASS` (29 checks, setup
-+12.2 ps, hold +10.2 ps). The top's eleventh run (RTL of 373a256, flow of
-b75a29d, on that slice) is routed with no violation, through the ECO
-stage and streamed, and meets setup and hold in both modes at every
-corner in sign-off: +11.4 ps setup at SS and +9.8 ps hold at FF in the
-functional mode. Its whole sign-off run (`signoff run
-signoff/tarberon_mce.toml -j 9 --record`, 76 minutes) ended in `SIGNOFF
-PASS tarberon_mce: 29 passed`, and flat timing across both levels passes
-in both modes at both corners. The project's own checks still fail in two
-places (the slice's clock spread and the ECO wire check at both levels),
-`make signoff` has not been run end to end from a clean checkout, and
-release 1.0 is not made (run records:
-[runs/closure_pass.rst](runs/closure_pass.rst), "The top, run 11"). Every
-open item is in `signoff/pending` with its figure and cause. The slice's
-figures come from its whole sign-off run on the rebuilt database; the
-top's from run 11's stage logs and its whole sign-off run on commit
-8b313d1; bench, coverage and mutant figures from the function runs of CI
-on commit 111b157 and, for the top, that sign-off run.
+**Status: not signed off.** Run 12 was one `make signoff` from a clean
+checkout of commit 69cd63b (build emptied, 12 threads). It rebuilt both
+levels from the RTL to GDS with their ECO stages, and the slice passed
+sign-off (`SIGNOFF PASS mce_slice: 29 passed`). The top failed on a
+single pin: `SIGNOFF FAIL tarberon_mce (not signed off): 29 passed;
+failed: electrical`, with `_42326_/B2` at 329 ps against the 320 ps slew
+limit, the far end of an 86 um wire from a slice output that the ECO
+stage could not resize. Every other check of the top passed (setup
++2.5 ps at SS, hold +7.7 ps at FF). Of the project's own checks, every one passes on run 12's databases
+except the ECO wire check of the top, where the detailed router changed
+the wires of 249 nets beside the 973 that the ECO released (at the slice
+it passes: 21 released, no other net changed). The run
+record is [runs/clean_run.rst](runs/clean_run.rst). Figures below come
+from run 12 on commit 69cd63b unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 943 ps at SS, 0.63 V, 100 C, 5% OCV | slice, sign-off: +12.2 ps; top run 11, sign-off: +11.4 ps (functional mode at SS; -46.1 ps routed and extracted before the ECO); flat, run 11: +10.7 ps (functional mode at SS) | runs/closure_pass.rst |
-| hold | met at every corner | slice, sign-off: +10.2 ps at FF; top run 11, sign-off: +9.8 ps at FF, met at every corner in both modes; flat, run 11: +8.4 ps at FF (functional mode), +4.7 ps in shift | runs/closure_pass.rst |
-| sustained rate | 1 path step a cycle (8 slices) | 1000 path steps per kilocycle | top bench `workload` |
-| direction-table read latency | at most 8 cycles, equal for every bank | 8 to 8 cycles, all 64 slice and bank pairs | top bench `latency` |
-| slice size | about 26,000 cells, 6 macros | 59,365 cells synthesized, 65,500 routed (without fill and taps), 6 macros | slice sign-off |
-| top size (spine) | about 17,000 cells | 34,470 synthesized, 38,851 routed (without fill and taps) | top run 11, `check_targets.tcl` |
-| slice utilization | 56% routed | 55.91% routed (bounds 54% to 58%) | `check_targets.tcl` |
-| block outline | height 1.9 to 2.1 times the width, under 210,000 um2 | 323.04 x 641.28 um, 1.99, 207,159 um2 | floorplan check |
-| SLVT share | at most 32% | 1.62% (slice, routed), 0.52% (top, run 11 routed) | `check_targets.tcl` |
-| static IR drop | 0.3% slice, 1.7% top | slice: 0.15% (VDD) and 0.14% (VSS) at 42.8 mW; top run 11: 1.57% (VDD) and 1.62% (VSS) at 349.7 mW, fed at the 180 bump points on M9, each slice at its own run's 42.81 mW | slice sign-off; top run 11 sign-off `ir` |
-| coverage | 90% of lines and branches | top 99.19% and 98.78% (run 11 sign-off), slice 99.53% and 99.53% (CI on 111b157) | sign-off, CI |
-| mutants | 26 of 30 and 14 of 20 | top 27 and 18 (run 11 sign-off), slice 27 and 19 (CI on 111b157) | sign-off, CI |
+| core clock, setup | 943 ps at SS, 0.63 V, 100 C, 5% OCV | slice +7.0 ps; top +2.5 ps (functional mode at SS; -45.6 ps routed and extracted before the ECO); flat +2.5 ps | run 12 sign-off, `make flat-timing` |
+| hold | met at every corner | slice +11.1 ps at FF; top +7.7 ps at FF, met at every corner in both modes; flat +5.6 ps at FF (functional mode), +5.6 ps in shift | run 12 sign-off, `make flat-timing` |
+| slew and capacitance | the kit's limits (320 ps) | slice: no pin over; top: 1 pin over, 329 ps at SS | run 12 sign-off `electrical` |
+| sustained rate | 1 path step a cycle (8 slices) | 1000 path steps per kilocycle | run 12 top sign-off, bench `workload` |
+| direction-table read latency | at most 8 cycles, equal for every bank | 8 to 8 cycles, all 64 slice and bank pairs | run 12 top sign-off, bench `latency` |
+| slice size | about 26,000 cells, 6 macros | 59,365 cells synthesized, 65,877 routed (without fill and taps), 6 macros | run 12, `check_targets.tcl` |
+| top size (spine) | about 17,000 cells | 34,462 synthesized, 38,924 routed (without fill and taps) | run 12, `check_targets.tcl` |
+| slice utilization | 56% routed | 56.10% routed (bounds 54% to 58%) | run 12, `check_targets.tcl` |
+| block outline | height 1.9 to 2.1 times the width, under 210,000 um2 | 323.04 x 641.28 um, 1.99, 207,159 um2 | floorplan check, run 12 sign-off `goals` |
+| SLVT share | at most 32% | 1.69% (slice), 0.62% (top) | run 12, `check_targets.tcl` |
+| static IR drop | 0.3% slice, 1.7% top | slice 0.152% (VDD) and 0.142% (VSS) at 42.98 mW; top 1.58% (VDD) and 1.63% (VSS) at 351.0 mW, fed at the 180 bump points on M9, each slice at its own run's power | run 12 sign-off `ir` |
+| coverage | 90% of lines and branches | top 99.19% and 98.78%, slice 99.53% and 99.54% | run 12 sign-off |
+| mutants | 26 of 30 and 14 of 20 | top 27 and 18, slice 27 and 19 | run 12 sign-off |
 
 ## Layout of the repository
 
@@ -108,49 +100,51 @@ full RTL at eight slices with the changes after the freeze (no clock
 gate's enable crosses rows or takes a port, and every job and result
 input goes straight into a register at the top's ports), the reference
 model, the self-checking benches of the top and of the slice, coverage and
-mutants at both levels in CI, unit benches, the four-state reset run, and
-the slice at the frozen outline from the present RTL: routed with 0
-violations at 55.91%, the ECO stage on its routed database (11 cells, 42
-nets released and routed in one attempt), and its whole sign-off run,
-`SIGNOFF PASS` (timing in both modes at every corner, IR drop 0.15%, drc,
-lvs, the register comparison with the RTL, gatesim, power, clocks,
-mutants). The top places in fences by row with the row-node clock tree and
-scan chains ordered by branch, each lockup latch beside its launching
-flop; run 11 routes it with no violation and, after the ECO stage, meets
-setup and hold in both modes at every corner in sign-off (+11.4 ps setup
-at SS, +9.8 ps hold at FF) and in flat timing across both levels (every
-slice copy with its own SPEF: +10.7 ps setup at SS, +8.4 ps hold at FF).
-Its whole sign-off run on the final database ends in `SIGNOFF PASS`
-(drc on 429 windows in 4,412 s, lvs, IR drop 1.57% on VDD and 1.62% on
-VSS against 1.7%, equiv, rtl, gatesim, crossings, power, mutants), and
-the project's clock check passes
-every branch of the top at every corner in both modes (the south end 9.0
-ps ahead of the slices at SS, clock-pin slew 52.9 ps at TT). Scan shift
-passes through every chain of both final netlists.
+mutants at both levels in CI, unit benches and the four-state reset run.
+The slice is signed off from a clean build: run 12 routed it with 0
+violations at 56.10%, its ECO stage released 21 nets and changed no
+other, and its whole sign-off run ended in `SIGNOFF PASS` (timing in both
+modes at every corner, IR drop 0.152%, drc, lvs, the register comparison
+with the RTL, gatesim, power, clocks, mutants). Its clock tree now sizes
+the SRAM clock gates before the tree and balances the gated parts, and
+the project's clock check passes it at every corner in both modes
+(spread 44.7 ps at SS against 60 ps; 118.7 ps before). The top places in
+fences by row with the row-node clock tree and scan chains ordered by
+branch, routes with no violation, and after the ECO stage meets setup and
+hold in both modes at every corner in sign-off and in flat timing across
+both levels (every slice copy with its own SPEF). Its drc, lvs, IR drop
+(1.58% and 1.63% against 1.7%), equivalence, crossings, power and mutants
+pass, and the clock check passes every branch at every corner in both
+modes. Scan shift passes through every chain of both final netlists, and
+every project check is seen to fail on its bad input. `make signoff` has
+run end to end from a clean checkout once (run 12), and it reports its
+misses instead of stopping at the first.
+
 The top bench resets each domain alone and both together at every cycle of
-a table access through the APB crossing (part `reset_crossing`).
+a table access through the APB crossing (part `reset_crossing`), with an
+access in the first cycle after each reset and each reset at its minimum
+length (50 ns for `rst_n`, 40 ns for `presetn`).
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- The project's clock check fails on the slice: its registers' clock
-  arrivals span 118.7 ps at SS against the check's 60 ps. The six SRAMs
-  are clocked about 90 ps ahead of the flops, since their gates were
-  ICGx1 while the tree was built and balanced and repair made them ICGx4
-  afterwards, and the flops alone span about 64 ps between the tree's
-  gated parts. A slice tree that sizes those gates first and balances the
-  gated parts reads 47.3 ps at SS on placement estimates in a separate
-  build; it is not yet committed, routed or signed off.
-- The project's ECO wire check fails at both levels: the router changed
-  the wires of 5 nets beside the 42 that the ECO released at the slice, and
-  of 188 beside 814 at the top (run 11).
-- Surviving mutants (four at the slice, five at the top) have no test: each
-  was argued invisible at its level's ports, with simulation evidence, and
-  two of the top's were proved equivalent.
+- The top fails sign-off's electrical check on one pin (`_42326_/B2`,
+  329 ps against 320 ps at SS). Its driver is a slice output, which the
+  ECO's slew pass cannot resize. The ECO stage now buffers such outputs
+  beside the slice pin. On run 12's routed database, in a separate
+  build, that ECO leaves no pin over the slew or capacitance limit (setup
+  +4.3 ps at SS, hold +7.3 ps at FF); the top's sign-off on its database
+  has not finished yet.
+- The project's ECO wire check fails at the top: the router changed the
+  wires of 249 nets beside the 973 that the ECO released (run 12). No
+  router setting that keeps the other nets' wires has been found.
+- Surviving mutants (four at the slice, five at the top, the same draw as
+  before) have no test: each was argued invisible at its level's ports,
+  with simulation evidence.
 - Two faulty copies of the spine pass the top bench: an APB acknowledge
   given after its request was withdrawn (the one-cycle acknowledge is
   masked by the minimum reset lengths) and a table write acknowledged
   before the slices answer (the reset follows the write up the spine one
   register behind it, so the write still lands). The reset sweep checks
   for a landed write and for no replay have not been seen to fail.
-- `make signoff` from a clean checkout has not been run end to end, and
-  release 1.0 has not been made.
+- Release 1.0 has not been made: it needs a `make signoff` from a clean
+  checkout with the command's release bars after the top passes.
