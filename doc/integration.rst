@@ -8,13 +8,13 @@ comes in on an M9 mesh, and it runs on two clocks, ``clk`` at 943 ps and
 ``pclk`` at 10 ns. What the ports do is given in "Tarberon-MCE interface".
 
 Both levels are laid out at the frozen outline. The figures below come
-from run 12, one ``make signoff`` from a clean checkout (the run record
-"Run 12: make signoff from a clean checkout"), unless a figure names
-another run. In run 12 the slice is signed off (``SIGNOFF PASS``, 29
-checks). The top passes every sign-off check except electrical, where one
-pin driven by a slice output is 9 ps over the slew limit, so the block is
-not yet signed off. Figures named "top run 11" come from the routed top
-before it (the run record "Closure pass at the frozen outline"), which
+from run 12, one ``make signoff`` from a clean checkout, and for the top
+from run 12b, which ran the top's ECO and final stages again on run 12's
+routed database once the ECO buffered slice outputs near the slew limit
+(the run record "Run 12: make signoff from a clean checkout"). In these
+runs both levels pass sign-off (``SIGNOFF PASS``, 29 checks at the slice
+and 28 at the top). Figures named "top run 11" come from the routed top
+before them (the run record "Closure pass at the frozen outline"), which
 had the same RTL, outline and mesh on the slice's earlier tree.
 
 Outline and origin
@@ -195,7 +195,8 @@ that mean, where 47.15 ps is allowed. The worst clock-pin slew is 47.8 ps
 at the typical corner against its 60 ps limit.
 
 On the final database of run 12, extracted, the project's clock check
-reads these mean arrivals in the functional mode. Each row's slices count
+reads these mean arrivals in the functional mode (run 12b's are within
+1.2 ps of them). Each row's slices count
 as their pins' arrival plus the published insertion (360.8 ps at the slow
 corner, 219.6 ps at the fast one and 271.1 ps at the typical one).
 
@@ -351,12 +352,12 @@ delay to every arc. In run 12 the slice's sign-off meets every budget in
 both modes at every corner (setup +7.0 ps and hold +11.1 ps over the whole
 slice, the ports included).
 
-On the final database of run 12 sign-off meets every port budget in both
-modes at every corner (setup +2.5 ps and hold +7.7 ps over the whole
-block, the ports included; the outputs at +19.0 ps), and flat timing
+On the final database of run 12b sign-off meets every port budget in both
+modes at every corner (setup +4.3 ps and hold +7.3 ps over the whole
+block, the ports included; the outputs at +21.9 ps), and flat timing
 across both levels, with the budgets counted from the reference register
 that the top alone chooses, meets setup and hold in both modes at both
-corners (hold +5.6 ps at the fast corner).
+corners (hold +5.2 ps at the fast corner).
 
 Supply and IR drop
 ------------------
@@ -402,7 +403,7 @@ level  share  figure                                        run
 slice  0.3%   0.15% (1.06 mV) on VDD, 0.14% (0.99 mV) on    run 12 (the builds
               VSS, at 43.0 mW, fed over its 29 M6 pins of   before gave the same)
               each net
-top    1.7%   1.58% (11.1 mV) on VDD, 1.63% (11.4 mV) on    run 12 (runs 9 to 11
+top    1.7%   1.58% (11.1 mV) on VDD, 1.63% (11.4 mV) on    runs 12 and 12b (9 to 11
               VSS, at 351.0 mW, fed at the 180 bump points  gave 1.57% to 1.62%)
 =====  =====  ============================================  ======================
 
@@ -426,7 +427,7 @@ one slice                       43.0 mW    run 12, on the slice bench's
 the spine                       7.2 mW     run 12 (the block's 351.0 mW less
                                            eight slices at 42.98 mW)
 eight slices, by addition       343.8 mW   the spine's share not included
-the block                       351.0 mW   run 12, sign-off's power check,
+the block                       351.0 mW   runs 12 and 12b, sign-off's power check,
                                            each slice at its own run's power
 ==============================  =========  ===================================
 
@@ -486,12 +487,13 @@ scan-shift``: 0 wrong or unknown bits after the flush on every chain).
 What was not checked
 --------------------
 
-- One pin of the top is over the slew limit (329 ps against 320 ps at the
-  slow corner), so the top's sign-off fails on electrical. The pin is the
-  load of a slice output at the end of 86 um of wire.
+- A single ``make signoff`` from a clean checkout that passes at both
+  levels. In run 12 one pin of the top was over the slew limit (329 ps
+  against 320 ps at the slow corner); run 12b, with the fixed ECO, reran
+  only the top's ECO and final stages on run 12's routed database.
 - The project's wire check of the ECO fails at the top, because the
-  detailed router changed the wires of 249 nets beside the 973 that the
-  ECO released (run 12). At the slice it passes.
+  detailed router changed the wires of 252 nets beside the 1,059 that the
+  ECO released (run 12b). At the slice it passes.
 - The release run with the sign-off command's release bars.
 - The slice's DRC ran on 48 of its 240 windows and the top's on 429 of
   its 2,145, the windows that the command draws. Equivalence holds with

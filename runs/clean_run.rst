@@ -234,10 +234,38 @@ with the buffers   +4.3          +7.3 (FF)    237 cells, 1,059 nets released,
                                               or capacitance limit
 =================  ============  ===========  ===================================
 
-The project's wire check on that ECO reads 252 nets changed beside the
-1,059 released, as before. A whole sign-off run of the top on this
-database was started in the same build; its result is not yet in this
-record.
+This is run 12b: the top's ECO and final stages again, on run 12's routed
+database, with the rest of run 12 as it was. Its database was then copied
+into the main build, whose keys match the committed ECO script. The whole
+sign-off run of the top on it (``signoff run signoff/tarberon_mce.toml -j
+10 --record``, 47 minutes, in the separate build's clone) ended in
+``SIGNOFF PASS tarberon_mce: 28 passed; not applicable: lock, frozen,
+antenna, rebuilt, faults, record``. The lock check had nothing to compare
+there, since that clone does not stand beside the locked limits; its
+limits files are those of the main checkout, which run 12's sign-off
+compared and passed.
+
+=============  ======  =====================================================
+check          result  figure
+=============  ======  =====================================================
+electrical     pass    13 of 13 items, worst slew 289.3 ps at SS (limit
+                       320 ps)
+slack          pass    30 of 30 items; setup +4.3 ps at SS, hold +7.3 ps at
+                       FF, shift mode +96.4 ps and +7.3 ps
+clocks         pass    port skew 22.1 ps at SS, clock-pin slew 54.7 ps at TT
+drc            pass    0 violations, 2,720 s
+ir             pass    1.58% on VDD, 1.63% on VSS at 351.0 mW
+mutants        pass    27 of 30 and 18 of 20 caught
+coverage       pass    99.19% of lines, 98.78% of branches
+=============  ======  =====================================================
+
+The project's checks on the new top database, at 4 threads: the target
+check passes (38,967 cells, SLVT 0.62%), the clock check passes every
+branch at every corner in both modes (within 1.2 ps of run 12's figures),
+scan shift passes every chain, flat timing passes in both modes at both
+corners (func SS +4.3 / +23.5 ps, func FF +197.0 / +5.2 ps, shift SS
++103.8 / +36.9 ps, shift FF +417.1 / +5.2 ps), and the wire check fails
+with 252 nets changed beside the 1,059 released.
 
 Stage times
 -----------

@@ -270,6 +270,16 @@ an estimate. Area is standard-cell area without fill, decap and taps.
      - 0 at global routing
      - 0 router violations
      - 6,384 (final)
+   * - :doc:`clean_run`
+     - 5148a0e (ECO), run 12b
+     - ``tarberon_mce``
+     - the ECO and final stages again on run 12's routed top, with a BUFx4 beside each slice output near the slew limit (29); 1,059 nets released, routed in one attempt; whole ``signoff run --record``: SIGNOFF PASS (28); flat timing passes both modes at both corners
+     - +4.3 after the ECO (sign-off)
+     - 0 after the ECO
+     - +7.3 (FF) after the ECO; flat +5.2
+     - 0 at global routing
+     - 0 router violations
+     - 6,388 (final)
 
 Pictures of the placed and routed levels are in ``runs/images``: placement
 pictures come from the placement stage, pictures of a streamed layout from

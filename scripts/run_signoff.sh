@@ -2,6 +2,8 @@
 # The sign-off command at both levels, then the project's own checks
 set -u
 jobs=${1:-8}
+# --release for the release run, after a --record run on the final databases
+flags=${SIGNOFF_FLAGS:-}
 mkdir -p build/signoff
 passed=0
 failed=0
@@ -21,7 +23,7 @@ record() {
 
 for level in mce_slice tarberon_mce; do
   log=build/signoff/$level.log
-  signoff run signoff/$level.toml -j "$jobs" > "$log" 2>&1
+  signoff run signoff/$level.toml -j "$jobs" $flags > "$log" 2>&1
   tail -n 60 "$log"
   grep -q '^SIGNOFF PASS' "$log"
   record "signoff $level" $?

@@ -2,6 +2,7 @@
 # sign-off command at each level, and the project's own checks
 
 SIGNOFF_JOBS ?= $(NUM_CORES)
+SIGNOFF_FLAGS ?=
 HANDOFF := $(BUILD)/handoff
 
 .PHONY: handoff signoff signoff-slice signoff-top own-checks
@@ -41,5 +42,5 @@ signoff-top: $(BUILD)/tarberon_mce/final.gds
 # Every step runs even when an earlier one fails, and the target fails at the
 # end if any did; only SIGNOFF PASS counts as passed.
 signoff: $(BUILD)/mce_slice/final.gds $(BUILD)/tarberon_mce/final.gds $(SLICE_VIEW_FILES)
-	scripts/run_signoff.sh $(SIGNOFF_JOBS); status=$$?; \
+	SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" scripts/run_signoff.sh $(SIGNOFF_JOBS); status=$$?; \
 	$(MAKE) handoff || status=1; exit $$status

@@ -11,36 +11,41 @@ crossbar to the shared Sobol direction table. It is built in ASAP7 at
 
 ![block routed in run 12, slices and spine, M3 to M6](runs/images/tarberon_mce_routed_twelfth.png)
 
-**Status: not signed off.** Run 12 was one `make signoff` from a clean
-checkout of commit 69cd63b (build emptied, 12 threads). It rebuilt both
-levels from the RTL to GDS with their ECO stages, and the slice passed
-sign-off (`SIGNOFF PASS mce_slice: 29 passed`). The top failed on a
-single pin: `SIGNOFF FAIL tarberon_mce (not signed off): 29 passed;
-failed: electrical`, with `_42326_/B2` at 329 ps against the 320 ps slew
-limit, the far end of an 86 um wire from a slice output that the ECO
-stage could not resize. Every other check of the top passed (setup
-+2.5 ps at SS, hold +7.7 ps at FF). Of the project's own checks, every one passes on run 12's databases
-except the ECO wire check of the top, where the detailed router changed
-the wires of 249 nets beside the 973 that the ECO released (at the slice
-it passes: 21 released, no other net changed). The run
-record is [runs/clean_run.rst](runs/clean_run.rst). Figures below come
-from run 12 on commit 69cd63b unless the row names another run.
+**Status: both levels pass sign-off on the present databases, but the
+design is not signed off**, since no single `make signoff` from a clean
+checkout has yet passed at both levels with every project check. Run 12
+was one such run on commit 69cd63b (build emptied, 12 threads, 5 h 25
+min). It rebuilt both levels from the RTL to GDS with their ECO stages,
+and the slice passed sign-off (`SIGNOFF PASS mce_slice: 29 passed`). The
+top failed on a single pin (`_42326_/B2`, 329 ps against the 320 ps slew
+limit), the far end of an 86 um wire from a slice output that the ECO
+could not resize. The ECO stage now buffers such slice outputs beside
+the pin (commit 5148a0e). Run 12b is that ECO and the final stage again on
+run 12's routed top, and its whole sign-off run ended in `SIGNOFF PASS
+tarberon_mce: 28 passed` (setup +4.3 ps at SS, hold +7.3 ps at FF, no pin
+over the slew limit). Of the project's own checks every one passes on
+these databases except the ECO wire check of the top, where the detailed
+router changed the wires of 252 nets beside the 1,059 that the ECO
+released (at the slice it passes). Run records:
+[runs/clean_run.rst](runs/clean_run.rst). Figures below come from run 12
+on commit 69cd63b, and for the top from run 12b with the ECO of commit
+5148a0e, unless the row names another run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 943 ps at SS, 0.63 V, 100 C, 5% OCV | slice +7.0 ps; top +2.5 ps (functional mode at SS; -45.6 ps routed and extracted before the ECO); flat +2.5 ps | run 12 sign-off, `make flat-timing` |
-| hold | met at every corner | slice +11.1 ps at FF; top +7.7 ps at FF, met at every corner in both modes; flat +5.6 ps at FF (functional mode), +5.6 ps in shift | run 12 sign-off, `make flat-timing` |
-| slew and capacitance | the kit's limits (320 ps) | slice: no pin over; top: 1 pin over, 329 ps at SS | run 12 sign-off `electrical` |
+| core clock, setup | 943 ps at SS, 0.63 V, 100 C, 5% OCV | slice +7.0 ps; top +4.3 ps (functional mode at SS; -45.6 ps routed and extracted before the ECO); flat +4.3 ps | run 12 slice sign-off; run 12b top sign-off and `make flat-timing` |
+| hold | met at every corner | slice +11.1 ps at FF; top +7.3 ps at FF, met at every corner in both modes; flat +5.2 ps at FF in both modes | run 12 slice sign-off; run 12b top sign-off and `make flat-timing` |
+| slew and capacitance | the kit's limits (320 ps) | no pin over at either level (top worst 289.3 ps at SS; in run 12 one pin at 329 ps) | run 12 slice, run 12b top sign-off `electrical` |
 | sustained rate | 1 path step a cycle (8 slices) | 1000 path steps per kilocycle | run 12 top sign-off, bench `workload` |
 | direction-table read latency | at most 8 cycles, equal for every bank | 8 to 8 cycles, all 64 slice and bank pairs | run 12 top sign-off, bench `latency` |
 | slice size | about 26,000 cells, 6 macros | 59,365 cells synthesized, 65,877 routed (without fill and taps), 6 macros | run 12, `check_targets.tcl` |
-| top size (spine) | about 17,000 cells | 34,462 synthesized, 38,924 routed (without fill and taps) | run 12, `check_targets.tcl` |
+| top size (spine) | about 17,000 cells | 34,462 synthesized, 38,967 routed (without fill and taps) | run 12b, `check_targets.tcl` |
 | slice utilization | 56% routed | 56.10% routed (bounds 54% to 58%) | run 12, `check_targets.tcl` |
 | block outline | height 1.9 to 2.1 times the width, under 210,000 um2 | 323.04 x 641.28 um, 1.99, 207,159 um2 | floorplan check, run 12 sign-off `goals` |
 | SLVT share | at most 32% | 1.69% (slice), 0.62% (top) | run 12, `check_targets.tcl` |
-| static IR drop | 0.3% slice, 1.7% top | slice 0.152% (VDD) and 0.142% (VSS) at 42.98 mW; top 1.58% (VDD) and 1.63% (VSS) at 351.0 mW, fed at the 180 bump points on M9, each slice at its own run's power | run 12 sign-off `ir` |
-| coverage | 90% of lines and branches | top 99.19% and 98.78%, slice 99.53% and 99.54% | run 12 sign-off |
-| mutants | 26 of 30 and 14 of 20 | top 27 and 18, slice 27 and 19 | run 12 sign-off |
+| static IR drop | 0.3% slice, 1.7% top | slice 0.152% (VDD) and 0.142% (VSS) at 42.98 mW; top 1.58% (VDD) and 1.63% (VSS) at 351.0 mW, fed at the 180 bump points on M9, each slice at its own run's power | run 12 slice, run 12b top sign-off `ir` |
+| coverage | 90% of lines and branches | top 99.19% and 98.78%, slice 99.53% and 99.54% | run 12 and 12b sign-off |
+| mutants | 26 of 30 and 14 of 20 | top 27 and 18, slice 27 and 19 | run 12 and 12b sign-off |
 
 ## Layout of the repository
 
@@ -69,6 +74,7 @@ make slice-final top-final      # both levels from the RTL to GDS (each stage re
 make abstract                   # slice LEF and Liberty per corner, one corner a session
 make handoff                    # GDS, netlist, SPEF and SDC of both levels, the slice's LEF and Liberty
 make signoff                    # all of the above, then signoff at both levels and the project's checks
+make signoff SIGNOFF_FLAGS=--release    # the same with the command's release bars
 make model-check cases-check    # the model's checks; committed cases against a fresh generation
 make unit-check                 # unit benches of the crossbar and of the Sobol generators
 make xprop xprop-bad            # four-state reset run, and its deliberate bad input
@@ -118,7 +124,8 @@ pass, and the clock check passes every branch at every corner in both
 modes. Scan shift passes through every chain of both final netlists, and
 every project check is seen to fail on its bad input. `make signoff` has
 run end to end from a clean checkout once (run 12), and it reports its
-misses instead of stopping at the first.
+misses instead of stopping at the first. The top of run 12b passes
+sign-off with the slice-output buffers in its ECO.
 
 The top bench resets each domain alone and both together at every cycle of
 a table access through the APB crossing (part `reset_crossing`), with an
@@ -127,16 +134,14 @@ length (50 ns for `rst_n`, 40 ns for `presetn`).
 
 Open, each in `signoff/pending` with its figure and cause:
 
-- The top fails sign-off's electrical check on one pin (`_42326_/B2`,
-  329 ps against 320 ps at SS). Its driver is a slice output, which the
-  ECO's slew pass cannot resize. The ECO stage now buffers such outputs
-  beside the slice pin. On run 12's routed database, in a separate
-  build, that ECO leaves no pin over the slew or capacitance limit (setup
-  +4.3 ps at SS, hold +7.3 ps at FF); the top's sign-off on its database
-  has not finished yet.
 - The project's ECO wire check fails at the top: the router changed the
-  wires of 249 nets beside the 973 that the ECO released (run 12). No
-  router setting that keeps the other nets' wires has been found.
+  wires of 252 nets beside the 1,059 that the ECO released (run 12b; 249
+  beside 973 in run 12). No router setting that keeps the other nets'
+  wires has been found.
+- No single `make signoff` from a clean checkout has passed at both levels
+  yet: run 12 failed on the top's one pin, and run 12b reran only the
+  top's ECO and final stages and its checks on run 12's routed database,
+  at 6 threads for the ECO where the clean run uses 12.
 - Surviving mutants (four at the slice, five at the top, the same draw as
   before) have no test: each was argued invisible at its level's ports,
   with simulation evidence.
