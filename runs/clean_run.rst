@@ -267,6 +267,13 @@ corners (func SS +4.3 / +23.5 ps, func FF +197.0 / +5.2 ps, shift SS
 +103.8 / +36.9 ps, shift FF +417.1 / +5.2 ps), and the wire check fails
 with 252 nets changed beside the 1,059 released.
 
+The slice's figures were then recorded the same way on run 12's final
+slice (``signoff run signoff/mce_slice.toml -j 12 --record``, 19 minutes,
+in the same clone: ``SIGNOFF PASS mce_slice: 27 passed``, lock not
+applicable for the same reason). ``runs/signoff.csv`` now holds the
+figures of both levels' present databases, for the release run's
+``record`` check.
+
 Stage times
 -----------
 
