@@ -7,24 +7,24 @@ it. All of its signal ports leave at the south end of the spine, its supply
 comes in on an M9 mesh, and it runs on two clocks, ``clk`` at 943 ps and
 ``pclk`` at 10 ns. What the ports do is given in "Tarberon-MCE interface".
 
-Both levels are laid out at the frozen outline. The figures below come
-from run 12, one ``make signoff`` from a clean checkout, and for the top
-from run 12b, which ran the top's ECO and final stages again on run 12's
-routed database once the ECO buffered slice outputs near the slew limit
-(the run record "Run 12: make signoff from a clean checkout"). In these
-runs both levels pass sign-off (``SIGNOFF PASS``, 29 checks at the slice
-and 28 at the top). Figures named "top run 11" come from the routed top
-before them (the run record "Closure pass at the frozen outline"), which
-had the same RTL, outline and mesh on the slice's earlier tree.
+Both levels are laid out at the frozen outline. The figures below come from
+run 12, a ``make signoff`` from a clean checkout. Those of the top come from
+run 12b, which reran the top's ECO and final stages on run 12's routed
+database with the ECO now buffering slice outputs near the slew limit (the
+run record "Run 12: make signoff from a clean checkout"). In these runs both
+levels pass sign-off (``SIGNOFF PASS``, 29 checks at the slice and 28 at the
+top). Figures named "top run 11" come from the routed top before them (the
+run record "Closure pass at the frozen outline"), which had the same RTL,
+outline and mesh but the earlier slice clock tree.
 
 Outline and origin
 ------------------
 
-The outline and every position below are in microns from the block's lower
+The outline and all positions below are in microns from the block's lower
 left corner. The specification derives the outline in "RTL freeze and the
 outline", and the top's floorplan script builds it from the slice's
-abstract, the 40.32 um spine, the 5.76 um channels and 0.96 um edge
-margins. The positions were read from the database of top run 6.
+abstract, the 40.32 um spine, the 5.76 um channels and 0.96 um edge margins.
+The positions were read from the database of top run 6.
 
 ==================  ===========================================================
 item                value
@@ -39,22 +39,21 @@ slice               140.4 x 155.52, row pitch 161.28
 
 The core's east edge stops at 322.488 rather than 322.50 because it ends on
 a whole 0.054 um site. The block is built as drawn (R0), and no other
-orientation has been built or checked. The kit's tracks and rows all repeat
-every 8.64 um in both directions and the mesh every 7.2 um, so an engine
-whose origin sits on a multiple of 43.2 um (the bump pitch) keeps its pins,
-rows, mesh and bumps on the die's tracks, rows and bump array, provided the
-die uses the kit's track offsets.
+orientation has been built or checked. Because the tracks and rows of the
+PDK all repeat every 8.64 um in both directions and the mesh every 7.2 um,
+an engine whose origin is on a multiple of 43.2 um (the bump pitch) keeps
+its pins, rows, mesh and bumps on the die's tracks, rows and bump array,
+provided the die uses the PDK's track offsets.
 
 Pins
 ----
 
-Every signal port is on the south edge (y = 0) within the spine, in four
+All signal ports are on the south edge (y = 0) within the spine, in four
 groups from west to east. Slots are 0.096 um apart, with four empty slots
 between groups, and the 385 slots are centred on the spine. The layers
 alternate slot by slot between M5 and M7, and each pin sits on its layer's
 track nearest to its slot. A pin is 0.3 um long and as wide as its layer's
-minimum width (0.024 um on M5, 0.032 um on M7). Buses run from bit 0
-upward.
+minimum width (0.024 um on M5, 0.032 um on M7). Buses run from bit 0 upward.
 
 .. list-table::
    :header-rows: 1
@@ -89,16 +88,16 @@ upward.
      - 171.468 to 179.916
      - M5
 
-The 373 positions in the table were read from the database of top run 6,
-and they follow from the floorplan settings of the top
+The 373 positions in the table were read from the database of top run 6, and
+they follow from the floorplan settings of the top
 (``flow/tarberon_mce/setup.tcl``). The pins are placed by ``make
-top-floorplan``, and the full table of every pin's layer and position is the
+top-floorplan``, and the layer and position of each pin are listed in the
 PINS section of the DEF that ``make top-final`` writes
 (``build/tarberon_mce/final.def``). No separate pin table is written. The
 project's floorplan check, which holds pin sides, layers and tracks, passed
-on the placed top of run 4 (the section "The top: clock tree"), with the
-same pin settings. No routed top exists yet at this outline, so the router
-has not yet been seen to reach every pin.
+on the placed top of run 12 (``make signoff`` from a clean checkout), and
+the detailed router of run 12 connected every pin of the top with no
+violation.
 
 The supply pins are the 44 VDD and 45 VSS stripes of the M9 mesh (see
 "Supply and IR drop").
@@ -110,24 +109,24 @@ the layers alternate between M4 and M6 slot by slot, across group
 boundaries too. The mirrored slices of the east column keep this order from
 south to north on their west edge.
 
-=========  ==============================================  =====  ==================
-group      ports, south to north                           count  pin centres, y (um)
-=========  ==============================================  =====  ==================
-acc        ``acc_valid``, ``acc_field``, ``acc_entry``,    70     17.100 to 43.600
-           ``acc_data``
-sts        ``sts_valid``, ``sts_error``, ``sts_busy``,     35     45.136 to 58.192
-           ``sts_rdata``
-tbl        ``tbl_valid``, ``tbl_write``, ``tbl_table``,    47     59.728 to 77.392
-           ``tbl_addr``, ``tbl_wdata``
-dsp        ``dsp_valid``, ``dsp_addr``, ``dsp_data``       37     78.928 to 92.752
-clock      ``clk``, ``rst``, ``scan_en``, ``test_mode``,   12     94.288 to 98.508
-and test   ``scan_in[3:0]``, ``scan_out[3:0]``
-bkq        ``bkq_valid``, ``bkq_row``, ``bkq_word``        11     100.044 to 103.884
-bks        ``bks_valid``, ``bks_data``                     33     105.420 to 117.708
-xrq        ``xrq_valid``, ``xrq_bank``, ``xrq_row``,       14     119.244 to 124.240
-           ``xrq_word``
-xrs        ``xrs_valid``, ``xrs_data``                     33     125.776 to 138.064
-=========  ==============================================  =====  ==================
+==============  ==============================================  =====  ==================
+group           ports, south to north                           count  pin centres, y (um)
+==============  ==============================================  =====  ==================
+acc             ``acc_valid``, ``acc_field``, ``acc_entry``,    70     17.100 to 43.600
+                ``acc_data``
+sts             ``sts_valid``, ``sts_error``, ``sts_busy``,     35     45.136 to 58.192
+                ``sts_rdata``
+tbl             ``tbl_valid``, ``tbl_write``, ``tbl_table``,    47     59.728 to 77.392
+                ``tbl_addr``, ``tbl_wdata``
+dsp             ``dsp_valid``, ``dsp_addr``, ``dsp_data``       37     78.928 to 92.752
+clock and test  ``clk``, ``rst``, ``scan_en``, ``test_mode``,   12     94.288 to 98.508
+                ``scan_in[3:0]``, ``scan_out[3:0]``
+bkq             ``bkq_valid``, ``bkq_row``, ``bkq_word``        11     100.044 to 103.884
+bks             ``bks_valid``, ``bks_data``                     33     105.420 to 117.708
+xrq             ``xrq_valid``, ``xrq_bank``, ``xrq_row``,       14     119.244 to 124.240
+                ``xrq_word``
+xrs             ``xrs_valid``, ``xrs_data``                     33     125.776 to 138.064
+==============  ==============================================  =====  ==================
 
 The slice's supply pins are 29 VDD and 29 VSS stripes on M6, each
 139.32 um long and 0.288 um wide.
@@ -156,20 +155,20 @@ Clock
 -----
 
 ``clk`` enters at its south-edge pin (x = 155.984, M7), and a BUFx12f root
-buffer just inside it drives a trunk up the middle of the spine to a node
-at each row of slices. Each node drives its row's two slice clock pins and,
-through a tap of its own, that row's spine registers. The south end's
-registers hang on the arm that feeds rows 0 and 1, through a line of
-three buffers down to a tap among them (see "Floorplan and clocking"). ``pclk`` (x = 171.468, M5) has a small tree of its own to the
-APB block.
+buffer just inside it drives a trunk up the middle of the spine to a node at
+each row of slices. Each node drives the two slice clock pins of its row
+and, through a separate tap, the spine registers of that row. The south-end
+registers hang on the arm that feeds rows 0 and 1, through a line of three
+buffers down to a tap among them (see "Floorplan and clocking"). ``pclk`` (x
+= 171.468, M5) has a small separate tree to the APB block.
 
-The slice's ``clk`` pin is on M6 at y = 94.288 on its east edge. Its
-Liberty views publish the shortest and longest clock path inside the slice
+The slice's ``clk`` pin is on M6 at y = 94.288 on its east edge. Its Liberty
+views publish the shortest and longest clock path inside the slice
 (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``, from the
-pin with no driver on it), and the project's clock check measured every
-clock pin of the slice's final database, 7,657 flops and 6 SRAMs, in the
-functional mode. All figures are from the slice of run 12 (``make
-signoff`` from a clean checkout), in ps.
+pin with no driver on it). The project's clock check measured all clock pins
+of the slice's final database (7,657 flops and 6 SRAMs) in the functional
+mode. All figures are from the slice of run 12 (``make signoff`` from a
+clean checkout), in ps.
 
 =========  ============  ============  ================  ========  ===========  ==========
 corner     shortest      longest       registers,        spread    clock-pin    ``clk``
@@ -184,21 +183,23 @@ typical    247.5 /       294.6 /       254.6 to 286.4    31.9      47.8         
            252.8         302.7
 =========  ============  ============  ================  ========  ===========  ==========
 
-The top balances each branch to the slices' pin arrival plus the mean of
-the shortest and longest rising path at the slow corner, 360.8 ps. The
-spread passes the project's clock check at every corner in both modes
-(limit 60 ps). Sign-off's own clock check of the slice passes too. It
-puts the clock port's BUFx4 driver ahead of the pin and finds the mean
-clock arrival of the 289 port registers at 388.0 ps (slow), 231.6 ps
-(fast) and 287.9 ps (typical), every one within 13.7, 9.4 and 10.3 ps of
-that mean, where 47.15 ps is allowed. The worst clock-pin slew is 47.8 ps
-at the typical corner against its 60 ps limit.
+The top balances each branch to the slices' pin arrival plus the mean of the
+shortest and longest rising path at the slow corner, 360.8 ps. The spread
+passes the project's clock check at every corner in both modes (limit
+60 ps). The clock check of the sign-off command also passes on the slice. It
+puts the BUFx4 driver of the clock port ahead of the pin and finds the mean
+clock arrival of the 289 port registers at 388.0 ps (slow), 231.6 ps (fast)
+and 287.9 ps (typical). All of them lie within 13.7, 9.4 and 10.3 ps of that
+mean, where 47.15 ps is allowed. The worst clock-pin slew is 47.8 ps at the
+typical corner, where the sign-off command holds it to 60 ps. At the slow
+corner it is 62.8 ps, over that figure. The SDC sets no clock-path slew
+limit, so no check applies there.
 
-On the final database of run 12, extracted, the project's clock check
-reads these mean arrivals in the functional mode (run 12b's are within
-1.2 ps of them). Each row's slices count
-as their pins' arrival plus the published insertion (360.8 ps at the slow
-corner, 219.6 ps at the fast one and 271.1 ps at the typical one).
+On the extracted final database of run 12, the project's clock check reads
+these mean arrivals in the functional mode (those of run 12b are within
+1.2 ps of them). The slices of each row count as their pin arrival plus the
+published insertion delay (360.8 ps at the slow corner, 219.6 ps at the fast
+one and 271.1 ps at the typical one).
 
 ==========  ====================  ====================  ====================
 branch      slow: spine, slices   fast: spine, slices   typical: spine,
@@ -211,14 +212,14 @@ row 2       759.1, 775.8          477.9, 496.6          581.5, 598.5
 row 3       768.7, 784.6          487.0, 503.9          590.5, 606.3
 ==========  ====================  ====================  ====================
 
-Every branch is within the check's 30 ps of its slices at every corner
-in both modes (11.3 to 22.9 ps ahead), each branch's registers spread at
-most 40.9 ps (the south end at the slow corner; limit 60 ps), and the
-eight slice pins spread 34.1 ps at the slow corner. The worst clock-pin
-slew at the typical corner is 54.7 ps, in row 1's crossbar stage (limit
-60 ps).
+At every corner and in both modes, each branch is within 30 ps of its
+slices, the limit of the check (11.3 to 22.9 ps ahead). The registers of a
+branch spread at most 40.9 ps, against a limit of 60 ps (the south end at
+the slow corner), and the eight slice pins spread 34.1 ps at the slow
+corner. The worst clock-pin slew at the typical corner is 54.7 ps, in row
+1's crossbar stage (limit 60 ps).
 
-Sign-off's clock checks pass on the same database at every corner.
+The sign-off clock checks pass on the same database at every corner.
 
 The block expects this of the die's clock:
 
@@ -250,32 +251,32 @@ port           clock   active  minimum length  resets
 =============  ======  ======  ==============  ==========================
 
 Both may be asserted and released at any time, alone or together. Each
-enters a two-flop synchronizer of its own clock, and the path from the pin
-to the synchronizer is held to one core period with no hold check. The
-spine's rows take the synchronized core reset through a register of their
-own, and each slice's ``rst`` is registered once more beside its pin, so
-every slice leaves reset two cycles after the south end. While ``rst_n`` is
-low, ``job_ready`` and ``res_valid`` are low, and an APB access that needs
-the core ends at once with ``pslverr``. After both resets at their minimum
+enters a two-flop synchronizer on its own clock, and the path from the pin
+to the synchronizer is held to one core period with no hold check. Each
+spine row takes the synchronized core reset through a register, and each
+slice's ``rst`` is registered once more beside its pin. The slices therefore
+leave reset two cycles after the south end. While ``rst_n`` is low,
+``job_ready`` and ``res_valid`` are low, and an APB access that needs the
+core ends at once with ``pslverr``. After both resets at their minimum
 lengths, ``job_ready``, ``res_valid``, ``res_first``, ``apb_pready``,
 ``apb_pslverr`` and ``scan_out`` are known from the first cycle after
 release.
 
-A core reset alone loses every accepted job without a result, and jobs are
+A core reset alone drops all accepted jobs without a result, and jobs are
 then refused until the host has reloaded the Sobol state and written
-``ROUND``. What each reset does is given in the specification, "Resets".
+``ROUND``. The specification gives the behaviour of each reset in "Resets".
 
 Port budgets
 ------------
 
-Each budget below is the outside's share of the period, as the maximum
-input or output delay, counted from the mean clock arrival at the block's
-registers. Every minimum delay is 0. The SDC of each mode
+Each budget below is the external share of the period, given as the maximum
+input or output delay and counted from the mean clock arrival at the block's
+registers. All minimum delays are 0. The SDC of each mode
 (``constraints/tarberon_mce_func.sdc`` and ``tarberon_mce_shift.sdc``) sets
 these budgets, and the top's sign-off configuration holds it to them. Both
-assume a BUFx4 (``BUFx4_ASAP7_75t_L``) driving every input and 4 fF on
-every output, in both modes. Each job input and ``res_ready`` goes straight
-into one flop at its port, and ``job_ready`` comes straight from one.
+assume a BUFx4 (``BUFx4_ASAP7_75t_L``) driving each input and 4 fF on each
+output, in both modes. Each job input and ``res_ready`` goes straight into
+one flop at its port, and ``job_ready`` comes straight from one.
 
 .. list-table::
    :header-rows: 1
@@ -341,28 +342,28 @@ The chain ports 0 to 7 carry nothing that is sampled in the functional mode.
 Their functional budget is a tenth of the period in and 20 ps out, because
 a chain starts and ends up to 600 um from its ports.
 
-Inside the block every slice port has the same budget, since each is
+Inside the block all slice ports have the same budget, because each is
 registered beside its pin on both sides (``constraints/mce_slice_func.sdc``
-and ``mce_slice_shift.sdc``). The spine's side takes 566 ps, 60% of the
-period, on every input and output in the functional mode, and 3.0 ns in the
-shift mode, from the slice's mean clock arrival, with every minimum delay
-0. A BUFx4 drives every input, and every output carries 4 fF. The slice's
+and ``mce_slice_shift.sdc``). The spine side takes 566 ps (60% of the
+period) on each input and output in the functional mode and 3.0 ns in the
+shift mode, counted from the slice's mean clock arrival. All minimum delays
+are 0. A BUFx4 drives each input, and each output carries 4 fF. The slice's
 views leave the driver off ``clk``, because the timing model would add its
 delay to every arc. In run 12 the slice's sign-off meets every budget in
 both modes at every corner (setup +7.0 ps and hold +11.1 ps over the whole
 slice, the ports included).
 
-On the final database of run 12b sign-off meets every port budget in both
-modes at every corner (setup +4.3 ps and hold +7.3 ps over the whole
-block, the ports included; the outputs at +21.9 ps), and flat timing
-across both levels, with the budgets counted from the reference register
-that the top alone chooses, meets setup and hold in both modes at both
-corners (hold +5.2 ps at the fast corner).
+On the final database of run 12b, sign-off meets every port budget in both
+modes at every corner (setup +4.3 ps and hold +7.3 ps over the whole block
+with the ports included, and the outputs at +21.9 ps). Flat timing across
+both levels, with the budgets counted from the reference register that the
+top alone chooses, meets setup and hold in both modes at both corners (hold
++5.2 ps at the fast corner).
 
 Supply and IR drop
 ------------------
 
-The block has one supply pair, VDD and VSS, and no other domain. The kit's
+The block has one supply pair, VDD and VSS, and no other domain. The PDK
 libraries give 0.7 V at the typical corner, 0.63 V at the slow one and
 0.77 V at the fast one.
 
@@ -392,10 +393,10 @@ into the sign-off configuration). The die's bump array must land on these
 positions. The M8 and M9 mesh was sized for this array, and sign-off
 computes the top's drop with these 180 points as its only sources.
 
-The 2% static drop per rail is shared between the levels, since their drops
-add: 0.3% in the slice and 1.7% at the top. Both shares count from the feed
-points (the slice's M6 pins and the top's bumps), so a drop in the die's
-grid ahead of the bumps is outside them.
+The 2% static drop per rail is shared between the levels as 0.3% in the
+slice and 1.7% at the top, because their drops add. Both shares count from
+the feed points (the slice's M6 pins and the top's bumps) and leave out any
+drop in the die's grid ahead of the bumps.
 
 =====  =====  ============================================  ======================
 level  share  figure                                        run
@@ -407,17 +408,17 @@ top    1.7%   1.58% (11.1 mV) on VDD, 1.63% (11.4 mV) on    runs 12 and 12b (9 t
               VSS, at 351.0 mW, fed at the 180 bump points  gave 1.57% to 1.62%)
 =====  =====  ============================================  ======================
 
-The top's sign-off counts each slice at its own run's power, 43.0 mW,
-which already holds the specification's SRAM figures (see "Power").
+The top's sign-off counts each slice at the power of the slice run, 43.0 mW,
+which already includes the specification's SRAM figures (see "Power").
 
 Power
 -----
 
-Power comes from the sign-off's power check at the typical corner, on the
-testbench's sustained workload, with ``clk`` at the bench's 944 ps against
-the 943 ps signed off. All of it is an estimate, because the SRAM views are
-typical-only and the activity comes from a simulation without cell delays,
-which leaves out glitch power.
+Power figures come from the power check of the sign-off command at the
+typical corner, on the sustained workload of the testbench, with ``clk`` at
+the testbench's 944 ps against the 943 ps signed off. All of them are
+estimates, because the SRAM views are typical-only and the activity comes
+from a simulation without cell delays, which leaves out glitch power.
 
 ==============================  =========  ===================================
 part                            power      run
@@ -435,30 +436,30 @@ The slice's 43.0 mW is 18.7 mW internal, 9.7 mW switching and 0.86 mW
 leakage in the cells and SRAM views (29.3 mW in the instance table), plus
 the specification's SRAM figures (3.0 mW for each 256x128, 2.0 for the
 256x64, 1.5 for the 128x64 and 1.2 for the 256x32, 13.7 mW in all), which
-sign-off adds to each SRAM's own view. The views alone give 0.28 to 0.90 mW
-an SRAM, because each SRAM's clock is gated by its chip enable, so the
-added figures are conservative. The slice bench keeps its slice busy all
-the time with bank reads in the background, as every slice is in a
+sign-off adds to the view of each SRAM. The views alone give 0.28 to 0.90 mW
+per SRAM, because each SRAM's clock is gated by its chip enable. The added
+figures are therefore conservative. The slice testbench keeps the slice busy
+all the time, with bank reads in the background, as each slice is in a
 sustained job at the top. Eight slices alone come to about 1.65 W/mm2 over
 the block's outline.
 
 Scan
 ----
 
-The block has nine scan chains, each from ``scan_in[s]`` to
-``scan_out[s]``. Chains 0 to 7 run on ``clk`` and chain 8 on ``pclk``, so
-no chain mixes clocks. Shifting takes ``scan_en`` high and both clocks at
-5 ns (200 MHz), with 3.0 ns of each period for the tester on every port.
-``test_mode`` holds every clock gate open. Every flop of the block is on a
-chain, the reset synchronizers included.
+The block has nine scan chains, each from ``scan_in[s]`` to ``scan_out[s]``.
+Chains 0 to 7 run on ``clk`` and chain 8 on ``pclk``, and no chain mixes
+clocks. Shifting needs ``scan_en`` high and both clocks at 5 ns (200 MHz),
+and the tester has 3.0 ns of each period on each port. ``test_mode`` holds
+all clock gates open. All flops of the block are on a chain, including the
+reset synchronizers.
 
-Chain s of 0 to 7 takes a share of row s/2's spine registers and then
-slice s's four chains in order. Chains 0 to 3 first take a share of the
-south end's registers, which lie below row 1, so that every change of
+Each chain s from 0 to 7 takes a share of the spine registers of row s/2 and
+then the four chains of slice s in order. Chains 0 to 3 first take a share
+of the south end's registers, which lie below row 1, so that every change of
 branch is a short hop. A lockup latch sits at each change of branch. The
-slice's chains hold 1,914, 1,914, 1,914 and 1,915 flops (7,657 in all).
-The top's lengths come from the scan stitching at global placement of
-run 12 (its ``scan:`` lines), the same as in top run 11.
+slice's chains hold 1,914, 1,914, 1,914 and 1,915 flops (7,657 in all). The
+top's lengths come from the scan stitching at global placement of run 12
+(its ``scan:`` lines), the same as in top run 11.
 
 =====  =====  ============  ============  ==========  ==========  =======
 chain  clock  south end     row           slice       flops       latches
@@ -474,44 +475,44 @@ chain  clock  south end     row           slice       flops       latches
 8      pclk   97 (APB)      none          none        97          0
 =====  =====  ============  ============  ==========  ==========  =======
 
-The latches are DLLx1 cells named after their launching flop with
+The latches are DLLx1 cells named after their launching flop with the suffix
 ``_scan_lockup``, clocked from the launching flop's clock net and placed
 beside the launching flop or slice pin. The hop out of a latch has half a
-cycle, which is why no chain runs from the south end to rows 2 and 3
-(330 um and more). Up to top run 10 every chain began at the south end,
-and that hop to row 3 missed setup by 61.3 ps at SS. Shifting the longest
-chain takes 8,898 cycles, 44.5 us at 200 MHz. Scan shift through every
-chain passed on the final netlists of both levels of run 12 (``make
-scan-shift``: 0 wrong or unknown bits after the flush on every chain).
+cycle, which is why no chain runs from the south end to rows 2 and 3 (330 um
+and more). Up to top run 10 every chain began at the south end, and that hop
+to row 3 missed setup by 61.3 ps at SS. Shifting the longest chain takes
+8,898 cycles, 44.5 us at 200 MHz. Scan shift through every chain passed on
+the final netlists of both levels of run 12 (``make scan-shift``, with 0
+wrong or unknown bits after the flush on each chain).
 
 What was not checked
 --------------------
 
 - A single ``make signoff`` from a clean checkout that passes at both
   levels. In run 12 one pin of the top was over the slew limit (329 ps
-  against 320 ps at the slow corner); run 12b, with the fixed ECO, reran
+  against 320 ps at the slow corner). Run 12b, with the fixed ECO, reran
   only the top's ECO and final stages on run 12's routed database.
 - The project's wire check of the ECO fails at the top, because the
-  detailed router changed the wires of 252 nets beside the 1,059 that the
-  ECO released (run 12b). At the slice it passes.
+  detailed router changed the wires of 252 nets besides the 1,059 that the
+  ECO released (run 12b). It passes at the slice.
 - The release run with the sign-off command's release bars.
 - The slice's DRC ran on 48 of its 240 windows and the top's on 429 of
-  its 2,145, the windows that the command draws. Equivalence holds with
-  ``scan_en`` low only, and 120 of the 23,804 compare points of the
-  slice's register comparison with the RTL rest on random simulation,
-  not proof.
+  its 2,145, the windows that the command draws.
+- Full equivalence. It holds with ``scan_en`` low only, and 120 of the
+  23,804 compare points of the slice's register comparison with the RTL
+  rest on random simulation, not proof.
 - Any orientation of the block other than R0, and its placement among other
   engines on the die.
-- Current density in the mesh, which the sign-off does not judge.
-- LVS below the metal, since the kit has no device deck, and antennas,
+- Current density in the mesh, which sign-off does not check.
+- LVS below the metal, since the PDK has no device deck, and antennas,
   since it has no antenna rules.
 
-The SRAM views are typical-only, so every corner reads the same SRAM
+Because the SRAM views are typical-only, all corners read the same SRAM
 timing, with a 10% derate on those instances. Timing through the SRAMs at
 the slow and fast corners, the SRAMs' power, and the IR drops that rest on
-it are estimates. The top is timed with the slice's Liberty abstract, so its
-own timing leaves out the paths inside the slices, and only flat timing
-sees paths across both levels.
+it are estimates. The top is timed with the slice's Liberty abstract. Its
+timing therefore leaves out the paths inside the slices, and only flat
+timing sees paths across both levels.
 
 The hand-off (``make handoff``) gives the GDS, netlist, SPEF and SDC of
 both levels and the slice's LEF and Liberty. It gives no LEF or Liberty of

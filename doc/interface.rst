@@ -3,9 +3,8 @@ Tarberon-MCE interface
 
 The top, ``tarberon_mce``, takes job descriptors and sends results over two
 128-bit valid/ready streams on ``clk``, and has an APB slave on ``pclk`` that
-loads every table and reads the status. A transfer happens on a rising edge of
-its clock where valid and ready are both high. This page gives what is seen
-at the top's ports, at the slice's ports and in the registers.
+loads every table and reads the status. A transfer takes place at a rising
+edge of the stream's clock at which valid and ready are both high.
 
 Top ports
 ---------
@@ -54,15 +53,16 @@ beat   [127:96]    [95:64]     [63:32]     [31:0]
 3      0           B           K           rhoc
 =====  ==========  ==========  ==========  ==========
 
-The job id is bits [47:32] of the header; bits [63:48] and [127:64] are
+The job id is bits [47:32] of the header, and bits [63:48] and [127:64] are
 ignored. kdt is κ·dt, rdt is r·dt, hdt is dt/2, x0 is ln S0, rhoc is
 sqrt(1 - ρ²) and B is the up-and-out barrier on the price. Any FP32 value is
-accepted in every field; a negative strike, for example, is a legal job. A job covers
-4N·R paths, with N the slice count.
+accepted in every field. A negative strike, for example, is a legal job. A
+job covers 4N·R paths, with N the slice count.
 
 One complete descriptor is buffered. A refused job is answered as soon as the
-job before it has issued its last round, without a frame of its own. A header beat always starts a new descriptor, and a descriptor cut short by
-a header is dropped. After a core reset, and after a complete descriptor,
+job before it has issued its last round, and it takes no frame. A header beat
+always starts a new descriptor, and a descriptor cut short by a header is
+dropped. After a core reset, and after a complete descriptor,
 beats with ``job_first`` low are dropped until the next header.
 ``job_ready`` is low while the core is in reset and while a complete
 descriptor waits for a frame boundary and a free result entry.
@@ -91,14 +91,15 @@ is dropped, as every accepted job is.
 The dispatcher refuses a job, with an error result and no frames, when R is
 zero (status 1), else when the state-loaded flag is clear (status 2), else
 when its last round k + R - 1, computed without wrapping, would pass the last
-usable round, 2^27 - 1 with eight slices (status 3). Refused and accepted jobs
-keep their order in the result stream.
+usable round, 2^27 - 1 with eight slices (status 3). When several refusal
+reasons apply to a job, the lowest status number is reported. Refused and
+accepted jobs keep their order in the result stream.
 
 Results
 -------
 
 A result is four beats, the first with ``res_first`` high. Sums are 64-bit
-two's complement with 24 fraction bits, counts are 32 bits; both wrap.
+two's complement with 24 fraction bits, and counts are 32 bits. Both wrap.
 
 =====  ===================  =====================  ==========================
 beat   [127:96]             [95:64]                [63:0]
@@ -122,15 +123,16 @@ status  meaning
 
 A refused job's result has its job id and status, and zero in every other
 field but the first round index, which holds the round index at refusal.
-``res_valid`` is low while the core is in reset. A result stream cut by a
-core reset is told apart by ``res_first`` on the next result.
+``res_valid`` is low while the core is in reset. A result cut short by a
+core reset can be recognized because the next result starts with
+``res_first`` high.
 
-Holding ``res_ready`` low stops the result stream; each result entry holds
-its job until its last beat is accepted, and no job starts without a free
-entry, so no sum is lost. Back-pressure therefore delays job starts, and
+Holding ``res_ready`` low stops the result stream. No sum is lost, because
+each result entry holds its job until its last beat is accepted and no job
+starts without a free entry. Back-pressure therefore delays job starts, and
 ``job_ready`` then falls once a descriptor waits. While ``res_valid`` is
 high and ``res_ready`` low, ``res_first`` and ``res_data`` hold. The beats
-leave through a buffer of two, and a beat accepted in one cycle can be
+leave through a two-entry buffer, and a beat accepted in one cycle can be
 followed by the next in the following cycle. ``res_ready`` goes straight
 into a register, and the buffer takes each transfer from that register in
 the next cycle, while its outputs already show the following beat. An entry
@@ -139,8 +141,8 @@ is freed in the cycle after its last beat is accepted.
 APB registers
 -------------
 
-The slave has no wait states of its own for the registers marked APB; the
-others cross into the core and complete after the crossing and the access,
+The registers marked APB are answered without wait states. The others
+cross into the core and complete after the crossing and the access,
 typically within 20 ``pclk`` cycles. Addresses are byte addresses of 32-bit
 words.
 
@@ -150,9 +152,9 @@ address            name     acc.  contents
 0x00000            ID       R     0x4D434501 (APB)
 0x00004            STATUS   R     [0] core in reset (APB), [1] state loaded,
                                   [2] engine busy, [7:4] slice count
-0x00008            ROUND    RW    round index k; a write also sets state loaded
-0x0000C            LATARM   W     [18:16] slice, [13:11] bank, [10:3] row,
-                                  [1:0] word: arm that slice's latency monitor
+0x00008            ROUND    RW    round index k (a write also sets state loaded)
+0x0000C            LATARM   W     arms the latency monitor of slice [18:16]
+                                  for bank [13:11], row [10:3], word [1:0]
 0x00100 + 4s       LATRES   R     slice s: [31] done, [7:0] cycles counted
 0x00140 + 4s       LATDAT   R     slice s: the word that the monitor read
 0x10000 +          (bcast)  W     broadcast to every slice: [13:12] table,
@@ -180,38 +182,36 @@ writes need address bits [15:14] at zero. Read data is zero whenever
 STATUS is read through the core while it runs. While the core is in reset it
 is answered at once with bit 0 set and no error.
 
-An access is under way from the cycle its request leaves the APB domain
-until its acknowledge returns. A core write cut by an APB reset lands or not;
-its response is dropped either way. When several refusal reasons apply to a
-job, the lowest status number is reported.
+An access is under way from the cycle in which its request leaves the APB
+domain until its acknowledge returns. A core write cut by an APB reset may or
+may not land, and its response is dropped either way.
 
-A ``pslverr`` caused by a core reset does not say whether the access ran: an
-acknowledge that arrives before the reset state wins, but one lost to the
+A ``pslverr`` caused by a core reset does not tell whether the access ran.
+An acknowledge that arrives before the reset state wins, but one lost to the
 reset cannot be told apart. The host treats such an access as unknown and
-reloads after a core reset anyway. An access never runs twice, provided the
+reloads after a core reset anyway. No access runs twice, provided that the
 APB master drops its transfer when ``presetn`` is asserted.
 
 Core accesses and table writes are served one at a time, in APB order. A
 job waits one frame when a table access or a ROUND write is in progress at
-the frame boundary where it would start, so a block never starts while its
-slice is being loaded.
-A table write while a job runs never lands. Reads of a table return what was
-last written there, except for the state table, which the Sobol unit
-rewrites at every block.
+the frame boundary where it would start, and a block therefore does not
+start while its slice is being loaded. A table write while a job runs does
+not land. Reads of a table return what was last written there, except for
+the state table, which the Sobol unit rewrites at every block.
 
 Latency monitor
 ~~~~~~~~~~~~~~~
 
 A write to LATARM sends one read from the chosen slice's requester to the
 chosen bank, row and word, and counts cycles from the request register to the
-input register. LATRES shows done and the count; LATDAT the word. The arm is
-refused with ``pslverr`` unless the slice's requester is drained and its
-Sobol unit is idle. Without contention the count is 8 for every slice and
+input register. LATRES shows the done bit and the count, and LATDAT the
+word. The arm is refused with ``pslverr`` unless the slice's requester is
+drained and its Sobol unit is idle. Without contention the count is 8 for every slice and
 bank. Monitors of several slices armed at one bank meet at its arbiter, and
-each then reads 8 cycles or more, in round-robin order. A monitor read beside
-a running slice's Sobol read of the same bank is granted in round-robin
-order too; when the monitor wins, it reads 8 cycles and the Sobol read waits,
-which the Sobol unit's prefetch slot absorbs.
+each then reads 8 cycles or more, in round-robin order. A monitor read that
+meets the Sobol read of a running slice at the same bank is also granted in
+round-robin order. When the monitor wins, its read takes 8 cycles and the
+Sobol read waits, a delay that the prefetch slot of the Sobol unit absorbs.
 
 Slice ports
 -----------
@@ -276,7 +276,7 @@ zero. ``sts_busy`` rises two cycles after a control word and stays high
 while blocks follow every 4,096 cycles, up to the cycle of the last sum
 word. It is low from the next cycle on.
 
-Monitor access. ``tbl_table`` 5: a write arms the monitor with
+Monitor access. With ``tbl_table`` 5, a write arms the monitor with
 ``tbl_wdata`` as in LATARM ([13:11] bank, [10:3] row, [1:0] word), and is
 refused unless the requester is drained and the Sobol unit idle. A read of
 ``tbl_addr`` 0 gives LATRES, of 1 gives LATDAT and of any other index zero,
@@ -285,7 +285,7 @@ all without ``sts_error``.
 Table access. One ``tbl_valid`` cycle starts an access, and the slice
 answers with one ``sts_valid`` cycle, ``sts_error`` high when it refused.
 The spine starts no access until the previous one has been answered. The
-slice refuses an access of tables 0 to 2 while a block is in flight, a word
+slice refuses an access to tables 0 to 2 while a block is in flight, a word
 index past the table's size, table 4 on a slice with one bank, and table
 codes 6 and 7. A refused access reads zero. A read returns the word last
 written, except in the state table, which every block rewrites.
@@ -297,26 +297,26 @@ in one of the two cycles before it, and ``bks_valid`` is high only as an
 answer. ``bks_data`` changes only three cycles after a request, answered or
 not, and in the cycle before the ``sts_valid`` of a table read of that
 bank, which returns the new word. In every other cycle it holds. A table
-access of a bank waits for a cycle without a port request, so a request in
-every cycle holds it back. A port read of a word that a table write is
-changing returns the old or the new word.
+access of a bank waits for a cycle without a port request, and a request in
+every cycle therefore holds it back. A port read of a word that a table write
+is changing returns the old or the new word.
 
-Reset. The slice registers ``rst`` at its pin, and each unit takes it from
-a register of its own one cycle later. From the fourth cycle of a reset
+Reset. The slice registers ``rst`` at its pin, and each unit takes it one
+cycle later from a local register. From the fourth cycle of a reset
 (``rst`` high in that cycle and the three before it) until ``rst`` falls,
 ``acc_valid``, ``xrq_valid``, ``bks_valid``, ``sts_valid`` and ``sts_busy``
 are low, whatever the other inputs do. A reset stops every block, and no
 sum word of a stopped job follows it. The tables keep their contents, but a
-stopped block leaves the state table partly advanced, so the state is
+stopped block leaves the state table partly advanced, and the state must be
 loaded again before the next block.
 
 Crossbar
 --------
 
 A request carries a bank, a row and a word, and returns one 32-bit word.
-Without contention every read takes exactly 8 cycles from the requester's
-request register (``xrq_``) to its input register (``xrs_``), whatever the
-bank, the slice's own bank included:
+Without contention a read takes 8 cycles from the requester's request
+register (``xrq_``) to its input register (``xrs_``), whatever the bank,
+including the bank of the requesting slice:
 
 ====  ===========================================  ======================
 edge  register                                     where
@@ -339,13 +339,13 @@ request a cycle in round-robin order. Responses return in order, at most one
 a cycle.
 
 The queue and the edge 7 response stage sit in the requester's row, and the
-arbiter, bank stage, tag delay and edge 6 response stage in the bank's row,
-each on its row's reset. The arbiter takes requests from every row and the
-edge 7 stage words from every row, so both load on their valids with no
-clock gate. A queue is gated by its slice's request and its own occupancy,
-and a port's tag and response stages by the port's own registers, so no
-gate's enable comes from another row or from ``bks_valid``. In the bank's
-slice the port register of edge 3 runs on the free clock and loads on
-``bkq_valid``, so ``bkq_valid`` reaches no gate's enable either. The clock
-gating changes no cycle of the table above. Between responses ``xrs_data``
-holds the last word.
+arbiter, bank stage, tag delay and edge 6 response stage in the bank's row.
+Each takes the reset of its row. Because the arbiter takes requests from all
+rows, and the edge 7 stage takes words from all rows, both load on their
+valids and have no clock gate. A queue is gated by the request of its slice
+and by its occupancy, and the tag and response stages of a port by the
+registers of that port. No clock-gate enable therefore comes from another row
+or from ``bks_valid``. In the bank's slice the edge 3 port register runs on
+the free clock and loads on ``bkq_valid``, which keeps ``bkq_valid`` away
+from any clock-gate enable as well. The clock gating changes no cycle of the
+table above. Between responses ``xrs_data`` holds the last word.

@@ -11,26 +11,25 @@ in ASAP7 at 1.06 GHz (943 ps) and signed off at two levels, the hardened slice
 
 This document is the reference for the RTL, the reference model in ``model/``
 and the testbench. What is visible at the ports and registers is given in
-:doc:`interface`, the floorplan and clocking in :doc:`floorplan`.
+:doc:`interface`, and the floorplan and clocking in :doc:`floorplan`.
 
 Slice count
 -----------
 
 ``NUM_SLICES`` in ``mce_pkg`` is 8. The four-slice build (``NUM_SLICES`` = 4)
-also compiles; each of its slices then holds two direction banks, each with
-its own bank port.
+also compiles. Each of its slices then holds two direction banks, each with
+a separate bank port.
 
-As built at the frozen outline, the slice synthesizes to 59,365 cells and
-its six macros, 7,657 of the cells flip-flops, and the spine to 38,265
-cells, 6,412 of them flip-flops (at RTL freeze the figures were 58,765 and
-36,160). Eight slices therefore come to about 513,000 cells and 48 macros,
-four slices to about 275,000 cells and 28 macros. The estimate of 26,000
-cells a slice did not count the FP32 datapath at this clock: the stepper
-alone, with two multipliers, two adders and the reciprocal square root, is
-about 21,000 cells. Four slices would come nearer the planned 225,000 cells
-but not the 48 macros, and would retire half a path step a cycle, below the
-required one a cycle, so the block is built with eight. Neither level was
-padded or cut to move the count.
+As built at the frozen outline, the slice synthesizes to 59,365 cells and its
+six macros, 7,657 of the cells flip-flops, and the spine to 38,265 cells,
+6,412 of them flip-flops. Eight slices therefore come to about 513,000 cells
+and 48 macros, four slices to about 276,000 cells and 28 macros. The estimate
+of 26,000 cells a slice did not count the FP32 datapath at this clock: the
+stepper alone, with two multipliers, two adders and the reciprocal square
+root, is about 21,000 cells. The block is built with eight slices because four
+would come nearer the planned 225,000 cells but not the 48 macros, and would
+retire half a path step a cycle, below the required one a cycle. Neither level
+was padded or cut to move the count.
 
 Rates and the block frame
 -------------------------
@@ -38,8 +37,8 @@ Rates and the block frame
 A block is four paths at consecutive Sobol indices. Each path has 128 time
 steps of two Brownian motions, the variance motion and the log-price motion,
 so a block needs 256 Sobol dimensions and 1,024 normals. A slice retires one
-path step every 8 cycles, so a block takes exactly 4,096 cycles (a frame) in
-every unit.
+path step every 8 cycles, which gives 4,096 cycles per block (a frame) in
+each unit.
 
 ================  ================================  ==========================
 unit              work per block                    cadence
@@ -55,16 +54,16 @@ The front end (Sobol, inverse normal and bridge) fills one of the two path
 buffers during a frame. In the next frame the back end (stepper and payoff)
 reads that buffer while the front end fills the other one, so a slice has two
 blocks in flight. The back end of a block starts a fixed number of cycles
-(``BACK_END_DELAY`` in ``mce_pkg``) after the front end's start. That delay is
-longer than the front end's last write and short enough that the stepper's
-last read of a buffer comes before the bridge's first write of the block after
-next; both margins are checked by assertions in ``mce_slice``.
+(``BACK_END_DELAY`` in ``mce_pkg``) after its front end starts. That delay is
+longer than the last write of the front end, and short enough that the last
+stepper read of a buffer comes before the first bridge write of the block
+after next. Assertions in ``mce_slice`` check both margins.
 
-A slice's next block starts exactly 4096 cycles after its previous one, or
-later, once its front end is idle; the block words of a block go straight into
-the parameter set of the path buffer it fills, so they may not arrive before
-the back end of the block two earlier has started. The dispatcher's frame
-meets both rules, and the slice checks them by assertion.
+A slice starts its next block 4096 cycles after the previous one, or later,
+once its front end is idle. The block words of a block go straight into the
+parameter set of the path buffer that it fills, and they must therefore not
+arrive before the back end of the block two earlier has started. The frame of
+the dispatcher meets both rules, and the slice checks them by assertion.
 
 Slices run on a common frame. Slice s starts its frame (4096/N)·s cycles after
 slice 0, where N is ``NUM_SLICES``. A job of R rounds gives every slice R
@@ -78,7 +77,7 @@ Number formats
 FP32
 ~~~~
 
-Every floating-point operation of the slice is IEEE 754 binary32 with these
+All floating-point operations of the slice are IEEE 754 binary32 with these
 rules, which the reference model follows bit for bit.
 
 * A subnormal input is read as a zero of the same sign.
@@ -105,16 +104,16 @@ Fixed point
 ~~~~~~~~~~~
 
 ``fix(y)`` converts an FP32 value to a 64-bit two's-complement integer with
-the binary point at 24 bits: the magnitude is truncated,
-``sign(y)·floor(|y|·2^24)``. The conversion marks the path invalid when y is
-a NaN or an infinity, or when ``|y|`` ≥ 2^24. Every sum of the engine is in
-this format and wraps modulo 2^64; the counts are 32 bits and wrap modulo
+the binary point at 24 bits, truncating the magnitude
+(``sign(y)·floor(|y|·2^24)``). The conversion marks the path invalid when y is
+a NaN or an infinity, or when ``|y|`` ≥ 2^24. All sums of the engine are in
+this format and wrap modulo 2^64. The counts are 32 bits and wrap modulo
 2^32.
 
 Sobol generator
 ---------------
 
-Slice s of N takes the blocks at indices 4(N·k + s) + 0..3 in round k. The
+Slice s of N takes the block at indices 4(N·k + s) + 0..3 in round k. The
 round index k counts rounds since the state tables were loaded (more exactly,
 since the ``ROUND`` register was last written). The dispatcher keeps it across
 jobs and sends it with every block start.
@@ -137,25 +136,26 @@ Dimension d's direction word j lies in bank d / 32, row (d mod 32)·8 + j / 4,
 word j mod 4 of the direction table. The Sobol unit reads dimension d's four
 words in one 16-cycle slot and uses them in the next, a prefetch of one slot
 that rests on the 8-cycle read latency. With the frame stagger, slice s reads
-bank b while slice s' reads bank b + (s - s'), so no two slices meet on a bank
-port in steady state.
+bank b while slice s' reads bank b + (s - s'), and no two slices meet on a
+bank port in steady state.
 
 Inverse normal
 --------------
 
-A Sobol point x (32 bits) stands for u = (x + 1/2)·2^-32, so index 0 never
-gives an infinite normal. The transform works on the lower half and mirrors:
+A Sobol point x (32 bits) stands for u = (x + 1/2)·2^-32. The offset of half
+an LSB keeps index 0 from giving an infinite normal. The transform works on
+the lower half and mirrors:
 
 #. q = x when x[31] is 0, else q = ~x (bitwise inverse). q < 2^31.
-#. l = the number of leading zeros of q as a 31-bit number (0 to 31); m = q
-   shifted left by l as a 31-bit number (m[30] is 1 unless q is 0).
+#. l = the number of leading zeros of q as a 31-bit number (0 to 31), and
+   m = q shifted left by l as a 31-bit number (m[30] is 1 unless q is 0).
 #. The segment is s = 8·l + m[29:27] (0 to 255), and the local coordinate is
    t = m[26:11], a 16-bit fraction of the segment.
 #. The coefficient word of segment s holds c0 in bits [63:40] (signed, 24
    bits, LSB 2^-20), c1 in bits [39:18] (signed, 22 bits, LSB 2^-21) and c2 in
    bits [17:0] (signed, 18 bits, LSB 2^-21).
-#. y = c1 + ((c2·t) >>> 16), in units of 2^-21; z = c0 + ((y·t) >>> 17), in
-   units of 2^-20, kept to 24 bits. >>> is an arithmetic shift (floor).
+#. y = c1 + ((c2·t) >>> 16), in units of 2^-21, and z = c0 + ((y·t) >>> 17),
+   in units of 2^-20, kept to 24 bits. >>> is an arithmetic shift (floor).
 #. When x[31] is 1 the result is -z. The output is the FP32 value of z·2^-20,
    which is exact.
 
@@ -179,15 +179,17 @@ l = m - h and right end r = m + h. For point j the weight memory (``u_weight``,
   W(m) = fp_add(fp_add(fp_mul(a, W(l)), fp_mul(c, W(r))), fp_mul(sigma, z))
 
 for each of the four paths, where W(0) is +0 and is never read. Dimension 2j
-gives the normals of the variance motion's point j and dimension 2j + 1 those
-of the log-price motion's point j. The points therefore arrive as variance
-point 0, log-price point 0, variance point 1 and so on, one every 16 cycles.
+gives the normals of point j of the variance motion, and dimension 2j + 1
+those of point j of the log-price motion. The points therefore arrive as
+variance point 0, log-price point 0, variance point 1 and so on, one every 16
+cycles.
 
 A path-point word (128 bits) holds four FP32 values, path p in bits
 [32p+31:32p]. W(m) of motion n (0 variance, 1 log-price) lies at address
-128·n + m - 1 of a path buffer. Each new point reads its two ends (where not
-W(0)) and is written once, so the filling buffer sees at most two reads and a
-write per 16-cycle slot, and the draining one a read every 16 cycles.
+128·n + m - 1 of a path buffer. Each new point reads its two ends (where they
+are not W(0)) and is written once. The filling buffer therefore sees at most two
+reads and a write per 16-cycle slot, and the draining one a read every 16
+cycles.
 
 Stepper
 -------
@@ -215,9 +217,9 @@ with dWv and dWp from the variance and log-price motions:
 
 A step is 13 multiplies and 13 additions. The stepper has two FP32
 multipliers, two FP32 adders and a reciprocal square root unit, and runs the
-step of each path in a fixed 8-cycle slot table, the four paths of a block
-interleaved, so each path's variance recursion closes within 32 cycles. The
-slot table is given in the header of ``mce_stepper``.
+step of each path in a fixed 8-cycle slot table with the four paths of a block
+interleaved. The variance recursion of each path therefore closes within 32
+cycles. The slot table is given in the header of ``mce_stepper``.
 
 Reciprocal square root
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -234,8 +236,8 @@ exponent e and significand M (24 bits, 1.23 format as an integer):
 #. If Y2 ≥ 2^24 the result is 2^(-e'/2). Otherwise Y2 lies in [2^23, 2^24)
    and the result is Y2·2^(-24 - e'/2), an FP32 value with significand Y2.
 
-The model checks every significand: Y2 never falls below 2^23 nor reaches
-2^24, so the first branch of the last step is never taken, and the error of r
+The model checks all significands. Y2 stays within [2^23, 2^24), which means
+that the first branch of the last step is not taken, and the error of r
 against the true reciprocal square root is at most 1.23 units in the last
 place.
 
@@ -252,11 +254,11 @@ the invalid flag at the path's end. With S(i) = exp(x(i)) for steps 1 to 128:
   path invalid. When greater, euro = fix(fp_sub(ST, K)), delta = fix(ST) and
   vega = fix(fp_mul(ST, T_x)); otherwise all three are zero.
 * barrier = 0 when knocked out, else euro.
-* A = P >>> 7 and Kf = fix(K); asian = A - Kf when A > Kf, else 0. Kf is
-  converted for every path, so an infinite K, or one of 2^24 or more, marks
-  every path invalid even where ST ≤ K.
+* A = P >>> 7 and Kf = fix(K), and asian = A - Kf when A > Kf, else 0.
+  Because Kf is converted for each path, an infinite K, or one of 2^24 or
+  more, marks every path invalid even where ST ≤ K.
 
-Near zero variance ds = Tp·r/2 can be very large, so a vega of 2^24 or more
+Near zero variance ds = Tp·r/2 can be very large. A vega of 2^24 or more then
 marks the path invalid through ``fix``, as any other value out of range does.
 With v0 = 0 this happens to about one path in thirty.
 
@@ -280,8 +282,8 @@ exp(x) = 2^(x·log2 e), computed as:
 #. The result has exponent n and significand M (n + 127 ≥ 255 gives +inf).
 
 The error against 2^y is at most 6.2 units in the last place. Rounding y
-adds to it in proportion to ``|x|``: about 9 units for ``|x|`` < 5 and up to
-about 68 near x = 87, well inside what the payoff sums resolve.
+adds to it in proportion to ``|x|``, about 9 units for ``|x|`` < 5 and up to
+about 68 near x = 87, which is well inside what the payoff sums resolve.
 
 Reduction and results
 ---------------------
@@ -299,9 +301,9 @@ Resets
 
 ``rst_n`` resets the core clock domain and ``presetn`` the APB domain. Both
 are active low, pass through a two-flop synchronizer, and act synchronously.
-While a domain is in reset every clock gate in it is forced open.
+While a domain is in reset, all clock gates in it are forced open.
 
-A core reset alone loses every accepted job without a result, clears the round
+A core reset alone loses all accepted jobs without a result, clears the round
 index and the state-loaded flag, and drops descriptor beats until one with
 ``job_first``. Jobs are then refused with an error result until ``ROUND`` is
 written, because the Sobol state memories are not restored by reset. An APB
@@ -317,22 +319,22 @@ withdrawn and the withdrawal reaches the core before the reset ends. The
 handshake needs 3 ``pclk`` plus 3 ``clk`` periods, about 33 ns, or 45 ns when
 each synchronizer loses a cycle to metastability.
 
-``presetn`` must stay low for at least 40 ns (four ``pclk`` periods); 20 ns
+``presetn`` must stay low for at least 40 ns (four ``pclk`` periods). 20 ns
 is the least at which a ``pclk`` edge is sure to see it.
 
-The dispatcher, reducer, register access and crossing at the south end of
-the spine take the synchronized reset directly. Each spine row takes it
-through one register of its own (``row_rst``), which resets every register
-of that row and of the crossbar stages beside it, so the rows enter and leave
-reset one cycle after the south end. Each slice's ``rst`` is registered once
-more beside its pin from its row's copy, so every slice, in any row, leaves
+The dispatcher, reducer, register access and crossing at the south end of the
+spine take the synchronized reset directly. Each spine row takes it through a
+single register (``row_rst``), which resets all registers of that row and of
+the crossbar stages beside it. The rows therefore enter and leave reset one
+cycle after the south end. The ``rst`` of each slice is registered once more
+beside its pin from the copy of its row, and all slices, in any row, leave
 reset two cycles after the south end. A slice takes transfers from the first
 cycle after its ``rst`` falls, and none while it is high. Its ``rst`` is at
 least 2 cycles long (it follows ``rst_n``). A clock gate in a row is forced
 open by that row's copy.
 
-The rows' extra cycle is not seen at the ports. Every port is served by the
-south end, which sees the reset as before, and nothing reaches a row early
+The rows' extra cycle is not seen at the ports. All ports are served by the
+south end, which takes the reset directly, and nothing reaches a row early
 enough to meet it. The dispatcher sends no block word before its first frame
 boundary, 4,096 cycles after the reset, and a table access needs the APB
 crossing, several ``clk`` cycles after the core's reset state has reached
@@ -352,13 +354,13 @@ port and response stage``. A later change needs a reason from a report, a
 review or a failing test, and the run record of the pass that makes it gives
 that reason. The changes since the freeze are these:
 
-- The slice's and the spine's assertions are checked once a reset has been
+- The assertions of the slice and the spine are checked once a reset has been
   seen, because gate-level runs from a random start stopped on them at
   time 0. They are for simulation only, and the netlists did not change.
 - ``mce_exp``'s ``table_held`` holds 23 bits. Every entry of the table of
   2^(i/64) has bit 23 set, so synthesis removed that bit as a constant and
   sign-off's register comparison could not match 22 registers. The constant
-  bit is now put back where the register is read, and the function is
+  bit is restored where the register is read, and the function is
   unchanged.
 - The dispatcher's clock gate no longer opens on ``job_valid``. Its deep
   gated tree puts the gate's clock pin about 310 ps ahead of its registers,
@@ -388,7 +390,7 @@ that reason. The changes since the freeze are these:
   head, count and done flags. It now goes into one register as well. The
   buffer takes each transfer from that register a cycle later, and the
   outputs select the next beat by it. Both streams still carry a beat a
-  cycle (see :doc:`interface`).
+  cycle (see Descriptors and Results in :doc:`interface`).
 - The slice's bank port register (edge 3 of the crossbar) runs on the free
   clock and loads on ``bkq_valid``. Its clock gate used to open on
   ``bkq_valid``, so the port pin reached the gate's enable, and the slice's
@@ -422,55 +424,57 @@ that reason. The changes since the freeze are these:
 With each row's crossbar stages fenced beside its slices and clocked from
 that row's node of the tree, a clock gate whose enable comes from another
 row is clocked about 137 ps ahead of registers on another branch, after up
-to three row pitches (about 500 um) of wire. The ports' enables (the OR of
-the requests of all eight queues), the response stages' ``route_valid`` and
-the spine's ``rst`` did so, about 655 ps of path in about 650 ps, as the
-closure review of the floorplan and clock plan found (:doc:`design_review`).
+to three row pitches (about 500 um) of wire. The port enables (the OR of
+the requests of all eight queues), the ``route_valid`` of the response stages
+and the spine's ``rst`` were such enables, with about 655 ps of path in about
+650 ps, as the closure review of the floorplan and clock plan found (see
+:doc:`design_review`).
 The routed top also missed setup by -35.1 ps at the ports' gate enables from
-the slices' ``bks_valid`` pins. The spine now differs in three ways.
+the slices' ``bks_valid`` pins. The spine was changed in three ways.
 
 - No clock-gate enable crosses rows or reaches the south end from a row.
   The row registers, the row stages, the ports' arbiters and bank stages and
-  the requesters' response stages have lost their gates and load on their
-  valids instead. Each requester queue keeps its gate, opened by its slice's
-  request register and its own occupancy. Each port keeps one for its tag
-  and response stages, opened only by the port's own registers, with a new
-  register (``data_valid``) for the cycle in which the bank answers, so
-  ``bks_valid`` now reaches only register inputs. The reducer's gate no
+  the requesters' response stages have no clock gate and load on their
+  valids instead. Each requester queue keeps its gate, opened by the request
+  register of its slice and by its occupancy. Each port keeps one for its tag
+  and response stages, opened only by the registers of the port, with a
+  register (``data_valid``) for the cycle in which the bank answers.
+  ``bks_valid`` therefore reaches only register inputs. The reducer's gate no
   longer takes ``acc_valid`` from row 0, and its add stage loads on it
-  instead. The top has 22 clock gates instead of 37.
-- Each row takes the reset through a register of its own (see Resets).
+  instead. This change left 22 clock gates of 37, and with the gate of the
+  block parameters the top has 23.
+- Each row takes the reset through a separate register (see Resets).
   Slices now leave reset two cycles after the south end in every row, where
   row r's slices used to leave it r + 1 cycles after the spine.
 - Every spine register sits in its row's hierarchy, ``g_row[r]`` at the top
   and ``u_xbar.g_row[r]`` in the crossbar, and a ``keep`` attribute holds
-  its own name through synthesis. A register whose name begins with
+  its name through synthesis. A register whose name begins with
   ``g_row[r].`` or ``u_xbar.g_row[r].`` is in row r, and every other one is
-  at the south end. Before, synthesis named row r + 1's reply registers
-  after row r's ``above_*`` inputs, the queues' head entries after bank
-  port 0 and the dispatcher's block words after row 0. The per-row reset
-  registers are kept apart as well, since synthesis would otherwise merge
-  them into one.
+  at the south end. Without the attribute, synthesis named the reply
+  registers of row r + 1 after the ``above_*`` inputs of row r, the queues'
+  head entries after bank port 0 and the dispatcher's block words after
+  row 0. The per-row reset registers are kept apart as well, since synthesis
+  would otherwise merge them into one.
 
-The read latency stays exactly 8 cycles for every bank, and the spine's
-change leaves the slice's files alone. The top's bench passes on the
-changed spine with a bank latency of 8 to 8 cycles and 1000 path steps per
-kilocycle, and so do the four-state reset run and the crossbar's unit
-benches.
+The read latency stays at 8 cycles for all banks, and the change to the
+spine leaves the slice's files untouched. The top-level testbench passes on
+the changed spine with a bank latency of 8 to 8 cycles and 1000 path steps
+per kilocycle, and so do the four-state reset run and the unit testbenches of
+the crossbar.
 
 The slice outline follows from the routed slice of the first full pass. Its
 standard cells (fill and decap aside, taps counted) take 8,903.5 um2. At 56%
 of the core less the macros, the core needs 8,903.5 / 0.56 = 15,899.1 um2 for
-cells and 5,628.0 um2 for the six macros, 21,527.1 um2 in all. The block
-must be about twice as tall as it is wide, so the slice is wide and short
-rather than tall, and every figure sits on the kit's grids:
+cells and 5,628.0 um2 for the six macros, 21,527.1 um2 in all. Because the
+block must be about twice as tall as it is wide, the slice is wide and short
+rather than tall. All its dimensions sit on the PDK grids:
 
 - The height is whole 0.27 um rows, and the row pitch at the top (slice
   height plus the 5.76 um channel) is a whole number of 0.192 um M6 pitches,
-  so every row's pins land on the top's tracks. 155.52 um (576 rows) gives a
-  pitch of 161.28 um (840 pitches) and a core of 154.44 um, which still
-  holds the 84 um path buffers below the 42 um north row with 28 um of
-  bridge logic between them.
+  so that the pins of each row land on the top's tracks. A height of
+  155.52 um (576 rows) gives a pitch of 161.28 um (840 pitches) and a core of
+  154.44 um, which still holds the 84 um path buffers below the 42 um north
+  row with 28 um of bridge logic between them.
 - The core is then 21,527.1 / 154.44 = 139.39 um wide and the die 140.47 um.
   On the 0.432 um step that keeps a mirrored copy on the site and the M1, M3
   and M5 tracks, 325 steps give 140.4 um, a core of 139.32 x 154.44 um and
@@ -478,8 +482,8 @@ rather than tall, and every figure sits on the kit's grids:
 
 The slice is 140.4 x 155.52 um (21,835 um2, under the 22,000 um2 goal).
 Its signed-off build routes at 55.91% by the same measure.
-The block follows: two slice columns, the 40.32 um spine and 0.96 um edge
-margins give 2 x 140.4 + 40.32 + 2 x 0.96 = 323.04 um, and four rows with
-5.76 um channels give 4 x 155.52 + 3 x 5.76 + 2 x 0.96 = 641.28 um, 1.99
-times the width and 207,159 um2 (goal 210,000 um2). The floorplan check
+The block size follows from it. Two slice columns, the 40.32 um spine and
+0.96 um edge margins give 2 x 140.4 + 40.32 + 2 x 0.96 = 323.04 um, and four
+rows with 5.76 um channels give 4 x 155.52 + 3 x 5.76 + 2 x 0.96 = 641.28 um,
+1.99 times the width and 207,159 um2 (goal 210,000 um2). The floorplan check
 holds the block's height to 1.9 to 2.1 times its width.
