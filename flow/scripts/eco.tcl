@@ -2,7 +2,6 @@
 # parasitics, then new wires for the nets that they changed and no others
 source flow/asap7.tcl
 source flow/lib/flow.tcl
-source flow/lib/wires.tcl
 source flow/$::env(LEVEL)/setup.tcl
 
 # Slack, slew and capacitance at both corners, before and after the edits
@@ -161,31 +160,7 @@ while 1 {
   }]
   puts "eco: attempt $attempt, the routing session took [expr {[clock seconds] - $start}] s"
   if {!$failed && [file exists $build/7_eco.odb]} {
-    set violations [violation_count $build/7_eco_drc.rpt]
-    if {!$violations || [info exists ::env(ECO_FREE_WIRES)]} {
-      break
-    }
-
-    # Violations against kept wires: those nets are released, and the last
-    # attempt routes with every wire free.
-    file delete $build/7_eco.odb
-    set new_names {}
-    foreach name [violation_nets $build/7_eco_drc.rpt] {
-      set net [[ord::get_db_block] findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial] && $name ni $released} {
-        lappend new_names $name
-      }
-    }
-    if {![llength $new_names] || $attempt >= 2} {
-      puts "eco: attempt $attempt left $violations violations, routing with every wire free"
-      set ::env(ECO_FREE_WIRES) 1
-    } else {
-      puts "eco: attempt $attempt left $violations violations, releasing\
-        [llength $new_names] kept nets in them"
-      destroy_wires $new_names
-      set released [lsort -unique [concat $released $new_names]]
-    }
-    continue
+    break
   }
   file delete $build/7_eco.odb
 
@@ -237,7 +212,7 @@ while 1 {
   if {![llength $new_names]} {
     error "eco: no more nets to release around the blocked pins, see $log"
   }
-  if {$attempt == 6} {
+  if {$attempt == 4} {
     error "eco: detailed routing stopped in $attempt attempts, see $log"
   }
   destroy_wires $new_names

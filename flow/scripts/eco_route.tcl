@@ -1,7 +1,6 @@
 # ECO stage's detailed routing on the edited database
 source flow/asap7.tcl
 source flow/lib/flow.tcl
-source flow/lib/wires.tcl
 source flow/$::env(LEVEL)/setup.tcl
 
 set_thread_count $num_cores
@@ -27,35 +26,14 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 
-# The nets that keep their wires go to the router as FIXED wires, which it
-# routes the released nets around instead of moving them, and come back as
-# ROUTED. The stage's last attempt leaves them free. With fixed wires the
-# top's router stalled at about 20 violations after six iterations, so those
-# attempts stop at 12 and the stage releases the nets in the violations.
-set kept {}
-set iterations 64
-if {![info exists ::env(ECO_FREE_WIRES)]} {
-  set iterations 12
-  foreach net [[ord::get_db_block] getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $released [$net getName]]} {
-      set_wire_type $net FIXED
-      lappend kept $net
-    }
-  }
-}
-puts "eco: [llength $kept] nets keep their wires as FIXED"
-
 set start [clock seconds]
 detailed_route \
   -output_drc $build/7_eco_drc.rpt \
-  -droute_end_iter $iterations \
+  -droute_end_iter 64 \
   -or_seed 42 \
   -verbose 1
 puts "eco: detailed routing took [expr {[clock seconds] - $start}] s"
 
-foreach net $kept {
-  set_wire_type $net ROUTED
-}
 dict for {name rule} $rules {
   [[ord::get_db_block] findNet $name] setNonDefaultRule $rule
 }
