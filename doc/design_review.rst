@@ -262,7 +262,7 @@ levels were laid out again at that outline.
        ``make floorplan-check-top``): outline on the grids, pins on tracks,
        row pitch, aspect 1.9 to 2.1. Passed on the placed slice and the
        placed top at the frozen outline (aspect 1.985, every pin of every
-       row on the top's tracks, row pitch 840 M6 pitches), and each bad
+       row on the top's tracks, row pitch 840 steps of 0.192 um), and each bad
        copy fails every listed fault (closure pass record).
    * - 26
      - With the crossbar fenced by row, the clock-gate enables built from

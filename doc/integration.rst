@@ -15,7 +15,11 @@ run record "Run 12: make signoff from a clean checkout"). In these runs both
 levels pass sign-off (``SIGNOFF PASS``, 29 checks at the slice and 28 at the
 top). Figures named "top run 11" come from the routed top before them (the
 run record "Closure pass at the frozen outline"), which had the same RTL,
-outline and mesh but the earlier slice clock tree.
+outline and mesh but the earlier slice clock tree. Run 13, a clean
+``make signoff`` with the sign-off command's release bars, gave the same
+slice sign-off figures and a top that failed sign-off, for a change of the
+ECO's routing that has been taken out again (the run record "Run 13: make
+signoff with the release bars").
 
 Outline and origin
 ------------------

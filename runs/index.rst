@@ -280,6 +280,26 @@ an estimate. Area is standard-cell area without fill, decap and taps.
      - 0 at global routing
      - 0 router violations
      - 6,388 (final)
+   * - :doc:`release_run`
+     - d1817ea (ECO with fixed wires), run 13
+     - ``mce_slice``
+     - ``make signoff`` from a clean checkout with the release bars; up to global routing as run 12; ECO with the kept wires FIXED (21 nets, 0 router violations); ``SIGNOFF PASS`` (29) with ``--release``
+     - +9.8 after the tree, +8.9 at global routing, +7.3 extracted, +7.0 after the ECO
+     - 0
+     - +11.1 (FF) after the ECO
+     - 0 at global routing
+     - 0 router violations
+     - 8,913 (final)
+   * - :doc:`release_run`
+     - d1817ea (ECO with fixed wires), run 13
+     - ``tarberon_mce``
+     - on the slice above; routed (0 violations, 26 min); ECO with the kept wires FIXED (880 nets released in two attempts); ``SIGNOFF FAIL``: lvs 9 shorts, routing 27 markers and drc 1 on M2 that the router did not report, setup -8.3 ps, two pins at 345 ps; fixed wires taken out again
+     - -41.6 at global routing, -43.7 extracted, -8.3 after the ECO (sign-off)
+     - -56.2 after the ECO
+     - +8.0 (FF) after the ECO
+     - 0 at global routing
+     - 0 router violations; sign-off finds shorts
+     - 6,387 (final)
 
 Pictures of the placed and routed levels are in ``runs/images``: placement
 pictures come from the placement stage, pictures of a streamed layout from
