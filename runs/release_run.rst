@@ -26,9 +26,9 @@ and their neighbours, moved neighbours too (run 12b)::
 The nets that the ECO does not release now go to the router with their
 wires marked FIXED, which it treats as obstacles, and come back as ROUTED
 afterwards. odb has no call that changes a wire's type, so
-``flow/lib/wires.tcl`` decodes each wire and encodes it again with the
-other type; the router's patch rectangles, which the decoder does not
-return, come from the raw opcodes. Encoding every wire of run 12's routed
+``flow/lib/wires.tcl`` (in commit d1817ea only) decodes each wire and
+encodes it again with the other type. The router's patch rectangles, which
+the decoder does not return, come from the raw opcodes. Encoding every wire of run 12's routed
 slice (66,547 nets) and top (39,799) to FIXED and back gave the same
 opcodes and data for every net, in about 30 s at the top.
 
