@@ -3,6 +3,11 @@
 source flow/asap7.tcl
 source flow/lib/flow.tcl
 source flow/$::env(LEVEL)/setup.tcl
+# fixed thread count of the level's ECO stage, also for its child sessions
+if {[info exists eco_threads]} {
+  set num_cores $eco_threads
+  set ::env(NUM_CORES) $eco_threads
+}
 
 # Slack, slew and capacitance at both corners, before and after the edits
 proc report_eco_figures {label} {

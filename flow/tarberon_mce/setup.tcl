@@ -95,6 +95,10 @@ set route_adjustments {M2-M7 0.25}
 # eco: repairs on the routed database, with new wires for the changed nets
 set eco_edits 1
 set eco_hold_margin 10
+# The ECO stage and its routing and extraction sessions run at a fixed
+# thread count, whatever NUM_CORES a run is given, so that they repeat
+# exactly: the top's ECO that passed sign-off ran at 6.
+set eco_threads 6
 
 # final
 # Fill in every threshold flavour, since filler placement with LVT fill
