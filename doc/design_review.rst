@@ -422,4 +422,9 @@ in the frozen-RTL pass. Both fixes are in "Floorplan and clocking".
        (+11.4 ps at SS). The cross-row bus rule itself (M7 with repeaters
        at most 100 um apart) is still not applied by the flow (closure
        pass, run 11). In run 12 the ECO stage takes setup from -45.6 ps
-       extracted to +2.5 ps (record of run 12).
+       extracted to +2.5 ps (record of run 12), and with the slice-output
+       buffers to +4.3 ps (runs 12b and 14, the release run). On run 13's
+       slightly different routed top the same ECO leaves -8.6 ps on the
+       cross-row request from row 0's requester 0 queue to row 3's bank
+       port 1 (run 13b), so the margin on these paths stays thin while the
+       flow does not apply the bus rule (records of runs 13 and 14).

@@ -7,19 +7,20 @@ it. All of its signal ports leave at the south end of the spine, its supply
 comes in on an M9 mesh, and it runs on two clocks, ``clk`` at 943 ps and
 ``pclk`` at 10 ns. What the ports do is given in "Tarberon-MCE interface".
 
-Both levels are laid out at the frozen outline. The figures below come from
-run 12, a ``make signoff`` from a clean checkout. Those of the top come from
-run 12b, which reran the top's ECO and final stages on run 12's routed
-database with the ECO now buffering slice outputs near the slew limit (the
-run record "Run 12: make signoff from a clean checkout"). In these runs both
-levels pass sign-off (``SIGNOFF PASS``, 29 checks at the slice and 28 at the
-top). Figures named "top run 11" come from the routed top before them (the
-run record "Closure pass at the frozen outline"), which had the same RTL,
-outline and mesh but the earlier slice clock tree. Run 13, a clean
-``make signoff`` with the sign-off command's release bars, gave the same
-slice sign-off figures and a top that failed sign-off, for a change of the
-ECO's routing that has been taken out again (the run record "Run 13: make
-signoff with the release bars").
+Both levels are laid out at the frozen outline. This is release 1.0. Its
+hand-off views come from run 14, one ``make signoff`` from a clean
+checkout with the sign-off command's release bars, in which both levels
+pass sign-off (``SIGNOFF PASS``, 29 checks at the slice and 30 at the
+top; the run record "Run 14: the release run"). Run 14 gave the figures of
+runs 12 and 12b exactly (the same routed wire lengths, slacks and sign-off
+figures; the databases were not compared byte for byte), so the figures
+below that name run 12 (a ``make signoff`` from a clean checkout) or, for the top, run 12b
+(the top's ECO and final stages again on run 12's routed database, with
+the ECO buffering slice outputs near the slew limit; the run record "Run
+12: make signoff from a clean checkout") are also those of run 14.
+Figures named "top run 11" come from the routed top before them (the run
+record "Closure pass at the frozen outline"), which had the same RTL,
+outline and mesh but the earlier slice clock tree.
 
 Outline and origin
 ------------------

@@ -300,6 +300,26 @@ an estimate. Area is standard-cell area without fill, decap and taps.
      - 0 at global routing
      - 0 router violations; sign-off finds shorts
      - 6,387 (final)
+   * - :doc:`release_1_0`
+     - c2e861e (top ECO at 6 threads), run 14
+     - ``mce_slice``
+     - the release run: ``make signoff`` from a clean checkout with the release bars; every stage as in run 12 (the same netlist, routes and ECO); ``SIGNOFF PASS`` (29) with ``--release``
+     - +7.3 extracted, +7.0 after the ECO
+     - 0
+     - +11.1 (FF) after the ECO
+     - 0 at global routing
+     - 0 router violations
+     - 8,913 (final)
+   * - :doc:`release_1_0`
+     - c2e861e (top ECO at 6 threads), run 14
+     - ``tarberon_mce``
+     - on the slice above; routed as in run 12 (0 violations); ECO at 6 threads as in run 12b (237 cells, 1,059 nets released, one attempt); ``SIGNOFF PASS`` (30) with ``--release``; flat timing passes; the wire check fails (252 changed)
+     - -41.7 at global routing, -45.6 extracted, +4.3 after the ECO (sign-off)
+     - 0 after the ECO
+     - +7.3 (FF) after the ECO
+     - 0 at global routing
+     - 0 router violations; sign-off drc 0
+     - 6,389 (final)
 
 Pictures of the placed and routed levels are in ``runs/images``: placement
 pictures come from the placement stage, pictures of a streamed layout from
