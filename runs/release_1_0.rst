@@ -195,3 +195,49 @@ min, from 23:53 to 04:32.
 Pictures of the streamed layouts of this run, M3 to M6, from
 ``scripts/layout_picture.py``: ``runs/images/tarberon_mce_release.png``
 (the block) and ``runs/images/mce_slice_release.png`` (the slice).
+
+Trial: a second ECO pass on run 13's top
+----------------------------------------
+
+In a separate build with its own copy of the flow, on the result of run
+13b (the ECO with every wire free on run 13's routed top: -8.6 ps at SS,
+9 setup endpoints, two pins at 345 ps), a second pass repaired what the
+routed and extracted ECO still missed. It is not part of the flow.
+
+The first attempt at such a pass, in run 13, had stopped in its first
+repair on a global route that no longer reached all of a net's pins
+(RSZ-0074). A fresh ``global_route`` on the routed database routes
+nothing, since the global router leaves nets with wires alone (``Routed
+nets: 0`` on the stock small design). The trial therefore estimates the
+nets that its repairs change from placement, keeps the extracted
+parasitics for every other net, and after the repairs routes globally the
+released nets alone, which are then the only nets without wires; the
+other nets get the first pass's guides back. Its steps, in sessions of
+their own, on the first pass's database and SPEF:
+
+- ``repair_design`` with 10% slew and capacitance margins, ``repair_timing
+  -setup`` with a 10 ps margin, ``repair_design`` again, legalization with
+  every unchanged cell held, ``repair_timing -hold`` with a 5 ps margin;
+- the nets whose terminals changed lose their wires, and ``global_route
+  -allow_congestion`` routed exactly those (``Routed nets: 32``);
+- the detailed router's session of the ECO stage, on these 32 nets.
+
+=====================  ============  ===========  ===============================
+step                   setup (ps)    hold (ps)    notes
+=====================  ============  ===========  ===============================
+before (run 13b)       -8.6          +8.0 (FF)    9 setup endpoints, 2 pins over
+                                                  the slew limit
+edited, on estimates   +11.2         +8.0 (FF)    6 buffers in 3 nets for slew,
+                                                  5 cells resized, pins swapped
+                                                  on 2; no hold repair needed
+routed and extracted   +2.1          +8.0 (FF)    32 nets released, 0 router
+                                                  violations after 1,357 s at 8
+                                                  threads; no pin over the slew
+                                                  or capacitance limit
+=====================  ============  ===========  ===============================
+
+The wire check, run on the trial's database against run 13b's, counts 2
+kept nets changed beside the 32 released. Sign-off was not run on the
+trial. A second pass of this kind, run only when the first pass's routed
+result still misses, is the next change to the ECO stage; it is not in
+release 1.0, whose top the first pass closes.

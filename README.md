@@ -92,7 +92,9 @@ minutes on 6 threads on an otherwise idle machine. The longest step is the
 top's function run with mutants. The last run on all 15 threads, from a
 clean clone of commit ad18d67 with an empty HOME, passed all 17 steps in
 22 minutes beside a slice build at 3 threads (about 19 minutes alone on
-commit b07c5cb). The top's floorplan check needs
+commit b07c5cb). The release commit's run, from a clean clone of commit 53959ce with an
+empty HOME on 7 threads (`CI_THREADS=7`), passed all 17 steps in 27
+minutes beside an 8-thread routing trial. The top's floorplan check needs
 the top placed, which would bring CI to about 30 minutes, so it runs only
 with `CI_TOP_PLACE=1`.
 
@@ -140,7 +142,10 @@ Open, each in `signoff/pending` with its figure and cause:
   on estimates for the nets that it changes. On run 13's slightly
   different routed top the same ECO left 8.6 ps of setup and two pins
   over the slew limit (run 13b), and the flow has no stage that repairs
-  what the routed ECO still misses.
+  what the routed ECO still misses. A trial second pass outside the flow
+  (placement estimates for the nets that it changes, global routes for
+  the released nets alone) took run 13b's result to +2.1 ps with no slew
+  miss and 32 nets released; it is not in release 1.0.
 - Surviving mutants (four at the slice, five at the top, the same draw as
   before) have no test: each was argued invisible at its level's ports,
   with simulation evidence.
