@@ -11,7 +11,7 @@ crossbar to the shared Sobol direction table. It is built in ASAP7 at
 
 ![block of release 1.0 as streamed in run 14, slices and spine, M3 to M6](runs/images/tarberon_mce_release.png)
 
-**Version 1.0. Status: signed off at both levels; one project check open.**
+**Version 1.0. Status: `SIGNOFF PASS` at both levels; one of the project's own checks (the top's ECO wire check) fails, so by the project's bar of every own check passing the design is not fully signed off.**
 Run 14, the release run, is one `make signoff NUM_CORES=12 SIGNOFF_JOBS=14
 SIGNOFF_FLAGS=--release` from a clean checkout of commit c2e861e (build
 emptied, from 23:53, 4 h 39 min). It rebuilt both levels from the RTL to
