@@ -73,6 +73,7 @@ module mce_slice
 
   // block control
   logic fe_start;
+  logic block_loading;
   logic [31:0] fe_round;
   logic fe_buffer;
   logic be_start;
@@ -171,6 +172,7 @@ module mce_slice
     .xreq_rst(xreq_rst),
     .bank_rst(bank_rst),
     .fe_start(fe_start),
+    .block_loading(block_loading),
     .fe_round(fe_round),
     .fe_buffer(fe_buffer),
     .be_start(be_start),
@@ -240,6 +242,7 @@ module mce_slice
     .xrs_data(xrs_data),
     .drained(drained),
     .sobol_idle(sobol_idle),
+    .block_loading(block_loading),
     .tab_valid(tab_valid[TABLE_MONITOR]),
     .tab_write(tab_write),
     .tab_addr(tab_addr),

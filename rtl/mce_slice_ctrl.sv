@@ -35,6 +35,7 @@ module mce_slice_ctrl
   output logic xreq_rst,
   output logic bank_rst,
   output logic fe_start,
+  output logic block_loading,
   output logic [31:0] fe_round,
   output logic fe_buffer,
   output logic be_start,
@@ -70,6 +71,7 @@ module mce_slice_ctrl
   logic tbl_valid_q;
   logic [2:0] tbl_table_q;
   logic block_word;
+  logic block_words_seen;
   logic block_buffer;
   logic block_busy;
   logic [31:0] block_values [2][11];
@@ -183,6 +185,23 @@ module mce_slice_ctrl
       end
     end
   end
+
+  // Block loading
+  // From a block's first word to its fe_start cycle. The first word comes 12
+  // cycles before the control word, so a monitor armed before it has its
+  // response back, at a count of up to 20, before the Sobol unit's first
+  // fetch slot needs the bank (see mce_xreq).
+  always_ff @(posedge gclk) begin
+    if (core_rst) begin
+      block_words_seen <= 1'b0;
+    end else if (fe_start) begin
+      block_words_seen <= 1'b0;
+    end else if (dsp_valid_q) begin
+      block_words_seen <= 1'b1;
+    end
+  end
+
+  assign block_loading = dsp_valid_q | block_words_seen;
 
   always_ff @(posedge gclk) begin
     if (block_word) begin

@@ -2,7 +2,7 @@
 // writes ROUND, reads the core's STATUS bits, or is sent up the spine as one
 // table access to one slice or to all of them, and waits for every addressed
 // slice to answer. Table accesses are refused while the engine is busy, and no
-// job starts while one is in progress.
+// job starts while one, refused or not, or a ROUND write is in progress.
 module mce_spine_access
   import mce_pkg::*;
 (
@@ -73,7 +73,7 @@ module mce_spine_access
   assign monitor_access = command_table == TABLE_MONITOR;
   assign table_access = ~command_round & ~command_status & ~monitor_access;
   assign refused = engine_busy & (table_access | (command_round & command_write));
-  assign start_hold = (command_valid & (table_access | command_round))
+  assign start_hold = (command_valid & (table_access | (command_round & command_write)))
                       | (waiting & waiting_table);
   assign status_word = {24'd0, 4'(NUM_SLICES), 1'b0, engine_busy, state_loaded, 1'b0};
 

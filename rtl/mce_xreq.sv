@@ -4,7 +4,12 @@
 // register until its response has been in the input register, and all reads
 // in flight are on one bank, so a read of another bank waits until they are
 // back. The monitor sends one read of its own and counts the cycles between
-// the two registers.
+// the two registers. It arms only while the Sobol unit is idle and no block
+// is loading: from arm to the Sobol unit's first direction read are then at
+// least 15 cycles, so that the monitor's read, which holds the Sobol reads
+// back until its response is in, may count up to 20 cycles and the first
+// fetch slot's four reads still issue by its cycle 7, in time for the emit
+// slot.
 module mce_xreq
   import mce_pkg::*;
 (
@@ -26,6 +31,7 @@ module mce_xreq
   input  logic [31:0] xrs_data,
   output logic drained,
   input  logic sobol_idle,
+  input  logic block_loading,
   input  logic tab_valid,
   input  logic tab_write,
   input  logic [9:0] tab_addr,
@@ -67,7 +73,7 @@ module mce_xreq
   assign last_returning = outstanding == COUNT_BITS'(1) && input_valid;
   assign req_ready = !monitor_wait && credit_free && (drained || last_returning || req_bank == current_bank);
   assign issue = req_valid && req_ready;
-  assign arm = tab_valid && tab_write && drained && sobol_idle;
+  assign arm = tab_valid && tab_write && drained && sobol_idle && !block_loading;
   assign drained = outstanding == '0;
 
   always_ff @(posedge gclk) begin

@@ -103,6 +103,7 @@ module mce_sobol_tb;
       .xrs_data(xrs_data[32*s +: 32]),
       .drained(drained[s]),
       .sobol_idle(idle[s]),
+      .block_loading(1'b0),
       .tab_valid(mon_valid[s]),
       .tab_write(1'b1),
       .tab_addr(10'd0),

@@ -97,6 +97,7 @@ module mce_xbar_tb;
       .xrs_data(xrs_data[32*r +: 32]),
       .drained(drained[r]),
       .sobol_idle(sobol_idle[r]),
+      .block_loading(1'b0),
       .tab_valid(mon_valid[r]),
       .tab_write(mon_write[r]),
       .tab_addr(mon_addr[r]),
