@@ -74,8 +74,9 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=tables,latency,backpressure,reset_core,reset_apb,workload,special,extremes,refused,round_limit",
-      "+test=reset_both,reset_crossing",
+      "+test=tables,latency,backpressure,reset_core,reset_apb,workload",
+      "+test=special,extremes,refused,round_limit",
+      "+test=reset_both,reset_crossing,monitor_start,round_read",
       "+test=streams"
     ]
   },

@@ -139,16 +139,23 @@ First review
    * - 15
      - A monitor read during traffic breaks the one-bank rule.
      - minor
-     - The monitor arms only with the requester drained and the Sobol unit
-       idle, else ``pslverr``.
-     - ``latency`` (arm on a busy slice).
+     - The monitor arms only with the requester drained, the Sobol unit
+       idle and no block start under way in the slice (from the block's
+       first word), else ``pslverr``; an arm just before a block start
+       leaves the Sobol unit's first reads 15 cycles.
+     - ``latency`` (arm on a busy slice); ``monitor_start`` (every slice
+       armed at each cycle from 17 or more before it takes its control
+       word to 5 or more after, with new direction words for dimensions 0
+       to 3, results against the model), in both builds.
    * - 16
      - Four slices with a 512-cycle stagger put two slices on one slice's
        two banks every cycle.
      - minor
      - Stagger (4096/N)·s and one bank port per bank.
-     - The four-slice build elaborates. Its latency run is open, since the
-       bench runs the eight-slice build.
+     - ``make four-slice-bench``: the top bench on a copy of the RTL with
+       ``NUM_SLICES`` at 4, runs ``latency`` (8 cycles for every slice and
+       bank), ``monitor_start`` and ``round_read`` against the model's
+       four-slice cases.
    * - 17
      - Reset synchronizers with an asynchronous reset cannot be scan flops
        in ASAP7.

@@ -493,14 +493,9 @@ wrong or unknown bits after the flush on each chain).
 What was not checked
 --------------------
 
-- A single ``make signoff`` from a clean checkout that passes at both
-  levels. In run 12 one pin of the top was over the slew limit (329 ps
-  against 320 ps at the slow corner). Run 12b, with the fixed ECO, reran
-  only the top's ECO and final stages on run 12's routed database.
 - The project's wire check of the ECO fails at the top, because the
   detailed router changed the wires of 252 nets besides the 1,059 that the
-  ECO released (run 12b). It passes at the slice.
-- The release run with the sign-off command's release bars.
+  ECO released (run 14, the release run). It passes at the slice.
 - The slice's DRC ran on 48 of its 240 windows and the top's on 429 of
   its 2,145, the windows that the command draws.
 - Full equivalence. It holds with ``scan_en`` low only, and 120 of the

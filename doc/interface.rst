@@ -59,8 +59,10 @@ sqrt(1 - ρ²) and B is the up-and-out barrier on the price. Any FP32 value is
 accepted in every field. A negative strike, for example, is a legal job. A
 job covers 4N·R paths, with N the slice count.
 
-One complete descriptor is buffered. A refused job is answered as soon as the
-job before it has issued its last round, and it takes no frame. A header beat
+One complete descriptor is buffered. A refused job takes no frame: it is
+refused two cycles after the frame boundary at which the job before it
+issues its last round, or at edge n + 4 (below) if that is later, once a
+result entry is free. A header beat
 always starts a new descriptor, and a descriptor cut short by a header is
 dropped. After a core reset, and after a complete descriptor,
 beats with ``job_first`` low are dropped until the next header.
@@ -112,6 +114,8 @@ beat   [127:96]             [95:64]                [63:0]
 3      0                                           vega sum
 =====  ===================  =====================  ==========================
 
+Bits not listed read as zero.
+
 ======  =============================================
 status  meaning
 ======  =============================================
@@ -131,7 +135,8 @@ Holding ``res_ready`` low stops the result stream. No sum is lost, because
 each result entry holds its job until its last beat is accepted and no job
 starts without a free entry. Back-pressure therefore delays job starts, and
 ``job_ready`` then falls once a descriptor waits. While ``res_valid`` is
-high and ``res_ready`` low, ``res_first`` and ``res_data`` hold. The beats
+high and ``res_ready`` low, ``res_valid``, ``res_first`` and ``res_data``
+hold. The beats
 leave through a two-entry buffer, and a beat accepted in one cycle can be
 followed by the next in the following cycle. ``res_ready`` goes straight
 into a register, and the buffer takes each transfer from that register in
@@ -141,7 +146,10 @@ is freed in the cycle after its last beat is accepted.
 APB registers
 -------------
 
-The registers marked APB are answered without wait states. The others
+The registers marked APB are answered without wait states, except in an
+access whose setup phase starts at the first rising ``pclk`` edge after
+``presetn`` rises: the APB domain is then still in its synchronized reset,
+and the access takes one wait state. The others
 cross into the core and complete after the crossing and the access,
 typically within 20 ``pclk`` cycles. Addresses are byte addresses of 32-bit
 words.
@@ -154,8 +162,10 @@ address            name     acc.  contents
                                   [2] engine busy, [7:4] slice count
 0x00008            ROUND    RW    round index k (a write also sets state loaded)
 0x0000C            LATARM   W     arms the latency monitor of slice [18:16]
-                                  for bank [13:11], row [10:3], word [1:0]
-0x00100 + 4s       LATRES   R     slice s: [31] done, [7:0] cycles counted
+                                  for bank [13:11], row [10:3], word [1:0];
+                                  other bits are ignored
+0x00100 + 4s       LATRES   R     slice s: [31] done, [7:0] cycles counted;
+                                  bits not listed read as zero
 0x00140 + 4s       LATDAT   R     slice s: the word that the monitor read
 0x10000 +          (bcast)  W     broadcast to every slice: [13:12] table,
                                   [11:2] word index
@@ -166,21 +176,27 @@ Table codes: 0 the Sobol state (256 words), 1 the inverse-normal
 coefficients (512 words, word 2i + 1 is the upper half of row i), 2 the
 bridge weights (256 words, the same way), 3 the direction bank (1,024 words,
 word 4·row + w). Bank b of the crossbar is held by slice b. With four
-slices, slice field f selects slice f mod 4 and, for f ≥ 4, its second
-direction bank, which is crossbar bank 2(f mod 4) + 1. A broadcast write
+slices a slice field of 4 to 7 is in the map for table 3 only, where it
+selects the second direction bank of slice f mod 4 (crossbar bank
+2(f mod 4) + 1); fields 0 to 3 select the first banks, crossbar bank
+2f. A broadcast write
 reaches the table in every slice (for table 3, every slice's first bank).
 
 An access that needs the core ends with ``pslverr`` when the core is in
-reset, when it touches a table or writes ROUND while the engine is busy (a
-job pending or in flight in any slice), when it arms a monitor whose slice is
-not idle, or when its address is not in the map. Unaligned addresses, writes
+reset, when it touches a table or writes ROUND while the engine is busy,
+when it arms a monitor that may not be armed (see "Latency monitor"), or
+when its address is not in the map. The engine is busy (STATUS bit 2) while
+a complete descriptor waits, while a job has rounds to issue or a block
+runs in any slice, and while any result entry is in use (until its last
+beat is accepted). Unaligned addresses, writes
 to read-only registers, reads of write-only ones, a word index past the
 table's size and a slice number of N or more are not in the map. Broadcast
 writes need address bits [15:14] at zero. Read data is zero whenever
 ``pslverr`` is high.
 
 STATUS is read through the core while it runs. While the core is in reset it
-is answered at once with bit 0 set and no error.
+is answered at once with bit 0 set, the slice count in [7:4], zero in bits
+[3:1], and no error.
 
 An access is under way from the cycle in which its request leaves the APB
 domain until its acknowledge returns. A core write cut by an APB reset may or
@@ -193,8 +209,9 @@ reloads after a core reset anyway. No access runs twice, provided that the
 APB master drops its transfer when ``presetn`` is asserted.
 
 Core accesses and table writes are served one at a time, in APB order. A
-job waits one frame when a table access or a ROUND write is in progress at
-the frame boundary where it would start, and a block therefore does not
+job waits one frame when a table access, refused or not, or a ROUND write
+is in progress at the frame boundary where it would start; a LATARM write
+or a read of ROUND, STATUS, LATRES or LATDAT holds no job, and a block therefore does not
 start while its slice is being loaded. A table write while a job runs does
 not land. Reads of a table return what was last written there, except for
 the state table, which the Sobol unit rewrites at every block.
@@ -206,7 +223,12 @@ A write to LATARM sends one read from the chosen slice's requester to the
 chosen bank, row and word, and counts cycles from the request register to the
 input register. LATRES shows the done bit and the count, and LATDAT the
 word. The arm is refused with ``pslverr`` unless the slice's requester is
-drained and its Sobol unit is idle. Without contention the count is 8 for every slice and
+drained, its Sobol unit is idle and no block start is under way in the
+slice, that is from the block's first word, 12 cycles before its control
+word, to the cycle after the control word. An arm taken just before that
+leaves 15 cycles to the Sobol unit's first direction read, and the
+monitor's read, which holds the Sobol reads back until its response is in,
+may count up to 20 cycles with the block's points still right. Without contention the count is 8 for every slice and
 bank. Monitors of several slices armed at one bank meet at its arbiter, and
 each then reads 8 cycles or more, in round-robin order. A monitor read that
 meets the Sobol read of a running slice at the same bank is also granted in
@@ -278,7 +300,8 @@ word. It is low from the next cycle on.
 
 Monitor access. With ``tbl_table`` 5, a write arms the monitor with
 ``tbl_wdata`` as in LATARM ([13:11] bank, [10:3] row, [1:0] word), and is
-refused unless the requester is drained and the Sobol unit idle. A read of
+refused unless the requester is drained, the Sobol unit idle and no block
+word has come since the last block start. A read of
 ``tbl_addr`` 0 gives LATRES, of 1 gives LATDAT and of any other index zero,
 all without ``sts_error``.
 

@@ -162,7 +162,8 @@ the lower half and mirrors:
 The coefficients are fitted by the host and loaded into ``u_coef``. The
 table that the reference model fits and the tests load has a largest error of
 9.84e-6 (10.3 units of 2^-20) against the true inverse normal, near
-u = 0.2577. The 24-bit result never wraps (``|z|`` stays below 6.3), a zero
+u = 0.2577. The 24-bit result never wraps (``|z|`` stays below 6.34, at x = 0 in
+segment 248, against the 24-bit range of ±8), a zero
 result is +0, and segments that no point reaches hold zero.
 
 Brownian bridge
@@ -281,7 +282,10 @@ exp(x) = 2^(x·log2 e), computed as:
 #. M = (ROM[i]·p) >> 24. If M ≥ 2^24, M = M >> 1 and n = n + 1.
 #. The result has exponent n and significand M (n + 127 ≥ 255 gives +inf).
 
-The error against 2^y is at most 6.2 units in the last place. Rounding y
+The error against 2^y is at most 7.25 units in the last place, at y =
+``0xBD001161`` (about -0.0312666), where floor(y·2^24) drops 15/16 of a
+unit; where y·2^24 is whole it is at most 6.61 units (f = 16,252,649,
+table index 61). Rounding y
 adds to it in proportion to ``|x|``, about 9 units for ``|x|`` < 5 and up to
 about 68 near x = 87, which is well inside what the payoff sums resolve.
 

@@ -20,6 +20,23 @@ SUM_FIELDS = ("euro", "asian", "barrier", "delta", "vega", "valid", "invalid")
 Job = namedtuple("Job", "job_id rounds params")
 
 
+def direction_bank(field, num_slices):
+    """Crossbar bank of a slice field in the direction table's addresses.
+
+    Field f selects slice f mod N and, with four slices, for f >= 4 its second
+    bank; slice s holds banks (8 / N) * s onward. A broadcast reaches every
+    slice's first bank, the fields 0 to N - 1.
+    """
+    per_slice = 8 // num_slices
+    return per_slice * (field % num_slices) + field // num_slices
+
+
+def direction_field(bank, num_slices):
+    """Slice field that addresses a crossbar bank in the direction table."""
+    per_slice = 8 // num_slices
+    return (bank % per_slice) * num_slices + bank // per_slice
+
+
 class UnwrittenRead(Exception):
     """A block read a table word that no APB write has set."""
 
@@ -107,8 +124,11 @@ class Engine:
         if word >= TABLE_WORDS[table] or address & 3:
             return None
         if table == DIRECTION:
-            fields = range(8) if broadcast else [(address >> 14) & 7]
-            return table, [(table, f) for f in fields], word
+            if broadcast:
+                banks = [direction_bank(s, self.num_slices) for s in range(self.num_slices)]
+            else:
+                banks = [direction_bank((address >> 14) & 7, self.num_slices)]
+            return table, [(table, b) for b in banks], word
         if broadcast:
             return table, [(table, s) for s in range(self.num_slices)], word
         field = (address >> 14) & 7

@@ -3,7 +3,7 @@
 from functools import lru_cache
 
 from . import bridge, icdf, sobol
-from .engine import COEF, DIRECTION, REG_ROUND, STATE, WEIGHT
+from .engine import COEF, DIRECTION, REG_ROUND, STATE, WEIGHT, direction_field
 
 BROADCAST = 0x10000
 PER_SLICE = 0x20000
@@ -51,15 +51,19 @@ def weight_writes():
     return writes
 
 
-def direction_writes(words=DIRECTION_WORDS):
+def direction_address(dimension, j, num_slices=8):
+    """APB address of dimension d's direction word j, in bank d / 32."""
+    row = (dimension % 32) * 8 + j // 4
+    return slice_address(direction_field(dimension // 32, num_slices), DIRECTION, 4 * row + j % 4)
+
+
+def direction_writes(words=DIRECTION_WORDS, num_slices=8):
     """Words 0 to words - 1 of every dimension, bank by bank."""
     table = direction_table()
     writes = []
     for dimension, directions in enumerate(table):
-        bank = dimension // 32
         for j in range(words):
-            row = (dimension % 32) * 8 + j // 4
-            writes.append((slice_address(bank, DIRECTION, 4 * row + j % 4), directions[j]))
+            writes.append((direction_address(dimension, j, num_slices), directions[j]))
     return writes
 
 
@@ -74,5 +78,5 @@ def state_writes(round_index, num_slices=8):
 
 def table_load(round_index=0, num_slices=8, words=DIRECTION_WORDS):
     """Every APB write of a table load for round index k, ROUND last."""
-    return (coefficient_writes() + weight_writes() + direction_writes(words)
+    return (coefficient_writes() + weight_writes() + direction_writes(words, num_slices)
             + state_writes(round_index, num_slices) + [(REG_ROUND, round_index)])

@@ -167,18 +167,27 @@ module tarberon_mce_tb;
     end
   end
 
-  // A pclk period of 0 makes pclk follow clk, so that the simulator has no time steps of
-  // pclk's own. A table load then runs in about half the time.
+  // pclk runs at 10 ns, asynchronous to clk, from a phase that the seed gives. A part that
+  // times an access to a core cycle sets pclk_align_ns: the next rising edge of pclk then
+  // comes at that time, after one longer low phase, and pclk runs on from there. A pclk
+  // period of 0 (+pclk_ps=0, or one sweep of reset_both) makes pclk follow clk.
+  int pclk_phase_ps;
+  realtime pclk_align_ns;
   initial begin
     pclk = 1'b0;
+    pclk_align_ns = 0.0;
     wait (clocks_running);
-    #0.377;
+    #(pclk_phase_ps / 1000.0);
     forever begin
       if (pclk_high_ps == 0) begin
         @(clk);
         pclk = clk;
       end else begin
         #(pclk_low_ps / 1000.0);
+        if (pclk_align_ns > $realtime) begin
+          #(pclk_align_ns - $realtime);
+        end
+        pclk_align_ns = 0.0;
         pclk = 1'b1;
         #(pclk_high_ps / 1000.0);
         pclk = 1'b0;
@@ -263,6 +272,7 @@ module tarberon_mce_tb;
   // registers, as the port budgets imply, so an output seen there is the one of the next rising edge.
   bit apb_abort;
   longint apb_setup_cycle;
+  realtime apb_setup_ns;
   longint apb_done_cycle;
 
   // The setup phase is driven at once when pclk is low, so that an access can start in the
@@ -287,6 +297,7 @@ module tarberon_mce_tb;
     apb_pwdata = write ? wdata : random_word();
     @(posedge pclk);
     apb_setup_cycle = clk_cycle;
+    apb_setup_ns = $realtime;
     @(negedge pclk);
     if (apb_abort) begin
       aborted = 1'b1;
@@ -699,6 +710,11 @@ module tarberon_mce_tb;
   endtask
 
   // case files
+  // A case of the four-slice build has the name of its eight-slice case with _4 added.
+  function automatic string build_case(input string name);
+    return (slices == 4) ? {name, "_4"} : name;
+  endfunction
+
   logic [63:0] table_file [0:8191];
   logic [131:0] beat_file [0:1023];
   logic [128:0] case_jobs [$];
@@ -835,7 +851,7 @@ module tarberon_mce_tb;
     bit held;
     path = {"tests/cases/", case_name, "/tables.hex"};
     if (!file_exists(path)) begin
-      path = "tests/cases/tables/tables.hex";
+      path = {"tests/cases/", build_case("tables"), "/tables.hex"};
     end
     if (!file_exists(path)) begin
       fatal({"missing case file ", path});
@@ -937,9 +953,17 @@ module tarberon_mce_tb;
   endtask
 
   // latency monitor
+  // Slice field of a crossbar bank in the direction table's addresses: with four slices,
+  // field f is bank 2(f mod 4) + f / 4.
+  function automatic int bank_field(input int bank);
+    int per_slice;
+    per_slice = BANKS / slices;
+    return (bank % per_slice) * slices + bank / per_slice;
+  endfunction
+
   task automatic pick_bank_word(input int bank, output int row, output int word);
     int index;
-    pick_written(bank, TABLE_BANK, index);
+    pick_written(bank_field(bank), TABLE_BANK, index);
     row = index / 4;
     word = index % 4;
   endtask
@@ -970,7 +994,7 @@ module tarberon_mce_tb;
       end
     end
     count = int'(result[7:0]);
-    read_expect(ADDR_LATDAT + 18'(4 * slice), shadow[bank][TABLE_BANK][4 * row + word], 1'b0,
+    read_expect(ADDR_LATDAT + 18'(4 * slice), shadow[bank_field(bank)][TABLE_BANK][4 * row + word], 1'b0,
                 $sformatf("LATDAT of slice %0d at bank %0d row %0d word %0d", slice, bank, row, word));
   endtask
 
@@ -1028,7 +1052,7 @@ module tarberon_mce_tb;
 
   task automatic ensure_loaded();
     if (!tables_loaded) begin
-      load_tables("tables", 1'b0);
+      load_tables(build_case("tables"), 1'b0);
       tables_loaded = 1'b1;
       state_fresh = 1'b1;
     end
@@ -1089,6 +1113,176 @@ module tarberon_mce_tb;
     end
     $display("FIGURE bank_latency_max_cycles %0d", latency_max);
     $display("FIGURE bank_latency_min_cycles %0d", latency_min);
+  endtask
+
+  // Core-cycle timing of APB accesses
+  // clk_time_ns(c) is the time of the rising clk edge that starts cycle c. An access aimed at
+  // a time has its setup phase taken by the pclk edge at that time: pclk's next rising edge
+  // is moved there, which needs the aim at least two pclk periods ahead.
+  realtime clk_edge_ns;
+  longint clk_edge_cycle;
+  always @(posedge clk) begin
+    clk_edge_ns = $realtime;
+    clk_edge_cycle = clk_cycle + 1;
+  end
+
+  function automatic realtime clk_time_ns(input longint cycle);
+    return clk_edge_ns + real'(cycle - clk_edge_cycle) * real'(clk_high_ps + clk_low_ps) / 1000.0;
+  endfunction
+
+  task automatic apb_aimed(input bit write, input logic [17:0] address, input logic [31:0] wdata,
+                           input realtime aim_ns, output logic [31:0] rdata, output bit error);
+    bit aborted;
+    if (pclk_high_ps == 0) begin
+      fatal("an aimed access needs a free-running pclk");
+    end
+    while ($realtime < aim_ns - 2.5 * real'(pclk_high_ps + pclk_low_ps) / 1000.0) begin
+      @(posedge clk);
+    end
+    if ($realtime > aim_ns - 1.2 * real'(pclk_high_ps + pclk_low_ps) / 1000.0) begin
+      fatal($sformatf("access aimed at %0.3f ns is too late at %0.3f ns", aim_ns, $realtime));
+    end
+    pclk_align_ns = aim_ns;
+    apb_access(write, address, wdata, rdata, error, aborted);
+    if (apb_setup_ns < aim_ns - 0.001 || apb_setup_ns > aim_ns + 0.001) begin
+      fatal($sformatf("access aimed at %0.3f ns took its setup phase at %0.3f ns", aim_ns, apb_setup_ns));
+    end
+  endtask
+
+  // Monitor arms at block starts. The direction words v0 to v7 of dimensions 0 to 3 are
+  // first rewritten with random values (the case's own load), so that a block that uses a
+  // word left from another dimension gets other points. The case's one-round jobs start two
+  // frames apart, so that every slice's Sobol unit is idle before each block. In job j
+  // (from 1) every slice is armed with its setup phase 0.4 ns after the edge of cycle
+  // MONITOR_FIRST + j - 1 of its own frame, one cycle later at each job: the arms reach each
+  // slice from 17 or more cycles before the cycle in which it takes its control word to 5
+  // or more after, past its first block word and its block start. An arm may
+  // be taken or refused, once refused all later ones in the sweep must be too, a taken arm
+  // must give the word and a count of 8 or more, and every job's result must be the
+  // model's.
+  localparam int MONITOR_FIRST = -9;
+
+
+  task automatic part_monitor_start();
+    string name;
+    int jobs;
+    int stagger;
+    int row;
+    int word;
+    int bank;
+    int count;
+    int offset;
+    int taken [8];
+    int first_refused [8];
+    longint start;
+    longint boundary;
+    logic [31:0] rdata;
+    bit error;
+    name = build_case("monitor_start");
+    ensure_fresh(name);
+    read_case(name);
+    jobs = case_job_count();
+    stagger = FRAME / slices;
+    for (int slice = 0; slice < 8; slice++) begin
+      taken[slice] = 0;
+      first_refused[slice] = 1000;
+    end
+    for (int result = 0; result < jobs; result++) begin
+      expect_case_result(result, 4);
+    end
+    state_fresh = 1'b0;
+
+    // job 0 finds the frame boundary
+    push_case_job(0);
+    wait (job_queue.size() == 0);
+    wait_job_start(job_accept_cycle, start);
+    for (int job = 1; job < jobs; job++) begin
+      boundary = start + longint'(2 * FRAME * job);
+      while (clk_cycle < boundary - FRAME + 100) begin
+        @(posedge clk);
+      end
+      push_case_job(job);
+      offset = MONITOR_FIRST + job - 1;
+      for (int slice = 0; slice < slices; slice++) begin
+        bank = random_below(BANKS);
+        pick_bank_word(bank, row, word);
+        apb_aimed(1'b1, ADDR_LATARM, arm_word(slice, bank, row, word),
+                  clk_time_ns(boundary + longint'(stagger * slice + offset)) + 0.4, rdata, error);
+        if (!error) begin
+          taken[slice] = taken[slice] + 1;
+          if (first_refused[slice] < offset) begin
+            fail($sformatf("slice %0d: arm at offset %0d taken after one at %0d was refused", slice, offset,
+                           first_refused[slice]));
+          end
+          read_monitor(slice, bank, row, word, count);
+          if (count >= 0 && count < 8) begin
+            fail($sformatf("slice %0d: monitor counted %0d cycles", slice, count));
+          end
+        end else if (first_refused[slice] > offset) begin
+          first_refused[slice] = offset;
+        end
+      end
+      if (job == 1 && job_queue.size() != 0) begin
+        fatal("monitor_start: descriptor not taken");
+      end
+    end
+    for (int slice = 0; slice < slices; slice++) begin
+      $display("monitor_start: slice %0d took %0d arms, refused from offset %0d", slice, taken[slice],
+               first_refused[slice]);
+      if (taken[slice] == 0 || first_refused[slice] == 1000) begin
+        fail($sformatf("slice %0d: the arm sweep did not reach both sides of the block start", slice));
+      end
+    end
+    wait_results(4 * FRAME, "monitor_start");
+    wait_engine_idle(2 * FRAME);
+  endtask
+
+  // A ROUND read at the frame boundary where a descriptor waits. Job j (from 1) waits for
+  // boundary j of the run; a ROUND read has its setup phase 0.4 ns after the edge of cycle
+  // ROUND_READ_FIRST + j - 1 of job_ready's rise, one cycle later at each job, so that its
+  // command reaches the core from 10 cycles before the boundary to 3 after it. Every job must start at its boundary, and the read
+  // gives the round index of before or after that start.
+  localparam int ROUND_READ_FIRST = -14;
+
+  task automatic part_round_read();
+    string name;
+    int jobs;
+    longint start;
+    longint started;
+    longint boundary;
+    logic [31:0] rdata;
+    bit error;
+    name = build_case("round_read");
+    ensure_fresh(name);
+    read_case(name);
+    jobs = case_job_count();
+    for (int result = 0; result < jobs; result++) begin
+      expect_case_result(result, 4);
+    end
+    state_fresh = 1'b0;
+    push_case_job(0);
+    wait (job_queue.size() == 0);
+    wait_job_start(job_accept_cycle, start);
+    for (int job = 1; job < jobs; job++) begin
+      boundary = start + longint'(FRAME * job);
+      push_case_job(job);
+      wait (job_queue.size() == 0);
+      fork
+        apb_aimed(1'b0, ADDR_ROUND, 32'd0, clk_time_ns(boundary + longint'(ROUND_READ_FIRST + job - 1)) + 0.4,
+                  rdata, error);
+        wait_job_start(job_accept_cycle, started);
+      join
+      if (error || (rdata !== shadow_round + 32'(job) && rdata !== shadow_round + 32'(job + 1))) begin
+        fail($sformatf("ROUND read before job %0d gives 0x%08h (pslverr %0d)", job, rdata, error));
+      end
+      if (started != boundary) begin
+        fail($sformatf("job %0d with a ROUND read set up %0d cycles before its boundary started %0d cycles late",
+                       job, -(ROUND_READ_FIRST + job - 1), started - boundary));
+        start = started - longint'(FRAME * job);
+      end
+    end
+    wait_results(4 * FRAME, "round_read");
+    wait_engine_idle(2 * FRAME);
   endtask
 
   // Checks made while the first job of a case runs: a table write while it is pending,
@@ -2386,6 +2580,8 @@ module tarberon_mce_tb;
       "refused": part_case("refused", 1'b0, 1'b1, 1'b1);
       "round_limit": part_case("round_limit", 1'b0, 1'b0, 1'b1);
       "streams": part_streams();
+      "monitor_start": part_monitor_start();
+      "round_read": part_round_read();
       "reset_both": begin
         state_fresh = 1'b0;
         set_pclk_period(10000);
@@ -2444,16 +2640,17 @@ module tarberon_mce_tb;
     clk_high_ps = int'(clk_period_ns * 1000.0) / 2;
     clk_low_ps = int'(clk_period_ns * 1000.0) - clk_high_ps;
     if (!$value$plusargs("pclk_ps=%d", pclk_period_ps)) begin
-      pclk_period_ps = 0;
+      pclk_period_ps = 10000;
     end
+    pclk_phase_ps = 1 + random_below(9998);
     if (real'(pclk_period_ps) > clk_period_ns * 1000.0) begin
       part_time_ns = PART_TIME_NS * real'(pclk_period_ps) / (clk_period_ns * 1000.0);
     end
     apb_resets_wanted = list_has(test_name, "reset_apb");
     set_pclk_period((list_has(test_name, "reset_both") || list_has(test_name, "reset_crossing")) ? 10000 : pclk_period_ps);
     clocks_running = 1'b1;
-    $display("test %s, seed %0d, clk %0d ps, pclk %0d ps (0: with clk)", test_name, seed, clk_high_ps + clk_low_ps,
-             pclk_high_ps + pclk_low_ps);
+    $display("test %s, seed %0d, clk %0d ps, pclk %0d ps (0: with clk) from %0d ps", test_name, seed,
+             clk_high_ps + clk_low_ps, pclk_high_ps + pclk_low_ps, pclk_phase_ps);
 
     watchdog_deadline_ns = part_time_ns;
     initial_reset();

@@ -70,3 +70,31 @@ slice-bench-bad: $(SLICE_BENCH)/obj/Vmce_slice_tb
 	    echo "slice bench $$run missed fault $$fault"; exit 1; \
 	  fi; \
 	done
+
+# Top testbench on the four-slice build: a copy of the RTL with NUM_SLICES at
+# 4 in mce_pkg, built as sign-off builds the bench, with the runs below; each
+# must end in BENCH PASS. The cases of this build end in _4.
+.PHONY: four-slice-bench
+FOUR_BENCH := $(BUILD)/four_slice
+FOUR_RUNS := latency,monitor_start,round_read
+
+$(FOUR_BENCH)/obj/Vtarberon_mce_tb: tb/tarberon_mce_tb.sv $(RTL) $(UNIT_MODELS)
+	rm -rf $(FOUR_BENCH)
+	mkdir -p $(FOUR_BENCH)/rtl
+	cp $(RTL) $(FOUR_BENCH)/rtl/
+	sed -i 's/localparam int NUM_SLICES = 8;/localparam int NUM_SLICES = 4;/' $(FOUR_BENCH)/rtl/mce_pkg.sv
+	grep -q 'localparam int NUM_SLICES = 4;' $(FOUR_BENCH)/rtl/mce_pkg.sv
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j $(NUM_CORES) \
+	  --top-module tarberon_mce_tb --x-initial unique --x-assign unique --Mdir $(FOUR_BENCH)/obj \
+	  $(UNIT_MODELS) $(addprefix $(FOUR_BENCH)/,$(RTL)) tb/tarberon_mce_tb.sv > $(FOUR_BENCH)/build.log 2>&1 \
+	  || { tail -20 $(FOUR_BENCH)/build.log; exit 1; }
+
+four-slice-bench: $(FOUR_BENCH)/obj/Vtarberon_mce_tb
+	@for run in $(FOUR_RUNS); do \
+	  $< +test=$$run +period_ns=0.943 > $(FOUR_BENCH)/$$run.log 2>&1; \
+	  if grep -q "^BENCH PASS" $(FOUR_BENCH)/$$run.log && ! grep -q "BENCH FAIL" $(FOUR_BENCH)/$$run.log; then \
+	    echo "four-slice bench $$run passed"; \
+	  else \
+	    tail -5 $(FOUR_BENCH)/$$run.log; echo "four-slice bench $$run failed"; exit 1; \
+	  fi; \
+	done

@@ -3,6 +3,7 @@
 
 import argparse
 import multiprocessing
+import random
 import sys
 import time
 from pathlib import Path
@@ -13,6 +14,7 @@ sys.path.insert(0, str(ROOT))
 from model import hexfile, sobol, tables  # noqa: E402
 from model.engine import (SUM_FIELDS, Engine, Job, descriptor_beats,  # noqa: E402
                           job_params)
+from model.engine import MASK32  # noqa: E402
 from model.fp32 import PINF, QNAN, bits  # noqa: E402
 
 CASES_DIR = Path(__file__).resolve().parent
@@ -72,7 +74,38 @@ def extreme_jobs():
     ]
 
 
-# name: (table load of its own or None, jobs)
+# Latency monitor at a block start: direction words v0 to v7 of dimensions 0
+# to 3 (bank 0, rows 0, 1, 8, 9, 16, 17, 24 and 25) get new random values, so
+# that a block that used a word left from an earlier dimension or block gets
+# other points. One one-round job for each arm offset that the bench sweeps;
+# rounds 0 to 25 update the state with words up to v9, which this load adds.
+# Fifteen rounds from round 0 need no more than the common load's v8.
+MONITOR_START_JOBS = 26
+ROUND_READ_JOBS = 15
+
+
+def monitor_start_load(num_slices):
+    draw = random.Random(0x23)
+    changed = {}
+    for dimension in range(4):
+        for j in range(8):
+            changed[tables.direction_address(dimension, j, num_slices)] = draw.getrandbits(32) & MASK32
+    load = tables.table_load(num_slices=num_slices, words=10)
+    return [(address, changed.get(address, data)) for address, data in load]
+
+
+def monitor_start_jobs():
+    return [Job(0x70 + i, 1, job_params(strike=96.0 + 0.5 * i)) for i in range(MONITOR_START_JOBS)]
+
+
+def round_read_jobs():
+    return [Job(0x90 + i, 1, job_params(strike=99.0 + 0.25 * i)) for i in range(ROUND_READ_JOBS)]
+
+
+# name: (table load of its own or None, jobs[, slices])
+# A table load is a round index (the common load from that round), or a
+# function of the slice count that gives the whole load. A case for the
+# four-slice build ends in _4 and always has a load of its own.
 CASES = {
     "tables": (None, []),
     "workload": (None, [
@@ -100,6 +133,11 @@ CASES = {
         Job(0x51, 1, job_params(strike=98.0)),
         Job(0x52, 1, job_params(strike=101.0)),
     ]),
+    "monitor_start": (monitor_start_load, monitor_start_jobs()),
+    "round_read": (None, round_read_jobs()),
+    "tables_4": (0, [], 4),
+    "monitor_start_4": (monitor_start_load, monitor_start_jobs(), 4),
+    "round_read_4": (0, round_read_jobs(), 4),
 }
 
 
@@ -120,9 +158,15 @@ def _signed(value):
 
 def build_case(name):
     """Entries of the case's files, by file name, and its summary lines."""
-    own_round, jobs = CASES[name]
-    load = tables.table_load() if own_round is None else tables.table_load(own_round)
-    engine = Engine()
+    own_round, jobs = CASES[name][:2]
+    num_slices = CASES[name][2] if len(CASES[name]) > 2 else 8
+    if own_round is None:
+        load = tables.table_load()
+    elif callable(own_round):
+        load = own_round(num_slices)
+    else:
+        load = tables.table_load(own_round, num_slices)
+    engine = Engine(num_slices)
     for address, data in load:
         if not engine.apb_write(address, data):
             raise RuntimeError("%s: APB write to 0x%05x refused" % (name, address))

@@ -26,12 +26,13 @@ class Files(unittest.TestCase):
         return hexfile.read(path)
 
     def test_every_case(self):
-        for name, (own_round, jobs) in generate.CASES.items():
+        for name, entry in generate.CASES.items():
+            own_round, jobs = entry[:2]
             folder = CASES_DIR / name
             if name == "tables" or own_round is not None:
                 writes = self.check_file(folder / "tables.hex", hexfile.TABLE_DIGITS)
                 self.assertEqual(hexfile.split_table_entry(writes[-1]),
-                                 (0x00008, own_round or 0))
+                                 (0x00008, 0 if callable(own_round) else own_round or 0))
                 self.assertTrue(all(entry >> 50 == 0 for entry in writes))
             else:
                 self.assertFalse((folder / "tables.hex").exists())

@@ -34,6 +34,23 @@ class TableLoad(unittest.TestCase):
         self.assertTrue(engine.apb_write(0x20000 | (7 << 14) | (3 << 12) | (1023 << 2), 1))
         self.assertEqual(engine.apb_read(0x00004), (0x80, True))
 
+    def test_four_slice_banks(self):
+        # Interface, "APB registers": with four slices field f of table 3 is
+        # crossbar bank 2(f mod 4) + f / 4, and a broadcast reaches banks 0, 2, 4, 6.
+        engine = Engine(4)
+        for field in range(8):
+            self.assertTrue(engine.apb_write(0x20000 | (field << 14) | (3 << 12) | (5 << 2), 0x100 + field))
+        self.assertEqual([engine.memory[(3, bank)][5] for bank in range(8)],
+                         [0x100, 0x104, 0x101, 0x105, 0x102, 0x106, 0x103, 0x107])
+        self.assertTrue(engine.apb_write(0x10000 | (3 << 12) | (6 << 2), 7))
+        self.assertEqual([engine.memory[(3, bank)][6] for bank in range(8)], [7, None] * 4)
+        self.assertFalse(engine.apb_write(0x20000 | (4 << 14) | (0 << 12), 1))
+        load = tables.table_load(num_slices=4)
+        engine = Engine(4)
+        for address, data in load:
+            self.assertTrue(engine.apb_write(address, data))
+        self.assertEqual(engine.run_job(Job(1, 1, job_params())).status, COMPLETED)
+
     def test_unwritten_direction_word(self):
         # eight words per dimension do not reach round 7, whose update reads v8
         engine = loaded_engine(tables.table_load(words=8))

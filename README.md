@@ -74,6 +74,7 @@ make signoff                    # all of the above, then signoff at both levels 
 make signoff SIGNOFF_FLAGS=--release    # the same with the command's release bars
 make model-check cases-check    # the model's checks; committed cases against a fresh generation
 make unit-check                 # unit benches of the crossbar and of the Sobol generators
+make four-slice-bench           # the top bench on the four-slice build (latency, monitor_start, round_read)
 make xprop xprop-bad            # four-state reset run, and its deliberate bad input
 make scan-shift scan-shift-bad  # scan shift through every chain, and its bad input
 make check-targets check-clock-tree flat-timing    # each also has a -bad target
@@ -125,6 +126,18 @@ check passes every branch at every corner in both modes. Scan shift
 passes through every chain of both final netlists, and every project
 check is seen to fail on its bad input. `make handoff` collects the
 views of both levels from the run's final databases.
+
+Every part of the top bench runs with `pclk` at 10 ns, asynchronous to
+`clk`, from a phase that the seed gives, in sign-off's bench, gate-level,
+coverage and mutant runs alike. Parts that time an access to a core cycle
+(`monitor_start`, `round_read`) move one rising `pclk` edge to the time
+they aim at and run on at 10 ns from there; `reset_both` adds to its
+10 ns sweep one of 32 offsets with `pclk` following `clk`, the only
+relation in which a reset reaches the core while it still works on the
+access. The bench's four runs take about 140 s in all, against the 40 s
+that the sign-off command's bench guide gives, since every table load
+crosses at the APB's rate (about 80 ns a word); gate-level and mutant runs
+take longer in proportion.
 
 The top bench resets each domain alone and both together at every cycle of
 a table access through the APB crossing (part `reset_crossing`), with an
