@@ -11,7 +11,9 @@ crossbar to the shared Sobol direction table. It is built in ASAP7 at
 
 ![block of release 1.0 as streamed in run 14, slices and spine, M3 to M6](runs/images/tarberon_mce_release.png)
 
-**Version 1.0. Status: `SIGNOFF PASS` at both levels; one of the project's own checks (the top's ECO wire check) fails, so by the project's bar of every own check passing the design is not fully signed off.**
+**Status: the RTL changed after release 1.0 (commit 6112332: the slice refuses a latency-monitor arm while a block start is under way, and a ROUND read holds no job start), and this RTL is not signed off yet. Its layout and sign-off, run 15, is under way; until it lands, every figure below is run 14's, of release 1.0's RTL.**
+
+Release 1.0: `SIGNOFF PASS` at both levels; one of the project's own checks (the top's ECO wire check) fails, so by the project's bar of every own check passing the design is not fully signed off.
 Run 14, the release run, is one `make signoff NUM_CORES=12 SIGNOFF_JOBS=14
 SIGNOFF_FLAGS=--release` from a clean checkout of commit c2e861e (build
 emptied, from 23:53, 4 h 39 min). It rebuilt both levels from the RTL to
