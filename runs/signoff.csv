@@ -1,17 +1,17 @@
 name,figure,value
 mce_slice,bench_cycles,314227
-mce_slice,cell_area_um2,8827.08
+mce_slice,cell_area_um2,9001.39
 mce_slice,core_area_um2,21516.6
 mce_slice,die_area_um2,21835
 mce_slice,excepted_endpoints,0
 mce_slice,exceptions,2
-mce_slice,hold_slack_ns,0.011108
+mce_slice,hold_slack_ns,0.009905
 mce_slice,period_ns,0.943
-mce_slice,power_mw,42.9809
-mce_slice,setup_slack_ns,0.00702
-mce_slice,synth_cells,59365
-mce_slice,timed_endpoints,32190
-mce_slice,wire_length_um,343211
+mce_slice,power_mw,43.3646
+mce_slice,setup_slack_ns,0.00572
+mce_slice,synth_cells,59036
+mce_slice,timed_endpoints,32194
+mce_slice,wire_length_um,342308
 tarberon_mce,bank_latency_spread_cycles,0
 tarberon_mce,bench_bank_latency_max_cycles,8
 tarberon_mce,bench_bank_latency_min_cycles,8

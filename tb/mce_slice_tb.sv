@@ -950,6 +950,16 @@ module mce_slice_tb;
       end
       begin
 
+        // An arm while the first block's words arrive, the Sobol unit still idle, is refused:
+        // its read would hold back the block's first direction reads (interface, "Latency
+        // monitor").
+        wait_cycles(3 + random_below(4));
+        table_access(1'b1, int'(TABLE_MONITOR), 0, arm_word(random_below(8), random_below(256), random_below(4)),
+                     error, rdata);
+        if (!error) begin
+          fail("monitor armed while a block's words arrive");
+        end
+
         // accesses while the blocks run
         wait_cycles(100 + random_below(200));
         table_refused(1'b1, int'(TABLE_STATE), random_below(256), "while a block runs");
