@@ -7,7 +7,13 @@ it. All of its signal ports leave at the south end of the spine, its supply
 comes in on an M9 mesh, and it runs on two clocks, ``clk`` at 943 ps and
 ``pclk`` at 10 ns. What the ports do is given in "Tarberon-MCE interface".
 
-Both levels are laid out at the frozen outline. This is release 1.0. Its
+Both levels are laid out at the frozen outline. The RTL has changed since
+release 1.0 (a slice refuses a latency-monitor arm while a block start is
+under way, and a ROUND read holds no job start; the ports and their
+timing are as before). Its layout and sign-off, run 15 (the run record
+"Run 15: the monitor and ROUND-read mends, laid out and signed off"), had
+signed off the slice and not yet the top when this was written, so the
+figures and views below are still release 1.0's. Release 1.0's
 hand-off views come from run 14, one ``make signoff`` from a clean
 checkout with the sign-off command's release bars, in which both levels
 pass sign-off (``SIGNOFF PASS``, 29 checks at the slice and 30 at the

@@ -84,3 +84,37 @@ sign-off configuration, the documents and one make fragment
 (``flow/make/model.mk``), none of which a layout stage's key or script
 reads.
 
+The slice
+---------
+
+From the run's log: 59,042 cells after synthesis (59,036 in sign-off's
+count), placement -3.1 ps at 52.22%, the clock tree +2.3 ps (setup) and
++10.6 ps (hold) at 56.30%, global routing -8.0 ps, detailed routing to 0
+violations (the third optimization iteration onward), extracted before
+the ECO stage +12.6 ps setup at SS and -5.1 ps hold at FF (one endpoint).
+The ECO stage added 129 cells and released 258 nets; its first routing
+session (764 s) met ``DRT-1231`` at ``u_payoff.euro[29]$_DFFE_PP_/SE``, and
+the second, with that net released too (259), routed clean in 1,760 s.
+After it: setup +4.8 ps at SS, hold +9.9 ps at FF, no slew or capacitance
+miss, 57.19% utilization, SLVT 3.2% of cells.
+
+``signoff run signoff/mce_slice.toml -j 3 --record`` on ee390c8, beside
+the top's layout (21:47 to 23:03): ``SIGNOFF PASS mce_slice: 27 passed;
+not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``
+(lock was not applicable because that clone had no lock folder beside
+it). Figures: setup +5.72 ps (SS), hold +9.905 ps (FF), 43.36 mW, IR drop
+0.146%, coverage 99.54% of lines and of branches, mutants 26 of 30 and 19
+of 20, drc 0 on 48 of 240 windows, wire length 342,308 um. One mutant
+survived that the new RTL brought, ``u_ctrl.block_loading`` stuck at 0:
+the slice bench then had no arm during a block's words. Commit 96b7a4f
+adds that check (an arm 3 to 6 cycles into the first block's words of
+each run, which must be refused); it fails in six of the seven slice
+runs on release 1.0's slice RTL and passes on the mended one.
+``runs/signoff.csv`` took the slice's figures from this run.
+
+The top
+-------
+
+Synthesis: 34,634 cells. Placement -2.4 ps; global routing +5.8 ps
+(setup) at SS. Detailed routing ran from about 22:45 to 23:53, its first
+two optimization iterations at 14,275 and 2,258 violations.

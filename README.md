@@ -11,40 +11,29 @@ crossbar to the shared Sobol direction table. It is built in ASAP7 at
 
 ![block of release 1.0 as streamed in run 14, slices and spine, M3 to M6](runs/images/tarberon_mce_release.png)
 
-**Status: the RTL changed after release 1.0 (commit 6112332: the slice refuses a latency-monitor arm while a block start is under way, and a ROUND read holds no job start), and this RTL is not signed off yet. Its layout and sign-off, run 15, is under way; until it lands, every figure below is run 14's, of release 1.0's RTL.**
+**Status: version 1.1 is not signed off.** The RTL changed after release 1.0 (commit 6112332: a slice refuses a latency-monitor arm while a block start is under way, and a ROUND read holds no job start). Run 15 lays both levels out again from that RTL. The slice is done and signed off: `SIGNOFF PASS mce_slice: 27 passed` (a whole run with `--record`, on commit ee390c8's bench); a run with the release bars on commit 96b7a4f, whose slice bench adds the check that caught the one new surviving mutant, was under way when this was written. The top is being laid out from the same RTL and is not signed off on it; its figures below are still run 14's, of release 1.0's RTL, and say so. Run record: [runs/release_1_1.rst](runs/release_1_1.rst).
 
-Release 1.0: `SIGNOFF PASS` at both levels; one of the project's own checks (the top's ECO wire check) fails, so by the project's bar of every own check passing the design is not fully signed off.
-Run 14, the release run, is one `make signoff NUM_CORES=12 SIGNOFF_JOBS=14
-SIGNOFF_FLAGS=--release` from a clean checkout of commit c2e861e (build
-emptied, from 23:53, 4 h 39 min). It rebuilt both levels from the RTL to
-GDS with their ECO stages and ran the sign-off command with its release
-bars at both: `SIGNOFF PASS mce_slice: 29 passed` and `SIGNOFF PASS
-tarberon_mce: 30 passed`, each with `"release": true` and its `record`
-check within 2% of `runs/signoff.csv`. Of the project's checks every one
-passes except the ECO wire check at the top (252 nets changed beside the
-1,059 that the ECO released), which stays open in `signoff/pending` after
-three attempts; each check fails its bad input, as it must. The run gave
-the figures of runs 12 and 12b exactly (the same routed wire lengths,
-slacks and sign-off figures), now in one run, since the top's ECO stage
-runs at a fixed 6 threads. Run record: [runs/release_1_0.rst](runs/release_1_0.rst). Every
-figure below comes from run 14 on commit c2e861e unless the row names
-another run.
+Release 1.0 (run 14, one `make signoff NUM_CORES=12 SIGNOFF_JOBS=14
+SIGNOFF_FLAGS=--release` from a clean checkout of commit c2e861e) gave
+`SIGNOFF PASS` at both levels with the release bars, with every project
+check passing except the top's ECO wire check. Its record:
+[runs/release_1_0.rst](runs/release_1_0.rst).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, setup | 943 ps at SS, 0.63 V, 100 C, 5% OCV | slice +7.0 ps; top +4.3 ps (functional mode at SS; -45.6 ps routed and extracted before the ECO); flat +4.3 ps | run 14 sign-off at both levels and `make flat-timing` |
-| hold | met at every corner | slice +11.1 ps at FF; top +7.3 ps at FF, met at every corner in both modes; flat +5.2 ps at FF in both modes | run 14 sign-off at both levels and `make flat-timing` |
-| slew and capacitance | the kit's limits (320 ps) | no pin over at either level (slice worst 304 ps, top worst 289.3 ps, both at SS) | run 14 sign-off `electrical` at both levels |
-| sustained rate | 1 path step a cycle (8 slices) | 1000 path steps per kilocycle | run 14 top sign-off `goals`, bench `workload` |
-| direction-table read latency | at most 8 cycles, equal for every bank | 8 cycles for every bank, spread 0 | run 14 top sign-off `goals`, bench `latency` |
-| slice size | about 26,000 cells, 6 macros | 59,365 cells synthesized, 65,877 routed (without fill and taps), 6 macros | run 14, sign-off `size` and `check_targets.tcl` |
-| top size (spine) | about 17,000 cells | 34,462 synthesized, 38,967 routed (without fill and taps) | run 14, sign-off `size` and `check_targets.tcl` |
-| slice utilization | 56% routed | 56.10% routed (bounds 54% to 58%) | run 14, `check_targets.tcl` |
-| block outline | height 1.9 to 2.1 times the width, under 210,000 um2 | 323.04 x 641.28 um, 1.99, 207,159 um2 | run 14 floorplan check and top sign-off `goals` |
-| SLVT share | at most 32% | 1.69% (slice), 0.62% (top) | run 14, `check_targets.tcl` |
-| static IR drop | 0.3% slice, 1.7% top | slice 0.152% (VDD) and 0.142% (VSS) at 42.98 mW; top 1.58% (VDD) and 1.63% (VSS) at 351.0 mW, fed at the 180 bump points on M9, each slice at its own run's power | run 14 sign-off `ir` at both levels |
-| coverage | 90% of lines and branches | top 99.19% and 98.78%, slice 99.53% and 99.54% | run 14 sign-off at both levels |
-| mutants | 26 of 30 and 14 of 20 | top 27 and 18, slice 27 and 19 | run 14 sign-off at both levels |
+| core clock, setup | 943 ps at SS, 0.63 V, 100 C, 5% OCV | slice +5.7 ps (run 15); top +4.3 ps and flat +4.3 ps (run 14, release 1.0's RTL) | run 15 slice sign-off; run 14 top sign-off and `make flat-timing` |
+| hold | met at every corner | slice +9.9 ps at FF (run 15); top +7.3 ps at FF and flat +5.2 ps (run 14, release 1.0's RTL) | run 15 slice sign-off; run 14 top sign-off and `make flat-timing` |
+| slew and capacitance | the kit's limits (320 ps) | slice: no pin over (run 15); top: no pin over, worst 289.3 ps at SS (run 14) | sign-off `electrical` |
+| sustained rate | 1 path step a cycle (8 slices) | 1000 path steps per kilocycle (bench `workload` on the mended RTL, pclk at 10 ns; run 14's top sign-off `goals` on release 1.0's) | top bench, commit 47580c8 |
+| direction-table read latency | at most 8 cycles, equal for every bank | 8 cycles for every bank, spread 0, with eight slices and with four | top bench `latency`, commit 47580c8, and `make four-slice-bench` |
+| slice size | about 26,000 cells, 6 macros | 59,036 cells synthesized, 67,975 placed (sign-off count, with taps), 6 macros | run 15 slice sign-off `size`, `placement` |
+| top size (spine) | about 17,000 cells | 34,634 synthesized (run 15); 38,967 routed in run 14 | run 15 synthesis log; run 14 `check_targets.tcl` |
+| slice utilization | 56% routed | 57.19% after the ECO stage (bounds 54% to 58%) | run 15 flow report |
+| block outline | height 1.9 to 2.1 times the width, under 210,000 um2 | 323.04 x 641.28 um, 1.99, 207,159 um2 (the floorplan is unchanged) | run 14 floorplan check and top sign-off `goals` |
+| SLVT share | at most 32% | 3.2% (slice, run 15); 0.62% (top, run 14) | run 15 flow report; run 14 `check_targets.tcl` |
+| static IR drop | 0.3% slice, 1.7% top | slice 0.146% at 43.36 mW (run 15); top 1.58% (VDD) and 1.63% (VSS) at 351.0 mW (run 14) | sign-off `ir` |
+| coverage | 90% of lines and branches | slice 99.54% and 99.54% (run 15); top 99.19% and 98.78% (run 14) | sign-off |
+| mutants | 26 of 30 and 14 of 20 | slice 26 and 19 (run 15, on ee390c8's slice bench); top 27 and 18 (run 14) | sign-off |
 
 ## Layout of the repository
 
@@ -109,8 +98,18 @@ gate's enable crosses rows or takes a port, and every job and result
 input goes straight into a register at the top's ports), the reference
 model, the self-checking benches of the top and of the slice, coverage and
 mutants at both levels in CI, unit benches and the four-state reset run.
-Run 14, one `make signoff` from a clean checkout with the command's
-release bars, signs off both levels. The slice routes with 0 violations
+The two faults of release 1.0's RTL (a monitor arm at a block start that
+corrupted the block's Sobol points; a ROUND read that held a waiting job
+back a frame) are mended, and the bench parts `monitor_start` and
+`round_read` fail on the old RTL and pass on the new, with eight slices
+and with four (`make four-slice-bench`, also in CI). In run 15 the slice
+of the mended RTL routes with 0 violations, meets timing after its ECO
+stage (+5.7 ps setup, +9.9 ps hold) and passes sign-off (27 checks,
+`--record`).
+
+What follows was closed by run 14 on release 1.0's RTL, and is redone for
+the top by run 15: run 14, one `make signoff` from a clean checkout with
+the command's release bars, signs off both levels. The slice routes with 0 violations
 at 56.10%, its ECO stage releases 21 nets and changes no other, and its
 sign-off passes (timing in both modes at every corner, IR drop 0.152%,
 drc, lvs, the register comparison with the RTL, gatesim, power, clocks,
@@ -147,6 +146,13 @@ access in the first cycle after each reset and each reset at its minimum
 length (50 ns for `rst_n`, 40 ns for `presetn`).
 
 Open, each in `signoff/pending` with its figure and cause:
+
+- The mended RTL's top is not signed off: run 15 was laying it out when
+  this was written, and the project's checks that need the top (flat
+  timing, scan shift, targets, clock tree, ECO wires, hand-off) have not
+  run on it.
+- The slice of run 15 released 259 nets in its ECO stage (21 in run 14);
+  its wire check has not run yet.
 
 - The project's ECO wire check fails at the top: the router changed the
   wires of 252 nets beside the 1,059 that the ECO released (run 14, as in
