@@ -35,9 +35,9 @@ ABSTRACT_KEY_6_1_grt := grt
 ABSTRACT_KEY_final := final
 
 .PHONY: all slice-synth slice-floorplan slice-pdn slice-global slice-place \
-	slice-cts slice-grt slice-route slice-eco slice-final \
+	slice-cts slice-grt slice-route slice-eco slice-swap slice-final \
 	top-synth top-floorplan top-pdn top-global top-place \
-	top-cts top-grt top-route top-eco top-final \
+	top-cts top-grt top-route top-eco top-swap top-final \
 	ci-flow abstract floorplan-check floorplan-check-bad floorplan-check-top \
 	floorplan-check-top-bad clean-slice clean-top FORCE
 
@@ -59,7 +59,7 @@ $(KIT_LIBS)/.unpacked:
 # whatever the file dates: other files a recipe reads are order-only. Built
 # files among the inputs (the slice's views and GDS at the top) are made
 # before the key is taken, so that a clean build keys on their content.
-setup_section = awk -v want="$(2)" '/^\# (synthesis|floorplan|power grid|placement|clock tree|routing|eco|final)/ {section = $$0} section == "" || index(section, "\# " want) == 1' flow/$(1)/setup.tcl
+setup_section = awk -v want="$(2)" '/^\# (synthesis|floorplan|power grid|placement|clock tree|routing|eco|swap|final)/ {section = $$0} section == "" || index(section, "\# " want) == 1' flow/$(1)/setup.tcl
 
 define stage_key
 $(BUILD)/$(1)/$(2).key: $(4) $(filter $(BUILD)/%,$(5)) FORCE
@@ -84,7 +84,8 @@ $(eval $(call stage_key,$(1),cts,clock tree,$(BUILD)/$(1)/place.key,flow/scripts
 $(eval $(call stage_key,$(1),grt,routing,$(BUILD)/$(1)/cts.key,flow/scripts/global_route.tcl))
 $(eval $(call stage_key,$(1),route,routing,$(BUILD)/$(1)/grt.key,flow/scripts/detail_route.tcl))
 $(eval $(call stage_key,$(1),eco,eco,$(BUILD)/$(1)/route.key,flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/extract.tcl flow/$(1)/eco.tcl))
-$(eval $(call stage_key,$(1),final,final,$(BUILD)/$(1)/eco.key,flow/scripts/final.tcl flow/scripts/stream.py $(4)))
+$(eval $(call stage_key,$(1),swap,swap,$(BUILD)/$(1)/eco.key,flow/scripts/swap.tcl))
+$(eval $(call stage_key,$(1),final,final,$(BUILD)/$(1)/swap.key,flow/scripts/final.tcl flow/scripts/stream.py $(4)))
 
 $(BUILD)/$(1)/1_synth.v: $(BUILD)/$(1)/synth.key | $(KIT_LIBS)/.unpacked $(3)
 	LEVEL=$(1) OUT=$(BUILD)/$(1) KIT_LIBS=$(KIT_LIBS) RTL="$(6)" \
@@ -119,7 +120,10 @@ $(BUILD)/$(1)/6_2_route.odb: $(BUILD)/$(1)/route.key $(BUILD)/$(1)/6_1_grt.odb
 $(BUILD)/$(1)/7_eco.odb: $(BUILD)/$(1)/eco.key $(BUILD)/$(1)/6_2_route.odb
 	LEVEL=$(1) $(OPENROAD) -log $(BUILD)/$(1)/7_eco.log flow/scripts/eco.tcl
 
-$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.key $(BUILD)/$(1)/7_eco.odb
+$(BUILD)/$(1)/7_swap.odb: $(BUILD)/$(1)/swap.key $(BUILD)/$(1)/7_eco.odb
+	LEVEL=$(1) $(OPENROAD) -log $(BUILD)/$(1)/7_swap.log flow/scripts/swap.tcl
+
+$(BUILD)/$(1)/final.odb: $(BUILD)/$(1)/final.key $(BUILD)/$(1)/7_swap.odb
 	LEVEL=$(1) $(OPENROAD) -log $(BUILD)/$(1)/final.log flow/scripts/final.tcl
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/final.odb | $(4)
@@ -140,6 +144,7 @@ slice-cts: $(BUILD)/mce_slice/5_cts.odb
 slice-grt: $(BUILD)/mce_slice/6_1_grt.odb
 slice-route: $(BUILD)/mce_slice/6_2_route.odb
 slice-eco: $(BUILD)/mce_slice/7_eco.odb
+slice-swap: $(BUILD)/mce_slice/7_swap.odb
 slice-final: $(BUILD)/mce_slice/final.gds
 
 top-synth: $(BUILD)/tarberon_mce/1_synth.v
@@ -151,6 +156,7 @@ top-cts: $(BUILD)/tarberon_mce/5_cts.odb
 top-grt: $(BUILD)/tarberon_mce/6_1_grt.odb
 top-route: $(BUILD)/tarberon_mce/6_2_route.odb
 top-eco: $(BUILD)/tarberon_mce/7_eco.odb
+top-swap: $(BUILD)/tarberon_mce/7_swap.odb
 top-final: $(BUILD)/tarberon_mce/final.gds
 
 # CI: the slice through global placement, held to its constraints and supplies

@@ -82,6 +82,12 @@ set route_adjustments {M2-M6 0.25}
 set eco_edits 1
 set eco_hold_margin 10
 
+# swap: combinational cells on paths with less setup slack than the margin
+# at the slow corner take the SLVT cell of their footprint. The slice's ECO
+# meets setup, and its routed database goes on unchanged unless a path
+# misses.
+set swap_margin 0
+
 # final
 # Fill in every threshold flavour: with LVT fill alone, filler placement
 # stopped on a test copy (DPL-0050).

@@ -4,7 +4,7 @@ source flow/lib/flow.tcl
 source flow/$::env(LEVEL)/setup.tcl
 
 set ::clock_tree_built 1
-open_stage 7_eco {slow fast typical}
+open_stage 7_swap {slow fast typical}
 
 filler_placement $fill_masters
 global_connect

@@ -100,6 +100,13 @@ set eco_hold_margin 10
 # exactly: the top's ECO that passed sign-off ran at 6.
 set eco_threads 6
 
+# swap: combinational cells on paths with less setup slack than the margin
+# at the slow corner take the SLVT cell of their footprint. The ECO's
+# repairs see global-route estimates for the nets that they change, and its
+# detailed routes can leave a few paths short; the margin keeps the swapped
+# paths a few picoseconds clear of the final stage's own extraction.
+set swap_margin 5
+
 # final
 # Fill in every threshold flavour, since filler placement with LVT fill
 # alone stops (DPL-0050).
