@@ -10,7 +10,7 @@ LEVELS := mce_slice tarberon_mce
 CORNER_SPEFS = $(foreach corner,slow fast typical,$(BUILD)/$(1)/final_$(corner).spef)
 
 .PHONY: check-targets check-targets-bad check-clock-tree check-clock-tree-cts check-clock-tree-bad flat-timing flat-timing-bad \
-	check-eco-wires check-eco-wires-bad
+	check-eco-wires check-eco-wires-bad check-swap-wires check-swap-bad
 
 check-targets: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.odb)
 	@status=0; \
@@ -150,3 +150,35 @@ check-eco-wires-bad: $(foreach level,$(LEVELS),$(BUILD)/$(level)/7_eco.odb)
 	else \
 	  echo "wire check missed the lost wires"; exit 1; \
 	fi
+
+# The swap stage changes masters only: every net keeps its wire from the
+# ECO's database to the swap's, none released. The script's failure on a bad
+# input is check-eco-wires-bad's.
+check-swap-wires: $(foreach level,$(LEVELS),$(BUILD)/$(level)/7_swap.odb)
+	@status=0; \
+	for level in $(LEVELS); do \
+	  echo "== $$level"; \
+	  : > $(BUILD)/$$level/7_swap_released.txt; \
+	  LEVEL=$$level BEFORE=$(BUILD)/$$level/7_eco.odb AFTER=$(BUILD)/$$level/7_swap.odb \
+	    RELEASED=$(BUILD)/$$level/7_swap_released.txt $(OPENROAD) flow/scripts/check_wires.tcl || status=1; \
+	done; \
+	exit $$status
+
+# The swap stage on the top's ECO database with no rounds allowed, in a copy
+# of the tree under checks_bad, must stop on the setup miss that it leaves.
+SWAP_BAD := $(CHECKS_BAD)/swap
+check-swap-bad: $(BUILD)/tarberon_mce/7_eco.odb
+	@rm -rf $(SWAP_BAD) && mkdir -p $(SWAP_BAD)/build/tarberon_mce $(SWAP_BAD)/build/mce_slice
+	@ln -s $(abspath flow) $(abspath constraints) $(SWAP_BAD)/
+	@ln -s $(abspath $(SLICE_VIEWS)) $(SWAP_BAD)/build/mce_slice/views
+	@ln -s $(abspath $(BUILD)/tarberon_mce/7_eco.odb) $(abspath $(BUILD)/tarberon_mce/7_eco.spef) \
+	  $(SWAP_BAD)/build/tarberon_mce/
+	@echo 'set swap_rounds 0; source flow/scripts/swap.tcl' > $(SWAP_BAD)/no_rounds.tcl
+	@cd $(SWAP_BAD) && LEVEL=tarberon_mce $(OPENROAD) no_rounds.tcl > swap.log 2>&1; \
+	  status=$$?; grep -h '^swap: \(before\|after\)\|still missed' swap.log; \
+	  if [ $$status -ne 0 ] && grep -q 'setup still missed after 0 rounds' swap.log \
+	    && [ ! -e build/tarberon_mce/7_swap.odb ]; then \
+	    echo "check-swap-bad: the stage stopped on the bad input, as it must"; \
+	  else \
+	    echo "check-swap-bad: FAIL, the stage did not stop on the bad input"; exit 1; \
+	  fi
