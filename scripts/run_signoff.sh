@@ -30,9 +30,9 @@ for level in mce_slice tarberon_mce; do
 done
 
 checks="xprop scan-shift check-targets check-clock-tree flat-timing floorplan-check floorplan-check-top
-  check-eco-wires bump-sources-check slice-bench"
+  check-eco-wires check-swap-wires bump-sources-check slice-bench"
 bad_checks="xprop-bad scan-shift-bad scan-shift-bad-top check-targets-bad check-clock-tree-bad flat-timing-bad
-  floorplan-check-bad floorplan-check-top-bad check-eco-wires-bad bump-sources-check-bad slice-bench-bad"
+  floorplan-check-bad floorplan-check-top-bad check-eco-wires-bad check-swap-bad bump-sources-check-bad slice-bench-bad"
 for target in $checks $bad_checks; do
   echo "== $target"
   make -s "$target" NUM_CORES="$jobs"

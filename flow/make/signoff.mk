@@ -8,7 +8,7 @@ HANDOFF := $(BUILD)/handoff
 .PHONY: handoff signoff signoff-slice signoff-top own-checks
 
 # Hand-off views from the final databases: GDS, the netlists as routed and
-# after the ECO stage, SPEF at each corner, SDC of both modes, the slice's LEF
+# after the ECO and swap stages, SPEF at each corner, SDC of both modes, the slice's LEF
 # and Liberty, the flat timing reports and the IR-drop reports that sign-off
 # wrote. The top's SPEF holds its own nets; each slice copy takes the slice's
 # SPEF of the same corner. A missing report stops the target.
