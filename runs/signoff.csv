@@ -17,16 +17,16 @@ tarberon_mce,bench_bank_latency_max_cycles,8
 tarberon_mce,bench_bank_latency_min_cycles,8
 tarberon_mce,bench_path_steps_per_kcycle,1000
 tarberon_mce,bench_result_beats_per_kcycle,1000
-tarberon_mce,cell_area_um2,6215.91
+tarberon_mce,cell_area_um2,6217.96
 tarberon_mce,core_area_um2,206101
 tarberon_mce,die_area_um2,207159
 tarberon_mce,excepted_endpoints,360
 tarberon_mce,exceptions,14
-tarberon_mce,hold_slack_ns,0.007293
+tarberon_mce,hold_slack_ns,0.01191
 tarberon_mce,max_delays_ns,0.943
 tarberon_mce,period_ns,0.943
-tarberon_mce,power_mw,351.027
-tarberon_mce,setup_slack_ns,0.004283
-tarberon_mce,synth_cells,34462
+tarberon_mce,power_mw,354.004
+tarberon_mce,setup_slack_ns,0.012181
+tarberon_mce,synth_cells,34626
 tarberon_mce,timed_endpoints,28442
-tarberon_mce,wire_length_um,579806
+tarberon_mce,wire_length_um,571094
