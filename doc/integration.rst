@@ -7,26 +7,15 @@ it. All of its signal ports leave at the south end of the spine, its supply
 comes in on an M9 mesh, and it runs on two clocks, ``clk`` at 943 ps and
 ``pclk`` at 10 ns. What the ports do is given in "Tarberon-MCE interface".
 
-Both levels are laid out at the frozen outline. The RTL has changed since
-release 1.0 (a slice refuses a latency-monitor arm while a block start is
-under way, and a ROUND read holds no job start; the ports and their
-timing are as before). Its layout and sign-off, run 15 (the run record
-"Run 15: the monitor and ROUND-read mends, laid out and signed off"), had
-signed off the slice and not yet the top when this was written, so the
-figures and views below are still release 1.0's. Release 1.0's
-hand-off views come from run 14, one ``make signoff`` from a clean
-checkout with the sign-off command's release bars, in which both levels
-pass sign-off (``SIGNOFF PASS``, 29 checks at the slice and 30 at the
-top; the run record "Run 14: the release run"). Run 14 gave the figures of
-runs 12 and 12b exactly (the same routed wire lengths, slacks and sign-off
-figures; the databases were not compared byte for byte), so the figures
-below that name run 12 (a ``make signoff`` from a clean checkout) or, for the top, run 12b
-(the top's ECO and final stages again on run 12's routed database, with
-the ECO buffering slice outputs near the slew limit; the run record "Run
-12: make signoff from a clean checkout") are also those of run 14.
-Figures named "top run 11" come from the routed top before them (the run
-record "Closure pass at the frozen outline"), which had the same RTL,
-outline and mesh but the earlier slice clock tree.
+Both levels are laid out at the frozen outline and signed off. The figures
+below come from run 15 (the run record "Run 15: the monitor and
+ROUND-read mends, laid out and signed off"), which laid out both levels of
+version 1.1 and signed them off with the sign-off command, unless they
+name another run. The outline, the pin positions, the supply grid, the
+fences and the scan order are those of the earlier runs that the text
+names, since no input of the floorplan, grid or scan stitching has changed
+since then; version 1.1 changed the RTL of the slice's control and
+requester and of the spine's access unit, not the ports or their timing.
 
 Outline and origin
 ------------------
@@ -106,9 +95,8 @@ top-floorplan``, and the layer and position of each pin are listed in the
 PINS section of the DEF that ``make top-final`` writes
 (``build/tarberon_mce/final.def``). No separate pin table is written. The
 project's floorplan check, which holds pin sides, layers and tracks, passed
-on the placed top of run 12 (``make signoff`` from a clean checkout), and
-the detailed router of run 12 connected every pin of the top with no
-violation.
+on the final top of run 15, and the detailed router of run 15 connected
+every pin of the top with no violation.
 
 The supply pins are the 44 VDD and 45 VSS stripes of the M9 mesh (see
 "Supply and IR drop").
@@ -176,59 +164,63 @@ buffers down to a tap among them (see "Floorplan and clocking"). ``pclk`` (x
 The slice's ``clk`` pin is on M6 at y = 94.288 on its east edge. Its Liberty
 views publish the shortest and longest clock path inside the slice
 (``min_clock_tree_path`` and ``max_clock_tree_path`` on ``clk``, from the
-pin with no driver on it). The project's clock check measured all clock pins
-of the slice's final database (7,657 flops and 6 SRAMs) in the functional
-mode. All figures are from the slice of run 12 (``make signoff`` from a
-clean checkout), in ps.
+pin with no driver on it). The project's clock check measured all clock
+pins of the slice's final database (7,658 flops and 6 SRAMs, the check's
+7,664 registers) in the functional mode. All figures are from the slice of run 15 (the run record "Run 15: the
+monitor and ROUND-read mends, laid out and signed off"), in ps.
 
 =========  ============  ============  ================  ========  ===========  ==========
 corner     shortest      longest       registers,        spread    clock-pin    ``clk``
            path, rise /  path, rise /  earliest to                 slew, worst  pin load
            fall          fall          latest                                   (fF)
 =========  ============  ============  ================  ========  ===========  ==========
-slow       326.6 /       395.1 /       337.5 to 382.2    44.7      62.8         16.28
-           340.6         409.1
-fast       199.8 /       239.5 /       205.6 to 234.9    29.3      44.3         17.20
-           203.2         246.5
-typical    247.5 /       294.6 /       254.6 to 286.4    31.9      47.8         16.64
-           252.8         302.7
+slow       339.6 /       425.1 /       347.5 to 413.2    65.7      62.8         17.22
+           358.3         433.1
+fast       208.8 /       255.6 /       213.5 to 250.0    36.5      31.2         18.13
+           213.9         263.1
+typical    256.7 /       317.4 /       263.4 to 309.5    46.2      41.8         17.57
+           265.5         324.8
 =========  ============  ============  ================  ========  ===========  ==========
 
 The top balances each branch to the slices' pin arrival plus the mean of the
-shortest and longest rising path at the slow corner, 360.8 ps. The spread
-passes the project's clock check at every corner in both modes (limit
-60 ps). The clock check of the sign-off command also passes on the slice. It
-puts the BUFx4 driver of the clock port ahead of the pin and finds the mean
-clock arrival of the 289 port registers at 388.0 ps (slow), 231.6 ps (fast)
-and 287.9 ps (typical). All of them lie within 13.7, 9.4 and 10.3 ps of that
-mean, where 47.15 ps is allowed. The worst clock-pin slew is 47.8 ps at the
-typical corner, where the sign-off command holds it to 60 ps. At the slow
-corner it is 62.8 ps, over that figure. The SDC sets no clock-path slew
+shortest and longest rising path at the slow corner, 382.3 ps. The spread
+passes the project's clock check at the fast and typical corners and fails
+it at the slow corner, 65.7 ps in the functional mode and 63.3 ps in the
+shift mode against 60 ps (the earliest registers are the output
+accumulator's, the latest the stepper's path registers); the sign-off
+command's timing of the slice and of the top, and flat timing across both
+levels, include these arrivals. The clock check of the sign-off command
+passes on the slice. It puts the BUFx4 driver of the clock port ahead of
+the pin and finds the mean clock arrival of the 289 port registers at
+405.4 ps (slow), 241.0 ps (fast) and 300.2 ps (typical). All of them lie
+within 32.8, 17.5 and 23.2 ps of that mean, where 47.15 ps is allowed. The
+worst clock-pin slew is 35.4 ps at the typical corner in that check, where
+the sign-off command holds it to 60 ps. At the slow corner the project's
+check reads 62.8 ps, over that figure. The SDC sets no clock-path slew
 limit, so no check applies there.
 
-On the extracted final database of run 12, the project's clock check reads
-these mean arrivals in the functional mode (those of run 12b are within
-1.2 ps of them). The slices of each row count as their pin arrival plus the
-published insertion delay (360.8 ps at the slow corner, 219.6 ps at the fast
-one and 271.1 ps at the typical one).
+On the extracted final database of run 15, the project's clock check reads
+these mean arrivals in the functional mode. The slices of each row count as
+their pin arrival plus the published insertion delay (382.3 ps at the slow
+corner, 232.2 ps at the fast one and 287.0 ps at the typical one).
 
 ==========  ====================  ====================  ====================
 branch      slow: spine, slices   fast: spine, slices   typical: spine,
             (ps)                  (ps)                  slices (ps)
 ==========  ====================  ====================  ====================
-south       754.5, 768.9 (all)    479.3, 490.6 (all)    580.0, 591.9 (all)
-row 0       742.6, 764.5          465.7, 486.7          567.0, 587.6
-row 1       727.8, 750.7          452.4, 475.2          553.5, 575.4
-row 2       759.1, 775.8          477.9, 496.6          581.5, 598.5
-row 3       768.7, 784.6          487.0, 503.9          590.5, 606.3
+south       762.3, 762.7 (all)    484.8, 484.1 (all)    586.1, 585.4 (all)
+row 0       761.6, 778.4          477.7, 495.6          581.5, 598.4
+row 1       760.0, 778.9          476.1, 497.3          580.4, 599.8
+row 2       727.6, 745.7          450.7, 470.7          552.3, 570.7
+row 3       728.8, 747.9          452.8, 472.7          553.9, 572.6
 ==========  ====================  ====================  ====================
 
 At every corner and in both modes, each branch is within 30 ps of its
-slices, the limit of the check (11.3 to 22.9 ps ahead). The registers of a
-branch spread at most 40.9 ps, against a limit of 60 ps (the south end at
-the slow corner), and the eight slice pins spread 34.1 ps at the slow
-corner. The worst clock-pin slew at the typical corner is 54.7 ps, in row
-1's crossbar stage (limit 60 ps).
+slices, the limit of the check (0.8 ps behind to 21.2 ps ahead). The
+registers of a branch spread at most 29.7 ps, against a limit of 60 ps (the
+south end at the slow corner), and the eight slice pins spread 33.8 ps at
+the slow corner. The worst clock-pin slew at the typical corner is 55.1 ps,
+at ``u_slice[0]/clk`` in row 0 (limit 60 ps).
 
 The sign-off clock checks pass on the same database at every corner.
 
@@ -242,12 +234,12 @@ The block expects this of the die's clock:
   registers, not from the clock pin. The die's tree should therefore treat
   the ``clk`` pin like a macro clock pin whose insertion delay is that mean
   arrival, and clock the die's registers on the job and result paths at
-  that time. On run 12's final database the registers' mean arrival is
-  752.5 ps at the slow corner, 475.7 ps at the fast one and 577.1 ps at
-  the typical one, and by branch between 728 and 769 ps at the slow
+  that time. On run 15's final database the registers' mean arrival is
+  754.4 ps at the slow corner, 475.8 ps at the fast one and 577.7 ps at
+  the typical one, and by branch between 727 and 763 ps at the slow
   corner (table above). The APB paths count from ``pclk``'s mean arrival
-  in the same way: 118.6 ps at the slow corner, 69.5 ps at the fast one
-  and 87.3 ps at the typical one (run 12).
+  in the same way: 118.7 ps at the slow corner, 69.7 ps at the fast one
+  and 87.5 ps at the typical one (run 15).
 - ``pclk`` at 10 ns, asynchronous to ``clk``, and at 5 ns in the shift mode.
   No phase relation between the two clocks is assumed.
 
@@ -360,16 +352,18 @@ period) on each input and output in the functional mode and 3.0 ns in the
 shift mode, counted from the slice's mean clock arrival. All minimum delays
 are 0. A BUFx4 drives each input, and each output carries 4 fF. The slice's
 views leave the driver off ``clk``, because the timing model would add its
-delay to every arc. In run 12 the slice's sign-off meets every budget in
-both modes at every corner (setup +7.0 ps and hold +11.1 ps over the whole
+delay to every arc. In run 15 the slice's sign-off meets every budget in
+both modes at every corner (setup +5.7 ps and hold +9.9 ps over the whole
 slice, the ports included).
 
-On the final database of run 12b, sign-off meets every port budget in both
-modes at every corner (setup +4.3 ps and hold +7.3 ps over the whole block
-with the ports included, and the outputs at +21.9 ps). Flat timing across
+On the final database of run 15, sign-off meets every port budget in both
+modes at every corner (setup +12.2 ps and hold +11.9 ps over the whole
+block with the ports included, the worst setup path from ``job_data[1]``
+into its port register, and the outputs at +72.2 ps). Flat timing across
 both levels, with the budgets counted from the reference register that the
-top alone chooses, meets setup and hold in both modes at both corners (hold
-+5.2 ps at the fast corner).
+top alone chooses, meets setup and hold in both modes at both corners
+(setup +4.6 ps at the slow corner, hold +6.0 ps at the fast corner in the
+shift mode and +9.0 ps in the functional mode).
 
 Supply and IR drop
 ------------------
@@ -412,39 +406,41 @@ drop in the die's grid ahead of the bumps.
 =====  =====  ============================================  ======================
 level  share  figure                                        run
 =====  =====  ============================================  ======================
-slice  0.3%   0.15% (1.06 mV) on VDD, 0.14% (0.99 mV) on    run 12 (the builds
-              VSS, at 43.0 mW, fed over its 29 M6 pins of   before gave the same)
+slice  0.3%   0.146% (1.02 mV) on VDD, 0.139% (0.97 mV) on  run 15
+              VSS, at 43.36 mW, fed over its 29 M6 pins of
               each net
-top    1.7%   1.58% (11.1 mV) on VDD, 1.63% (11.4 mV) on    runs 12 and 12b (9 to 11
-              VSS, at 351.0 mW, fed at the 180 bump points  gave 1.57% to 1.62%)
+top    1.7%   1.59% (11.2 mV) on VDD, 1.65% (11.5 mV) on    run 15 (runs 12 and 12b
+              VSS, at 354.0 mW, fed at the 180 bump points  gave 1.58% and 1.63%)
 =====  =====  ============================================  ======================
 
-The top's sign-off counts each slice at the power of the slice run, 43.0 mW,
-which already includes the specification's SRAM figures (see "Power").
+The top's sign-off counts each slice at the power of the slice run, 43.36 mW,
+which already includes the specification's SRAM figures (see "Power"). The
+worst drops of the top lie over slice 0 at (71.2, 78.0).
 
 Power
 -----
 
 Power figures come from the power check of the sign-off command at the
 typical corner, on the sustained workload of the testbench, with ``clk`` at
-the testbench's 944 ps against the 943 ps signed off. All of them are
-estimates, because the SRAM views are typical-only and the activity comes
-from a simulation without cell delays, which leaves out glitch power.
+the slice bench's 944 ps and the top bench's 943 ps, against the 943 ps
+signed off, and ``pclk`` at 10 ns. All of them are estimates, because the
+SRAM views are typical-only and the activity comes from a simulation
+without cell delays, which leaves out glitch power.
 
 ==============================  =========  ===================================
 part                            power      run
 ==============================  =========  ===================================
-one slice                       43.0 mW    run 12, on the slice bench's
+one slice                       43.36 mW   run 15, on the slice bench's
                                            workload
-the spine                       7.2 mW     run 12 (the block's 351.0 mW less
-                                           eight slices at 42.98 mW)
-eight slices, by addition       343.8 mW   the spine's share not included
-the block                       351.0 mW   runs 12 and 12b, sign-off's power check,
+the spine                       7.1 mW     run 15 (the block's 354.0 mW less
+                                           eight slices at 43.36 mW)
+eight slices, by addition       346.9 mW   the spine's share not included
+the block                       354.0 mW   run 15, sign-off's power check,
                                            each slice at its own run's power
 ==============================  =========  ===================================
 
-The slice's 43.0 mW is 18.7 mW internal, 9.7 mW switching and 0.86 mW
-leakage in the cells and SRAM views (29.3 mW in the instance table), plus
+The slice's 43.36 mW is 19.0 mW internal, 9.8 mW switching and 0.88 mW
+leakage in the cells and SRAM views (29.7 mW in the instance table), plus
 the specification's SRAM figures (3.0 mW for each 256x128, 2.0 for the
 256x64, 1.5 for the 128x64 and 1.2 for the 256x32, 13.7 mW in all), which
 sign-off adds to the view of each SRAM. The views alone give 0.28 to 0.90 mW
@@ -468,21 +464,21 @@ Each chain s from 0 to 7 takes a share of the spine registers of row s/2 and
 then the four chains of slice s in order. Chains 0 to 3 first take a share
 of the south end's registers, which lie below row 1, so that every change of
 branch is a short hop. A lockup latch sits at each change of branch. The
-slice's chains hold 1,914, 1,914, 1,914 and 1,915 flops (7,657 in all). The
-top's lengths come from the scan stitching at global placement of run 12
-(its ``scan:`` lines), the same as in top run 11.
+slice's chains hold 1,914, 1,915, 1,914 and 1,915 flops (7,658 in all). The
+top's lengths come from the scan stitching at global placement of run 15
+(its ``scan:`` lines), the same by branch as in runs 11 and 12.
 
 =====  =====  ============  ============  ==========  ==========  =======
 chain  clock  south end     row           slice       flops       latches
 =====  =====  ============  ============  ==========  ==========  =======
-0      clk    918           323 (row 0)   7,657       8,898       2
-1      clk    918           322 (row 0)   7,657       8,897       2
-2      clk    885           355 (row 1)   7,657       8,897       2
-3      clk    885           355 (row 1)   7,657       8,897       2
-4      clk    none          354 (row 2)   7,657       8,011       1
-5      clk    none          354 (row 2)   7,657       8,011       1
-6      clk    none          353 (row 3)   7,657       8,010       1
-7      clk    none          353 (row 3)   7,657       8,010       1
+0      clk    918           323 (row 0)   7,658       8,899       2
+1      clk    918           322 (row 0)   7,658       8,898       2
+2      clk    885           355 (row 1)   7,658       8,898       2
+3      clk    885           355 (row 1)   7,658       8,898       2
+4      clk    none          354 (row 2)   7,658       8,012       1
+5      clk    none          354 (row 2)   7,658       8,012       1
+6      clk    none          353 (row 3)   7,658       8,011       1
+7      clk    none          353 (row 3)   7,658       8,011       1
 8      pclk   97 (APB)      none          none        97          0
 =====  =====  ============  ============  ==========  ==========  =======
 
@@ -492,16 +488,18 @@ beside the launching flop or slice pin. The hop out of a latch has half a
 cycle, which is why no chain runs from the south end to rows 2 and 3 (330 um
 and more). Up to top run 10 every chain began at the south end, and that hop
 to row 3 missed setup by 61.3 ps at SS. Shifting the longest chain takes
-8,898 cycles, 44.5 us at 200 MHz. Scan shift through every chain passed on
-the final netlists of both levels of run 12 (``make scan-shift``, with 0
+8,899 cycles, 44.5 us at 200 MHz. Scan shift through every chain passed on
+the final netlists of both levels of run 15 (``make scan-shift``, with 0
 wrong or unknown bits after the flush on each chain).
 
 What was not checked
 --------------------
 
-- The project's wire check of the ECO fails at the top, because the
-  detailed router changed the wires of 252 nets besides the 1,059 that the
-  ECO released (run 14, the release run). It passes at the slice.
+- The project's wire check of the ECO fails at both levels, because the
+  detailed router changed the wires of 168 nets at the top and 19 at the
+  slice beside the 848 and 259 that the ECO released (run 15).
+- The project's clock check fails on the slice's register spread at the
+  slow corner (65.7 ps against 60 ps, run 15); see "Clock".
 - The slice's DRC ran on 48 of its 240 windows and the top's on 429 of
   its 2,145, the windows that the command draws.
 - Full equivalence. It holds with ``scan_en`` low only, and 120 of the

@@ -320,6 +320,26 @@ an estimate. Area is standard-cell area without fill, decap and taps.
      - 0 at global routing
      - 0 router violations; sign-off drc 0
      - 6,389 (final)
+   * - :doc:`release_1_1`
+     - 6112332 (RTL, flow to the ECO), ec59a41 (swap and final stages, sign-off), run 15
+     - ``mce_slice``
+     - laid out again from the mended RTL (12 threads, ECO at 6); ECO 129 cells, 259 nets released in two attempts; swap stage: no path under 0 ps, nothing swapped; ``SIGNOFF PASS`` (29) with ``--release``; the project's clock check fails (spread 65.7 ps at SS) and so does the wire check (19 changed)
+     - -3.1 at placement, -8.0 at global routing, +12.6 extracted, +4.8 after the ECO, +5.7 (sign-off)
+     - 0 after the ECO
+     - +9.9 (FF) after the ECO
+     - 0 at global routing
+     - 0 router violations; sign-off drc 0
+     - 9,001 (final)
+   * - :doc:`release_1_1`
+     - 6112332 (RTL, flow to the ECO), ec59a41 (swap and final stages, sign-off), run 15
+     - ``tarberon_mce``
+     - on the slice above; routed (0 violations, 1 h 09 min); ECO 210 cells, 848 nets released in two attempts, -34.3 ps after it (140 endpoints); swap stage 207 cells to SLVT, no wire changed; ``SIGNOFF PASS tarberon_mce: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record`` with ``--record``; flat timing passes; the wire check fails (168 changed)
+     - -2.4 at placement, +5.8 at global routing, -30.8 extracted, -34.3 after the ECO, +12.1 after the swap stage, +12.2 (sign-off)
+     - -2129.0 after the ECO, 0 after the swap stage
+     - +11.9 (FF) after the swap stage
+     - 0 at global routing
+     - 0 router violations; sign-off drc 0
+     - 6,218 (final)
 
 Pictures of the placed and routed levels are in ``runs/images``: placement
 pictures come from the placement stage, pictures of a streamed layout from
