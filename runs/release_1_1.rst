@@ -260,7 +260,7 @@ their scripts are unchanged since run 14, where each failed on its bad
 input.
 
 ``make handoff NUM_CORES=1`` in the clone (06:49 to 07:03, after the top's
-IR drop check of its second run had written its reports) collected the
+IR drop check of its run from 06:18 had written its reports) collected the
 GDS, netlists, SPEF, SDC, the slice's LEF and Liberty, the flat timing
 reports and the IR reports of both levels.
 

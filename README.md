@@ -11,7 +11,7 @@ crossbar to the shared Sobol direction table. It is built in ASAP7 at
 
 ![block of version 1.1 as streamed in run 15, slices and spine, M3 to M6](runs/images/tarberon_mce_release_1_1.png)
 
-**Status: version 1.1 is signed off at both levels** (run 15): `SIGNOFF PASS mce_slice: 29 passed` with the command's release bars, and `SIGNOFF PASS tarberon_mce: 29 passed` in a whole run with `--record`; a run with the release bars was under way when this was written. Every figure below is run 15's. Its layout ran from a clean clone of commit 6112332 through the ECO stage at both levels (`make build/tarberon_mce/final.gds abstract NUM_CORES=12`); the swap stage, the final stage and the slice's views then ran on those databases at commit ec59a41, with no earlier stage's input changed, and the sign-off runs and the project's checks ran at ec59a41. The project's checks pass except two, both open in `signoff/pending`: the ECO wire check at both levels, and the clock-tree check's register spread in the slice at the slow corner (65.7 ps against 60 ps). Run record: [runs/release_1_1.rst](runs/release_1_1.rst); release 1.0's, on the RTL before the two mends of version 1.1: [runs/release_1_0.rst](runs/release_1_0.rst).
+**Status: version 1.1 is signed off at both levels** (run 15): `SIGNOFF PASS mce_slice: 29 passed` with the command's release bars, and `SIGNOFF PASS tarberon_mce: 29 passed` in a whole run with `--record`; a run with the release bars was under way when this was written. Every figure below is run 15's unless it names another run. Its layout ran from a clean clone of commit 6112332 (whose working tree later moved to commits that changed no layout input) through the ECO stage at both levels (`make build/tarberon_mce/final.gds abstract NUM_CORES=12`); the swap stage, the final stage and the slice's views then ran on those databases at commit ec59a41, with no earlier stage's input changed, and the sign-off runs and the project's checks ran at ec59a41. The project's checks pass except two, both open in `signoff/pending`: the ECO wire check at both levels, and the clock-tree check's register spread in the slice at the slow corner (65.7 ps against 60 ps). Run record: [runs/release_1_1.rst](runs/release_1_1.rst); release 1.0's, on the RTL before the two mends of version 1.1: [runs/release_1_0.rst](runs/release_1_0.rst).
 
 | target | specification | measured (run 15) | where |
 |---|---|---|---|
@@ -19,7 +19,7 @@ crossbar to the shared Sobol direction table. It is built in ASAP7 at
 | hold | met at every corner | slice +9.9 ps at FF; top +11.9 ps at FF; flat +9.0 ps at FF (func) and +6.0 ps (shift) | sign-off `slack`; `make flat-timing` |
 | slew and capacitance | the kit's limits (320 ps) | no pin over at either level; worst 293 ps (slice) and 288.8 ps (top) at SS | sign-off `electrical` |
 | sustained rate | 1 path step a cycle (8 slices) | 1000 path steps per kilocycle | top sign-off `goals` (bench `workload`, pclk at 10 ns) |
-| direction-table read latency | at most 8 cycles, equal for every bank | 8 cycles for every bank, spread 0, with eight slices and with four | top sign-off `goals` (bench `latency`); `make four-slice-bench` |
+| direction-table read latency | at most 8 cycles, equal for every bank | 8 cycles for every bank, spread 0, with eight slices and with four | top sign-off `goals` (bench `latency`); `make four-slice-bench` at commit 47580c8, not in run 15 |
 | slice size | about 26,000 cells, 6 macros | 59,036 cells synthesized, 67,975 placed (sign-off count, with taps), 6 macros | slice sign-off `size`, `placement` |
 | top size (spine) | about 17,000 cells | 34,626 synthesized, 39,007 placed | top sign-off `size`; `make check-targets` |
 | slice utilization | 56% routed | 57.19% (bounds 54% to 58%) | `make check-targets` |
